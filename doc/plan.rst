@@ -1,0 +1,500 @@
+=====================================
+potoroo-dnr specification and plan
+=====================================
+
+potoroo-dnr is a joint bilateral denoiser for two-frequency iToF phasors.
+It takes one pixel per cycle within a stripe line, forms a 3x3 window from
+two rows of history held in six single-port SRAM macros, weights each tap by
+range (the combined distance of both frequencies) and by position, and returns
+the normalized I and Q of both frequencies. It is hardened as one flat ASAP7
+block, ``potoroo_dnr``, at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The ports, the ring packet format and the register map are given in the
+interface document (potoroo-dnr interface). This document gives the function
+bit by bit, the pipeline, the configuration path, resets, clocking, scan, the
+floorplan and the timing budget. The Python model in ``model/`` follows this
+document exactly, and the RTL is compared with it bit for bit.
+
+Formats and notation
+====================
+
+* Integers are two's complement where signed. ``>>`` is an arithmetic shift
+  right, which rounds toward minus infinity. ``&`` is bitwise AND.
+* ``clamp(v, lo, hi)`` is ``min(max(v, lo), hi)``.
+* The block has two modulation frequencies, f0 and f1. Each pixel carries, for
+  each frequency, ``I`` and ``Q`` (12-bit signed, -2048 to 2047) and the
+  amplitude ``A`` (8-bit unsigned).
+* ``TAPS`` is a parameter of the top level: 9 (full 3x3 window) or 5 (a cross
+  of the center and its four orthogonal neighbours). No other value is
+  supported.
+
+Stripe geometry
+===============
+
+A frame is sent as vertical stripes of at most 512 columns, each stripe as one
+AXI4-Stream frame. The geometry of a stripe is set over the ring:
+
+* ``W``, the stripe's input width, 3 to 512 columns;
+* ``H``, its height, 1 to 1024 rows;
+* ``left_border`` and ``right_border``, set when that side of the stripe is a
+  border of the image, clear when it is an overlap column shared with the
+  neighbouring stripe.
+
+Pixels arrive in raster order: row 0 column 0 first, ``s_axis_tuser`` on that
+pixel, ``s_axis_tlast`` on column ``W-1`` of every row. Columns and rows below
+are counted inside the stripe from 0.
+
+The top and bottom of a stripe are always image borders. A side that is an
+overlap column is context only: it is read into windows but gets no result.
+A stripe therefore returns results for columns ``c_first`` to ``c_last`` of
+every row 0 to ``H-1``:
+
+* ``c_first`` is 0 with ``left_border`` set and 1 otherwise;
+* ``c_last`` is ``W-1`` with ``right_border`` set and ``W-2`` otherwise.
+
+Because an interior side gives up one column, two neighbouring stripes share
+two input columns, not one. A 1280-column image is sent, for example, as
+columns 0-511 (left border, returns 0-510), 510-1021 (returns 511-1020) and
+1020-1279 (right border, returns 1021-1279). Every image column is then
+returned exactly once. Stripes that share only one column leave that column
+without a result, since neither stripe holds both of its neighbours.
+
+Window and edge replication
+===========================
+
+The window of the result at column ``x``, row ``y`` holds the pixels at
+``(clamp(x+dx, 0, W-1), clamp(y+dy, 0, H-1))`` for ``dx`` and ``dy`` in
+{-1, 0, 1}. The clamp replicates the edge pixel at image borders only: at an
+overlap side ``x`` never reaches column 0 or ``W-1``.
+
+Taps are numbered in raster order of ``(dy, dx)``. With ``TAPS = 9`` tap ``t``
+is at ``dy = t/3 - 1``, ``dx = t%3 - 1`` (tap 4 is the center). With
+``TAPS = 5`` the taps are, in order, (-1, 0), (0, -1), (0, 0), (0, 1) and
+(1, 0) as ``(dy, dx)``; tap 2 is the center.
+
+Phase unit
+==========
+
+Each frequency's phase is found by CORDIC vectoring on its ``I`` and ``Q``.
+The phase is a 10-bit unsigned fraction of a turn (1024 is one full turn).
+
+1. Fold into the right half-plane. If ``I < 0``: ``x = -I``, ``y = -Q``,
+   ``z = 32768``. Otherwise ``x = I``, ``y = Q``, ``z = 0``.
+2. Scale: ``x = x * 4``, ``y = y * 4``. ``x`` and ``y`` are 16-bit signed and
+   never overflow (the largest magnitude reached is under 19,100).
+3. Twelve micro-rotations, ``i`` = 0 to 11. If ``y >= 0``:
+   ``x' = x + (y >> i)``, ``y' = y - (x >> i)``, ``z' = z + T[i]``.
+   Otherwise ``x' = x - (y >> i)``, ``y' = y + (x >> i)``, ``z' = z - T[i]``.
+   ``z`` is 16-bit and wraps modulo 65536.
+4. ``phase = ((z + 32) >> 6) & 1023``, with ``z`` taken as unsigned.
+
+``T[i]`` is ``round(atan(2^-i) * 65536 / (2 pi))``:
+
+==== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+i    0     1     2     3     4     5     6     7     8     9     10    11
+==== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+T[i] 8192  4836  2555  1297  651   326   163   81    41    20    10    5
+==== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+``I = Q = 0`` has no phase. It is not a special case: the rule above gives
+phase 284.
+
+Residue unwrapping
+==================
+
+The two phases ``p0`` and ``p1`` are combined into one 16-bit distance ``D``
+that covers the unambiguous range of both frequencies together. The ring sets
+the wrap ratio ``m0:m1`` (4-bit unsigned each, the number of f0 and f1 wraps
+in the combined range), a 32-entry unwrap table ``U`` of 4-bit wrap counts and
+a 16-bit ``scale``.
+
+1. ``e = m1 * p0 - m0 * p1`` (signed).
+2. ``n = (e + 512) >> 10``, the integer nearest ``e / 1024``.
+3. ``k0 = U[n & 31]``, the number of whole f0 wraps.
+4. ``r = k0 * 1024 + p0`` (14 bits).
+5. ``D = ((r * scale) >> 10) & 65535``.
+
+For coprime ``m0`` and ``m1``, ``n`` equals ``m0*k1 - m1*k0`` for the true
+wrap counts, so software fills ``U[n & 31]`` with the ``k0`` of each reachable
+``(k0, k1)`` and sets ``scale = round(65536 / m0)`` (65535 for ``m0 = 1``).
+Only ``m0 + m1 - 1`` pairs ``(k0, k1)`` occur as the distance runs over
+the range, so the reachable ``n`` are distinct modulo 32 for every coprime
+pair of 4-bit counts, and one table serves any such ratio. Entries
+that no pair reaches are don't-care for software, and are used as written.
+
+``D`` is a position on a circle of 65536 steps, so the difference of two
+distances below is taken modulo 65536.
+
+Weight unit
+===========
+
+Each tap ``t`` of the window gets one 8-bit weight ``w[t]``, shared by both
+frequencies. With ``c`` the center tap:
+
+1. ``d = (D[t] - D[c]) & 65535``, read as 16-bit signed (-32768 to 32767).
+   A neighbour across a wrap of either frequency, or of the combined range,
+   therefore compares by its true short distance.
+2. ``a = |d|`` (0 to 32768).
+3. ``index = min(a >> shift, 15)``, with the 4-bit ``shift`` from the ring.
+4. ``rw = R[index]``, 6-bit unsigned, from the 16-entry range table.
+5. ``p = rw * S[t]``, with ``S[t]`` the 6-bit spatial weight of the tap.
+6. ``w = (p + 8) >> 4`` (0 to 248).
+7. ``w = 0`` when ``min(A0[t], A1[t]) < threshold`` (8-bit), the tap's lower
+   amplitude.
+
+The center tap takes ``R[0]`` since its ``d`` is 0, and it is tested against
+the threshold like any other tap.
+
+Accumulation and normalization
+==============================
+
+For each frequency ``f`` and each of I and Q:
+
+* ``sum = sum over t of w[t] * value[t]`` (at most 24 bits signed);
+* ``total = sum over t of w[t]`` (0 to 2232, 12 bits).
+
+The result is the weighted mean rounded to nearest, ties away from zero, and
+saturated to 12 bits:
+
+* ``total = 0`` gives 0;
+* otherwise ``q = floor((2*|sum| + total) / (2*total))``, the result is ``q``
+  for ``sum >= 0`` and ``-q`` for ``sum < 0``, then clamped to -2048 to 2047.
+
+``q`` is the exact quotient. A mean lies inside the range of its samples, so
+the clamp is reached only as a guard: no input drives a result past 2047 or
+below -2048.
+
+In hardware the quotient is approximated and then corrected (see
+`Reciprocal and correction`_). The correction makes it exact for every
+``total`` from 1 to 2232 and every ``sum`` that the taps can produce, so the
+model computes the exact quotient and nothing else.
+
+Reciprocal and correction
+-------------------------
+
+This part is an implementation and is not visible at the pins. It is stated
+so that the proof of exactness can be followed.
+
+We divide by a normalized total, so that one 14-bit reciprocal serves every
+total. The reciprocal unit (stages 16 to 18) is shared by both frequencies.
+Each normalizer (stages 19 to 22) estimates the quotient with the reciprocal
+and then corrects the estimate by one remainder comparison.
+
+Reciprocal
+~~~~~~~~~~
+
+The total is first shifted left until bit 11 is set:
+
+* ``shift`` is 11 minus the position of the highest set bit of ``total``, and
+  11 for a total of 0;
+* ``N = total << shift`` (12 bits) lies in 2048 to 4095, and is 0 only for a
+  total of 0.
+
+The reciprocal ``R`` approximates ``2^25 / N`` from below in three steps:
+
+1. Seed (stage 16). ``i = N[10:5]`` selects ``r = round(2^21 / (2064 + 32*i))``
+   from a 64-entry table. Every entry lies in 514 to 1016.
+2. Residual (stage 17). ``P = N * r`` lies within ``2^21 +- 16384``, so only
+   its low 16 bits are formed. ``d = ~P[15:6]``, read as a 10-bit signed
+   number, equals ``(2^21 - 1 - P) >> 6``.
+3. Newton step (stage 18). ``R = (r * (2^15 + d)) >> 11``.
+
+Step 3 is the Newton step ``16 * r * (2 - N*r / 2^21)`` with the residual
+rounded down, so ``R * N <= P * (2^22 - 1 - P) / 2^17 < 2^25``. Over all 2048
+values of ``N`` the error ``e = 2^25 - R*N`` lies between 32 and 5144, and
+``R`` lies between 8193 and 16382.
+
+==================== ===== ===================================================
+Output (stage 18)    Bits  Value
+==================== ===== ===================================================
+``reciprocal``       13    ``R - 8192`` (bit 13 of ``R`` is always set)
+``shift``            4     ``shift``
+``total_norm``       12    ``N``
+==================== ===== ===================================================
+
+Estimate and correction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each normalizer treats I and Q of its frequency alike. With
+``M = |sum| << shift`` and ``u = M / N``, which equals ``|sum| / total``, the
+exact quotient of the rule above is ``q = floor(u + 1/2)``.
+
+* Stage 19 forms ``M`` and sets an overflow flag when ``M`` does not fit in
+  23 bits.
+* Stage 20 forms the estimate ``qe = (M[22:10] * R + 2^14) >> 15`` (13 bits).
+* Stage 21 forms the bound ``(2*qe + 1) * N`` from the low 11 bits of ``qe``,
+  modulo 2^14.
+* Stage 22 compares ``2*M`` with the bound modulo 2^14, raises ``qe`` by one
+  when ``2*M`` is not below it, and applies the sign and the saturation.
+
+=============================== ===============================================
+Condition                       Result
+=============================== ===============================================
+total is 0                      0
+overflow, or ``qe >= 2048``     2047 for ``sum >= 0`` and -2048 for ``sum < 0``
+``2*M >= (2*qe + 1) * N``       ``qe + 1`` (at most 2047) or ``-(qe + 1)``
+otherwise                       ``qe`` or ``-qe``
+=============================== ===============================================
+
+Proof of exactness
+~~~~~~~~~~~~~~~~~~
+
+Let ``m = M mod 1024``. The estimate is ``qe = floor(y)`` with
+``y = (M[22:10] * 2^10 * R + 2^24) / 2^25``, and ::
+
+    u + 1/2 - y  =  u * e / 2^25  +  m * R / 2^25
+
+We bound the two terms as follows:
+
+* Both terms are non-negative, so ``qe <= q``.
+* The second term is below ``1023 * 16383 / 2^25 < 0.4995``.
+* If ``q <= 2049``, then ``u < 2049.5`` and the first term is below
+  ``2049.5 * 5144 / 2^25 < 0.315``. Then ``u + 1/2 - y < 1``, so
+  ``qe >= q - 1``.
+* If ``q >= 2050`` and ``M`` does not overflow, then ``u < 2^23 / 2048`` and
+  the first term is below ``4096 * 5144 / 2^25 < 0.63``. Then
+  ``u + 1/2 - y < 2``, so ``qe >= q - 2 >= 2048``.
+* An overflow means ``M >= 2^23``, so ``u > 2^23 / 4095 > 2048.5`` and
+  ``q >= 2049``.
+
+With an overflow or ``qe >= 2048`` we have ``q >= 2048``, and the rule clamps
+to 2047 or -2048, which is what the normalizer returns.
+
+Otherwise ``qe <= 2047``, which excludes ``q >= 2050``, so ``q`` is ``qe`` or
+``qe + 1``. The comparison ``2*M >= (2*qe + 1) * N`` is ``u + 1/2 >= qe + 1``,
+which holds exactly when ``q = qe + 1``. The difference
+``2*M - (2*qe + 1) * N = 2*N * (u + 1/2 - qe - 1)`` lies in ``[-2N, 2N)``,
+inside +-8190, so its value modulo 2^14 read as a 14-bit signed number is
+exact, and bit 13 is its sign. Since ``q <= 2048`` here, only the positive
+result can reach the limit of 2047.
+
+The normalizer therefore returns the exact rule for every 24-bit sum and
+every total from 0 to 4095. This covers every sum that taps can produce,
+``-2048 * total <= sum <= 2047 * total``.
+
+Pipeline
+========
+
+One slot enters the pipeline per cycle. A slot is an accepted pixel, an
+internal replica, or an empty (idle or stalled) cycle. The 24 stages are
+counted from the register loaded by the accepting ``s_axis`` handshake
+(stage 1) to the output register that drives ``m_axis`` (stage 24).
+
+========= ================== ==================================================
+Stages    Unit               Work
+========= ================== ==================================================
+1         stream in          port registers, loaded by the accepting handshake
+2         stream in          column and row counters, slot, replica and idle
+                             generation, CORDIC quadrant fold
+3-8       phase              CORDIC vectoring per frequency, two micro-rotations
+                             a stage, 10-bit phase
+9-10      unwrap             residue unwrapping into the 16-bit distance
+8-11      line buffer        even and odd SRAM read and write, read data
+                             captured
+11        window             3x3 window registers with edge replication
+12-14     weight             distance difference, shift and clamp, range table,
+                             spatial product, amplitude threshold
+15        weight replicas    one copy of the weights in each frequency slice
+16-18     accumulate         ``2 x TAPS`` multipliers per slice, adder trees
+15-18     weight sum         sum of weights, reciprocal
+19-22     normalize          product by the reciprocal, correction, rounding,
+                             saturation
+23        stream out         result selection and framing
+24        stream out         output register
+========= ================== ==================================================
+
+The counts inside the table are a budget. The total of 24 is fixed.
+
+Slots, replicas and idle cycles
+-------------------------------
+
+Each row of a stripe is a sequence of slots for columns 0 to ``W-1``. With
+``right_border`` set, one replica slot for column ``W`` follows, which
+completes the window of column ``W-1``. After row ``H-1`` the block makes one
+flush row of its own: slots for columns 0 to ``W-1`` (and the replica when
+``right_border`` is set) that carry no pixel and complete the windows of row
+``H-1``. ``s_axis_tready`` is low in replica and flush slots.
+
+A slot at column ``x`` reads the even macros when ``x`` is even and the odd
+macros when ``x`` is odd, and writes the same macros one cycle later. Replica
+and idle slots touch no macro. Two consecutive memory slots therefore must
+not have the same column parity. When the last slot of a row is at an even
+column and is not a replica (``W`` odd and ``right_border`` clear), one idle
+cycle is inserted before the next row's column 0, and before the flush row.
+This costs at most one cycle a row, between rows.
+
+Latency
+-------
+
+A result's window is completed by the slot of its bottom-right pixel:
+column ``x+1`` of row ``y+1``. With ``m_axis_tready`` high, the ``m_axis``
+handshake of the result at ``(x, y)`` comes exactly 24 cycles after the
+``s_axis`` handshake that accepted that pixel.
+
+Where the completing pixel does not exist, the window is completed by an
+internal slot, and the 24 cycles count from the cycle of that slot:
+
+* at ``x = W-1`` with ``right_border`` set, the replica slot of row ``y+1``;
+* in row ``H-1``, the flush row's slot at column ``x+1`` (or its replica).
+
+The results of row ``H-1`` come one a cycle from the flush row, so they cannot
+count from accepted pixels. Test benches report interior and border windows
+apart.
+
+Back-pressure
+-------------
+
+``m_axis_tready`` is registered at the east edge. The block's advance signal
+is the registered ready, or an output skid buffer of two entries that is not
+full. One registered advance enables every stage's clock gate, so a stall
+holds the whole pipeline, and ``s_axis_tready`` is low in a stalled cycle.
+The skid buffer is off the data path while it is empty, so latency is 24 with
+``m_axis_tready`` high. SRAM read data is captured in the cycle after the read
+whether the pipeline advances or not, because the macro does not hold its
+output.
+
+Start of frame and drain
+------------------------
+
+After the last pixel of a stripe the block makes its flush row and then
+waits until stages 1 to 24 hold no slot of that stripe. Only then does
+``s_axis_tready`` rise again, so that the previous stripe's last windows
+finish with their own settings. In the first cycle that the block can accept
+a pixel:
+
+* a pixel with ``s_axis_tuser`` set starts the next stripe, with the working
+  settings of the last commit that the core has taken (see
+  `Configuration path`_);
+* a pixel without ``s_axis_tuser`` is accepted and discarded, and the block
+  keeps waiting for a start of frame.
+
+Framing errors
+--------------
+
+The geometry registers, not the stream's side-band bits, frame a stripe.
+
+* ``s_axis_tlast`` is not used. An early, late or missing end of line has no
+  effect on the results or on ``m_axis_tlast``.
+* ``s_axis_tuser`` is used only to start a stripe. Set on a pixel inside a
+  stripe, it is ignored and the pixel is taken as the next pixel of the
+  current stripe.
+* A stripe that is sent shorter than ``W x H`` is completed by the first
+  pixels of the next one, and the block falls back into step at the first
+  start of frame that arrives while it is waiting for one.
+
+Output framing
+--------------
+
+Results leave in raster order of ``(x, y)``. ``m_axis_tdata`` is
+``{Q1, I1, Q0, I0}``, 12 bits each. ``m_axis_tuser`` marks the result at
+``(c_first, 0)`` and ``m_axis_tlast`` the result at ``c_last`` of every row.
+
+Configuration path
+==================
+
+Tables, threshold, shift, wrap ratio, unwrap table, scale and geometry are
+written over the ring into shadow registers in the ``ring_clk`` domain. A
+write to the commit bit copies the whole shadow set into the transfer
+registers and sets the request flag. The request crosses to ``core_clk``
+through a two-stage synchronizer. While the core waits for a start of frame
+with its pipeline drained, it copies the transfer registers into its working
+registers in the first cycle that it sees the synchronized request set and
+its acknowledge clear, and sets its acknowledge. A start-of-frame pixel
+accepted in that same cycle already runs with the new settings. The acknowledge crosses back through a two-stage
+synchronizer, the ring side clears the request, and the core clears the
+acknowledge when it sees the request fall.
+
+The transfer registers change only on a commit, and a commit is taken only
+while the handshake is idle, so they are stable whenever the core can read
+them. The pending status bit is the request flag OR the synchronized
+acknowledge, and a commit while it is set is refused and sets the sticky
+commit error bit. A stripe therefore runs wholly with the settings of one
+commit. Which stripe a commit first applies to depends on the synchronizers
+when the commit lands within a few cycles of a start of frame.
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the
+pins. Each passes a two-stage synchronizer of plain flip-flops in its own
+domain, and every other register is reset synchronously. Both clocks must run
+while either reset is asserted. The internal reset of a domain is asserted
+from the second or third rising edge of its clock after its pin falls until
+the second or third rising edge after the pin rises.
+
+Each clock gate is enabled while its domain's internal reset is asserted, so
+that a stalled pipeline still resets.
+
+===================== ===================== =====================================
+Reset                 Minimum low time      What it clears
+===================== ===================== =====================================
+``core_rst_n``        4 ``core_clk`` cycles stage valid bits, counters, skid
+                                            buffer, working registers (to their
+                                            reset values), request synchronizer
+                                            and acknowledge
+``ring_rst_n``        4 ``ring_clk`` cycles ring node, shadow registers, request,
+                                            status bits and acknowledge
+                                            synchronizer
+===================== ===================== =====================================
+
+The minimum low time covers the synchronizer and one cycle of internal reset.
+Nothing else needs to drain, because every reset register of the domain is
+cleared in one cycle with its clock gate forced on. The transfer registers are
+the one exception: they are not reset, and their clock gates are not opened by
+the ring reset, so that they hold through it.
+
+A reset of one domain alone:
+
+* Core reset. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core
+  is in reset, and any stripe in flight is lost. The working registers return
+  to their reset values. A commit that the ring still holds as pending is
+  seen again after the reset and applied at the next start of frame; a commit
+  whose acknowledge was lost by the reset is applied again, with the same
+  transfer registers, which is harmless.
+* Ring reset. ``ring_out_valid`` is low and ring input is ignored while the
+  ring domain is in reset. The shadow registers return to their reset values,
+  and the request and the status bits are cleared. The transfer registers are
+  not reset, so a core copy that still sees the old request in the
+  synchronizer reads stable values. The core's working registers and any
+  stripe in flight are not affected.
+
+After reset the working registers hold their reset values, so the block can
+run a stripe without a commit.
+
+Clocks and clock gating
+=======================
+
+``core_clk`` (1.0 ns) clocks the pipeline and the core half of the
+configuration path. ``ring_clk`` (20 ns) is asynchronous to it and clocks the
+ring node and the shadow registers. Every crossing is a two-stage
+synchronizer of a level (request, acknowledge, reset) or data held stable
+under such a level (the transfer registers).
+
+Clock gates are instantiated in the RTL through ``dnr_clock_gate``
+(``ICGx4_ASAP7_75t_R`` or stronger), one for each register group of a stage,
+with at most 32 flip-flops behind a gate. The enable is the advance signal
+(or the group's own load condition) OR the domain's internal reset, and the
+test enable is ``scan_en``.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop in the final netlist. The RTL carries
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` (tied low), and the flow
+swaps each flip-flop for ``SDFHx1`` after the floorplan and stitches 16
+chains by location after global placement. Chains 0 to 14 hold the
+``core_clk`` domain and chain 15 the ``ring_clk`` domain. No chain ends on the
+first stage of a synchronizer. ``SDFHx1`` has only ``QN``, so each link
+inverts. In shift mode both clocks run at 100 MHz.
+
+Floorplan
+=========
+
+[Derived sizes, macro placement, pin sides and power grid: filled in with the
+floorplan scripts.]
+
+Timing budget
+=============
+
+[Stage budget at SS, port budgets and clock insertion budget: filled in with
+the constraints.]
