@@ -420,7 +420,10 @@ pins. Each passes a two-stage synchronizer of plain flip-flops in its own
 domain, and every other register is reset synchronously. Both clocks must run
 while either reset is asserted. The internal reset of a domain is asserted
 from the second or third rising edge of its clock after its pin falls until
-the second or third rising edge after the pin rises.
+the second or third rising edge after the pin rises. The port handshake
+outputs of the domain come from registers, so they fall one edge later: from
+the fourth rising edge after the pin falls at the latest, they stay low until
+at least the third rising edge after the pin rises.
 
 Each clock gate is enabled while its domain's internal reset is asserted, so
 that a stalled pipeline still resets.

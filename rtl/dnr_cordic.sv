@@ -1,0 +1,132 @@
+// CORDIC vectoring of one frequency's I and Q into a 10-bit phase.
+module dnr_cordic (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               advance,
+  input  logic               scan_en,
+  input  logic signed [11:0] in_i,
+  input  logic signed [11:0] in_q,
+  output logic        [9:0]  phase
+);
+
+  localparam logic [15:0] ANGLE [12] = '{
+    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
+    16'd163,  16'd81,   16'd41,   16'd20,   16'd10,  16'd5
+  };
+
+  // Register width of y after each pair of micro-rotations. These are the
+  // extremes over all 2^24 inputs (|y| <= 8192, 1977, 577, 149, 39), so the
+  // upper bits dropped here are copies of the sign.
+  localparam int Y_BITS [5] = '{14, 12, 11, 9, 7};
+
+  logic        [14:0] x_stage [2:7];   // never negative, below 19,100
+  logic signed [15:0] y_stage [2:7];
+  logic        [15:0] z_stage [2:7];
+
+  // STAGE 2: FOLD INTO THE RIGHT HALF-PLANE
+
+  logic               fold;
+  logic        [11:0] fold_x;   // 0 to 2048
+  logic signed [12:0] fold_y;
+  logic               fold_2;
+  logic        [11:0] fold_x_2;
+  logic signed [12:0] fold_y_2;
+
+  assign fold   = in_i[11];
+  assign fold_x = fold ? -in_i : in_i;
+  assign fold_y = fold ? -13'(in_q) : 13'(in_q);
+
+  dnr_pipe_reg #(.WIDTH(26)) u_stage2 (
+    .clk     (clk),
+    .reset   (reset),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({fold, fold_x, fold_y}),
+    .q       ({fold_2, fold_x_2, fold_y_2})
+  );
+
+  assign x_stage[2] = {1'b0, fold_x_2, 2'b00};
+  assign y_stage[2] = {fold_y_2[12], fold_y_2, 2'b00};
+  assign z_stage[2] = {fold_2, 15'd0};
+
+  // STAGES 3 TO 7: MICRO-ROTATIONS 0 TO 9
+
+  for (genvar p = 0; p < 5; p++) begin : gen_pair
+    localparam int FIRST  = 2 * p;
+    localparam int SECOND = 2 * p + 1;
+    localparam int WIDTH  = Y_BITS[p];
+    localparam int X_LOW  = (p == 4) ? 10 : 0;   // stage 8 only needs x >> 10
+
+    logic signed [15:0] x_in;
+    logic signed [15:0] y_in;
+    logic signed [15:0] x_in_shift;
+    logic signed [15:0] y_in_shift;
+    logic signed [15:0] x_mid;
+    logic signed [15:0] y_mid;
+    logic        [15:0] z_mid;
+    logic signed [15:0] x_mid_shift;
+    logic signed [15:0] y_mid_shift;
+    logic signed [15:0] x_out;
+    logic signed [15:0] y_out;
+    logic        [15:0] z_out;
+    logic     [14:X_LOW] x_q;
+    logic   [WIDTH-1:0] y_q;
+    logic        [15:0] z_q;
+
+    assign x_in = {1'b0, x_stage[p+2]};
+    assign y_in = y_stage[p+2];
+
+    assign x_in_shift = x_in >>> FIRST;
+    assign y_in_shift = y_in >>> FIRST;
+    assign x_mid = y_in[15] ? x_in - y_in_shift : x_in + y_in_shift;
+    assign y_mid = y_in[15] ? y_in + x_in_shift : y_in - x_in_shift;
+    assign z_mid = y_in[15] ? z_stage[p+2] - ANGLE[FIRST] : z_stage[p+2] + ANGLE[FIRST];
+
+    assign x_mid_shift = x_mid >>> SECOND;
+    assign y_mid_shift = y_mid >>> SECOND;
+    assign x_out = y_mid[15] ? x_mid - y_mid_shift : x_mid + y_mid_shift;
+    assign y_out = y_mid[15] ? y_mid + x_mid_shift : y_mid - x_mid_shift;
+    assign z_out = y_mid[15] ? z_mid - ANGLE[SECOND] : z_mid + ANGLE[SECOND];
+
+    dnr_pipe_reg #(.WIDTH(15 - X_LOW + WIDTH + 16)) u_stage (
+      .clk     (clk),
+      .reset   (reset),
+      .enable  (advance),
+      .scan_en (scan_en),
+      .d       ({x_out[14:X_LOW], y_out[WIDTH-1:0], z_out}),
+      .q       ({x_q, y_q, z_q})
+    );
+
+    assign x_stage[p+3] = 15'(x_q) << X_LOW;
+    assign y_stage[p+3] = 16'(signed'(y_q));
+    assign z_stage[p+3] = z_q;
+  end
+
+  // STAGE 8: MICRO-ROTATIONS 10 AND 11, ROUNDING
+
+  logic signed [15:0] x_last_shift;
+  logic signed [15:0] y_last;
+  logic        [15:0] z_ahead;    // rotation 11 turns forward
+  logic        [15:0] z_behind;   // rotation 11 turns back
+  logic         [9:0] phase_next;
+
+  assign x_last_shift = {1'b0, x_stage[7]} >>> 10;
+  assign y_last = y_stage[7][15] ? y_stage[7] + x_last_shift : y_stage[7] - x_last_shift;
+
+  // Both rotation angles and the rounding half are folded into one constant
+  // for each pair of directions, so z is added once and the late sign of y
+  // only selects.
+  assign z_ahead  = z_stage[7] + (y_stage[7][15] ? 16'd27 : 16'd47);
+  assign z_behind = z_stage[7] + (y_stage[7][15] ? 16'd17 : 16'd37);
+  assign phase_next = y_last[15] ? z_behind[15:6] : z_ahead[15:6];
+
+  dnr_pipe_reg #(.WIDTH(10)) u_stage8 (
+    .clk     (clk),
+    .reset   (reset),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       (phase_next),
+    .q       (phase)
+  );
+
+endmodule

@@ -1,0 +1,33 @@
+// Simulation model of the fakeram7_256x32 single-port SRAM macro.
+module fakeram7_256x32 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [31:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [31:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [31:0] memory [0:255];
+
+  // A write also reads the old word at its address, as the macro does.
+  // Read data is X after a cycle without access because the macro does not hold it.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
