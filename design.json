@@ -68,7 +68,9 @@
       "+test=backtoback",
       "+test=config",
       "+test=reset",
-      "+test=framing"
+      "+test=framing",
+      "+test=stalls +seed=3 +vec=workload",
+      "+test=stalls +seed=4 +vec=framing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,3 +29,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after the floorplan; the RTL holds scan_out low"
+
+[power]
+workload = "test=workload"
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"

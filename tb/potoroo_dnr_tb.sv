@@ -1,0 +1,1623 @@
+module potoroo_dnr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LATENCY = 24;
+  localparam logic [3:0] NODE = 4'hD;
+  localparam int IMAGE_SIZE = 128;  // every shadow register lies below 0x60
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_WIDTH = 8'h04;
+
+  // DUT
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        s_axis_tvalid = 1'b0;
+  wire         s_axis_tready;
+  logic [63:0] s_axis_tdata = '0;
+  logic        s_axis_tuser = 1'b0;
+  logic        s_axis_tlast = 1'b0;
+  wire         m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  wire  [47:0] m_axis_tdata;
+  wire         m_axis_tuser;
+  wire         m_axis_tlast;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  wire         ring_out_valid;
+  wire  [15:0] ring_out_data;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+
+  potoroo_dnr dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Only the five-tap build defines DNR_TAPS. Sign-off builds without it, so the design keeps its default.
+`ifdef DNR_TAPS
+  defparam dut.TAPS = `DNR_TAPS;
+`endif
+
+  // RUN SETTINGS
+  string  test_name = "workload";
+  string  cases_dir = "tests/cases";
+  string  vec_name = "";
+  int     seed = 1;
+  real    period_ns = 1.0;
+  real    core_half_ns = 0.5;
+  real    ring_half_ns = 10.0;
+  real    ring_phase_ns = 3.3;
+  int     taps = 9;
+  bit     stall_mode = 1'b0;
+  longint watchdog_cycles = 3_000_000;
+
+  // ERRORS
+  int    error_count = 0;
+  string error_queue[$];
+
+  function automatic void fail(string msg);
+    error_queue.push_back(msg);
+  endfunction
+
+  // The bench waits on clock edges and a few named events, never on expressions. The simulator
+  // evaluates every waited expression in every step, and that dominated the run time.
+  always @(posedge core_clk)
+    while (error_queue.size() > 0) begin
+      error_count++;
+      $display("BENCH FAIL at %0.1f ns: %s", $realtime, error_queue.pop_front());
+      if (error_count >= 10) begin
+        $display("BENCH FAIL: stopped after %0d errors", error_count);
+        $finish;
+      end
+    end
+
+  // RANDOM NUMBERS
+  longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return (limit == 0) ? 0 : int'(rng_state[47:16] % limit);
+  endfunction
+
+  // REGISTER MAP
+  function automatic logic [15:0] field_mask(int addr);
+    if (addr == 4) return 16'h01FF;
+    if (addr == 5) return 16'h03FF;
+    if (addr == 6) return 16'h0003;
+    if (addr == 7) return 16'h00FF;
+    if (addr == 8) return 16'h000F;
+    if (addr == 9) return 16'h00FF;
+    if (addr == 10) return 16'hFFFF;
+    if (addr >= 'h10 && addr <= 'h1F) return 16'h003F;
+    if (addr >= 'h20 && addr < 'h20 + taps) return 16'h003F;
+    if (addr >= 'h40 && addr <= 'h5F) return 16'h000F;
+    return 16'h0000;
+  endfunction
+
+  function automatic logic [15:0] reset_value(int addr);
+    int tap;
+    if (addr == 4) return 16'd511;
+    if (addr == 5) return 16'd959;
+    if (addr == 6) return 16'd3;
+    if (addr == 9) return 16'h0011;
+    if (addr == 10) return 16'hFFFF;
+    if (addr >= 'h10 && addr <= 'h1F) return 16'(63 - 4 * (addr - 'h10));
+    if (addr >= 'h20 && addr < 'h20 + taps) begin
+      tap = addr - 'h20;
+      if (taps == 5) return (tap == 2) ? 16'd63 : 16'd32;
+      if (tap == 4) return 16'd63;
+      return (tap % 2 == 1) ? 16'd32 : 16'd16;
+    end
+    return 16'h0000;
+  endfunction
+
+  // VECTORS
+  logic [63:0] pix_data[$];
+  bit          pix_user[$];
+  bit          pix_last[$];
+  longint      pix_cycle[$];
+  logic [47:0] res_data[$];
+  bit          res_user[$];
+  bit          res_last[$];
+  int          res_k[$];
+  bit          res_any[$];    // data unknown, framing and latency only
+  logic [7:0]  cfg_addr[$];
+  logic [15:0] cfg_data[$];
+
+  int    blk_number[$];
+  string blk_file[$];
+  int    blk_pix_first[$];
+  int    blk_pix_count[$];
+  int    blk_res_first[$];
+  int    blk_res_count[$];
+  int    blk_cfg_first[$];
+  int    blk_cfg_count[$];
+  bit    blk_commit[$];
+  int    blk_sof[$];
+  bit    blk_plain[$];      // one whole stripe that starts at its start of frame
+  int    blk_width[$];
+  int    blk_height[$];
+  bit    blk_left[$];
+  bit    blk_right[$];
+  bit    blk_main_live[$];
+  bit    blk_alt_live[$];
+  logic [15:0] image_store[$];   // working settings of each block
+  logic [15:0] shadow_store[$];  // shadow set after each block's writes
+
+  logic [15:0] model_shadow[IMAGE_SIZE];
+  logic [15:0] model_work[IMAGE_SIZE];
+
+  function automatic int ncols_of(int b);
+    return blk_width[b] - (blk_left[b] ? 0 : 1) - (blk_right[b] ? 0 : 1);
+  endfunction
+
+  function automatic logic [15:0] image_of(int b, int addr);
+    return image_store[b * IMAGE_SIZE + addr];
+  endfunction
+
+  function automatic logic [15:0] shadow_of(int b, int addr);
+    return shadow_store[b * IMAGE_SIZE + addr];
+  endfunction
+
+  function automatic string block_name(int b);
+    return $sformatf("%s stripe %0d", blk_file[b], blk_number[b]);
+  endfunction
+
+  function automatic void open_block(int number, string file);
+    blk_number.push_back(number);
+    blk_file.push_back(file);
+    blk_pix_first.push_back(pix_data.size());
+    blk_pix_count.push_back(0);
+    blk_res_first.push_back(res_data.size());
+    blk_res_count.push_back(0);
+    blk_cfg_first.push_back(cfg_addr.size());
+    blk_cfg_count.push_back(0);
+    blk_commit.push_back(1'b0);
+    blk_main_live.push_back(1'b1);
+    blk_alt_live.push_back(1'b1);
+  endfunction
+
+  function automatic void close_block();
+    int b = blk_number.size() - 1;
+    int w, h, sof;
+    for (int a = 0; a < IMAGE_SIZE; a++) begin
+      image_store.push_back(model_work[a]);
+      shadow_store.push_back(model_shadow[a]);
+    end
+    w = int'(model_work[4][8:0]) + 1;
+    h = int'(model_work[5][9:0]) + 1;
+    blk_width.push_back(w);
+    blk_height.push_back(h);
+    blk_left.push_back(model_work[6][0]);
+    blk_right.push_back(model_work[6][1]);
+    blk_pix_count[b] = pix_data.size() - blk_pix_first[b];
+    blk_res_count[b] = res_data.size() - blk_res_first[b];
+    blk_cfg_count[b] = cfg_addr.size() - blk_cfg_first[b];
+    sof = -1;
+    for (int i = 0; i < blk_pix_count[b] && sof < 0; i++)
+      if (pix_user[blk_pix_first[b] + i]) sof = i;
+    blk_sof.push_back(sof);
+    blk_plain.push_back(sof >= 0 && blk_pix_count[b] - sof == w * h && blk_res_count[b] == ncols_of(b) * h);
+    for (int i = 0; i < blk_res_count[b]; i++)
+      if (res_k[blk_res_first[b] + i] >= blk_pix_count[b] || res_k[blk_res_first[b] + i] < -1)
+        fail($sformatf("%s: result %0d names pixel %0d, outside the block",
+                       block_name(b), i, res_k[blk_res_first[b] + i]));
+  endfunction
+
+  function automatic void load_cases(string name);
+    int fd, n, line_number, in_block, user, last, k, number;
+    string line, word, path;
+    logic [63:0] value;
+    logic [7:0] addr;
+    logic [15:0] data;
+
+    path = {cases_dir, "/", name, ".vec"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    for (int a = 0; a < IMAGE_SIZE; a++) begin
+      model_shadow[a] = reset_value(a);
+      model_work[a] = reset_value(a);
+    end
+    in_block = 0;
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
+      n = $sscanf(line, "%s", word);
+      if (word == "stripe") begin
+        n = $sscanf(line, "%s %d", word, number);
+        // every block of the reset file expects both domains reset just before it
+        if (name == "reset")
+          for (int a = 0; a < IMAGE_SIZE; a++) begin
+            model_shadow[a] = reset_value(a);
+            model_work[a] = reset_value(a);
+          end
+        open_block(number, name);
+        in_block = 1;
+      end else if (!in_block) begin
+        fail($sformatf("%s line %0d: record outside a stripe block", path, line_number));
+      end else if (word == "cfg") begin
+        n = $sscanf(line, "%s %h %h", word, addr, data);
+        cfg_addr.push_back(addr);
+        cfg_data.push_back(data);
+        if (addr < IMAGE_SIZE) model_shadow[addr] = data & field_mask(addr);
+      end else if (word == "commit") begin
+        blk_commit[blk_commit.size() - 1] = 1'b1;
+        model_work = model_shadow;
+      end else if (word == "pix") begin
+        n = $sscanf(line, "%s %h %d %d", word, value, user, last);
+        pix_data.push_back(value);
+        pix_user.push_back(user != 0);
+        pix_last.push_back(last != 0);
+        pix_cycle.push_back(-1);
+      end else if (word == "res") begin
+        n = $sscanf(line, "%s %h %d %d %d", word, value, user, last, k);
+        if (n != 5) fail($sformatf("%s line %0d: short res record", path, line_number));
+        res_data.push_back(value[47:0]);
+        res_user.push_back(user != 0);
+        res_last.push_back(last != 0);
+        res_k.push_back(k);
+        res_any.push_back(1'b0);
+      end else if (word == "end") begin
+        close_block();
+        in_block = 0;
+      end else begin
+        fail($sformatf("%s line %0d: unknown record '%s'", path, line_number, word));
+      end
+    end
+    $fclose(fd);
+    if (in_block) fail($sformatf("%s: last stripe block has no end", path));
+    if (blk_number.size() == 0) fail($sformatf("%s holds no stripe block", path));
+  endfunction
+
+  // Three rows of a stripe at the reset values (512 x 960, both borders). No vector file runs
+  // the reset values, so only framing and latency of its results are known.
+  function automatic int add_reset_stripe();
+    int b = blk_number.size();
+    open_block(b, "reset values");
+    for (int y = 0; y < 3; y++)
+      for (int x = 0; x < 512; x++) begin
+        pix_data.push_back({random_below(32'hFFFF_FFFF), random_below(32'hFFFF_FFFF)});
+        pix_user.push_back(x == 0 && y == 0);
+        pix_last.push_back(x == 511);
+        pix_cycle.push_back(-1);
+      end
+    for (int y = 0; y < 2; y++)
+      for (int x = 0; x < 512; x++) begin
+        res_data.push_back('0);
+        res_user.push_back(x == 0 && y == 0);
+        res_last.push_back(x == 511);
+        res_k.push_back(x == 511 ? -1 : (y + 1) * 512 + x + 1);
+        res_any.push_back(1'b1);
+      end
+    for (int a = 0; a < IMAGE_SIZE; a++) begin
+      model_shadow[a] = reset_value(a);
+      model_work[a] = reset_value(a);
+    end
+    close_block();
+    return b;
+  endfunction
+
+  // CORE MONITOR STATE
+  longint cycle = 0;
+  int     core_low_edges = 0;
+  int     core_high_edges = 0;
+  int     core_last_low = 0;
+  bit     core_quiet = 1'b0;
+  bit     core_reset_acted = 1'b0;
+  longint s_hs_count = 0;
+  int     offer_index = -1;
+  bit     offer_taken = 1'b0;
+  event   accepted;
+  int     active_blk = -1;
+  longint last_ready_low = -1000;
+  longint last_out_idle = -1000;
+  longint last_progress = 0;
+  bit     held_valid = 1'b0;
+  logic [49:0] held_word = '0;
+
+  int     exp_res[$];
+  int     exp_alt[$];
+  int     exp_blk[$];
+
+  longint lat_count = 0;
+  int     lat_min = 1 << 30;
+  int     lat_max = 0;
+  longint lat_loose = 0;
+  longint border_count = 0;
+  longint border_timed = 0;
+  int     border_min = 1 << 30;
+  int     border_max = 0;
+  longint results_checked = 0;
+  longint results_unknown = 0;
+
+  realtime blk_start_ns[int];
+  realtime blk_end_ns[int];
+  int     seam_offset[int];     // image column of a seam stripe's column 0
+  int     seam_cover[int];
+
+  // SCHEDULED STALLS
+  longint stall_start[$];
+  longint stall_end[$];
+  bit     hold_ready_low = 1'b0;
+  int     random_stall_left = 0;
+
+  function automatic void schedule_stall(longint start, int length);
+    stall_start.push_back(start);
+    stall_end.push_back(start + length - 1);
+  endfunction
+
+  function automatic int stall_length();
+    int pick = random_below(8);
+    if (pick < 4) return 1;
+    if (pick < 6) return 2 + random_below(2);
+    return 4 + random_below(60);
+  endfunction
+
+  // Row ends and stripe ends get stalls spread over the next 27 cycles, so that every stage
+  // holds a replica, idle or flush slot during some stall.
+  function automatic void note_pixel_for_stalls(int p);
+    int b = active_blk;
+    int index, w;
+    if (!stall_mode || b < 0 || blk_sof[b] < 0) return;
+    index = p - blk_pix_first[b] - blk_sof[b];
+    w = blk_width[b];
+    if (index < 0) return;
+    if (index % w == w - 1 && random_below(2) == 0)
+      schedule_stall(cycle + 1 + random_below(27), stall_length());
+    if (index == w * blk_height[b] - 1)
+      for (int i = 0; i < 3; i++)
+        schedule_stall(cycle + 1 + random_below(w + 28), stall_length());
+  endfunction
+
+  function automatic bit stalled_at(longint at);
+    bit low = 1'b0;
+    while (stall_end.size() > 0 && stall_end[0] < at) begin
+      void'(stall_start.pop_front());
+      void'(stall_end.pop_front());
+    end
+    foreach (stall_start[i])
+      if (stall_start[i] <= at && at <= stall_end[i]) low = 1'b1;
+    if (random_stall_left > 0) begin
+      random_stall_left--;
+      low = 1'b1;
+    end else begin
+      case (random_below(1000)) inside
+        [0:19]:  low = 1'b1;
+        [20:24]: begin random_stall_left = 1 + random_below(3); low = 1'b1; end
+        [25:26]: begin random_stall_left = 20 + random_below(130); low = 1'b1; end
+        default: ;
+      endcase
+    end
+    return low;
+  endfunction
+
+  // RESULT CHECK
+  int exp_index[$];        // ordinal of the expected result in its block
+  int blk_alt_of[int];     // block whose results are the old-settings alternative
+
+  function automatic string place_text(int b, int i);
+    int ncols;
+    if (!blk_plain[b]) return $sformatf("result %0d", i);
+    ncols = ncols_of(b);
+    return $sformatf("result %0d (x %0d, y %0d)", i, (blk_left[b] ? 0 : 1) + i % ncols, i / ncols);
+  endfunction
+
+  function automatic bit result_matches(int r);
+    if (r < 0) return 1'b0;
+    if (m_axis_tuser !== res_user[r] || m_axis_tlast !== res_last[r]) return 1'b0;
+    return res_any[r] || m_axis_tdata === res_data[r];
+  endfunction
+
+  // Cycle of the replica or flush slot that completes a border window in a whole stripe, and
+  // of the last pixel before it. Without a stall in between the slot follows at a known distance.
+  function automatic longint border_slot_cycle(int b, int i, output longint anchor);
+    int w = blk_width[b], h = blk_height[b], ncols = ncols_of(b);
+    int x = (blk_left[b] ? 0 : 1) + i % ncols, y = i / ncols;
+    int first = blk_pix_first[b] + blk_sof[b];
+    anchor = -1;
+    if (!blk_plain[b]) return -1;
+    if (y < h - 1) begin
+      anchor = pix_cycle[first + (y + 1) * w + w - 1];
+      return anchor + 1;
+    end
+    anchor = pix_cycle[first + w * h - 1];
+    return anchor + 1 + ((blk_right[b] || w % 2 == 1) ? 1 : 0) + x + 1;
+  endfunction
+
+  function automatic void check_result();
+    int r, alt, b, i, k, latency, used, alt_count;
+    longint s_cycle, anchor;
+    bit clean, main_ok, alt_ok;
+    if (exp_res.size() == 0) begin
+      fail($sformatf("unexpected result %h user %0d last %0d (stale or extra)",
+                     m_axis_tdata, m_axis_tuser, m_axis_tlast));
+      return;
+    end
+    r = exp_res.pop_front();
+    alt = exp_alt.pop_front();
+    b = exp_blk.pop_front();
+    i = exp_index.pop_front();
+    blk_end_ns[b] = $realtime;
+    results_checked++;
+
+    main_ok = result_matches(r);
+    used = r;
+    if (!blk_alt_of.exists(b)) begin
+      if (!main_ok)
+        fail($sformatf("%s %s: expected %h user %0d last %0d, got %h user %0d last %0d",
+                       block_name(b), place_text(b, i), res_data[r], res_user[r], res_last[r],
+                       m_axis_tdata, m_axis_tuser, m_axis_tlast));
+    end else begin
+      // Both lists stay candidates until a result contradicts one of them.
+      alt_ok = result_matches(alt);
+      if (!main_ok) blk_main_live[b] = 1'b0;
+      if (!alt_ok) blk_alt_live[b] = 1'b0;
+      if (!main_ok && alt_ok) used = alt;
+      if (!blk_main_live[b] && !blk_alt_live[b]) begin
+        fail($sformatf("%s result %0d: got %h user %0d last %0d, which fits neither the new settings nor the old ones with the results before it",
+                       block_name(b), i, m_axis_tdata, m_axis_tuser, m_axis_tlast));
+        blk_main_live[b] = 1'b1;
+        blk_alt_live[b] = 1'b1;
+      end
+      alt_count = blk_res_count[blk_alt_of[b]];
+      if ((!blk_main_live[b] || i + 1 >= blk_res_count[b]) && (!blk_alt_live[b] || i + 1 >= alt_count))
+        while (exp_blk.size() > 0 && exp_blk[0] == b) begin
+          void'(exp_res.pop_front());
+          void'(exp_alt.pop_front());
+          void'(exp_blk.pop_front());
+          void'(exp_index.pop_front());
+        end
+    end
+    if (used < 0) return;
+    if (res_any[used]) results_unknown++;
+
+    // The skid buffer is known empty once the output has gone idle after the last low ready,
+    // and nothing stalls while ready stays high, so only then must the latency be exact.
+    clean = last_out_idle > last_ready_low + 2;
+    k = res_k[used];
+    if (k >= 0) begin
+      s_cycle = pix_cycle[blk_pix_first[b] + k];
+      if (s_cycle < 0) begin
+        fail($sformatf("%s %s arrived before pixel %0d was accepted", block_name(b), place_text(b, i), k));
+        return;
+      end
+      latency = int'(cycle - s_cycle);
+      if (clean && s_cycle - 2 > last_ready_low) begin
+        lat_count++;
+        if (latency < lat_min) lat_min = latency;
+        if (latency > lat_max) lat_max = latency;
+        if (latency != LATENCY)
+          fail($sformatf("%s %s: latency %0d cycles from pixel %0d, expected %0d",
+                         block_name(b), place_text(b, i), latency, k, LATENCY));
+      end else begin
+        lat_loose++;
+        if (latency < LATENCY)
+          fail($sformatf("%s %s: latency %0d cycles, below %0d", block_name(b), place_text(b, i), latency, LATENCY));
+      end
+    end else if (used == r) begin
+      border_count++;
+      s_cycle = border_slot_cycle(b, i, anchor);
+      if (anchor >= 0 && clean && anchor - 2 > last_ready_low) begin
+        latency = int'(cycle - s_cycle);
+        border_timed++;
+        if (latency < border_min) border_min = latency;
+        if (latency > border_max) border_max = latency;
+      end
+    end
+
+    if (seam_offset.exists(b))
+      seam_cover[(i / ncols_of(b)) * 4096 + seam_offset[b] + (blk_left[b] ? 0 : 1) + i % ncols_of(b)]++;
+  endfunction
+
+  // CORE MONITOR
+  // The internal reset takes two or three edges to assert and to release, so outputs are
+  // judged quiet from the fifth edge after the pin falls to the second edge after it rises.
+  always @(posedge core_clk) begin
+    cycle++;
+
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_low_edges > 0) core_last_low = core_low_edges;
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    core_quiet = (!core_rst_n && core_low_edges >= 5) ||
+                 (core_rst_n && core_last_low >= 4 && core_high_edges <= 2);
+    if (core_quiet) core_reset_acted = 1'b1;
+
+    if (core_quiet) begin
+      if (s_axis_tready) fail("s_axis_tready high while the core is in reset");
+      if (m_axis_tvalid) fail("m_axis_tvalid high while the core is in reset");
+    end else if (core_reset_acted) begin
+      if (core_rst_n && held_valid) begin
+        if (!m_axis_tvalid) fail("m_axis_tvalid fell before m_axis_tready");
+        else if ({m_axis_tdata, m_axis_tuser, m_axis_tlast} !== held_word)
+          fail($sformatf("m_axis word changed while waiting for ready: %h to %h",
+                         held_word, {m_axis_tdata, m_axis_tuser, m_axis_tlast}));
+      end
+
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (offer_taken || offer_index < 0) fail("bench offered one pixel twice");
+        else begin
+          pix_cycle[offer_index] = cycle;
+          if (offer_index == blk_pix_first[active_blk]) blk_start_ns[active_blk] = $realtime;
+          note_pixel_for_stalls(offer_index);
+        end
+        offer_taken = 1'b1;
+        -> accepted;
+        s_hs_count++;
+        last_progress = cycle;
+      end
+
+      if (m_axis_tvalid && m_axis_tready) begin
+        check_result();
+        last_progress = cycle;
+      end
+    end
+
+    held_valid = core_rst_n && m_axis_tvalid && !m_axis_tready;
+    held_word = {m_axis_tdata, m_axis_tuser, m_axis_tlast};
+    if (!m_axis_tready) last_ready_low = cycle;
+    if (!m_axis_tvalid) last_out_idle = cycle;
+
+    if (cycle > watchdog_cycles || cycle - last_progress > 40000) begin
+      $display("BENCH FAIL at %0.1f ns: watchdog, %0d cycles in all, %0d since the last handshake or ring flit",
+               $realtime, cycle, cycle - last_progress);
+      $finish;
+    end
+  end
+
+  // READY DRIVER
+  always @(negedge core_clk) begin
+    if (hold_ready_low) m_axis_tready <= 1'b0;
+    else if (stall_mode) m_axis_tready <= !stalled_at(cycle + 1);
+    else m_axis_tready <= 1'b1;
+  end
+
+  // RING MONITOR STATE
+  logic [15:0] shadow_mirror[256];
+  int     ring_low_edges = 0;
+  int     ring_high_edges = 0;
+  int     ring_last_low = 0;
+  bit     ring_quiet = 1'b0;
+  bit     ring_reset_acted = 1'b0;
+  bit     ring_expect_header = 1'b1;
+  logic [3:0] ring_node = '0;
+  logic [1:0] ring_op = '0;
+  logic [7:0] ring_addr = '0;
+  bit     forward_check = 1'b0;
+  bit     forward_valid = 1'b0;
+  logic [15:0] forward_data = '0;
+  bit     forward_response = 1'b0;
+  bit     forward_any = 1'b0;
+  logic [7:0] forward_addr = '0;
+  int     ring_resp_count = 0;
+  logic [15:0] ring_resp_data = '0;
+  longint ring_flits_sampled = 0;
+  event   ring_sampled;
+  longint ring_forwarded = 0;
+
+  function automatic logic [15:0] read_value(logic [7:0] addr);
+    if (addr == ADDR_ID) return 16'hD500 + 16'(taps);
+    if (field_mask(addr) != 0) return shadow_mirror[addr];
+    return 16'h0000;
+  endfunction
+
+  function automatic void mirror_reset();
+    for (int a = 0; a < 256; a++) shadow_mirror[a] = reset_value(a);
+  endfunction
+
+  // RING MONITOR
+  // Flits sampled while the pin is low or in the first two edges after it rises are ignored
+  // by the node. The third edge after the rise is its first working edge.
+  always @(posedge ring_clk) begin
+    bit in_reset;
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end else begin
+      if (ring_low_edges > 0) ring_last_low = ring_low_edges;
+      ring_low_edges = 0;
+      ring_high_edges++;
+    end
+    ring_quiet = (!ring_rst_n && ring_low_edges >= 5) ||
+                 (ring_rst_n && ring_last_low >= 4 && ring_high_edges <= 2);
+    if (ring_quiet) ring_reset_acted = 1'b1;
+    in_reset = !ring_rst_n || (ring_last_low >= 3 && ring_high_edges <= 2);
+
+    if (ring_quiet && ring_out_valid) fail("ring_out_valid high while the ring node is in reset");
+
+    // forwarded flit
+    if (forward_check && ring_rst_n) begin
+      if (ring_out_valid !== forward_valid)
+        fail($sformatf("ring_out_valid %0d, expected %0d one ring cycle after the input flit",
+                       ring_out_valid, forward_valid));
+      else if (forward_valid && !forward_any && ring_out_data !== forward_data)
+        fail($sformatf("ring_out_data %h, expected %h%s", ring_out_data, forward_data,
+                       forward_response ? $sformatf(" (read response, address %h)", forward_addr) : ""));
+      if (forward_valid) ring_forwarded++;
+      if (forward_response) begin
+        if (forward_any && ring_out_data[15:2] != 0)
+          fail($sformatf("STATUS reads %h, bits above 1 set", ring_out_data));
+        ring_resp_data = ring_out_data;
+        ring_resp_count++;
+        -> ring_sampled;
+      end
+    end
+
+    // input flit
+    forward_check = 1'b0;
+    forward_response = 1'b0;
+    forward_any = 1'b0;
+    if (in_reset || !ring_reset_acted) begin
+      ring_expect_header = 1'b1;
+    end else begin
+      forward_check = 1'b1;
+      forward_valid = ring_in_valid;
+      forward_data = ring_in_data;
+      if (ring_in_valid) begin
+        ring_flits_sampled++;
+        -> ring_sampled;
+        last_progress = cycle;
+        if (ring_expect_header) begin
+          ring_node = ring_in_data[15:12];
+          ring_op = ring_in_data[11:10];
+          ring_addr = ring_in_data[7:0];
+          if (ring_node == NODE && ring_op == 2'd0) forward_data[11:10] = 2'd2;
+          ring_expect_header = 1'b0;
+        end else begin
+          ring_expect_header = 1'b1;
+          if (ring_node == NODE && ring_op == 2'd0) begin
+            forward_response = 1'b1;
+            forward_addr = ring_addr;
+            forward_any = (ring_addr == ADDR_STATUS);
+            forward_data = read_value(ring_addr);
+          end
+          if (ring_node == NODE && ring_op == 2'd1 && field_mask(ring_addr) != 0)
+            shadow_mirror[ring_addr] = ring_in_data & field_mask(ring_addr);
+        end
+      end
+    end
+  end
+
+  // RING AGENT
+  // One process owns ring_in and carries out the accesses one at a time.
+  typedef enum logic [2:0] {RING_PACKET, RING_READ, RING_POLL, RING_COMMIT, RING_CONFIG, RING_SET} ring_kind_t;
+  typedef struct packed {
+    ring_kind_t  kind;
+    logic [15:0] head;
+    logic [15:0] data;
+    logic [7:0]  gap;
+    logic [31:0] arg;
+  } ring_command_t;
+
+  logic [16:0]   ring_queue[$];
+  ring_command_t ring_commands[$];
+  string         ring_reasons[$];
+  longint        ring_issued = 0;
+  longint        ring_done = 0;
+  event          ring_requested;
+  event          ring_finished;
+  logic [15:0]   ring_result = '0;
+
+  always @(negedge ring_clk) begin
+    logic [16:0] flit;
+    if (ring_queue.size() > 0) begin
+      flit = ring_queue.pop_front();
+      ring_in_valid <= flit[16];
+      ring_in_data <= flit[15:0];
+    end else begin
+      ring_in_valid <= 1'b0;
+    end
+  end
+
+  function automatic logic [15:0] header(logic [3:0] node, logic [1:0] op, logic [7:0] addr);
+    return {node, op, 2'b00, addr};
+  endfunction
+
+  // The wanted value of a register in a RING_SET command: arg 0 gives the reset values,
+  // 1 + 2b the shadow set after block b, 2 + 2b its working set.
+  function automatic logic [15:0] wanted_value(int arg, int addr);
+    if (arg == 0) return reset_value(addr);
+    if (arg % 2 == 1) return shadow_of((arg - 1) / 2, addr);
+    return image_of((arg - 2) / 2, addr);
+  endfunction
+
+  // Flits are queued while ring_clk is high and driven from the next falling edge, so the data
+  // flit is sampled one and a half ring cycles after that edge.
+  event ring_pushed;
+
+  task automatic agent_packet(logic [15:0] head, logic [15:0] data, int gap, bit read, output logic [15:0] response);
+    int start;
+    longint target;
+    if (!ring_clk) @(posedge ring_clk);
+    while (ring_queue.size() != 0) @(posedge ring_clk);
+    start = ring_resp_count;
+    target = ring_flits_sampled + 2;
+    ring_queue.push_back({1'b1, head});
+    repeat (gap) ring_queue.push_back({1'b0, 16'h0000});
+    ring_queue.push_back({1'b1, data});
+    -> ring_pushed;
+    while (ring_flits_sampled < target && ring_rst_n) @(ring_sampled or negedge ring_rst_n);
+    response = '0;
+    if (read) begin
+      repeat (4) if (ring_resp_count == start) @(ring_sampled or posedge ring_clk);
+      if (ring_resp_count == start) fail($sformatf("no read response to header %h", head));
+      response = ring_resp_data;
+    end
+  endtask
+
+  initial begin : ring_agent
+    ring_command_t command;
+    string why;
+    logic [15:0] status, unused, value;
+    int polls, b;
+    forever begin
+      while (ring_commands.size() == 0) @(ring_requested);
+      command = ring_commands.pop_front();
+      why = ring_reasons.pop_front();
+      status = '0;
+      case (command.kind)
+        RING_PACKET: agent_packet(command.head, command.data, int'(command.gap), 1'b0, unused);
+        RING_READ:   agent_packet(command.head, 16'h0000, 0, 1'b1, status);
+        RING_CONFIG: begin
+          b = int'(command.arg);
+          for (int c = 0; c < blk_cfg_count[b]; c++)
+            agent_packet(header(NODE, 2'd1, cfg_addr[blk_cfg_first[b] + c]), cfg_data[blk_cfg_first[b] + c],
+                         c % 3 == 2 ? 1 : 0, 1'b0, unused);
+        end
+        RING_SET:
+          for (int a = 0; a < IMAGE_SIZE; a++) begin
+            value = wanted_value(int'(command.arg), a);
+            if (field_mask(a) != 0 && shadow_mirror[a] !== value)
+              agent_packet(header(NODE, 2'd1, 8'(a)), value, 0, 1'b0, unused);
+          end
+        default: ;
+      endcase
+      if (command.kind == RING_COMMIT) agent_packet(header(NODE, 2'd1, ADDR_CONTROL), 16'h0001, 0, 1'b0, unused);
+      if (command.kind == RING_POLL || command.kind == RING_COMMIT) begin
+        polls = 0;
+        do begin
+          agent_packet(header(NODE, 2'd0, ADDR_STATUS), 16'h0000, 0, 1'b1, status);
+          polls++;
+        end while (status[0] && polls < 60);
+        if (status[0]) fail($sformatf("%s: STATUS still pending after %0d reads", why, polls));
+        if (command.kind == RING_COMMIT && status[1])
+          fail($sformatf("%s: commit_error set by a commit that should be taken", why));
+      end
+      ring_result = status;
+      ring_done++;
+      -> ring_finished;
+    end
+  end
+
+  task automatic ring_call(ring_kind_t kind, logic [15:0] head, logic [15:0] data, int gap, int arg,
+                           string why, output logic [15:0] result);
+    longint ticket;
+    ring_commands.push_back({kind, head, data, 8'(gap), 32'(arg)});
+    ring_reasons.push_back(why);
+    ring_issued++;
+    ticket = ring_issued;
+    -> ring_requested;
+    while (ring_done < ticket) @(ring_finished);
+    result = ring_result;
+  endtask
+
+  task automatic ring_write(logic [7:0] addr, logic [15:0] data, int gap = 0);
+    logic [15:0] unused;
+    ring_call(RING_PACKET, header(NODE, 2'd1, addr), data, gap, 0, "", unused);
+  endtask
+
+  task automatic ring_read(logic [7:0] addr, output logic [15:0] data);
+    ring_call(RING_READ, header(NODE, 2'd0, addr), 16'h0000, 0, 0, "", data);
+  endtask
+
+  task automatic expect_register(logic [7:0] addr, logic [15:0] expected, string why);
+    logic [15:0] got;
+    ring_call(RING_READ, header(NODE, 2'd0, addr), 16'h0000, 0, 0, why, got);
+    if (got !== expected) fail($sformatf("%s: register %h reads %h, expected %h", why, addr, got, expected));
+  endtask
+
+  // Reads STATUS until pending is clear and returns the last value.
+  task automatic wait_not_pending(string why, output logic [15:0] status);
+    ring_call(RING_POLL, 16'h0000, 16'h0000, 0, 0, why, status);
+  endtask
+
+  task automatic commit_and_wait(string why);
+    logic [15:0] unused;
+    ring_call(RING_COMMIT, 16'h0000, 16'h0000, 0, 0, why, unused);
+  endtask
+
+  // Writes every register whose shadow value differs from the wanted set.
+  task automatic write_shadow_set(int b, bit working);
+    logic [15:0] unused;
+    ring_call(RING_SET, 16'h0000, 16'h0000, 0, working ? 2 + 2 * b : 1 + 2 * b, "", unused);
+  endtask
+
+  task automatic apply_image(int b, string why);
+    logic [15:0] unused;
+    ring_call(RING_SET, 16'h0000, 16'h0000, 0, 2 + 2 * b, why, unused);
+    ring_call(RING_POLL, 16'h0000, 16'h0000, 0, 0, why, unused);
+    ring_call(RING_COMMIT, 16'h0000, 16'h0000, 0, 0, why, unused);
+  endtask
+
+  task automatic configure_block(int b);
+    logic [15:0] unused;
+    ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, b, "", unused);
+    if (blk_commit[b]) ring_call(RING_COMMIT, 16'h0000, 16'h0000, 0, 0, block_name(b), unused);
+  endtask
+
+  // STREAM AGENT
+  // One process owns s_axis. It lowers tvalid whenever no pixel is queued.
+  int     stream_cmd_blk[$];
+  int     stream_cmd_from[$];
+  int     stream_cmd_count[$];
+  longint stream_issued = 0;
+  longint stream_done = 0;
+  event   stream_finished;
+
+  initial begin : stream_agent
+    int b, from, count, p, gap;
+    @(negedge core_clk);
+    forever begin
+      if (stream_cmd_blk.size() == 0) begin
+        s_axis_tvalid = 1'b0;
+        offer_index = -1;
+        @(negedge core_clk);
+      end else begin
+        b = stream_cmd_blk.pop_front();
+        from = stream_cmd_from.pop_front();
+        count = stream_cmd_count.pop_front();
+        active_blk = b;
+        for (int i = from; i < from + count; i++) begin
+          p = blk_pix_first[b] + i;
+          gap = 0;
+          if (stall_mode) begin
+            if (random_below(20) == 0) gap = 1 + random_below(4);
+            if (pix_last[p] && random_below(4) == 0) gap = 1 + random_below(3);
+          end
+          repeat (gap) begin
+            s_axis_tvalid = 1'b0;
+            @(negedge core_clk);
+          end
+          s_axis_tvalid = 1'b1;
+          s_axis_tdata = pix_data[p];
+          s_axis_tuser = pix_user[p];
+          s_axis_tlast = pix_last[p];
+          offer_index = p;
+          offer_taken = 1'b0;
+          while (!offer_taken) @(accepted);
+          @(negedge core_clk);
+        end
+        stream_done++;
+        -> stream_finished;
+      end
+    end
+  end
+
+  function automatic void queue_pixels(int b, int from, int count);
+    stream_cmd_blk.push_back(b);
+    stream_cmd_from.push_back(from);
+    stream_cmd_count.push_back(count);
+    stream_issued++;
+  endfunction
+
+  task automatic send_pixels(int b, int from, int count);
+    longint ticket;
+    queue_pixels(b, from, count);
+    ticket = stream_issued;
+    while (stream_done < ticket) @(stream_finished);
+  endtask
+
+  // EXPECTED RESULTS
+  // With an alternative, entry i holds result i of both lists (-1 past the end of one).
+  function automatic void expect_block(int b, int alt);
+    int count = blk_res_count[b];
+    blk_main_live[b] = 1'b1;
+    blk_alt_live[b] = (alt >= 0);
+    if (alt >= 0) blk_alt_of[b] = alt;
+    else blk_alt_of.delete(b);
+    for (int i = 0; i < blk_pix_count[b]; i++) pix_cycle[blk_pix_first[b] + i] = -1;
+    if (alt >= 0 && blk_res_count[alt] > count) count = blk_res_count[alt];
+    for (int i = 0; i < count; i++) begin
+      exp_res.push_back(i < blk_res_count[b] ? blk_res_first[b] + i : -1);
+      exp_alt.push_back(alt >= 0 && i < blk_res_count[alt] ? blk_res_first[alt] + i : -1);
+      exp_blk.push_back(b);
+      exp_index.push_back(i);
+    end
+  endfunction
+
+  function automatic void drop_expected();
+    exp_res.delete();
+    exp_alt.delete();
+    exp_blk.delete();
+    exp_index.delete();
+  endfunction
+
+  task automatic wait_results(string why);
+    longint start = cycle;
+    int limit = 4000;
+    if (exp_blk.size() > 0) limit += 30 * (blk_width[exp_blk[$]] + 40);
+    while (exp_res.size() > 0 && cycle - start < limit) @(posedge core_clk);
+    if (exp_res.size() > 0) begin
+      fail($sformatf("%s: %0d results missing, the next is %s %s", why, exp_res.size(),
+                     block_name(exp_blk[0]), place_text(exp_blk[0], exp_index[0])));
+      drop_expected();
+    end
+  endtask
+
+  // PLAIN RUNS
+  // Each block is configured as its vector file says, with the core idle, and then streamed.
+  task automatic run_blocks(int first, int last);
+    for (int b = first; b <= last; b++) begin
+      if (blk_cfg_count[b] > 0 || blk_commit[b]) begin
+        wait_results({block_name(b), ", before its configuration"});
+        configure_block(b);
+      end
+      expect_block(b, -1);
+      send_pixels(b, 0, blk_pix_count[b]);
+    end
+    wait_results("end of file");
+  endtask
+
+  // Every vector file starts from the reset values.
+  task automatic restore_reset_values();
+    logic [15:0] unused;
+    ring_call(RING_SET, 16'h0000, 16'h0000, 0, 0, "reset values", unused);
+    ring_call(RING_POLL, 16'h0000, 16'h0000, 0, 0, "reset values", unused);
+    ring_call(RING_COMMIT, 16'h0000, 16'h0000, 0, 0, "reset values", unused);
+  endtask
+
+  int file_first[$];
+  int file_last[$];
+
+  task automatic run_files();
+    foreach (file_first[f]) begin
+      if (f > 0) restore_reset_values();
+      run_blocks(file_first[f], file_last[f]);
+    end
+  endtask
+
+  // BACK TO BACK
+  // The next stripe is configured and committed over the ring while the current one streams,
+  // and its start of frame waits with tvalid high through the flush and drain.
+  bit      b2b_committed[int];
+  realtime b2b_commit_time[int];
+  int      b2b_early = 0;
+  int      b2b_late = 0;
+  longint  b2b_gap_min = 1 << 30;
+  longint  b2b_gap_max = 0;
+
+  task automatic b2b_ring(int last);
+    logic [15:0] status;
+    for (int b = 1; b <= last; b++) begin
+      if (blk_cfg_count[b] > 0 || blk_commit[b]) begin
+        ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, b, "", status);
+        if (blk_commit[b]) begin
+          wait_not_pending(block_name(b), status);
+          ring_write(ADDR_CONTROL, 16'h0001);
+        end
+      end
+      b2b_commit_time[b] = $realtime;
+      b2b_committed[b] = 1'b1;
+    end
+  endtask
+
+  task automatic b2b_stream(int last);
+    longint gap;
+    for (int b = 0; b <= last; b++) begin
+      if (b > 0) begin
+        if (b2b_committed.exists(b)) b2b_early++;
+        else b2b_late++;
+        while (!b2b_committed.exists(b)) @(posedge core_clk);
+        // A commit written just now must first pass the request synchronizer.
+        while ($realtime < b2b_commit_time[b] + 8 * period_ns) @(negedge core_clk);
+      end
+      expect_block(b, -1);
+      send_pixels(b, 0, blk_pix_count[b]);
+      if (b > 0 && blk_sof[b] >= 0) begin
+        gap = pix_cycle[blk_pix_first[b] + blk_sof[b]] - pix_cycle[blk_pix_first[b] - 1];
+        if (gap < b2b_gap_min) b2b_gap_min = gap;
+        if (gap > b2b_gap_max) b2b_gap_max = gap;
+      end
+    end
+  endtask
+
+  task automatic run_backtoback();
+    int last = file_last[0];
+    if (last < 1) return;
+    configure_block(0);
+    fork
+      b2b_ring(last);
+      b2b_stream(last);
+    join
+    wait_results("end of run");
+    $display("backtoback: %0d starts of frame waited at the drain, %0d waited for the ring, last pixel to next start %0d to %0d cycles",
+             b2b_early, b2b_late, b2b_gap_min, b2b_gap_max);
+  endtask
+
+  // CONFIGURATION BURSTS
+  typedef enum int {BEFORE, INSIDE, RACY, REFUSED, AFTER} config_mode_t;
+  int racy_offsets[11] = '{-4, 0, 2, 1, 3, -1, 4, -2, 6, 5, 8};
+  int racy_runs = 0;
+  int racy_old = 0;
+  int refused_runs = 0;
+  int inside_runs = 0;
+  int after_runs = 0;
+
+  function automatic bit same_pixels(int a, int b);
+    if (blk_pix_count[a] != blk_pix_count[b] || blk_sof[b] != 0) return 1'b0;
+    for (int i = 0; i < blk_pix_count[a]; i++)
+      if (pix_data[blk_pix_first[a] + i] !== pix_data[blk_pix_first[b] + i] ||
+          pix_user[blk_pix_first[a] + i] != pix_user[blk_pix_first[b] + i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Packets that the node must pass on unchanged or ignore.
+  task automatic ring_extras();
+    logic [15:0] width, value, unused;
+    logic [7:0] unmapped[8] = '{8'h01, 8'h03, 8'h0B, 8'h0C, 8'h0F, 8'h3F, 8'h60, 8'hFF};
+    ring_read(ADDR_WIDTH, width);
+    ring_call(RING_PACKET, header(4'hC, 2'd1, ADDR_WIDTH), 16'h0055, 0, 0, "", unused);
+    ring_call(RING_PACKET, header(4'hC, 2'd0, ADDR_WIDTH), 16'h1234, 1, 0, "", unused);
+    ring_call(RING_PACKET, header(NODE, 2'd2, ADDR_WIDTH), 16'h4321, 0, 0, "", unused);
+    ring_call(RING_PACKET, header(NODE, 2'd3, ADDR_WIDTH), 16'h0077, 2, 0, "", unused);
+    expect_register(ADDR_WIDTH, width, "after packets for another node, a response and op 3");
+    ring_write(ADDR_ID, 16'h0000);
+    expect_register(ADDR_ID, 16'hD500 + 16'(taps), "after a write to ID");
+    ring_write(8'h0C, 16'hFFFF, 1);
+    foreach (unmapped[i]) expect_register(unmapped[i], 16'h0000, "unmapped or write-only address");
+    ring_write(ADDR_WIDTH, 16'hFE00 | width, 2);
+    expect_register(ADDR_WIDTH, width, "bits above the field");
+    for (int a = 0; a < IMAGE_SIZE; a++)
+      if (field_mask(a) != 0) ring_read(8'(a), value);
+  endtask
+
+  // A second commit while the first is pending, with the older settings in the shadow set.
+  task automatic refused_commit(int b, int old);
+    logic [15:0] status;
+    ring_write(ADDR_CONTROL, 16'h0001);
+    write_shadow_set(old, 1'b1);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    ring_read(ADDR_STATUS, status);
+    if (status !== 16'h0003)
+      fail($sformatf("%s: STATUS %h after a commit while one was pending, expected 0003", block_name(b), status));
+    ring_write(ADDR_STATUS, 16'h0002);
+    ring_read(ADDR_STATUS, status);
+    if (status !== 16'h0001)
+      fail($sformatf("%s: STATUS %h after clearing commit_error, expected 0001", block_name(b), status));
+    write_shadow_set(b, 1'b0);
+    refused_runs++;
+  endtask
+
+  task automatic send_with_hook(int b, int next, config_mode_t next_mode);
+    int half = blk_pix_count[b] / 2;
+    logic [15:0] unused;
+    if (next_mode == INSIDE || next_mode == REFUSED) begin
+      // The stream pauses mid-stripe, so the commit is surely written while the core is busy.
+      send_pixels(b, 0, half);
+      ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, next, "", unused);
+      if (next_mode == REFUSED) refused_commit(next, b);
+      else begin
+        ring_write(ADDR_CONTROL, 16'h0001);
+        inside_runs++;
+      end
+      send_pixels(b, half, blk_pix_count[b] - half);
+    end else if (next_mode == AFTER) begin
+      // shadow writes of the next set from just before this start of frame into the stripe
+      fork
+        ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, next, "", unused);
+        begin
+          repeat (15) @(negedge core_clk);
+          send_pixels(b, 0, blk_pix_count[b]);
+        end
+      join
+      after_runs++;
+    end else begin
+      send_pixels(b, 0, blk_pix_count[b]);
+    end
+  endtask
+
+  // The commit of block b lands a few cycles before or after its start of frame, so either
+  // the new settings or those of block old (same pixels) are right for the whole stripe.
+  task automatic racy_start(int b, int old, int offset);
+    realtime target;
+    logic [15:0] status;
+    wait_results({block_name(old), ", before a commit at the start of frame"});
+    write_shadow_set(b, 1'b1);
+    wait_not_pending(block_name(b), status);
+    expect_block(b, old);
+    fork
+      ring_write(ADDR_CONTROL, 16'h0001);
+      begin
+        @(ring_pushed);
+        @(negedge ring_clk);
+        target = $realtime + 3 * ring_half_ns + offset * period_ns;
+        while ($realtime < target - period_ns / 2) @(negedge core_clk);
+        send_pixels(b, 0, blk_pix_count[b]);
+      end
+    join
+    wait_results(block_name(b));
+    if (!blk_main_live[b]) racy_old++;
+    racy_runs++;
+    $display("config: %s, start of frame %0d cycles after the commit, ran with the %s settings",
+             block_name(b), offset, blk_main_live[b] ? "new" : "old");
+    wait_not_pending(block_name(b), status);
+    if (status[1]) fail($sformatf("%s: commit_error set", block_name(b)));
+  endtask
+
+  task automatic run_config();
+    config_mode_t mode[$];
+    config_mode_t pick;
+    logic [15:0] status;
+    int n = file_last[0] + 1;
+    int next;
+    if (n < 2) begin
+      fail("config needs at least two stripe blocks");
+      return;
+    end
+    for (int b = 0; b < n; b++) begin
+      pick = config_mode_t'((b + 4) % 5);
+      if (b == 0 || blk_cfg_count[b] == 0 || !blk_commit[b]) pick = BEFORE;
+      if (pick == RACY && !same_pixels(b - 1, b)) pick = BEFORE;
+      mode.push_back(pick);
+    end
+    mode.push_back(BEFORE);
+
+    configure_block(0);
+    ring_extras();
+    write_shadow_set(0, 1'b0);
+    for (int b = 0; b < n; b++) begin
+      next = b + 1;
+      if (mode[b] == RACY) begin
+        foreach (racy_offsets[i]) begin
+          if (i > 0) apply_image(b - 1, {block_name(b - 1), " again"});
+          racy_start(b, b - 1, racy_offsets[i]);
+        end
+        write_shadow_set(b, 1'b0);
+        if (mode[next] == BEFORE) continue;
+      end else if (mode[b] == BEFORE || mode[b] == AFTER) begin
+        wait_results({block_name(b), ", before its configuration"});
+        configure_block(b);
+        for (int c = 0; c < blk_cfg_count[b]; c++) ring_read(cfg_addr[blk_cfg_first[b] + c], status);
+      end
+      expect_block(b, -1);
+      send_with_hook(b, next, mode[next]);
+    end
+    wait_results("end of run");
+    wait_not_pending("end of run", status);
+    if (status !== 16'h0000) fail($sformatf("STATUS %h at the end of the run", status));
+    if (racy_runs == 0) fail("config: no stripe pair allowed a commit at the start of frame");
+    if (refused_runs == 0) fail("config: no refused commit was exercised");
+    $display("config: %0d commits at the start of frame (%0d took the old settings), %0d inside a stripe, %0d refused, %0d bursts across a start of frame",
+             racy_runs, racy_old, inside_runs, refused_runs, after_runs);
+  endtask
+
+  // RESETS
+  longint core_rise_cycle = 0;
+  int     first_sof_max = 0;
+
+  // Pin low for exactly low_cycles core periods. Ready is held low from lead cycles before, so
+  // the skid buffer is full and the pipeline stalled when the reset comes. A start of frame
+  // offered from inside the reset meets the first cycle that s_axis_tready is high.
+  task automatic core_reset_pulse(int low_cycles, int sof_block, int lead = 30);
+    hold_ready_low = 1'b1;
+    repeat (lead) @(negedge core_clk);
+    #(0.1 * period_ns * 1ns);
+    core_rst_n = 1'b0;
+    drop_expected();
+    fork
+      begin
+        #(low_cycles * period_ns * 1ns);
+        core_rst_n = 1'b1;
+        core_rise_cycle = cycle;
+      end
+      if (sof_block >= 0) begin
+        repeat (4) @(posedge core_clk);
+        expect_block(sof_block, -1);
+        queue_pixels(sof_block, 0, blk_pix_count[sof_block]);
+      end
+    join
+    repeat (4) @(posedge core_clk);
+    hold_ready_low = 1'b0;
+  endtask
+
+  // Ring pin low for exactly four ring periods. A write sampled inside the reset must be
+  // ignored, and a read whose header meets the first working edge must be answered.
+  task automatic ring_reset_pulse(bit first_read);
+    while (ring_queue.size() != 0) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #1ns;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(8 * ring_half_ns * 1ns);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge ring_clk);
+        #1ns;
+        ring_queue.push_back({1'b1, header(NODE, 2'd1, ADDR_WIDTH)});
+        ring_queue.push_back({1'b1, 16'h00AA});
+      end
+    join
+    mirror_reset();
+    if (first_read) begin
+      repeat (2) @(posedge ring_clk);
+      expect_register(ADDR_WIDTH, 16'd511, "first ring cycle after reset");
+    end
+  endtask
+
+  task automatic both_reset_pulse(int sof_block);
+    hold_ready_low = 1'b1;
+    repeat (30) @(negedge core_clk);
+    while (ring_queue.size() != 0) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #1ns;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    drop_expected();
+    fork
+      begin
+        #(4 * period_ns * 1ns);
+        core_rst_n = 1'b1;
+        core_rise_cycle = cycle;
+      end
+      begin
+        #(8 * ring_half_ns * 1ns);
+        ring_rst_n = 1'b1;
+        mirror_reset();
+        repeat (2) @(posedge ring_clk);
+        expect_register(ADDR_WIDTH, 16'd511, "first ring cycle after both resets");
+      end
+      begin
+        repeat (4) @(posedge core_clk);
+        expect_block(sof_block, -1);
+        queue_pixels(sof_block, 0, blk_pix_count[sof_block]);
+      end
+    join
+    hold_ready_low = 1'b0;
+  endtask
+
+  task automatic finish_reset_stripe(int b, string why);
+    while (stream_done < stream_issued) @(stream_finished);
+    if (pix_cycle[blk_pix_first[b]] - core_rise_cycle > first_sof_max)
+      first_sof_max = int'(pix_cycle[blk_pix_first[b]] - core_rise_cycle);
+    wait_results(why);
+  endtask
+
+  task automatic run_plain(int b, string why);
+    apply_image(b, why);
+    expect_block(b, -1);
+    send_pixels(b, 0, blk_pix_count[b]);
+    wait_results(why);
+  endtask
+
+  task automatic stream_and_check(int b, string why);
+    expect_block(b, -1);
+    send_pixels(b, 0, blk_pix_count[b]);
+    wait_results(why);
+  endtask
+
+  task automatic commit_only(int b, string why);
+    logic [15:0] status;
+    write_shadow_set(b, 1'b1);
+    wait_not_pending(why, status);
+    ring_write(ADDR_CONTROL, 16'h0001);
+  endtask
+
+  // Where a stripe is cut by a reset: past half of row 1, so that windows are in flight.
+  function automatic int cut_point(int b);
+    int cut = blk_width[b] + blk_width[b] / 2 + 2;
+    if (cut < blk_pix_count[b] / 2) cut = blk_pix_count[b] / 2;
+    if (cut > blk_pix_count[b] - 1) cut = blk_pix_count[b] - 1;
+    return cut;
+  endfunction
+
+  task automatic run_reset();
+    int plain[$];
+    int n, b, defaults, half, big;
+    logic [15:0] status;
+    int core_offsets[22] = '{0, 1, 2, 3, 4, 5, 6, 8, 11, 16, 20, 24, 30, 36, 42, 48, 54, 60, 66, 72, 84, 96};
+    big = -1;
+    for (int i = 0; i <= file_last[0]; i++)
+      if (blk_plain[i] && blk_sof[i] == 0) begin
+        plain.push_back(i);
+        if (blk_height[i] >= 2 && (big < 0 || blk_pix_count[i] > blk_pix_count[big])) big = i;
+      end
+    if (plain.size() < 2 || big < 0) begin
+      fail("reset needs two whole stripes that start with their start of frame, one of two rows or more");
+      return;
+    end
+    n = plain.size();
+
+    // core reset in mid-traffic, start of frame in the first cycle after it
+    run_plain(plain[0], "reset: first stripe");
+    apply_image(big, "reset: core reset stripe");
+    expect_block(big, -1);
+    send_pixels(big, 0, cut_point(big));
+    defaults = add_reset_stripe();
+    core_reset_pulse(4, defaults);
+    finish_reset_stripe(defaults, "core reset");
+
+    // a second core reset ends the stripe at the reset values
+    core_reset_pulse(4, -1);
+    run_plain(big, "reset: after two core resets");
+
+    // ring reset in mid-traffic, the stripe carries on
+    apply_image(big, "reset: ring reset stripe");
+    expect_block(big, -1);
+    half = cut_point(big);
+    send_pixels(big, 0, half);
+    hold_ready_low = 1'b1;
+    ring_reset_pulse(1'b1);
+    hold_ready_low = 1'b0;
+    send_pixels(big, half, blk_pix_count[big] - half);
+    wait_results("ring reset in mid-stripe");
+    expect_register(ADDR_STATUS, 16'h0000, "STATUS after ring reset");
+
+    // both resets together
+    apply_image(big, "reset: both resets stripe");
+    expect_block(big, -1);
+    send_pixels(big, 0, cut_point(big));
+    defaults = add_reset_stripe();
+    both_reset_pulse(defaults);
+    finish_reset_stripe(defaults, "both resets");
+    core_reset_pulse(4, -1);
+
+    // Ring reset in each ring cycle of the commit handshake. The idle core takes the commit
+    // within a few core cycles, long before the reset reaches the node, so it must keep it.
+    for (int r = 0; r < 7; r++) begin
+      b = plain[(r + 1) % n];
+      run_plain(plain[r % n], "reset: before a ring reset");
+      commit_only(b, "reset: ring handshake");
+      #((r * 2 * ring_half_ns + 5.0) * 1ns);
+      hold_ready_low = 1'b1;
+      ring_reset_pulse(1'b1);
+      hold_ready_low = 1'b0;
+      wait_not_pending("ring reset in the handshake", status);
+      if (status[1]) fail("commit_error set after a ring reset");
+      stream_and_check(b, $sformatf("ring reset %0d ring cycles after a commit", r));
+    end
+
+    // Core reset in each core cycle of the commit handshake. Up to 24 cycles the ring has not
+    // cleared its request, so the core must take the commit again. Later resets may leave the
+    // reset values, so the commit is repeated.
+    foreach (core_offsets[i]) begin
+      b = plain[(i + 1) % n];
+      run_plain(plain[i % n], "reset: before a core reset");
+      hold_ready_low = 1'b1;
+      commit_only(b, "reset: core handshake");
+      repeat (core_offsets[i]) @(posedge core_clk);
+      core_reset_pulse(4, -1, 0);
+      wait_not_pending("core reset in the handshake", status);
+      if (status[1]) fail("commit_error set after a core reset");
+      if (core_offsets[i] > 24) commit_and_wait("core reset late in the handshake");
+      stream_and_check(b, $sformatf("core reset %0d cycles after a commit", core_offsets[i]));
+    end
+
+    $display("reset: start of frame taken at most %0d cycles after the core reset pin rose", first_sof_max);
+  endtask
+
+  // SEAMS
+  // Stripes of one frame follow each other from a left image border to a right one, and
+  // neighbours share two columns.
+  function automatic void prepare_seams(int first, int last);
+    int offset = 0;
+    for (int b = first; b <= last; b++) begin
+      if (blk_left[b]) offset = 0;
+      if (blk_plain[b]) seam_offset[b] = offset;
+      offset += blk_width[b] - 2;
+    end
+  endfunction
+
+  function automatic void check_seams(int first, int last);
+    int start, width, count;
+    int frames = 0;
+    for (int b = first; b <= last; b++) begin
+      if (!blk_plain[b]) fail($sformatf("%s is not a whole stripe", block_name(b)));
+      if (!blk_right[b] || !seam_offset.exists(b)) continue;
+      start = b;
+      while (start > first && !blk_left[start]) start--;
+      width = seam_offset[b] + blk_width[b];
+      for (int y = 0; y < blk_height[b]; y++)
+        for (int x = 0; x < width; x++) begin
+          count = seam_cover.exists(y * 4096 + x) ? seam_cover[y * 4096 + x] : 0;
+          if (count != 1) fail($sformatf("seams: image column %0d, row %0d returned %0d times", x, y, count));
+        end
+      seam_cover.delete();
+      frames++;
+      $display("seams: frame of %0d columns in %0d stripes, every column returned once", width, b - start + 1);
+    end
+    if (frames == 0) fail("seams: no whole frame found");
+  endfunction
+
+  task automatic run_framing();
+    run_blocks(file_first[0], file_last[0]);
+    restore_reset_values();
+    prepare_seams(file_first[1], file_last[1]);
+    run_blocks(file_first[1], file_last[1]);
+    check_seams(file_first[1], file_last[1]);
+  endtask
+
+  // THROUGHPUT
+  function automatic void report_line_rate();
+    longint pixels = 0, cycles = 0, first_cycle, last_cycle;
+    int start;
+    for (int b = 0; b < blk_number.size(); b++) begin
+      if (!blk_plain[b]) continue;
+      start = blk_pix_first[b] + blk_sof[b];
+      for (int y = 0; y < blk_height[b]; y++) begin
+        first_cycle = pix_cycle[start + y * blk_width[b]];
+        last_cycle = pix_cycle[start + y * blk_width[b] + blk_width[b] - 1];
+        if (first_cycle < 0 || last_cycle < 0) continue;
+        pixels += blk_width[b];
+        cycles += last_cycle - first_cycle + 1;
+      end
+    end
+    if (cycles == 0) fail("workload: no whole line to measure");
+    else $display("FIGURE line_pixels_per_cycle %0.3f", real'(pixels) / real'(cycles));
+
+    // The power window spans the longest stripe, from its first pixel to its last result.
+    start = -1;
+    for (int b = 0; b < blk_number.size(); b++)
+      if (blk_start_ns.exists(b) && blk_end_ns.exists(b) && (start < 0 || blk_pix_count[b] > blk_pix_count[start]))
+        start = b;
+    if (start >= 0) begin
+      $display("FIGURE stream_from_ns %0.1f", blk_start_ns[start]);
+      $display("FIGURE stream_to_ns %0.1f", blk_end_ns[start]);
+    end
+  endfunction
+
+
+  // TESTS
+  // Each test runs in a process of its own, which keeps the generated code of each small.
+  bit test_go = 1'b0;
+  bit test_finished = 1'b0;
+
+  initial begin
+    while (!test_go) @(posedge core_clk);
+    if (test_name inside {"workload", "stalls", "widths", "taps5"}) begin
+      run_files();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    while (!test_go) @(posedge core_clk);
+    if (test_name == "backtoback") begin
+      run_backtoback();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    while (!test_go) @(posedge core_clk);
+    if (test_name == "config") begin
+      run_config();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    while (!test_go) @(posedge core_clk);
+    if (test_name == "reset") begin
+      run_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    while (!test_go) @(posedge core_clk);
+    if (test_name == "framing") begin
+      run_framing();
+      test_finished = 1'b1;
+    end
+  end
+
+  // MAIN
+  initial begin
+    string names[$];
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("vec=%s", vec_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_half_ns = period_ns / 2.0;
+    rng_state ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
+    if (test_name == "taps5" || vec_name == "taps5") taps = 5;
+    if (test_name == "stalls") stall_mode = 1'b1;
+    // Config and reset runs let the ring clock drift against the core clock (0.13 %), so
+    // the crossings are met at many phases.
+    if (test_name == "config" || test_name == "reset") ring_half_ns = 10.013;
+    mirror_reset();
+
+    fork
+      forever #(core_half_ns * 1ns) core_clk = ~core_clk;
+      begin
+        #(ring_phase_ns * 1ns);
+        forever #(ring_half_ns * 1ns) ring_clk = ~ring_clk;
+      end
+    join_none
+
+    // power-on reset of both domains
+    #(100 * period_ns * 1ns + 8 * ring_half_ns * 1ns);
+    ring_rst_n = 1'b1;
+    #(7 * period_ns * 1ns);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    expect_register(ADDR_ID, 16'hD500 + 16'(taps), "ID");
+    expect_register(ADDR_STATUS, 16'h0000, "STATUS after reset");
+
+    case (test_name)
+      "workload", "widths", "taps5", "backtoback", "config", "reset": names = '{test_name};
+      "stalls":  names = '{"widths"};
+      "framing": names = '{"framing", "seams"};
+      default:   fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    if (vec_name != "") names = '{vec_name};
+    foreach (names[f]) begin
+      file_first.push_back(blk_number.size());
+      load_cases(names[f]);
+      file_last.push_back(blk_number.size() - 1);
+    end
+    if (blk_number.size() > 0) begin
+      test_go = 1'b1;
+      while (!test_finished) @(posedge core_clk);
+    end
+
+    wait_results("end of run");
+    repeat (50) @(posedge core_clk);
+    if (exp_res.size() != 0) fail("results still expected at the end");
+    expect_register(ADDR_STATUS, 16'h0000, "STATUS at the end");
+
+    $display("%s: %0d stripe blocks, %0d pixels accepted, %0d results checked (%0d framing only), %0d ring flits forwarded",
+             test_name, blk_number.size(), s_hs_count, results_checked, results_unknown, ring_forwarded);
+    $display("latency, interior windows: %0d exact, min %0d, max %0d cycles; %0d under back-pressure, none below %0d",
+             lat_count, lat_count > 0 ? lat_min : 0, lat_max, lat_loose, LATENCY);
+    $display("latency, border windows: %0d results, %0d timed from their internal slot, min %0d, max %0d cycles",
+             border_count, border_timed, border_timed > 0 ? border_min : 0, border_max);
+    if (test_name == "workload") report_line_rate();
+    if (lat_count > 0) $display("FIGURE latency_cycles %0d", lat_max != LATENCY ? lat_max : lat_min);
+    if (results_checked == 0) fail("no result was checked");
+
+    repeat (2) @(posedge core_clk);
+    if (error_count == 0 && error_queue.size() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
