@@ -70,7 +70,8 @@
       "+test=reset",
       "+test=framing",
       "+test=stalls +seed=3 +vec=workload",
-      "+test=stalls +seed=4 +vec=framing"
+      "+test=stalls +seed=4 +vec=framing",
+      "+test=skid"
     ]
   },
   "spec": "doc/plan.rst",

@@ -84,8 +84,9 @@ What the stream side sees
   right image border (the replica slot), or when ``W`` is odd and the right
   side is an overlap column (the idle cycle). Otherwise it stays high.
 * After the last pixel of a stripe, ``s_axis_tready`` is low for the flush
-  row and until the pipeline has drained: with ``m_axis_tready`` high, about
-  ``W + 26`` cycles.
+  row and until the pipeline has drained: with ``m_axis_tready`` high, for
+  the flush row's slots (``W``, one more with a right image border, one more
+  for an idle cycle) and 26 more cycles.
 * While waiting for a start of frame, a pixel without ``s_axis_tuser`` is
   accepted and discarded.
 * Each result leaves 24 cycles after the pixel or internal slot that

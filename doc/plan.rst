@@ -357,9 +357,11 @@ Start of frame and drain
 ------------------------
 
 After the last pixel of a stripe the block makes its flush row and then
-waits until stages 1 to 24 hold no slot of that stripe. Only then does
-``s_axis_tready`` rise again, so that the previous stripe's last windows
-finish with their own settings. In the first cycle that the block can accept
+waits until stages 1 to 24 and the skid buffer hold no slot of that stripe.
+Only then does ``s_axis_tready`` rise again, so that the previous stripe's
+last windows finish with their own settings. With ``m_axis_tready`` high,
+``s_axis_tready`` is low for the flush row's slots (and its idle cycle, if
+any) and 26 more cycles. In the first cycle that the block can accept
 a pixel:
 
 * a pixel with ``s_axis_tuser`` set starts the next stripe, with the working
@@ -463,6 +465,11 @@ A reset of one domain alone:
 
 After reset the working registers hold their reset values, so the block can
 run a stripe without a commit.
+
+At power-on the request flag and the transfer registers hold no defined
+value until the ring reset has acted. ``core_rst_n`` must therefore not be
+released before ``ring_rst_n`` has been low for its minimum length, or the
+core can copy undefined transfer registers into its working registers.
 
 Clocks and clock gating
 =======================

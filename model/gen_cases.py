@@ -51,9 +51,33 @@ class CaseFile:
             self.registers.commit()
             self.lines.append("commit")
 
+        results = run_block(offered, self.registers.working)
+        self.write_block(offered, results)
+        return results
+
+    def first_rows(self, image, note, reset=False):
+        """Opening rows of a stripe at the working settings, which the testbench ends with a core reset.
+
+        Results of rows 0 to R-1 need input rows 0 to R only, so the image is
+        filtered as a stripe of its own height and its last row of results is
+        dropped. The window indices then equal those of the full stripe.
+        """
+        if reset:
+            self.registers.reset_ring()
+            self.registers.reset_core()
+        settings = self.registers.working
+        if not 2 <= len(image) < settings.height or len(image[0]) != settings.width:
+            raise ValueError("the image must be as wide as the stripe and hold 2 to H - 1 rows")
+        self.lines.append(f"# {note}")
+        self.lines.append(f"stripe {self.blocks}")
+        shortened = dataclasses.replace(settings, height=len(image))
+        results = [result for result in filter_stripe(image, shortened) if result.y < len(image) - 1]
+        self.write_block(raster(image), results)
+        return results
+
+    def write_block(self, offered, results):
         for pixel, tuser, tlast in offered:
             self.lines.append(f"pix {pixel.pack():016x} {tuser} {tlast}")
-        results = run_block(offered, self.registers.working)
         for result in results:
             self.lines.append(f"res {result.word():012x} {result.tuser} {result.tlast} {result.index}")
         self.lines.append("end")
@@ -61,7 +85,6 @@ class CaseFile:
         self.blocks += 1
         self.pixels += len(offered)
         self.results += len(results)
-        return results
 
     def save(self, directory):
         path = directory / self.name
@@ -302,24 +325,53 @@ def widths():
     return case
 
 
-def backtoback(case=None, taps=9, plan=None):
-    if case is None:
-        case = CaseFile("backtoback.vec", taps, [
-            "Back-to-back stripes, every setting changed from the stripe before it",
-            "(geometry, tables, threshold, shift, wrap ratio, unwrap table, scale).",
-            "Some writes carry bits outside their field, which the block must ignore.",
-        ])
+def changing_stripes(case, taps, plan):
+    """Stripes of random data whose every register differs from the stripe before.
+
+    Some writes carry random bits outside their field.
+    """
     rng = random.Random(9103 + taps)
-    plan = plan or [(512, 2, 0), (3, 3, 3), (512, 1, 1), (3, 4, 2), (512, 2, 0), (3, 5, 3), (512, 1, 1), (3, 3, 2)]
     previous = None
+    stripes = []
     for width, height, borders in plan:
         settings = with_geometry(random_settings(rng, taps, previous), width, height, borders)
         if previous is not None:
             old, new = previous.registers(), settings.registers()
             assert all(old[address] != new[address] for address in new)
-        case.stripe(raster(random_image(rng, width, height)), all_writes(settings, junk=rng), commit=True,
+        image = random_image(rng, width, height)
+        case.stripe(raster(image), all_writes(settings, junk=rng), commit=True,
                     note=f"W {width} H {height} borders {borders}")
+        stripes.append((settings, image))
         previous = settings
+    return stripes
+
+
+# A stripe must outlast the 64 register writes of the next one (about 2.7 us over the ring), so W = 3
+# stripes need hundreds of rows. The last stripe has no successor and stays short.
+BACKTOBACK_PLAN = (
+    (512, 5, 0), (3, 600, 3), (512, 5, 1), (3, 600, 0),
+    (512, 5, 2), (3, 600, 1), (512, 5, 3), (3, 4, 2),
+)
+
+
+def backtoback():
+    case = CaseFile("backtoback.vec", 9, [
+        "Stripes sent back to back at W = 512 and W = 3, every register changed from the",
+        "stripe before (geometry, tables, threshold, shift, wrap ratio, unwrap table, scale).",
+        "Some writes carry bits outside their field, which the block must ignore. Each",
+        "stripe's settings are written and committed while the stripe before it runs.",
+        "The last results of every stripe change when computed with the next stripe's",
+        "settings, so a start of frame taken before the drain is seen in the results.",
+    ])
+    stripes = changing_stripes(case, 9, BACKTOBACK_PLAN)
+
+    # last results under the next stripe's settings
+    for (settings, image), (following, _) in zip(stripes, stripes[1:]):
+        early = dataclasses.replace(following, width=settings.width, height=settings.height,
+                                    left_border=settings.left_border, right_border=settings.right_border)
+        own, mixed = filter_stripe(image, settings)[-16:], filter_stripe(image, early)[-16:]
+        changed = [a.word() != b.word() for a, b in zip(own, mixed)]
+        assert sum(changed[-4:]) >= 3 and sum(changed) >= 12, (settings.width, settings.height, changed)
     return case
 
 
@@ -570,7 +622,8 @@ def reset():
         "Short stripes for runs around resets. Every block expects both domains reset",
         "just before it, so shadow and working registers start from their reset values.",
         "Blocks that write only the geometry run with the other registers at reset.",
-        "Block 2 repeats block 0 and must return the same results.",
+        "Block 2 repeats block 0 and must return the same results. Block 5 is the start of",
+        "a stripe at the reset settings, which the testbench cuts short with a core reset.",
     ])
     rng = random.Random(9107)
     scene = Scene()
@@ -587,6 +640,8 @@ def reset():
                 note="W 3 H 1")
     case.stripe(raster(scene.image(600, 700, 4, 4, 1, 1, rng)), geometry_writes(4, 4, 0), commit=True, reset=True,
                 note="W 4 H 4 interior")
+    case.first_rows(scene.image(700, 520, 512, 3, defaults.m0, defaults.m1, rng), reset=True,
+                    note="reset settings without a commit (512 x 960): rows 0 to 2 sent, results of rows 0 and 1")
     return case
 
 
@@ -596,7 +651,7 @@ def taps5():
         "workload, widths, configuration bursts, framing and seams. Writes to the",
         "spatial addresses of taps 5 to 8 are outside the map and must change nothing.",
     ])
-    backtoback(case, taps=5, plan=[(512, 1, 0), (3, 2, 3), (512, 3, 1), (3, 1, 2)])
+    changing_stripes(case, 5, [(512, 1, 0), (3, 2, 3), (512, 3, 1), (3, 1, 2)])
     rng = random.Random(9201)
     scene = Scene()
 

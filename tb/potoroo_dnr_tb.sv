@@ -3,6 +3,7 @@ module potoroo_dnr_tb;
   timeprecision 1ps;
 
   localparam int LATENCY = 24;
+  localparam int DRAIN = 26;          // s_axis_tready low after the flush slots
   localparam logic [3:0] NODE = 4'hD;
   localparam int IMAGE_SIZE = 128;  // every shadow register lies below 0x60
 
@@ -74,6 +75,7 @@ module potoroo_dnr_tb;
   real    ring_phase_ns = 3.3;
   int     taps = 9;
   bit     stall_mode = 1'b0;
+  bit     skid_mode = 1'b0;
   longint watchdog_cycles = 3_000_000;
 
   // ERRORS
@@ -147,7 +149,6 @@ module potoroo_dnr_tb;
   bit          res_user[$];
   bit          res_last[$];
   int          res_k[$];
-  bit          res_any[$];    // data unknown, framing and latency only
   logic [7:0]  cfg_addr[$];
   logic [15:0] cfg_data[$];
 
@@ -287,7 +288,6 @@ module potoroo_dnr_tb;
         res_user.push_back(user != 0);
         res_last.push_back(last != 0);
         res_k.push_back(k);
-        res_any.push_back(1'b0);
       end else if (word == "end") begin
         close_block();
         in_block = 0;
@@ -298,34 +298,6 @@ module potoroo_dnr_tb;
     $fclose(fd);
     if (in_block) fail($sformatf("%s: last stripe block has no end", path));
     if (blk_number.size() == 0) fail($sformatf("%s holds no stripe block", path));
-  endfunction
-
-  // Three rows of a stripe at the reset values (512 x 960, both borders). No vector file runs
-  // the reset values, so only framing and latency of its results are known.
-  function automatic int add_reset_stripe();
-    int b = blk_number.size();
-    open_block(b, "reset values");
-    for (int y = 0; y < 3; y++)
-      for (int x = 0; x < 512; x++) begin
-        pix_data.push_back({random_below(32'hFFFF_FFFF), random_below(32'hFFFF_FFFF)});
-        pix_user.push_back(x == 0 && y == 0);
-        pix_last.push_back(x == 511);
-        pix_cycle.push_back(-1);
-      end
-    for (int y = 0; y < 2; y++)
-      for (int x = 0; x < 512; x++) begin
-        res_data.push_back('0);
-        res_user.push_back(x == 0 && y == 0);
-        res_last.push_back(x == 511);
-        res_k.push_back(x == 511 ? -1 : (y + 1) * 512 + x + 1);
-        res_any.push_back(1'b1);
-      end
-    for (int a = 0; a < IMAGE_SIZE; a++) begin
-      model_shadow[a] = reset_value(a);
-      model_work[a] = reset_value(a);
-    end
-    close_block();
-    return b;
   endfunction
 
   // CORE MONITOR STATE
@@ -359,7 +331,6 @@ module potoroo_dnr_tb;
   int     border_min = 1 << 30;
   int     border_max = 0;
   longint results_checked = 0;
-  longint results_unknown = 0;
 
   realtime blk_start_ns[int];
   realtime blk_end_ns[int];
@@ -400,6 +371,35 @@ module potoroo_dnr_tb;
         schedule_stall(cycle + 1 + random_below(w + 28), stall_length());
   endfunction
 
+  // Skid runs stall for one or two cycles from two cycles before to two cycles after the expected
+  // handshake of a stripe's first result and of every row's last result, the source never pausing.
+  int skid_stalls = 0;
+
+  function automatic void schedule_skid(longint due);
+    schedule_stall(due + skid_stalls % 5 - 2, 1 + (skid_stalls / 5) % 2);
+    skid_stalls++;
+  endfunction
+
+  function automatic void note_pixel_for_skid(int p);
+    int b = active_blk;
+    int index, w, h, c_first, e;
+    if (!skid_mode || b < 0 || blk_sof[b] < 0) return;
+    index = p - blk_pix_first[b] - blk_sof[b];
+    w = blk_width[b];
+    h = blk_height[b];
+    c_first = blk_left[b] ? 0 : 1;
+    e = (blk_right[b] || w % 2 == 1) ? 1 : 0;
+    if (index < 0 || index >= w * h) return;
+
+    // first result
+    if (h > 1 && index == w + c_first + 1) schedule_skid(cycle + LATENCY);
+    if (h == 1 && index == w - 1) schedule_skid(cycle + e + c_first + 2 + LATENCY);
+
+    // row ends, the last from the flush row
+    if (index % w == w - 1 && index >= w) schedule_skid(cycle + (blk_right[b] ? 1 : 0) + LATENCY);
+    if (index == w * h - 1) schedule_skid(cycle + flush_slots(b) + LATENCY);
+  endfunction
+
   function automatic bit stalled_at(longint at);
     bit low = 1'b0;
     while (stall_end.size() > 0 && stall_end[0] < at) begin
@@ -408,6 +408,7 @@ module potoroo_dnr_tb;
     end
     foreach (stall_start[i])
       if (stall_start[i] <= at && at <= stall_end[i]) low = 1'b1;
+    if (!stall_mode) return low;
     if (random_stall_left > 0) begin
       random_stall_left--;
       low = 1'b1;
@@ -436,7 +437,7 @@ module potoroo_dnr_tb;
   function automatic bit result_matches(int r);
     if (r < 0) return 1'b0;
     if (m_axis_tuser !== res_user[r] || m_axis_tlast !== res_last[r]) return 1'b0;
-    return res_any[r] || m_axis_tdata === res_data[r];
+    return m_axis_tdata === res_data[r];
   endfunction
 
   // Cycle of the replica or flush slot that completes a border window in a whole stripe, and
@@ -500,7 +501,6 @@ module potoroo_dnr_tb;
         end
     end
     if (used < 0) return;
-    if (res_any[used]) results_unknown++;
 
     // The skid buffer is known empty once the output has gone idle after the last low ready,
     // and nothing stalls while ready stays high, so only then must the latency be exact.
@@ -575,6 +575,7 @@ module potoroo_dnr_tb;
           pix_cycle[offer_index] = cycle;
           if (offer_index == blk_pix_first[active_blk]) blk_start_ns[active_blk] = $realtime;
           note_pixel_for_stalls(offer_index);
+          note_pixel_for_skid(offer_index);
         end
         offer_taken = 1'b1;
         -> accepted;
@@ -603,7 +604,7 @@ module potoroo_dnr_tb;
   // READY DRIVER
   always @(negedge core_clk) begin
     if (hold_ready_low) m_axis_tready <= 1'b0;
-    else if (stall_mode) m_axis_tready <= !stalled_at(cycle + 1);
+    else if (stall_mode || skid_mode) m_axis_tready <= !stalled_at(cycle + 1);
     else m_axis_tready <= 1'b1;
   end
 
@@ -641,8 +642,8 @@ module potoroo_dnr_tb;
   endfunction
 
   // RING MONITOR
-  // Flits sampled while the pin is low or in the first two edges after it rises are ignored
-  // by the node. The third edge after the rise is its first working edge.
+  // The node ignores flits sampled while the pin is low, and it may ignore those of the first three
+  // edges after the pin rises. The fourth edge is the first that surely works.
   always @(posedge ring_clk) begin
     bit in_reset;
     if (!ring_rst_n) begin
@@ -656,7 +657,7 @@ module potoroo_dnr_tb;
     ring_quiet = (!ring_rst_n && ring_low_edges >= 5) ||
                  (ring_rst_n && ring_last_low >= 4 && ring_high_edges <= 2);
     if (ring_quiet) ring_reset_acted = 1'b1;
-    in_reset = !ring_rst_n || (ring_last_low >= 3 && ring_high_edges <= 2);
+    in_reset = !ring_rst_n || (ring_last_low >= 3 && ring_high_edges <= 3);
 
     if (ring_quiet && ring_out_valid) fail("ring_out_valid high while the ring node is in reset");
 
@@ -797,7 +798,7 @@ module potoroo_dnr_tb;
           b = int'(command.arg);
           for (int c = 0; c < blk_cfg_count[b]; c++)
             agent_packet(header(NODE, 2'd1, cfg_addr[blk_cfg_first[b] + c]), cfg_data[blk_cfg_first[b] + c],
-                         c % 3 == 2 ? 1 : 0, 1'b0, unused);
+                         c % 3 == 2 ? int'(command.gap) : 0, 1'b0, unused);
         end
         RING_SET:
           for (int a = 0; a < IMAGE_SIZE; a++) begin
@@ -876,12 +877,13 @@ module potoroo_dnr_tb;
 
   task automatic configure_block(int b);
     logic [15:0] unused;
-    ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, b, "", unused);
+    ring_call(RING_CONFIG, 16'h0000, 16'h0000, 1, b, "", unused);
     if (blk_commit[b]) ring_call(RING_COMMIT, 16'h0000, 16'h0000, 0, 0, block_name(b), unused);
   endtask
 
   // STREAM AGENT
   // One process owns s_axis. It lowers tvalid whenever no pixel is queued.
+  longint offer_cycle[int];   // first cycle that a pixel is offered
   int     stream_cmd_blk[$];
   int     stream_cmd_from[$];
   int     stream_cmd_count[$];
@@ -914,6 +916,7 @@ module potoroo_dnr_tb;
             @(negedge core_clk);
           end
           s_axis_tvalid = 1'b1;
+          offer_cycle[p] = cycle + 1;
           s_axis_tdata = pix_data[p];
           s_axis_tuser = pix_user[p];
           s_axis_tlast = pix_last[p];
@@ -1012,61 +1015,81 @@ module potoroo_dnr_tb;
   endtask
 
   // BACK TO BACK
-  // The next stripe is configured and committed over the ring while the current one streams,
-  // and its start of frame waits with tvalid high through the flush and drain.
-  bit      b2b_committed[int];
-  realtime b2b_commit_time[int];
-  int      b2b_early = 0;
-  int      b2b_late = 0;
-  longint  b2b_gap_min = 1 << 30;
-  longint  b2b_gap_max = 0;
+  // Every stripe is queued at once, so each start of frame is offered from the cycle after the
+  // last pixel before it. The ring writes the next shadow set while the current commit may still be
+  // pending, and commits it as soon as pending clears after the current start of frame.
+  longint commit_cycle[int];
 
-  task automatic b2b_ring(int last);
+  // Internal slots after the last pixel of a stripe: the replica or idle cycle that ends its last
+  // row, the flush row and the flush row's replica.
+  function automatic int flush_slots(int b);
+    return ((blk_right[b] || blk_width[b] % 2 == 1) ? 1 : 0) + blk_width[b] + (blk_right[b] ? 1 : 0);
+  endfunction
+
+  function automatic int last_pixel(int b);
+    return blk_pix_first[b] + blk_pix_count[b] - 1;
+  endfunction
+
+  task automatic backtoback_ring(int last);
     logic [15:0] status;
+    int sof;
     for (int b = 1; b <= last; b++) begin
-      if (blk_cfg_count[b] > 0 || blk_commit[b]) begin
-        ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, b, "", status);
-        if (blk_commit[b]) begin
-          wait_not_pending(block_name(b), status);
-          ring_write(ADDR_CONTROL, 16'h0001);
-        end
-      end
-      b2b_commit_time[b] = $realtime;
-      b2b_committed[b] = 1'b1;
+      sof = blk_pix_first[b - 1] + blk_sof[b - 1];
+      while (pix_cycle[sof] < 0) @(posedge core_clk);
+      wait_not_pending(block_name(b - 1), status);
+      if (status[1]) fail($sformatf("%s: commit_error set", block_name(b - 1)));
+      ring_write(ADDR_CONTROL, 16'h0001);
+      commit_cycle[b] = cycle;
+      if (pix_cycle[last_pixel(b - 1)] >= 0)
+        fail($sformatf("%s: its commit came %0d cycles after the last pixel of the stripe before it, which is too short",
+                       block_name(b), cycle - pix_cycle[last_pixel(b - 1)]));
+      if (b < last) ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, b + 1, "", status);
     end
   endtask
 
-  task automatic b2b_stream(int last);
-    longint gap;
-    for (int b = 0; b <= last; b++) begin
-      if (b > 0) begin
-        if (b2b_committed.exists(b)) b2b_early++;
-        else b2b_late++;
-        while (!b2b_committed.exists(b)) @(posedge core_clk);
-        // A commit written just now must first pass the request synchronizer.
-        while ($realtime < b2b_commit_time[b] + 8 * period_ns) @(negedge core_clk);
-      end
-      expect_block(b, -1);
-      send_pixels(b, 0, blk_pix_count[b]);
-      if (b > 0 && blk_sof[b] >= 0) begin
-        gap = pix_cycle[blk_pix_first[b] + blk_sof[b]] - pix_cycle[blk_pix_first[b] - 1];
-        if (gap < b2b_gap_min) b2b_gap_min = gap;
-        if (gap > b2b_gap_max) b2b_gap_max = gap;
-      end
+  // With m_axis_tready high, s_axis_tready stays low for the internal slots and then DRAIN cycles
+  // while the pipeline empties, W + 26 in all for a stripe without replica or idle slots.
+  task automatic backtoback_check(int last);
+    longint previous, sof;
+    int low, expected;
+    for (int b = 1; b <= last; b++) begin
+      previous = pix_cycle[last_pixel(b - 1)];
+      sof = pix_cycle[blk_pix_first[b] + blk_sof[b]];
+      low = int'(sof - previous - 1);
+      expected = flush_slots(b - 1) + DRAIN;
+      if (!offer_cycle.exists(blk_pix_first[b]) || offer_cycle[blk_pix_first[b]] != previous + 1)
+        fail($sformatf("%s: start of frame not offered in the cycle after the last pixel", block_name(b)));
+      if (low != expected)
+        fail($sformatf("%s: s_axis_tready low for %0d cycles after the last pixel of the stripe before, expected %0d (flush %0d, drain %0d)",
+                       block_name(b), low, expected, flush_slots(b - 1), DRAIN));
+      $display("backtoback: start of frame of %s (W %0d, borders %0d) taken after %0d cycles of s_axis_tready low (flush %0d, drain %0d), committed %0d cycles before the last pixel of the stripe before",
+               block_name(b), blk_width[b], {blk_right[b], blk_left[b]}, low, flush_slots(b - 1), DRAIN,
+               previous - commit_cycle[b]);
     end
   endtask
 
   task automatic run_backtoback();
+    logic [15:0] unused;
     int last = file_last[0];
-    if (last < 1) return;
+    if (last < 1) begin
+      fail("backtoback needs at least two stripe blocks");
+      return;
+    end
     configure_block(0);
+    ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, 1, "", unused);
+    for (int b = 0; b <= last; b++) begin
+      if (blk_sof[b] != 0 || !blk_commit[b]) fail($sformatf("%s: not a committed stripe starting at its first pixel", block_name(b)));
+      expect_block(b, -1);
+    end
     fork
-      b2b_ring(last);
-      b2b_stream(last);
+      backtoback_ring(last);
+      begin
+        for (int b = 0; b <= last; b++) queue_pixels(b, 0, blk_pix_count[b]);
+        while (stream_done < stream_issued) @(stream_finished);
+      end
     join
     wait_results("end of run");
-    $display("backtoback: %0d starts of frame waited at the drain, %0d waited for the ring, last pixel to next start %0d to %0d cycles",
-             b2b_early, b2b_late, b2b_gap_min, b2b_gap_max);
+    backtoback_check(last);
   endtask
 
   // CONFIGURATION BURSTS
@@ -1129,7 +1152,7 @@ module potoroo_dnr_tb;
     if (next_mode == INSIDE || next_mode == REFUSED) begin
       // The stream pauses mid-stripe, so the commit is surely written while the core is busy.
       send_pixels(b, 0, half);
-      ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, next, "", unused);
+      ring_call(RING_CONFIG, 16'h0000, 16'h0000, 1, next, "", unused);
       if (next_mode == REFUSED) refused_commit(next, b);
       else begin
         ring_write(ADDR_CONTROL, 16'h0001);
@@ -1139,7 +1162,7 @@ module potoroo_dnr_tb;
     end else if (next_mode == AFTER) begin
       // shadow writes of the next set from just before this start of frame into the stripe
       fork
-        ring_call(RING_CONFIG, 16'h0000, 16'h0000, 0, next, "", unused);
+        ring_call(RING_CONFIG, 16'h0000, 16'h0000, 1, next, "", unused);
         begin
           repeat (15) @(negedge core_clk);
           send_pixels(b, 0, blk_pix_count[b]);
@@ -1226,6 +1249,44 @@ module potoroo_dnr_tb;
              racy_runs, racy_old, inside_runs, refused_runs, after_runs);
   endtask
 
+  // REGISTER MAP
+  // After a ring reset every register reads its reset value. CONTROL and address 0x03 read 0,
+  // as do the spatial addresses past the last tap.
+  task automatic check_reset_map(string why);
+    for (int a = 0; a < IMAGE_SIZE; a++)
+      if (a <= 'h0A || (a >= 'h10 && a <= 'h28) || (a >= 'h40 && a <= 'h5F))
+        expect_register(8'(a), a == 0 ? 16'hD500 + 16'(taps) : reset_value(a), why);
+  endtask
+
+  // A value for each shadow register that differs from its reset value and, where the field is wide
+  // enough, from every other register. The inverted pass flips every field bit.
+  function automatic logic [15:0] pattern_value(int addr, bit inverted);
+    logic [15:0] value;
+    case (addr)
+      4:  value = 16'h00A5;
+      5:  value = 16'h025A;
+      6:  value = 16'h0001;
+      7:  value = 16'h0069;
+      8:  value = 16'h0009;
+      9:  value = 16'h00C3;
+      10: value = 16'h5AA5;
+      default:
+        if (addr >= 'h40) value = 16'((addr - 'h40) % 15 + 1);
+        else if (addr >= 'h20) value = 16'(33 + 2 * (addr - 'h20));
+        else value = 16'(1 + 2 * (addr - 'h10));
+    endcase
+    return inverted ? ~value & field_mask(addr) : value;
+  endfunction
+
+  // Writes set every bit outside the field, which must read back as 0.
+  task automatic write_pattern(bit inverted);
+    string why = inverted ? "inverted pattern" : "pattern";
+    for (int a = 0; a < IMAGE_SIZE; a++)
+      if (field_mask(a) != 0) ring_write(8'(a), pattern_value(a, inverted) | ~field_mask(a));
+    for (int a = 0; a < IMAGE_SIZE; a++)
+      if (field_mask(a) != 0) expect_register(8'(a), pattern_value(a, inverted), why);
+  endtask
+
   // RESETS
   longint core_rise_cycle = 0;
   int     first_sof_max = 0;
@@ -1256,8 +1317,9 @@ module potoroo_dnr_tb;
   endtask
 
   // Ring pin low for exactly four ring periods. A write sampled inside the reset must be
-  // ignored, and a read whose header meets the first working edge must be answered.
-  task automatic ring_reset_pulse(bit first_read);
+  // ignored. The internal reset may last until the third edge after the pin rises, so the first
+  // access has its header sampled on the fourth edge and must be answered.
+  task automatic ring_reset_pulse();
     while (ring_queue.size() != 0) @(posedge ring_clk);
     @(negedge ring_clk);
     #1ns;
@@ -1275,10 +1337,9 @@ module potoroo_dnr_tb;
       end
     join
     mirror_reset();
-    if (first_read) begin
-      repeat (2) @(posedge ring_clk);
-      expect_register(ADDR_WIDTH, 16'd511, "first ring cycle after reset");
-    end
+    repeat (3) @(posedge ring_clk);
+    expect_register(ADDR_WIDTH, 16'd511, "first ring access after reset");
+    check_reset_map("register map after a ring reset");
   endtask
 
   task automatic both_reset_pulse(int sof_block);
@@ -1300,8 +1361,8 @@ module potoroo_dnr_tb;
         #(8 * ring_half_ns * 1ns);
         ring_rst_n = 1'b1;
         mirror_reset();
-        repeat (2) @(posedge ring_clk);
-        expect_register(ADDR_WIDTH, 16'd511, "first ring cycle after both resets");
+        repeat (3) @(posedge ring_clk);
+        expect_register(ADDR_WIDTH, 16'd511, "first ring access after both resets");
       end
       begin
         repeat (4) @(posedge core_clk);
@@ -1310,6 +1371,7 @@ module potoroo_dnr_tb;
       end
     join
     hold_ready_low = 1'b0;
+    check_reset_map("register map after both resets");
   endtask
 
   task automatic finish_reset_stripe(int b, string why);
@@ -1317,6 +1379,7 @@ module potoroo_dnr_tb;
     if (pix_cycle[blk_pix_first[b]] - core_rise_cycle > first_sof_max)
       first_sof_max = int'(pix_cycle[blk_pix_first[b]] - core_rise_cycle);
     wait_results(why);
+    repeat (80) @(posedge core_clk);
   endtask
 
   task automatic run_plain(int b, string why);
@@ -1353,23 +1416,34 @@ module potoroo_dnr_tb;
     logic [15:0] status;
     int core_offsets[22] = '{0, 1, 2, 3, 4, 5, 6, 8, 11, 16, 20, 24, 30, 36, 42, 48, 54, 60, 66, 72, 84, 96};
     big = -1;
-    for (int i = 0; i <= file_last[0]; i++)
+    defaults = -1;
+    for (int i = 0; i <= file_last[0]; i++) begin
       if (blk_plain[i] && blk_sof[i] == 0) begin
         plain.push_back(i);
         if (blk_height[i] >= 2 && (big < 0 || blk_pix_count[i] > blk_pix_count[big])) big = i;
       end
-    if (plain.size() < 2 || big < 0) begin
-      fail("reset needs two whole stripes that start with their start of frame, one of two rows or more");
+      if (!blk_commit[i] && blk_width[i] == 512 && blk_height[i] == 960 && blk_sof[i] == 0) defaults = i;
+    end
+    if (plain.size() < 2 || big < 0 || defaults < 0) begin
+      fail("reset needs two whole stripes that start with their start of frame, one of two rows or more, and the first rows of a stripe at the reset settings");
       return;
     end
     n = plain.size();
+
+    // every shadow register written and read back, commit_error set, then a ring reset
+    write_pattern(1'b1);
+    write_pattern(1'b0);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    ring_read(ADDR_STATUS, status);
+    if (!status[1]) fail($sformatf("STATUS %h after two commits in a row, expected commit_error", status));
+    ring_reset_pulse();
 
     // core reset in mid-traffic, start of frame in the first cycle after it
     run_plain(plain[0], "reset: first stripe");
     apply_image(big, "reset: core reset stripe");
     expect_block(big, -1);
     send_pixels(big, 0, cut_point(big));
-    defaults = add_reset_stripe();
     core_reset_pulse(4, defaults);
     finish_reset_stripe(defaults, "core reset");
 
@@ -1383,7 +1457,7 @@ module potoroo_dnr_tb;
     half = cut_point(big);
     send_pixels(big, 0, half);
     hold_ready_low = 1'b1;
-    ring_reset_pulse(1'b1);
+    ring_reset_pulse();
     hold_ready_low = 1'b0;
     send_pixels(big, half, blk_pix_count[big] - half);
     wait_results("ring reset in mid-stripe");
@@ -1393,7 +1467,6 @@ module potoroo_dnr_tb;
     apply_image(big, "reset: both resets stripe");
     expect_block(big, -1);
     send_pixels(big, 0, cut_point(big));
-    defaults = add_reset_stripe();
     both_reset_pulse(defaults);
     finish_reset_stripe(defaults, "both resets");
     core_reset_pulse(4, -1);
@@ -1406,7 +1479,7 @@ module potoroo_dnr_tb;
       commit_only(b, "reset: ring handshake");
       #((r * 2 * ring_half_ns + 5.0) * 1ns);
       hold_ready_low = 1'b1;
-      ring_reset_pulse(1'b1);
+      ring_reset_pulse();
       hold_ready_low = 1'b0;
       wait_not_pending("ring reset in the handshake", status);
       if (status[1]) fail("commit_error set after a ring reset");
@@ -1510,7 +1583,7 @@ module potoroo_dnr_tb;
 
   initial begin
     while (!test_go) @(posedge core_clk);
-    if (test_name inside {"workload", "stalls", "widths", "taps5"}) begin
+    if (test_name inside {"workload", "stalls", "skid", "widths", "taps5"}) begin
       run_files();
       test_finished = 1'b1;
     end
@@ -1560,6 +1633,7 @@ module potoroo_dnr_tb;
     rng_state ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
     if (test_name == "taps5" || vec_name == "taps5") taps = 5;
     if (test_name == "stalls") stall_mode = 1'b1;
+    if (test_name == "skid") skid_mode = 1'b1;
     // Config and reset runs let the ring clock drift against the core clock (0.13 %), so
     // the crossings are met at many phases.
     if (test_name == "config" || test_name == "reset") ring_half_ns = 10.013;
@@ -1581,10 +1655,11 @@ module potoroo_dnr_tb;
     repeat (4) @(posedge ring_clk);
     expect_register(ADDR_ID, 16'hD500 + 16'(taps), "ID");
     expect_register(ADDR_STATUS, 16'h0000, "STATUS after reset");
+    check_reset_map("register map after power-on reset");
 
     case (test_name)
       "workload", "widths", "taps5", "backtoback", "config", "reset": names = '{test_name};
-      "stalls":  names = '{"widths"};
+      "stalls", "skid": names = '{"widths"};
       "framing": names = '{"framing", "seams"};
       default:   fail($sformatf("unknown test '%s'", test_name));
     endcase
@@ -1604,13 +1679,14 @@ module potoroo_dnr_tb;
     if (exp_res.size() != 0) fail("results still expected at the end");
     expect_register(ADDR_STATUS, 16'h0000, "STATUS at the end");
 
-    $display("%s: %0d stripe blocks, %0d pixels accepted, %0d results checked (%0d framing only), %0d ring flits forwarded",
-             test_name, blk_number.size(), s_hs_count, results_checked, results_unknown, ring_forwarded);
+    $display("%s: %0d stripe blocks, %0d pixels accepted, %0d results checked, %0d ring flits forwarded",
+             test_name, blk_number.size(), s_hs_count, results_checked, ring_forwarded);
     $display("latency, interior windows: %0d exact, min %0d, max %0d cycles; %0d under back-pressure, none below %0d",
              lat_count, lat_count > 0 ? lat_min : 0, lat_max, lat_loose, LATENCY);
     $display("latency, border windows: %0d results, %0d timed from their internal slot, min %0d, max %0d cycles",
              border_count, border_timed, border_timed > 0 ? border_min : 0, border_max);
     if (test_name == "workload") report_line_rate();
+    if (skid_mode) $display("skid: %0d stalls of one or two cycles around first results and row ends", skid_stalls);
     if (lat_count > 0) $display("FIGURE latency_cycles %0d", lat_max != LATENCY ? lat_max : lat_min);
     if (results_checked == 0) fail("no result was checked");
 

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+# DESIGN="files" replaces the RTL of design.json, for example with a netlist, and MODELS="files"
+# replaces the macro and clock-gate models (a netlist adds the kit's cell models here).
+if [ -n "${DESIGN:-}" ]; then
+  read -r -a design <<< "$DESIGN"
+else
+  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+fi
+if [ -n "${MODELS:-}" ]; then
+  read -r -a models <<< "$MODELS"
+else
+  models=(sim/models/*.v)
+fi
+if [ ${#design[@]} -eq 0 ]; then
+  echo "FOURSTATE FAIL: no design files"
+  exit 1
+fi
+
+out=${OBJ:-build/fourstate}
+mkdir -p "$out"
+command -v iverilog > /dev/null && command -v vvp > /dev/null || { echo "FOURSTATE FAIL: iverilog or vvp not found"; exit 1; }
+
+# Icarus drops the concurrent assertions, which the Verilator testbench checks.
+if ! iverilog -g2012 -gsupported-assertions -o "$out/fourstate.vvp" -s fourstate_tb \
+    tb/fourstate_tb.sv "${models[@]}" "${design[@]}" > "$out/build.log" 2>&1; then
+  cat "$out/build.log"
+  echo "FOURSTATE FAIL: Icarus build failed"
+  exit 1
+fi
+
+# PLUSARGS="+bad=core_x" and the like feed a broken reset, which must fail.
+# shellcheck disable=SC2086
+timeout 300 vvp -n "$out/fourstate.vvp" ${PLUSARGS:-} > "$out/run.log" 2>&1
+status=$?
+grep '^fourstate:\|^FOURSTATE' "$out/run.log"
+if [ $status -ne 0 ] || [ "$(grep -v '^\$finish\|finish called' "$out/run.log" | tail -n 1)" != "FOURSTATE PASS" ]; then
+  echo "FOURSTATE FAIL: vvp exit $status, see $out/run.log"
+  exit 1
+fi
