@@ -190,19 +190,23 @@ The total is first shifted left until bit 11 is set:
 * ``N = total << shift`` (12 bits) lies in 2048 to 4095, and is 0 only for a
   total of 0.
 
-The reciprocal ``R`` approximates ``2^25 / N`` from below in three steps:
+The reciprocal ``R`` approximates ``2^25 / N`` from below in two steps:
 
 1. Seed (stage 16). ``i = N[10:5]`` selects ``r = round(2^21 / (2064 + 32*i))``
-   from a 64-entry table. Every entry lies in 514 to 1016.
-2. Residual (stage 17). ``P = N * r`` lies within ``2^21 +- 16384``, so only
-   its low 16 bits are formed. ``d = ~P[15:6]``, read as a 10-bit signed
-   number, equals ``(2^21 - 1 - P) >> 6``.
-3. Newton step (stage 18). ``R = (r * (2^15 + d)) >> 11``.
+   and ``s = ceil(r^2 / 32)`` from a 64-entry table. Every ``r`` lies in 514
+   to 1016.
+2. Newton step (stages 17 and 18). ``R = (r * 2^17 - N * s) >> 12``. The
+   product is reduced to two carry-save rows in stage 17 and added in
+   stage 18.
 
-Step 3 is the Newton step ``16 * r * (2 - N*r / 2^21)`` with the residual
-rounded down, so ``R * N <= P * (2^22 - 1 - P) / 2^17 < 2^25``. Over all 2048
-values of ``N`` the error ``e = 2^25 - R*N`` lies between 32 and 5144, and
-``R`` lies between 8193 and 16382.
+Step 2 is the Newton step ``16 * r * (2 - N*r / 2^21)`` with ``r^2`` read
+from the table, so that only one product lies between the seed and ``R``.
+``N * r`` lies within ``2^21 +- 16384``. With ``x = N * r / 2^21``, the step
+without rounding equals ``(2^25 / N) * (1 - (1 - x)^2)``, which is at most
+``2^25 / N``. Rounding ``s`` up and the quotient down only lower ``R``, so
+``R * N <= 2^25``. Over all 2048 values of ``N`` the error
+``e = 2^25 - R*N`` lies between 114 and 7938, and ``R`` lies between 8193
+and 16383.
 
 ==================== ===== ===================================================
 Output (stage 18)    Bits  Value
@@ -219,19 +223,19 @@ Each normalizer treats I and Q of its frequency alike. With
 ``M = |sum| << shift`` and ``u = M / N``, which equals ``|sum| / total``, the
 exact quotient of the rule above is ``q = floor(u + 1/2)``.
 
-* Stage 19 forms ``M`` and sets an overflow flag when ``M`` does not fit in
-  23 bits.
-* Stage 20 forms the estimate ``qe = (M[22:10] * R + 2^14) >> 15`` (13 bits).
-* Stage 21 forms the bound ``(2*qe + 1) * N`` from the low 11 bits of ``qe``,
-  modulo 2^14.
-* Stage 22 compares ``2*M`` with the bound modulo 2^14, raises ``qe`` by one
-  when ``2*M`` is not below it, and applies the sign and the saturation.
+* Stage 19 forms ``P = |sum| * R + 2^(24 - shift)`` as two carry-save rows.
+* Stage 20 adds the rows and takes the estimate ``qe = P >> (25 - shift)``.
+  It keeps the low 11 bits of ``qe`` and a flag for ``qe >= 2048``.
+* Stage 21 forms ``2*M - (2*qe + 1) * N`` modulo 2^14 as three carry-save
+  rows, from the low 11 bits of ``qe``.
+* Stage 22 adds the rows, raises ``qe`` by one when bit 13 of the result is
+  clear, and applies the sign and the saturation.
 
 =============================== ===============================================
 Condition                       Result
 =============================== ===============================================
 total is 0                      0
-overflow, or ``qe >= 2048``     2047 for ``sum >= 0`` and -2048 for ``sum < 0``
+``qe >= 2048``                  2047 for ``sum >= 0`` and -2048 for ``sum < 0``
 ``2*M >= (2*qe + 1) * N``       ``qe + 1`` (at most 2047) or ``-(qe + 1)``
 otherwise                       ``qe`` or ``-qe``
 =============================== ===============================================
@@ -239,28 +243,26 @@ otherwise                       ``qe`` or ``-qe``
 Proof of exactness
 ~~~~~~~~~~~~~~~~~~
 
-Let ``m = M mod 1024``. The estimate is ``qe = floor(y)`` with
-``y = (M[22:10] * 2^10 * R + 2^24) / 2^25``, and ::
+The estimate is ``qe = floor(y)`` with
+``y = P / 2^(25 - shift) = (M * R + 2^24) / 2^25``. Since
+``M * R / 2^25 = u * (1 - e / 2^25)``, ::
 
-    u + 1/2 - y  =  u * e / 2^25  +  m * R / 2^25
+    u + 1/2 - y  =  u * e / 2^25
 
-We bound the two terms as follows:
+We bound this term as follows:
 
-* Both terms are non-negative, so ``qe <= q``.
-* The second term is below ``1023 * 16383 / 2^25 < 0.4995``.
-* If ``q <= 2049``, then ``u < 2049.5`` and the first term is below
-  ``2049.5 * 5144 / 2^25 < 0.315``. Then ``u + 1/2 - y < 1``, so
+* It is non-negative, so ``qe <= q``.
+* If ``q <= 2049``, then ``u < 2049.5`` and the term is below
+  ``2049.5 * 7938 / 2^25 < 0.49``. Then ``u + 1/2 - y < 1``, so
   ``qe >= q - 1``.
-* If ``q >= 2050`` and ``M`` does not overflow, then ``u < 2^23 / 2048`` and
-  the first term is below ``4096 * 5144 / 2^25 < 0.63``. Then
-  ``u + 1/2 - y < 2``, so ``qe >= q - 2 >= 2048``.
-* An overflow means ``M >= 2^23``, so ``u > 2^23 / 4095 > 2048.5`` and
-  ``q >= 2049``.
+* If ``q >= 2049``, then ``u >= 2048.5``. ``y = u * (1 - e / 2^25) + 1/2``
+  grows with ``u``, so ``y >= 2048.5 * (1 - 7938 / 2^25) + 1/2 > 2048`` and
+  ``qe >= 2048``.
 
-With an overflow or ``qe >= 2048`` we have ``q >= 2048``, and the rule clamps
-to 2047 or -2048, which is what the normalizer returns.
+With ``qe >= 2048`` we have ``q >= 2048``, and the rule clamps to 2047 or
+-2048, which is what the normalizer returns.
 
-Otherwise ``qe <= 2047``, which excludes ``q >= 2050``, so ``q`` is ``qe`` or
+Otherwise ``qe <= 2047``, which excludes ``q >= 2049``, so ``q`` is ``qe`` or
 ``qe + 1``. The comparison ``2*M >= (2*qe + 1) * N`` is ``u + 1/2 >= qe + 1``,
 which holds exactly when ``q = qe + 1``. The difference
 ``2*M - (2*qe + 1) * N = 2*N * (u + 1/2 - qe - 1)`` lies in ``[-2N, 2N)``,
@@ -269,8 +271,8 @@ exact, and bit 13 is its sign. Since ``q <= 2048`` here, only the positive
 result can reach the limit of 2047.
 
 The normalizer therefore returns the exact rule for every 24-bit sum and
-every total from 0 to 4095. This covers every sum that taps can produce,
-``-2048 * total <= sum <= 2047 * total``.
+every total from 0 to 4095, for which ``P`` stays below 2^38. This covers
+every sum that taps can produce, ``-2048 * total <= sum <= 2047 * total``.
 
 Pipeline
 ========
@@ -349,7 +351,9 @@ is the registered ready, or an output skid buffer of two entries that is not
 full. One registered advance enables every stage's clock gate, so a stall
 holds the whole pipeline, and ``s_axis_tready`` is low in a stalled cycle.
 The skid buffer is off the data path while it is empty, so latency is 24 with
-``m_axis_tready`` high. SRAM read data is captured in the cycle after the read
+``m_axis_tready`` high. It absorbs the cycle that the registered ready lags:
+when ``m_axis_tready`` is low for one cycle with the skid buffer empty, the
+pipeline does not stall and ``s_axis_tready`` stays high. SRAM read data is captured in the cycle after the read
 whether the pipeline advances or not, because the macro does not hold its
 output.
 
@@ -500,11 +504,320 @@ inverts. In shift mode both clocks run at 100 MHz.
 Floorplan
 =========
 
-[Derived sizes, macro placement, pin sides and power grid: filled in with the
-floorplan scripts.]
+The block is one flat ASAP7 layout with the six line-buffer macros in two
+rows, one along the north core edge and one along the south core edge. The
+logic that feeds the macros sits in a strip to their west, and the window,
+weight, slice, normalization and output logic fills the region to their east.
+The flow derives every size below from the synthesized netlist, so the figures
+move with the RTL. They are given here for the netlist of 6,095 flip-flops.
+
+Size
+----
+
+We size the core for 54% utilization, counted after the scan swap as standard
+cells plus macros over the core area. Taps and endcaps are not counted.
+
+=========================================== ============
+Item                                        Area (um2)
+=========================================== ============
+Standard cells after synthesis              7,997
+Scan swap (6,095 DFFHQN to SDFHx1)          444
+Macros (4 x 16.72 x 42, 2 x 8.36 x 42)      3,511
+Total                                       11,952
+Core needed at 54%                          22,134
+=========================================== ============
+
+The die is 3:2, wider than tall, with a 2.16 um margin (8 rows) between die
+and core on every side. Solving ``(1.5 h - 4.32)(h - 4.32) = 22,134`` gives
+``h = 125.1`` um. Both sides are kept on a 1.08 um grid (4 rows, 20 sites),
+which gives:
+
+=============================== ===========================
+Die                             187.92 x 125.28 um
+Core                            183.60 x 120.96 um (448 rows)
+Utilization after the scan swap 53.8%
+=============================== ===========================
+
+The synthesis buffers are removed before the core is sized, because the
+floorplan stage removes them anyway. Taps, repair buffers and the clock tree
+come on top of the 54%: after placement the cells, taps and macros cover 56%
+of the core.
+
+Macros
+------
+
+The macro pins are all on one vertical edge on M4. Every macro is turned so
+that its pins face east, toward the logic that reads it, and only the four
+orientations without a 90 degree turn are used. The rows are flush with the
+core edges, because rows shorter than 14 um between a macro and the core edge
+would get no taps.
+
+================= ================ ===== ================ ===========
+Macro             Master           Row   Lower left (um)  Orientation
+================= ================ ===== ================ ===========
+u_sram_f0_even    fakeram_256x64   north (30.19, 81.12)   R180
+u_sram_f0_odd     fakeram_256x64   north (56.92, 81.12)   R180
+u_sram_dist_even  fakeram7_256x32  north (83.65, 81.12)   R180
+u_sram_f1_even    fakeram_256x64   south (30.19, 2.16)    MY
+u_sram_f1_odd     fakeram_256x64   south (56.92, 2.16)    MY
+u_sram_dist_odd   fakeram7_256x32  south (83.65, 2.16)    MY
+================= ================ ===== ================ ===========
+
+All six are inside ``u_line_buffer`` (instance ``u_macro`` of each wrapper).
+The x positions follow from these widths, west to east:
+
+* a 28 um strip west of the macros for ``u_stream_in``, ``u_phase`` and
+  ``u_unwrap``;
+* each macro, followed by a 10 um pin-escape channel;
+* the logic region from x = 102.0 um to the east core edge.
+
+Each channel holds the routes out of the macro's 139 (64 bit) or 75 (32 bit)
+pins and their hold buffers, about five for each input. The channels carry
+soft placement blockages, so that global placement does not fill them and
+legalization and hold repair still can. Rows are cut 2 um around every macro,
+which keeps cells out of the halo. The band between the two macro rows (about
+37 um high) is open to logic.
+
+Slice registers
+---------------
+
+The window and accumulate registers of each frequency are placed by script
+before global placement and kept FIRM, so that the multipliers and adder
+trees of a slice are built around a fixed register array:
+
+* ``u_window_f0`` and ``u_slice_f0`` in the north half, centered at three
+  quarters of the core height, ``u_window_f1`` and ``u_slice_f1`` mirrored in
+  the south half;
+* each word on one row, its bits in columns with bit 0 at the west, a free
+  row between words for logic;
+* the weight replica (``u_stage15``, one 13-bit word of Booth digits for each
+  of the 9 taps) in the 13 columns at the west end of its slice, beside the
+  words of the same taps;
+* the window words and the words of stages 16 to 18 in 24 columns east of
+  them.
+
+An array is 46 words (92 rows, 24.8 um) by 37 columns at a 1.62 um pitch
+(60 um). A word keeps its row when synthesis has removed some of its constant
+bits. Each clock gate of these registers sits in the free row beside the
+middle of its flip-flops. After detailed placement every one of these
+flip-flops and clock gates (SLICE_COUNT in all) must be within 1 um of its
+site, and the flow stops otherwise.
+
+Pins
+----
+
+Pins are placed by script on the routing tracks, bus bits in order.
+
+====== ===== ================================================ ==================
+Edge   Layer Ports                                            Span (um)
+====== ===== ================================================ ==================
+west   M4    ``s_axis_tdata[0:63]``, ``s_axis_tuser``,        y = 25.1 to 100.2
+             ``s_axis_tlast``, ``s_axis_tvalid``,
+             ``s_axis_tready``
+east   M4    ``m_axis_tdata[0:47]``, ``m_axis_tuser``,        y = 31.3 to 94.0 
+             ``m_axis_tlast``, ``m_axis_tvalid``,
+             ``m_axis_tready``
+north  M5    ``core_rst_n``, ``ring_rst_n``, ``ring_clk``,    x = 106.0 to 179.9
+             ``ring_in_valid``, ``ring_in_data[0:15]``,
+             ``ring_out_valid``, ``ring_out_data[0:15]``
+south  M5    ``scan_en``, then ``scan_in[i]`` and             x = 4.0 to 173.9 
+             ``scan_out[i]`` in pairs, i = 0 to 15
+south  M5    ``core_clk``                                     x = 181.9
+====== ===== ================================================ ==================
+
+The scan pairs run west to east in chain order, so that each chain, stitched
+in a vertical strip of the die, starts and ends above its own pins.
+``core_clk`` is 6 um from the south-east corner, east of every scan pin.
+
+Power grid
+----------
+
+Signals are routed on M1 to M7. M8 and M9 carry only the supply mesh, whose M9
+straps are the block's VDD and VSS pins.
+
+====== =========== ========= ========== ==============================
+Layer  Direction   Width     Pitch      Use
+====== =========== ========= ========== ==============================
+M1, M2 horizontal  0.018 um  0.54 um    rails on the cell rows
+M5     vertical    0.12 um   5.4 um     straps, also over the macros
+M6     horizontal  0.288 um  5.4 um     straps
+M7     vertical    0.544 um  10.8 um    straps
+M8     horizontal  1.6 um    21.6 um    mesh
+M9     vertical    1.6 um    21.6 um    mesh and block pins
+====== =========== ========= ========== ==============================
+
+Each pitch holds one VDD and one VSS strap. The macros block M1 to M4 only,
+so the core M5 straps cross them and drop onto their horizontal M4 supply pins
+through a macro grid with M4 to M5 and M5 to M6 connections. Two vias need an
+explicit cut pitch, because pdngen's default arrays break the deck: M6 to M7
+uses ``{0.34 0.08}`` and M8 to M9 uses 0.114. The platform gives M8 and M9 no
+resistance, so the flow sets 8.4e-3 and 8.9e-3 (the extraction rules' figures)
+with ``set_layer_rc`` before any drop analysis.
+
+Scan chains
+-----------
+
+After the floorplan every DFFHQN flip-flop is rebuilt as an ``SDFHx1`` with
+the same name and connections (``scan_replace`` crashes on this kit). After
+global placement the flow stitches 16 chains by location:
+
+* chains 0 to 14 hold the ``core_clk`` flip-flops, cut into 15 vertical strips
+  of equal count, each walked north on its west half and back south on its
+  east half;
+* chain 15 holds every flip-flop clocked from ``ring_clk`` (``u_ring_node``,
+  the ring half of ``u_config`` and ``u_ring_reset_sync``);
+* the first stage of each synchronizer is followed by its own second stage,
+  so that no chain ends on it.
+
+=============== ======== ===========
+Chains          Clock    Flip-flops
+=============== ======== ===========
+0 to 14         core_clk 359 or 360
+15              ring_clk 704
+=============== ======== ===========
+
+Chain 15 is twice as long as the others, because no chain may cross a clock.
+It sets the shift time. ``SDFHx1`` has only ``QN``, so every link inverts.
 
 Timing budget
 =============
 
-[Stage budget at SS, port budgets and clock insertion budget: filled in with
-the constraints.]
+The block is signed off at SS (0.63 V, 100 C) in two modes, func and shift,
+each with its own SDC. A third SDC, used only by the flow, times func with
+``scan_en`` left free. All three share the same clock, port and crossing
+files. Times in the SDC are in ps and loads in fF.
+
+Clocks
+------
+
+``core_clk`` and ``ring_clk`` are asynchronous. No clock groups or blanket
+false paths are set between them: every crossing has its own bound (see
+`Crossings`_), and any other path between the clocks is timed as if they
+were related, so that it shows up.
+
+====== ========== ========== ================= ================
+Mode   Clock      Period     Setup uncertainty Hold uncertainty
+====== ========== ========== ================= ================
+func   core_clk   1.0 ns     30 ps             10 ps
+func   ring_clk   20 ns      600 ps            10 ps
+shift  both       10 ns      300 ps            10 ps
+====== ========== ========== ================= ================
+
+Cells and nets are derated by 5% early and late. The SRAM macros have only a
+typical view, so their cells are derated by 10%.
+
+Stage budget
+------------
+
+A pipeline stage is one ``core_clk`` period from a scan flip-flop to the
+next. With RVT ``SDFHx1`` flip-flops at SS and the tree's skew held to 30 ps,
+the logic of a stage gets:
+
+====================================== =========
+Item                                   ps
+====================================== =========
+Period                                 1000
+Setup uncertainty                      -30
+Clock skew allowance                   -30
+``SDFHx1`` clock to ``QN`` (3 fF)      -95
+``SDFHx1`` setup on ``D``              -40
+Logic and wires, after the 5% derate   805
+Logic and wires, library delay         765
+====================================== =========
+
+Stages that touch the SRAMs or the pins have less:
+
+* SRAM read: the macro's clock to ``rd_out`` is 218 ps, 240 ps derated,
+  which leaves about 660 ps from the east-facing pins to the capture
+  register;
+* SRAM write: the macro needs 50 ps of setup on every input, which leaves
+  about 780 ps from the launching flip-flop;
+* stage 1 and the ``m_axis_tready`` register: 570 ps from the pin (see
+  `Port budgets`_), so these inputs go straight into registers;
+* stage 24: 470 ps from the clock to the ``m_axis`` pins, so the output
+  registers drive the pins with no logic between.
+
+The SRAM inputs also need 50 ps of hold at every corner. The flow repairs
+hold at both corners with a 20 ps margin over the 10 ps uncertainty, once
+after placement and again after the clock tree.
+
+Port budgets
+------------
+
+Port delays are counted from the mean clock arrival at the registers. Before
+the clock tree that is the ideal clock edge. Once the tree is built, the SDC
+is read again and each delay takes the register nearest the mean as its
+reference pin. Every input is driven by a ``BUFx2_ASAP7_75t_R``.
+
+=================================== ======== ============ ============ ====== ========
+Ports                               Clock    Input        Output       Load   Inside
+=================================== ======== ============ ============ ====== ========
+``s_axis_*`` inputs, m_axis_tready  core_clk 400 / 0 ps                       570 ps
+``s_axis_tready``                   core_clk              500 / 0 ps   5 fF   470 ps
+``m_axis_*`` outputs                core_clk              500 / 0 ps   10 fF  470 ps
+``ring_in_*``                       ring_clk 10 / 0 ns                        9.4 ns
+``ring_out_*``                      ring_clk              10 / 0 ns    10 fF  9.4 ns
+``scan_in``, ``scan_out`` 0 to 14   core_clk 400 / 0 ps   500 / 0 ps   5 fF
+``scan_in``, ``scan_out`` 15        ring_clk 10 / 0 ns    10 / 0 ns    5 fF
+every port in shift                 own      4 / 0 ns     5 / 0 ns     5 fF   5.7 ns
+=================================== ======== ============ ============ ====== ========
+
+Delays are given as maximum / minimum. "Inside" is what is left within the
+block for the worst setup check on an input, after the uncertainty (4.7 ns
+for an output in shift). The scan ports carry
+no function in func, where ``scan_en`` is held low, and are given the budgets
+of their chain's clock. In shift every port has the same budget, and
+``scan_en`` is timed to both clocks' flip-flops and to every clock gate's test
+enable.
+
+In the flow SDC ``scan_en`` is not held. It is given the shift budget (4 ns
+into a 10 ns period) by a multicycle path of 10 core cycles for setup, with
+hold at the launch edge. This is exact for its use: ``scan_en`` is low
+throughout func and changes only between shift and capture, at least one
+shift period apart. The flow thus builds the ``scan_en`` tree and repairs
+hold on every scan link and every test enable.
+
+Crossings
+---------
+
+Each crossing and asynchronous input is bounded by ``set_max_delay 1000
+-ignore_clock_latency`` (one ``core_clk`` period) and has no hold check.
+
+======================== ======================== ====================================
+From                     To (first stage of)      Why a bound is enough
+======================== ======================== ====================================
+``core_rst_n`` pin       ``u_core_reset_sync``    asynchronous pin into a two-flop
+                                                  synchronizer
+``ring_rst_n`` pin       ``u_ring_reset_sync``    as above
+``ring_clk`` registers   ``u_request_sync``       the request is a level, caught by a
+                                                  two-flop synchronizer
+``core_clk`` registers   ``u_acknowledge_sync``   as above, for the acknowledge
+transfer registers       working registers (not   stable whenever the core copies
+                         a synchronizer)          them, two synchronizer cycles after
+                                                  the request
+======================== ======================== ====================================
+
+The exceptions name the flip-flops' ``D`` and ``CLK`` pins, not the cells,
+because ``write_sdc`` drops a list of cells after ``-to``.
+
+Clock insertion
+---------------
+
+The clock tree is built from RVT ``BUFx12``, ``BUFx8`` and ``BUFx4`` with the
+clock wires estimated on M5. The budget at SS is:
+
+* an insertion delay of at most 350 ps from ``core_clk`` to the flip-flops;
+* a skew of at most 30 ps, the allowance in the stage budget;
+* every register on a port path within 30 ps of the mean arrival, since the
+  port budgets count from the mean;
+* the SRAM clock pins at the registers' arrival within 30 ps, so that the
+  SRAM hold buffers are not spent on tree skew.
+
+Because the port delays follow the mean arrival, the insertion delay itself
+does not shorten the port budgets. The ``ring_clk`` tree has the same skew
+budget and no insertion limit.
+
+A first tree on an earlier netlist, built with the stock tree settings, gave
+364 to 500 ps of insertion and 136 ps of skew at SS, with the SRAM clock pins
+last. The clock tree step must therefore hang the SRAM clock pins on the
+register tree before it can meet this budget.

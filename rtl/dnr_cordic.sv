@@ -19,6 +19,26 @@ module dnr_cordic (
   // upper bits dropped here are copies of the sign.
   localparam int Y_BITS [5] = '{14, 12, 11, 9, 7};
 
+  // Width of y after the first rotation of each pair (|y| <= 8192, 4096,
+  // 1091, 297, 75), in which its sign is taken.
+  localparam int Y_MIDDLE_BITS [5] = '{14, 13, 12, 10, 8};
+
+  // Sum of four 16-bit terms and three single bits: two carry-save levels, one add
+  function automatic logic [15:0] add_four(logic [15:0] a, logic [15:0] b, logic [15:0] c,
+                                           logic [15:0] d, logic [2:0] bits);
+    logic [15:0] sum_1;
+    logic [15:0] carry_1;
+    logic [15:0] sum_2;
+    logic [15:0] carry_2;
+
+    sum_1   = a ^ b ^ c;
+    carry_1 = {((a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0])), bits[0]};
+    sum_2   = sum_1 ^ carry_1 ^ d;
+    carry_2 = {((sum_1[14:0] & carry_1[14:0]) | (sum_1[14:0] & d[14:0]) |
+                (carry_1[14:0] & d[14:0])), bits[1]};
+    return sum_2 + carry_2 + 16'(bits[2]);
+  endfunction
+
   logic        [14:0] x_stage [2:7];   // never negative, below 19,100
   logic signed [15:0] y_stage [2:7];
   logic        [15:0] z_stage [2:7];
@@ -51,49 +71,75 @@ module dnr_cordic (
 
   // STAGES 3 TO 7: MICRO-ROTATIONS 0 TO 9
 
+  // The first rotation of a pair turns by the sign of y from the register.
+  // The second rotation is formed both ways from the stage inputs, each as
+  // one carry-save sum and one carry-propagate add, and the sign of the
+  // middle y picks one. A shift of a sum is the sum of the shifts plus the
+  // carry out of the bits shifted away, which is added at the bottom.
   for (genvar p = 0; p < 5; p++) begin : gen_pair
-    localparam int FIRST  = 2 * p;
-    localparam int SECOND = 2 * p + 1;
-    localparam int WIDTH  = Y_BITS[p];
-    localparam int X_LOW  = (p == 4) ? 10 : 0;   // stage 8 only needs x >> 10
+    localparam int FIRST    = 2 * p;
+    localparam int SECOND   = 2 * p + 1;
+    localparam int WIDTH    = Y_BITS[p];
+    localparam int MIDDLE   = Y_MIDDLE_BITS[p];
+    localparam int X_LOW    = (p == 4) ? 10 : 0;   // stage 8 only needs x >> 10
 
-    logic signed [15:0] x_in;
+    logic        [15:0] x_in;
     logic signed [15:0] y_in;
-    logic signed [15:0] x_in_shift;
-    logic signed [15:0] y_in_shift;
-    logic signed [15:0] x_mid;
-    logic signed [15:0] y_mid;
-    logic        [15:0] z_mid;
-    logic signed [15:0] x_mid_shift;
-    logic signed [15:0] y_mid_shift;
-    logic signed [15:0] x_out;
-    logic signed [15:0] y_out;
-    logic        [15:0] z_out;
-    logic     [14:X_LOW] x_q;
+    logic               back;           // first rotation turns back (y < 0)
+    logic signed [15:0] x_term;         // x middle = x_in + x_term + x_carry
+    logic signed [15:0] y_term;         // y middle = y_in + y_term + y_carry
+    logic               x_carry;
+    logic               y_carry;
+    logic        [15:0] y_middle;
+    logic [SECOND:0]    x_low;
+    logic [SECOND:0]    y_low;
+    logic        [15:0] x_plus;         // second rotation turns forward
+    logic        [15:0] y_plus;
+    logic        [15:0] z_plus;
+    logic        [15:0] x_minus;        // second rotation turns back
+    logic        [15:0] y_minus;
+    logic        [15:0] z_minus;
+    logic               second_back;
+    logic    [14:X_LOW] x_q;
     logic   [WIDTH-1:0] y_q;
     logic        [15:0] z_q;
 
     assign x_in = {1'b0, x_stage[p+2]};
     assign y_in = y_stage[p+2];
+    assign back = y_in[15];
 
-    assign x_in_shift = x_in >>> FIRST;
-    assign y_in_shift = y_in >>> FIRST;
-    assign x_mid = y_in[15] ? x_in - y_in_shift : x_in + y_in_shift;
-    assign y_mid = y_in[15] ? y_in + x_in_shift : y_in - x_in_shift;
-    assign z_mid = y_in[15] ? z_stage[p+2] - ANGLE[FIRST] : z_stage[p+2] + ANGLE[FIRST];
+    assign x_term  = back ? ~(y_in >>> FIRST) : y_in >>> FIRST;
+    assign y_term  = back ? signed'(x_in >>> FIRST) : ~signed'(x_in >>> FIRST);
+    assign x_carry = back;
+    assign y_carry = ~back;
 
-    assign x_mid_shift = x_mid >>> SECOND;
-    assign y_mid_shift = y_mid >>> SECOND;
-    assign x_out = y_mid[15] ? x_mid - y_mid_shift : x_mid + y_mid_shift;
-    assign y_out = y_mid[15] ? y_mid + x_mid_shift : y_mid - x_mid_shift;
-    assign z_out = y_mid[15] ? z_mid - ANGLE[SECOND] : z_mid + ANGLE[SECOND];
+    assign y_middle = y_in + y_term + 16'(y_carry);
+    assign second_back = y_middle[MIDDLE-1];
+
+    assign x_low = x_in[SECOND-1:0] + x_term[SECOND-1:0] + SECOND'(x_carry);
+    assign y_low = y_in[SECOND-1:0] + y_term[SECOND-1:0] + SECOND'(y_carry);
+
+    assign x_plus  = add_four(x_in, x_term, y_in >>> SECOND, y_term >>> SECOND,
+                              {y_low[SECOND], 1'b0, x_carry});
+    assign x_minus = add_four(x_in, x_term, ~(y_in >>> SECOND), ~(y_term >>> SECOND),
+                              {~y_low[SECOND], 1'b1, x_carry});
+    assign y_plus  = add_four(y_in, y_term, ~(signed'(x_in) >>> SECOND), ~(x_term >>> SECOND),
+                              {~x_low[SECOND], 1'b1, y_carry});
+    assign y_minus = add_four(y_in, y_term, signed'(x_in) >>> SECOND, x_term >>> SECOND,
+                              {x_low[SECOND], 1'b0, y_carry});
+
+    assign z_plus  = z_stage[p+2] + (back ? 16'(ANGLE[SECOND] - ANGLE[FIRST]) :
+                                            16'(ANGLE[SECOND] + ANGLE[FIRST]));
+    assign z_minus = z_stage[p+2] - (back ? 16'(ANGLE[SECOND] + ANGLE[FIRST]) :
+                                            16'(ANGLE[SECOND] - ANGLE[FIRST]));
 
     dnr_pipe_reg #(.WIDTH(15 - X_LOW + WIDTH + 16)) u_stage (
       .clk     (clk),
       .reset   (reset),
       .enable  (advance),
       .scan_en (scan_en),
-      .d       ({x_out[14:X_LOW], y_out[WIDTH-1:0], z_out}),
+      .d       (second_back ? {x_minus[14:X_LOW], y_minus[WIDTH-1:0], z_minus} :
+                              {x_plus[14:X_LOW], y_plus[WIDTH-1:0], z_plus}),
       .q       ({x_q, y_q, z_q})
     );
 
