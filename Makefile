@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/potoroo_dnr.toml
 
-.PHONY: all test ci model-test cases cases-check sim sim-taps5 lint synth floorplan place cts route final views signoff early check-floorplan clean
+.PHONY: all test ci model-test cases cases-check sim sim-taps5 sim-taps9 lint synth floorplan place cts route final views signoff early check-floorplan clean
 
 all: test
 
@@ -26,6 +26,9 @@ sim:
 
 sim-taps5:
 	bash tb/run_taps5.sh
+
+sim-taps9:
+	bash tb/run_taps9.sh
 
 # SIGN-OFF
 bench:

@@ -1,7 +1,7 @@
-# Writes the testbench vectors (tests/cases/*.vec) from the reference model.
-# Run from the repository root with `python3 model/gen_cases.py`, or give
-# `--out DIR` to write them elsewhere. Seeds are fixed, so the files only
-# change when the model or this script does.
+# Writes the testbench vectors (tests/cases/taps5/*.vec and tests/cases/taps9/*.vec)
+# from the reference model. Run from the repository root with
+# `python3 model/gen_cases.py`, or give `--out DIR` to write them elsewhere. Seeds
+# are fixed, so the files only change when the model or this script does.
 
 import argparse
 import dataclasses
@@ -13,11 +13,13 @@ from pathlib import Path
 from dnr_model import (
     BORDERS, CONTROL, HEIGHT, SPATIAL_BASE, STATUS, TAP_OFFSETS, UNWRAP_BASE, WIDTH,
     IncompleteStripe, Pixel, RegisterFile, Settings, cordic_phase, distance_scale, filter_stripe,
-    pixel_distance, plan_stripes, run_block, run_frame, shadow_fields, signed, unwrap_table,
+    pixel_distance, plan_stripes, reset_settings, run_block, run_frame, shadow_fields, signed,
+    unwrap_table,
 )
 
 COMMAND = "python3 model/gen_cases.py"
 REPOSITORY = Path(__file__).resolve().parent.parent
+SIZE_LIMIT = 5 * 1000 * 1000
 
 
 # CASE FILE
@@ -86,7 +88,9 @@ class CaseFile:
         self.pixels += len(offered)
         self.results += len(results)
 
-    def save(self, directory):
+    def save(self, root):
+        directory = root / f"taps{self.taps}"
+        directory.mkdir(parents=True, exist_ok=True)
         path = directory / self.name
         path.write_text("\n".join(self.lines) + "\n")
         return path.stat().st_size
@@ -281,17 +285,22 @@ def rounding_cases(results):
 # CASES
 
 def workload(taps=9):
-    case = CaseFile("workload.vec", taps, [
+    notes = [
         "Sustained workload: 512-wide stripes with interior sides, smooth scene with noise",
         "and phase wraps, every tap weighted (threshold 0).",
-    ])
-    rng = random.Random(9101)
+    ]
+    if taps == 5:
+        notes.append("Writes to the spatial addresses of taps 5 to 8 are outside the map and change nothing.")
+    case = CaseFile("workload.vec", taps, notes)
+    rng = random.Random(9101 if taps == 9 else 9201)
     scene = Scene()
     settings = realistic_settings(taps)
     for index, (column, row, height) in enumerate([(300, 480, 10), (810, 200, 10)]):
         image = scene.image(column, row, 512, height, settings.m0, settings.m1, rng)
         stripe_settings = with_geometry(settings, 512, height, 0)
-        writes = all_writes(stripe_settings) if index == 0 else geometry_writes(512, height, 0)
+        writes = geometry_writes(512, height, 0)
+        if index == 0:
+            writes = all_writes(stripe_settings) + unused_spatial_writes(taps, rng)
         case.stripe(raster(image), writes, commit=True,
                     note=f"scene columns {column}-{column + 511}, rows {row}-{row + height - 1}")
         histogram = range_histogram(image, stripe_settings)
@@ -309,13 +318,13 @@ WIDTH_CASES = (
 )
 
 
-def widths():
-    case = CaseFile("widths.vec", 9, [
+def widths(taps=9):
+    case = CaseFile("widths.vec", taps, [
         "Stripe widths 3, 5, 427, 429, 511 and 512 with interior and border sides at",
         "heights 1 to 3, random data. Borders: bit 0 left, bit 1 right.",
     ])
-    rng = random.Random(9102)
-    settings = dataclasses.replace(random_settings(rng, 9), threshold=40, shift=11)
+    rng = random.Random(9102 if taps == 9 else 9202)
+    settings = dataclasses.replace(random_settings(rng, taps), threshold=40, shift=11)
     for index, (width, height, borders) in enumerate(WIDTH_CASES):
         writes = geometry_writes(width, height, borders)
         if index == 0:
@@ -325,12 +334,12 @@ def widths():
     return case
 
 
-def changing_stripes(case, taps, plan):
+def changing_stripes(case, taps, plan, seed):
     """Stripes of random data whose every register differs from the stripe before.
 
     Some writes carry random bits outside their field.
     """
-    rng = random.Random(9103 + taps)
+    rng = random.Random(seed)
     previous = None
     stripes = []
     for width, height, borders in plan:
@@ -353,9 +362,13 @@ BACKTOBACK_PLAN = (
     (512, 5, 2), (3, 600, 1), (512, 5, 3), (3, 4, 2),
 )
 
+# Many five-tap seeds leave the last results of some stripe unchanged under the next settings,
+# so this one was picked to meet the assertion in backtoback().
+BACKTOBACK_SEED = {9: 9112, 5: 9223}
 
-def backtoback():
-    case = CaseFile("backtoback.vec", 9, [
+
+def backtoback(taps=9):
+    case = CaseFile("backtoback.vec", taps, [
         "Stripes sent back to back at W = 512 and W = 3, every register changed from the",
         "stripe before (geometry, tables, threshold, shift, wrap ratio, unwrap table, scale).",
         "Some writes carry bits outside their field, which the block must ignore. Each",
@@ -363,7 +376,7 @@ def backtoback():
         "The last results of every stripe change when computed with the next stripe's",
         "settings, so a start of frame taken before the drain is seen in the results.",
     ])
-    stripes = changing_stripes(case, 9, BACKTOBACK_PLAN)
+    stripes = changing_stripes(case, taps, BACKTOBACK_PLAN, BACKTOBACK_SEED[taps])
 
     # last results under the next stripe's settings
     for (settings, image), (following, _) in zip(stripes, stripes[1:]):
@@ -617,21 +630,21 @@ def seams(case=None, taps=9, image_width=1280, height=3):
     return case
 
 
-def reset():
-    case = CaseFile("reset.vec", 9, [
+def reset(taps=9):
+    case = CaseFile("reset.vec", taps, [
         "Short stripes for runs around resets. Every block expects both domains reset",
         "just before it, so shadow and working registers start from their reset values.",
         "Blocks that write only the geometry run with the other registers at reset.",
         "Block 2 repeats block 0 and must return the same results. Block 5 is the start of",
         "a stripe at the reset settings, which the testbench cuts short with a core reset.",
     ])
-    rng = random.Random(9107)
+    rng = random.Random(9107 if taps == 9 else 9207)
     scene = Scene()
-    defaults = Settings()
+    defaults = reset_settings(taps)
     image = scene.image(200, 100, 8, 3, defaults.m0, defaults.m1, rng)
     case.stripe(raster(image), geometry_writes(8, 3, 3)[:2], commit=True, reset=True,
                 note="geometry only, W 8 H 3, borders at reset")
-    settings = with_geometry(random_settings(rng, 9), 5, 2, 0)
+    settings = with_geometry(random_settings(rng, taps), 5, 2, 0)
     case.stripe(raster(random_image(rng, 5, 2)), all_writes(settings), commit=True, reset=True,
                 note="every register written, W 5 H 2 interior")
     case.stripe(raster(image), geometry_writes(8, 3, 3)[:2], commit=True, reset=True,
@@ -645,36 +658,6 @@ def reset():
     return case
 
 
-def taps5():
-    case = CaseFile("taps5.vec", 5, [
-        "Stripes of every kind for TAPS = 5: back-to-back with every setting changed,",
-        "workload, widths, configuration bursts, framing and seams. Writes to the",
-        "spatial addresses of taps 5 to 8 are outside the map and must change nothing.",
-    ])
-    changing_stripes(case, 5, [(512, 1, 0), (3, 2, 3), (512, 3, 1), (3, 1, 2)])
-    rng = random.Random(9201)
-    scene = Scene()
-
-    settings = realistic_settings(5)
-    image = scene.image(810, 200, 512, 4, settings.m0, settings.m1, rng)
-    case.stripe(raster(image), all_writes(with_geometry(settings, 512, 4, 0)) + unused_spatial_writes(5, rng),
-                commit=True, note="workload, W 512 H 4 interior")
-
-    settings = dataclasses.replace(random_settings(rng, 5), threshold=40, shift=11)
-    plan = [(3, 1, 0), (3, 2, 3), (3, 3, 1), (5, 2, 2), (5, 3, 0), (427, 2, 1), (429, 1, 2), (511, 1, 0), (512, 2, 3)]
-    for index, (width, height, borders) in enumerate(plan):
-        writes = geometry_writes(width, height, borders)
-        if index == 0:
-            writes = all_writes(with_geometry(settings, width, height, borders))
-        case.stripe(raster(random_image(rng, width, height)), writes, commit=True,
-                    note=f"widths: W {width} H {height} borders {borders}")
-
-    config(case, taps=5, rounds=4)
-    framing(case, taps=5)
-    seams(case, taps=5, image_width=700, height=2)
-    return case
-
-
 # MAIN
 
 def main():
@@ -683,16 +666,18 @@ def main():
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
 
-    cases = [workload(), widths(), backtoback(), config(), framing(), seams(), reset(), taps5()]
     total = 0
-    for case in cases:
-        size = case.save(arguments.out)
-        total += size
-        print(f"{case.name:16} TAPS {case.taps}  {case.blocks:3} stripes  {case.pixels:6} pixels  "
-              f"{case.results:6} results  {size / 1024:7.1f} KiB")
-    print(f"{'total':16} {total / 1024:.1f} KiB")
-    if total > 3 * 1024 * 1024:
-        sys.exit("vector files exceed 3 MiB")
+    for taps in (9, 5):
+        cases = [workload(taps), widths(taps), backtoback(taps), config(taps=taps), framing(taps=taps),
+                 seams(taps=taps), reset(taps)]
+        for case in cases:
+            size = case.save(arguments.out)
+            total += size
+            print(f"taps{taps}/{case.name:16} {case.blocks:3} stripes  {case.pixels:6} pixels  "
+                  f"{case.results:6} results  {size / 1000:7.1f} kB")
+    print(f"{'total':23} {total / 1000:.1f} kB")
+    if total > SIZE_LIMIT:
+        sys.exit(f"vector files exceed {SIZE_LIMIT / 1e6:.0f} MB")
 
 
 if __name__ == "__main__":

@@ -59,21 +59,23 @@ module potoroo_dnr_tb;
     .scan_out      (scan_out)
   );
 
-  // Only the five-tap build defines DNR_TAPS. Sign-off builds without it, so the design keeps its default.
+  // A -G option reaches only the bench, so tb/run_taps5.sh and tb/run_taps9.sh pick the design's TAPS
+  // through DNR_TAPS. Sign-off builds without it, so the design keeps its default.
 `ifdef DNR_TAPS
   defparam dut.TAPS = `DNR_TAPS;
 `endif
 
   // RUN SETTINGS
   string  test_name = "workload";
-  string  cases_dir = "tests/cases";
+  string  cases_root = "tests/cases";
+  string  cases_dir = "";
   string  vec_name = "";
   int     seed = 1;
   real    period_ns = 1.0;
   real    core_half_ns = 0.5;
   real    ring_half_ns = 10.0;
   real    ring_phase_ns = 3.3;
-  int     taps = 9;
+  int     taps = 0;                 // from the ID register, 0 until read
   bit     stall_mode = 1'b0;
   bit     skid_mode = 1'b0;
   longint watchdog_cycles = 3_000_000;
@@ -314,6 +316,7 @@ module potoroo_dnr_tb;
   int     active_blk = -1;
   longint last_ready_low = -1000;
   longint last_out_idle = -1000;
+  longint last_on_time = -1000;
   longint last_progress = 0;
   bit     held_valid = 1'b0;
   logic [49:0] held_word = '0;
@@ -331,6 +334,14 @@ module potoroo_dnr_tb;
   int     border_min = 1 << 30;
   int     border_max = 0;
   longint results_checked = 0;
+
+  // single-cycle ready lows, newest cycle in bit 0
+  logic [7:0] ready_history = '0;
+  logic [7:0] empty_history = '0;
+  logic [7:0] offered_history = '0;
+  logic [7:0] refused_history = '0;
+  int     single_lows = 0;
+  int     single_low_stalls = 0;
 
   realtime blk_start_ns[int];
   realtime blk_end_ns[int];
@@ -513,6 +524,7 @@ module potoroo_dnr_tb;
         return;
       end
       latency = int'(cycle - s_cycle);
+      if (latency == LATENCY) last_on_time = cycle;
       if (clean && s_cycle - 2 > last_ready_low) begin
         lat_count++;
         if (latency < lat_min) lat_min = latency;
@@ -538,6 +550,38 @@ module potoroo_dnr_tb;
 
     if (seam_offset.exists(b))
       seam_cover[(i / ncols_of(b)) * 4096 + seam_offset[b] + (blk_left[b] ? 0 : 1) + i % ncols_of(b)]++;
+  endfunction
+
+  // A pixel offered in the middle of a row of a whole stripe is refused only in a stall, since
+  // replica and idle slots fall before column 0 and the drain before the start of frame.
+  function automatic bit mid_row_offer();
+    int b = active_blk;
+    int index, w;
+    if (!s_axis_tvalid || offer_index < 0 || b < 0) return 1'b0;
+    if (!blk_plain[b] || blk_sof[b] < 0) return 1'b0;
+    index = offer_index - blk_pix_first[b] - blk_sof[b];
+    w = blk_width[b];
+    return index > 0 && index < w * blk_height[b] && index % w != 0;
+  endfunction
+
+  // A single-cycle ready low with the skid buffer empty must not stall the pipeline. The low sits
+  // in bit 5 of the history, with ready high in the cycle before it and the five after it, and a
+  // mid-row pixel offered in each of those five. The buffer is known empty when, after the ready
+  // low before, the output went idle or a result left exactly LATENCY cycles after its pixel.
+  function automatic void check_single_low();
+    bit offered = mid_row_offer();
+    ready_history = {ready_history[6:0], m_axis_tready};
+    empty_history = {empty_history[6:0], last_out_idle > last_ready_low + 2 || last_on_time > last_ready_low + 2};
+    offered_history = {offered_history[6:0], offered};
+    refused_history = {refused_history[6:0], offered && !s_axis_tready};
+    if (ready_history[6:5] != 2'b10 || ready_history[4:0] != 5'b11111 || !empty_history[5]) return;
+    if (offered_history[4:0] != 5'b11111) return;
+    single_lows++;
+    if (refused_history[4:0] != 0) begin
+      single_low_stalls++;
+      fail($sformatf("s_axis_tready low in mid-row (cycles %b after it) following a single-cycle m_axis_tready low at cycle %0d with the skid buffer empty",
+                     refused_history[4:0], cycle - 5));
+    end
   endfunction
 
   // CORE MONITOR
@@ -587,6 +631,9 @@ module potoroo_dnr_tb;
         check_result();
         last_progress = cycle;
       end
+
+      if (core_rst_n && !hold_ready_low) check_single_low();
+      else ready_history = '0;
     end
 
     held_valid = core_rst_n && m_axis_tvalid && !m_axis_tready;
@@ -671,7 +718,7 @@ module potoroo_dnr_tb;
                        forward_response ? $sformatf(" (read response, address %h)", forward_addr) : ""));
       if (forward_valid) ring_forwarded++;
       if (forward_response) begin
-        if (forward_any && ring_out_data[15:2] != 0)
+        if (forward_addr == ADDR_STATUS && ring_out_data[15:2] != 0)
           fail($sformatf("STATUS reads %h, bits above 1 set", ring_out_data));
         ring_resp_data = ring_out_data;
         ring_resp_count++;
@@ -704,7 +751,7 @@ module potoroo_dnr_tb;
           if (ring_node == NODE && ring_op == 2'd0) begin
             forward_response = 1'b1;
             forward_addr = ring_addr;
-            forward_any = (ring_addr == ADDR_STATUS);
+            forward_any = (ring_addr == ADDR_STATUS) || (ring_addr == ADDR_ID && taps == 0);
             forward_data = read_value(ring_addr);
           end
           if (ring_node == NODE && ring_op == 2'd1 && field_mask(ring_addr) != 0)
@@ -1576,6 +1623,25 @@ module potoroo_dnr_tb;
   endfunction
 
 
+  // TAPS
+  // The first ring access reads ID, whose TAPS picks the vector set. Register checks and the mirror wait for it.
+  task automatic read_taps();
+    logic [15:0] id;
+    ring_read(ADDR_ID, id);
+    if (id !== 16'hD505 && id !== 16'hD509) begin
+      $display("BENCH FAIL: ID reads %h, expected D505 or D509, so no vector set can be chosen", id);
+      $finish;
+      return;
+    end
+    taps = int'(id[3:0]);
+`ifdef DNR_TAPS
+    if (taps != `DNR_TAPS) fail($sformatf("ID gives TAPS = %0d, but the bench was built for %0d", taps, `DNR_TAPS));
+`endif
+    cases_dir = $sformatf("%s/taps%0d", cases_root, taps);
+    mirror_reset();
+    $display("TAPS = %0d from the ID register, vectors from %s", taps, cases_dir);
+  endtask
+
   // TESTS
   // Each test runs in a process of its own, which keeps the generated code of each small.
   bit test_go = 1'b0;
@@ -1583,7 +1649,7 @@ module potoroo_dnr_tb;
 
   initial begin
     while (!test_go) @(posedge core_clk);
-    if (test_name inside {"workload", "stalls", "skid", "widths", "taps5"}) begin
+    if (test_name inside {"workload", "stalls", "skid", "widths"}) begin
       run_files();
       test_finished = 1'b1;
     end
@@ -1625,13 +1691,12 @@ module potoroo_dnr_tb;
   initial begin
     string names[$];
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("cases=%s", cases_root));
     void'($value$plusargs("vec=%s", vec_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     core_half_ns = period_ns / 2.0;
     rng_state ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
-    if (test_name == "taps5" || vec_name == "taps5") taps = 5;
     if (test_name == "stalls") stall_mode = 1'b1;
     if (test_name == "skid") skid_mode = 1'b1;
     // Config and reset runs let the ring clock drift against the core clock (0.13 %), so
@@ -1653,12 +1718,12 @@ module potoroo_dnr_tb;
     #(7 * period_ns * 1ns);
     core_rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
-    expect_register(ADDR_ID, 16'hD500 + 16'(taps), "ID");
+    read_taps();
     expect_register(ADDR_STATUS, 16'h0000, "STATUS after reset");
     check_reset_map("register map after power-on reset");
 
     case (test_name)
-      "workload", "widths", "taps5", "backtoback", "config", "reset": names = '{test_name};
+      "workload", "widths", "backtoback", "config", "reset": names = '{test_name};
       "stalls", "skid": names = '{"widths"};
       "framing": names = '{"framing", "seams"};
       default:   fail($sformatf("unknown test '%s'", test_name));
@@ -1687,6 +1752,11 @@ module potoroo_dnr_tb;
              border_count, border_timed, border_timed > 0 ? border_min : 0, border_max);
     if (test_name == "workload") report_line_rate();
     if (skid_mode) $display("skid: %0d stalls of one or two cycles around first results and row ends", skid_stalls);
+    if (stall_mode || skid_mode)
+      $display("back-pressure: %0d single-cycle m_axis_tready lows with the skid buffer empty, %0d stalled the input",
+               single_lows, single_low_stalls);
+    if ((stall_mode || skid_mode) && single_lows == 0)
+      fail("back-pressure: no single-cycle m_axis_tready low met an empty skid buffer with the input streaming");
     if (lat_count > 0) $display("FIGURE latency_cycles %0d", lat_max != LATENCY ? lat_max : lat_min);
     if (results_checked == 0) fail("no result was checked");
 

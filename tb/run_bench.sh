@@ -49,7 +49,8 @@ for plusargs in "${runs[@]}"; do
     verdict=FAIL
     failed=1
   fi
-  printf '%-30s %-4s %6.2f s  %s\n' "$name" "$verdict" "$(echo "$t1 - $t0" | bc)" \
+  taps=$(sed -n 's/^TAPS = \([0-9]*\) from the ID register.*/\1/p' "$log")
+  printf '%-30s %-4s %6.2f s  taps %-2s %s\n' "$name" "$verdict" "$(echo "$t1 - $t0" | bc)" "${taps:-?}" \
     "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
   [ "$verdict" = FAIL ] && grep -m 5 'BENCH FAIL\|%Error' "$log" | sed 's/^/    /'
 done
