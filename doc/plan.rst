@@ -509,7 +509,7 @@ rows, one along the north core edge and one along the south core edge. The
 logic that feeds the macros sits in a strip to their west, and the window,
 weight, slice, normalization and output logic fills the region to their east.
 The flow derives every size below from the synthesized netlist, so the figures
-move with the RTL. They are given here for the netlist of 6,095 flip-flops.
+move with the RTL. They are given here for the netlist of 6,681 flip-flops.
 
 Size
 ----
@@ -520,21 +520,21 @@ cells plus macros over the core area. Taps and endcaps are not counted.
 =========================================== ============
 Item                                        Area (um2)
 =========================================== ============
-Standard cells after synthesis              7,997
-Scan swap (6,095 DFFHQN to SDFHx1)          444
+Standard cells after synthesis              7,118
+Scan swap (6,681 DFFHQN to SDFHx1)          487
 Macros (4 x 16.72 x 42, 2 x 8.36 x 42)      3,511
-Total                                       11,952
-Core needed at 54%                          22,134
+Total                                       11,116
+Core needed at 54%                          20,585
 =========================================== ============
 
 The die is 3:2, wider than tall, with a 2.16 um margin (8 rows) between die
-and core on every side. Solving ``(1.5 h - 4.32)(h - 4.32) = 22,134`` gives
-``h = 125.1`` um. Both sides are kept on a 1.08 um grid (4 rows, 20 sites),
+and core on every side. Solving ``(1.5 h - 4.32)(h - 4.32) = 20,585`` gives
+``h = 120.8`` um. Both sides are kept on a 1.08 um grid (4 rows, 20 sites),
 which gives:
 
 =============================== ===========================
-Die                             187.92 x 125.28 um
-Core                            183.60 x 120.96 um (448 rows)
+Die                             181.44 x 120.96 um
+Core                            177.12 x 116.64 um (432 rows)
 Utilization after the scan swap 53.8%
 =============================== ===========================
 
@@ -555,9 +555,9 @@ would get no taps.
 ================= ================ ===== ================ ===========
 Macro             Master           Row   Lower left (um)  Orientation
 ================= ================ ===== ================ ===========
-u_sram_f0_even    fakeram_256x64   north (30.19, 81.12)   R180
-u_sram_f0_odd     fakeram_256x64   north (56.92, 81.12)   R180
-u_sram_dist_even  fakeram7_256x32  north (83.65, 81.12)   R180
+u_sram_f0_even    fakeram_256x64   north (30.19, 76.80)   R180
+u_sram_f0_odd     fakeram_256x64   north (56.92, 76.80)   R180
+u_sram_dist_even  fakeram7_256x32  north (83.65, 76.80)   R180
 u_sram_f1_even    fakeram_256x64   south (30.19, 2.16)    MY
 u_sram_f1_odd     fakeram_256x64   south (56.92, 2.16)    MY
 u_sram_dist_odd   fakeram7_256x32  south (83.65, 2.16)    MY
@@ -572,11 +572,11 @@ The x positions follow from these widths, west to east:
 * the logic region from x = 102.0 um to the east core edge.
 
 Each channel holds the routes out of the macro's 139 (64 bit) or 75 (32 bit)
-pins and their hold buffers, about five for each input. The channels carry
+pins and the hold buffers on its inputs. The channels carry
 soft placement blockages, so that global placement does not fill them and
 legalization and hold repair still can. Rows are cut 2 um around every macro,
 which keeps cells out of the halo. The band between the two macro rows (about
-37 um high) is open to logic.
+33 um high) is open to logic.
 
 Slice registers
 ---------------
@@ -600,8 +600,8 @@ An array is 46 words (92 rows, 24.8 um) by 37 columns at a 1.62 um pitch
 (60 um). A word keeps its row when synthesis has removed some of its constant
 bits. Each clock gate of these registers sits in the free row beside the
 middle of its flip-flops. After detailed placement every one of these
-flip-flops and clock gates (SLICE_COUNT in all) must be within 1 um of its
-site, and the flow stops otherwise.
+flip-flops and clock gates (2,226 and 88) must be within 1 um of its site,
+and the flow stops otherwise.
 
 Pins
 ----
@@ -611,18 +611,18 @@ Pins are placed by script on the routing tracks, bus bits in order.
 ====== ===== ================================================ ==================
 Edge   Layer Ports                                            Span (um)
 ====== ===== ================================================ ==================
-west   M4    ``s_axis_tdata[0:63]``, ``s_axis_tuser``,        y = 25.1 to 100.2
+west   M4    ``s_axis_tdata[0:63]``, ``s_axis_tuser``,        y = 24.2 to 96.8 
              ``s_axis_tlast``, ``s_axis_tvalid``,
              ``s_axis_tready``
-east   M4    ``m_axis_tdata[0:47]``, ``m_axis_tuser``,        y = 31.3 to 94.0 
+east   M4    ``m_axis_tdata[0:47]``, ``m_axis_tuser``,        y = 30.2 to 90.7 
              ``m_axis_tlast``, ``m_axis_tvalid``,
              ``m_axis_tready``
-north  M5    ``core_rst_n``, ``ring_rst_n``, ``ring_clk``,    x = 106.0 to 179.9
+north  M5    ``core_rst_n``, ``ring_rst_n``, ``ring_clk``,    x = 106.0 to 173.4
              ``ring_in_valid``, ``ring_in_data[0:15]``,
              ``ring_out_valid``, ``ring_out_data[0:15]``
-south  M5    ``scan_en``, then ``scan_in[i]`` and             x = 4.0 to 173.9 
+south  M5    ``scan_en``, then ``scan_in[i]`` and             x = 4.0 to 167.4 
              ``scan_out[i]`` in pairs, i = 0 to 15
-south  M5    ``core_clk``                                     x = 181.9
+south  M5    ``core_clk``                                     x = 175.4
 ====== ===== ================================================ ==================
 
 The scan pairs run west to east in chain order, so that each chain, stitched
@@ -672,12 +672,13 @@ global placement the flow stitches 16 chains by location:
 =============== ======== ===========
 Chains          Clock    Flip-flops
 =============== ======== ===========
-0 to 14         core_clk 359 or 360
+0 to 14         core_clk 398 or 399
 15              ring_clk 704
 =============== ======== ===========
 
-Chain 15 is twice as long as the others, because no chain may cross a clock.
-It sets the shift time. ``SDFHx1`` has only ``QN``, so every link inverts.
+Chain 15 is nearly twice as long as the others, because no chain may cross a
+clock. It sets the shift time. ``SDFHx1`` has only ``QN``, so every link
+inverts.
 
 Timing budget
 =============
@@ -731,7 +732,7 @@ Stages that touch the SRAMs or the pins have less:
   which leaves about 660 ps from the east-facing pins to the capture
   register;
 * SRAM write: the macro needs 50 ps of setup on every input, which leaves
-  about 780 ps from the launching flip-flop;
+  about 795 ps from the launching flip-flop;
 * stage 1 and the ``m_axis_tready`` register: 570 ps from the pin (see
   `Port budgets`_), so these inputs go straight into registers;
 * stage 24: 470 ps from the clock to the ``m_axis`` pins, so the output

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/potoroo_dnr/base/1_synth.v"
+synth = "build/flow/results/asap7/potoroo_dnr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/potoroo_dnr/base/6_final.odb"
 gds = "build/flow/results/asap7/potoroo_dnr/base/6_final.gds"
 
@@ -15,6 +15,40 @@ sdc = ["constraints/potoroo_dnr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/potoroo_dnr_shift.sdc"]
+
+# PORTS OUTSIDE THE LOCKED LIST
+# The ring-domain chain's ends are timed against ring_clk in func, at the
+# ring ports' budget.
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+load_ff = 5
+
+# The core-domain chain ends keep the stream ports' fractions of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
 
 # MACROS
 [[macro]]

@@ -1,0 +1,5 @@
+set sdc_mode func
+set sdc_dir [file dirname [file normalize [info script]]]
+source $sdc_dir/clocks.tcl
+source $sdc_dir/ports.tcl
+source $sdc_dir/crossings.tcl

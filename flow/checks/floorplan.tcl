@@ -1,0 +1,316 @@
+set db_file [expr { [info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb" }]
+read_db $db_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(CHECK_REPORT) w]
+set failures 0
+
+proc verdict { report ok text } {
+  upvar failures failures
+  puts $report "[expr { $ok ? {pass} : {FAIL} }] $text"
+  if { !$ok } {
+    incr failures
+  }
+}
+
+proc um { value } {
+  return [expr { $value / 1000.0 }]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+puts $report "database $db_file"
+
+# DIE AND UTILIZATION
+set aspect [expr { double([$die dx]) / [$die dy] }]
+verdict $report [expr { abs($aspect - 1.5) < 0.02 }] [format "die %.2f x %.2f um, aspect %.3f" \
+  [um [$die dx]] [um [$die dy]] $aspect]
+
+set swap_file $::env(REPORTS_DIR)/2_scan_swap.rpt
+set utilization ""
+if { [file exists $swap_file] } {
+  set handle [open $swap_file r]
+  foreach line [split [read $handle] "\n"] {
+    if { [lindex $line 0] == "utilization_pct" } {
+      set utilization [lindex $line 1]
+    }
+  }
+  close $handle
+}
+verdict $report [expr { $utilization != "" && abs($utilization - 54.0) <= 2.0 }] \
+  "utilization after the scan swap $utilization% (band 52% to 56%)"
+verdict $report [expr { $::env(TARGET_UTILIZATION) == 54 && $::env(DIE_ASPECT) == 1.5 }] \
+  "flow sizes for $::env(TARGET_UTILIZATION)% at aspect $::env(DIE_ASPECT)"
+
+# MACROS
+# Slot, row and required orientation of each SRAM.
+set slots {
+  f0_even north R180  f0_odd north R180  dist_even north R180
+  f1_even south MY    f1_odd south MY    dist_odd south MY
+}
+set halo 2000
+set channel 10000
+set macros {}
+foreach {slot row orient} $slots {
+  set inst [$block findInst u_line_buffer.u_sram_$slot.u_macro]
+  if { $inst == "NULL" } {
+    verdict $report 0 "macro $slot missing"
+    continue
+  }
+  lappend macros $inst
+  set box [$inst getBBox]
+  verdict $report [expr { [$inst getOrient] == $orient }] "$slot orientation [$inst getOrient] (want $orient)"
+  verdict $report [expr { [$inst getPlacementStatus] in {FIRM LOCKED} }] "$slot status [$inst getPlacementStatus]"
+  if { $row == "north" } {
+    verdict $report [expr { [$box yMax] == [$core yMax] }] "$slot flush with the north core edge"
+  } else {
+    verdict $report [expr { [$box yMin] == [$core yMin] }] "$slot flush with the south core edge"
+  }
+  verdict $report [expr { [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] }] "$slot inside the core"
+
+  # Signal pins must face east: their mean x lies in the east half.
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    incr pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    incr pins
+  }
+  set east [expr { $pins > 0 && $pin_x / $pins > ([$box xMin] + [$box xMax]) / 2 }]
+  verdict $report $east "$slot pins face east"
+}
+
+foreach inst $macros {
+  set box [$inst getBBox]
+  set reach_x [expr { [$box xMax] + $channel }]
+  foreach other $macros {
+    if { $other == $inst } {
+      continue
+    }
+    set other_box [$other getBBox]
+    set same_band [expr { [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] }]
+    set blocks [expr { $same_band && [$other_box xMin] < $reach_x && [$other_box xMax] > [$box xMin] }]
+    if { $blocks } {
+      verdict $report 0 "[$other getName] lies in the pin channel of [$inst getName]"
+    }
+  }
+  set near 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box xMin] < [$box xMax] + $halo && [$row_box xMax] > [$box xMin] - $halo &&
+         [$row_box yMin] < [$box yMax] + $halo && [$row_box yMax] > [$box yMin] - $halo } {
+      incr near
+    }
+  }
+  verdict $report [expr { $near == 0 }] "[$inst getName]: $near rows inside its [um $halo] um halo"
+}
+
+# PINS
+proc bus { name width } {
+  set bits {}
+  for { set i 0 } { $i < $width } { incr i } {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+set sides [dict create]
+foreach name [concat [bus s_axis_tdata 64] s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready] {
+  dict set sides $name west
+}
+foreach name [concat [bus m_axis_tdata 48] m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready] {
+  dict set sides $name east
+}
+foreach name [concat core_rst_n ring_rst_n ring_clk ring_in_valid [bus ring_in_data 16] \
+    ring_out_valid [bus ring_out_data 16]] {
+  dict set sides $name north
+}
+foreach name [concat core_clk scan_en [bus scan_in 16] [bus scan_out 16]] {
+  dict set sides $name south
+}
+
+set wrong 0
+set clock_x 0
+set scan_east 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  if { $pin == "" } {
+    verdict $report 0 "$name has no pin"
+    continue
+  }
+  set box [$pin getBBox]
+  set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+  if { [$box xMin] <= [$die xMin] } {
+    set side west
+  } elseif { [$box xMax] >= [$die xMax] } {
+    set side east
+  } elseif { [$box yMin] <= [$die yMin] } {
+    set side south
+  } else {
+    set side north
+  }
+  set want [expr { [dict exists $sides $name] ? [dict get $sides $name] : "none" }]
+  set want_layer [expr { $side in {west east} ? "M4" : "M5" }]
+  if { $side != $want || $layer != $want_layer } {
+    puts $report "FAIL $name on the $side edge in $layer (want $want in $want_layer)"
+    incr wrong
+  }
+  if { $name == "core_clk" } {
+    set clock_x [$box xMin]
+  }
+  if { [string match scan_* $name] } {
+    set scan_east [expr { max($scan_east, [$box xMax]) }]
+  }
+}
+verdict $report [expr { $wrong == 0 }] "$wrong pins off their edge or layer"
+verdict $report [expr { [$die xMax] - $clock_x < 10000 }] \
+  [format "core_clk %.2f um from the south-east corner" [um [expr { [$die xMax] - $clock_x }]]]
+verdict $report [expr { $scan_east < $clock_x }] "scan pins west of core_clk"
+
+# LAYERS
+verdict $report [expr { $::env(MAX_ROUTING_LAYER) == "M7" }] "signal routing up to $::env(MAX_ROUTING_LAYER)"
+set supply_layers {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] } {
+        set name [[$wire getTechLayer] getName]
+        if { $name ni $supply_layers } {
+          lappend supply_layers $name
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        verdict $report [expr { [[$box getTechLayer] getName] in {M8 M9} }] \
+          "[$net getName] pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict $report [expr { "M8" in $supply_layers && "M9" in $supply_layers }] \
+  "supply straps on [lsort $supply_layers]"
+
+# SCAN CHAINS
+# Chains are followed from scan_in through buffers to the next SI pin.
+proc clock_port { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if { $next == "NULL" } {
+      set next [$inst findITerm A]
+    }
+    if { $next == "NULL" } {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc next_link { net } {
+  set queue [list $net]
+  for { set depth 0 } { $depth < 32 && [llength $queue] } { incr depth } {
+    set next_queue {}
+    foreach net $queue {
+      foreach bterm [$net getBTerms] {
+        if { [string match scan_out* [$bterm getName]] } {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm getMTerm] != "NULL" && [[$iterm getMTerm] getName] == "SI" } {
+          return [list flop [$iterm getInst]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [$master getName]] } {
+          set out [[$iterm getInst] findITerm Y]
+          if { $out != "NULL" && [$out getNet] != "NULL" } {
+            lappend next_queue [$out getNet]
+          }
+        }
+      }
+    }
+    set queue $next_queue
+  }
+  return {}
+}
+
+set all_flops 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    incr all_flops
+  }
+}
+set first_in [$block findBTerm "scan_in\[0\]"]
+set stitched [expr { [$first_in getNet] != "NULL" && [llength [[$first_in getNet] getITerms]] > 0 }]
+if { !$stitched } {
+  puts $report "note: chains not stitched yet in this database"
+} else {
+  set lengths {}
+  set chained 0
+  for { set chain 0 } { $chain < 16 } { incr chain } {
+    set want [expr { $chain < 15 ? "core_clk" : "ring_clk" }]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    set end ""
+    set crossed 0
+    while { 1 } {
+      set link [next_link $net]
+      if { [lindex $link 0] == "flop" } {
+        set flop [lindex $link 1]
+        incr length
+        set last [$flop getName]
+        if { [clock_port [$flop findITerm CLK]] != $want } {
+          incr crossed
+        }
+        set net [[$flop findITerm QN] getNet]
+        if { $length > $all_flops } {
+          break
+        }
+      } else {
+        set end [lindex $link 1]
+        break
+      }
+    }
+    verdict $report [expr { $end == "scan_out\[$chain\]" }] "chain $chain: $length flops, ends at '$end'"
+    verdict $report [expr { $crossed == 0 }] "chain $chain: $crossed flops outside $want"
+    verdict $report [expr { [string first first_stage $last] < 0 }] "chain $chain: last flop $last"
+    if { $chain < 15 } {
+      lappend lengths $length
+    }
+    incr chained $length
+  }
+  set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
+  verdict $report [expr { $spread <= 2 }] "core chains balanced within $spread flops"
+  verdict $report [expr { $chained == $all_flops }] "$chained of $all_flops scan flops on chains"
+}
+
+close $report
+set report [open $::env(CHECK_REPORT) a]
+puts $report [expr { $failures == 0 ? "CHECK PASS" : "CHECK FAIL" }]
+close $report

@@ -1,0 +1,92 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export POTOROO_FLOW_DIR := $(FLOW_DIR)
+
+# DESIGN
+export DESIGN_NAME     = potoroo_dnr
+export DESIGN_NICKNAME = potoroo_dnr
+export PLATFORM        = asap7
+
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export VERILOG_TOP_PARAMS  = TAPS 9
+
+# The flow SDC leaves scan_en free. POST_CTS_TCL sources it again once the
+# tree is built, and SDC_FILE is gone by then, so it also travels as FLOW_SDC.
+export SDC_FILE = $(PROJECT_DIR)/constraints/potoroo_dnr_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# MACROS
+MACRO_MASTERS           = fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS  = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY  = fakeram.*
+
+# LIBRARIES AND CORNERS
+# RVT first: flops, clock buffers, ties and taps are RVT, which is what the
+# stage budget was written for. LVT is free for logic. SLVT is kept out of
+# synthesis (flow.mk adds it to DONT_USE_CELLS there) and left to repair.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The stock FAx1/HAxp5 adder map and the generic ABC pass inside 'synth' both
+# give slow multipliers here, so both are off and only the final ABC maps.
+# ABC_AREA selects the script that maps for delay: on this netlist it turned
+# the worst unplaced slack at SS from -261 ps to +120 ps for 4% more cells.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# Flat, because a hierarchical netlist of this RTL had 14% more cells and a
+# worst unplaced slack 650 ps lower. flow.mk's unit_report counts the flat
+# netlist's cells by unit.
+export SYNTH_HIERARCHICAL    ?= 0
+export SYNTH_MINIMUM_KEEP_SIZE ?= 0
+export TMPDIR                 = /tmp
+
+# FLOORPLAN
+# floorplan_size.tcl sets DIE_AREA and CORE_AREA from the synthesized netlist.
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_size.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+# Setup repair waits for placement: without wires it only slows this stage.
+export REMOVE_ABC_BUFFERS = 1
+export TARGET_UTILIZATION = 54
+export DIE_ASPECT         = 1.5
+export CORE_MARGIN_UM     = 2.16
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M5
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/slice.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
+export PLACE_DENSITY          = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 1
+export HOLD_MARGIN_PS         = 20
+export SLICE_TOLERANCE_UM     = 1.0
+
+# CLOCK TREE
+# Port budgets follow the built tree, so timing repair waits for the SDC to
+# be sourced again in POST_CTS_TCL.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# Margins are in ps, the unit of the kit's Liberty and of the SDC.
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/layer_rc.tcl
+export SKIP_REPORT_METRICS  ?= 0

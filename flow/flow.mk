@@ -1,0 +1,148 @@
+FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME    ?= /opt/orfs/flow
+WORK_HOME    ?= $(PROJECT_DIR)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 8
+VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+RESULTS = $(WORK_HOME)/results/asap7/potoroo_dnr/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/asap7/potoroo_dnr/$(FLOW_VARIANT)
+LOGS    = $(WORK_HOME)/logs/asap7/potoroo_dnr/$(FLOW_VARIANT)
+STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS from its own config, so the lists
+# are passed on the command line. DFFHQx4 has no scan twin and Yosys would map
+# every flop to it. Synthesis may not use scan flops or SLVT. After the scan
+# swap, repair may size SDFHx1 up and pick SLVT on critical paths.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF* *_ASAP7_75t_SL
+
+ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place cts route final checks check_floorplan check_sdc \
+  check_layout place_report unit_report clean FORCE
+
+# A stage's stamp is touched only after the stage and its checks pass.
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+
+# INPUT DIGESTS
+# A stage is redone when the digest of its inputs changes, never for a date
+# alone: each .hash file is rewritten only when its content differs.
+config_section = awk '/^\# [A-Z ]+$$/ { keep = index("$(1)", substr($$0, 3)) > 0 } keep' $(FLOW_DIR)/config.mk
+
+define digest
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/yosys.hash: FORCE
+	$(call digest,cat $(VERILOG_FILES); \
+	  $(call config_section,DESIGN|MACROS|LIBRARIES AND CORNERS|SYNTHESIS); \
+	  echo '$(SYNTH_DONT_USE)')
+
+$(STAMPS)/sdc.hash: FORCE
+	$(call digest,cat $(sort $(wildcard $(PROJECT_DIR)/constraints/*)); echo '$(DONT_USE_CELLS)')
+
+$(STAMPS)/floorplan.hash: FORCE
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,floorplan_size.tcl floorplan.tcl scan_swap.tcl \
+	  sdc_refresh.tcl pdn.tcl); \
+	  $(call config_section,FLOORPLAN))
+
+$(STAMPS)/place.hash: FORCE
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,slice.tcl scan_stitch.tcl place_repair.tcl \
+	  slice_report.tcl); \
+	  $(call config_section,PLACEMENT))
+
+$(STAMPS)/cts.hash: FORCE
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,cts_setup.tcl cts_repair.tcl); \
+	  $(call config_section,CLOCK TREE))
+
+$(STAMPS)/route.hash: FORCE
+	$(call digest,cat $(FLOW_DIR)/layer_rc.tcl; $(call config_section,ROUTING))
+
+# STAGES
+$(STAMPS)/yosys.done: $(STAMPS)/yosys.hash
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+	touch $@
+
+$(STAMPS)/synth.done: $(STAMPS)/yosys.done $(STAMPS)/sdc.hash
+	cp $(PROJECT_DIR)/constraints/potoroo_dnr_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.hash
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-2_1_floorplan
+	rm -f $(RESULTS)/2_1_floorplan.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/sdc_refresh.tcl RUN_LOG_NAME_STEM=2_1_sdc_refresh \
+	  SDC_STAGE=2_1_floorplan > /dev/null
+	grep -q create_clock $(RESULTS)/2_1_floorplan.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check_floorplan check_layout CHECK_STAGE=2_floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-place
+	$(MAKE) -f $(FLOW_DIR)/flow.mk checks CHECK_STAGE=3_place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-finish
+	touch $@
+
+# CHECKS
+# Each check writes a report whose last line must read CHECK PASS. A check
+# that stops early leaves no such line, so it fails too.
+CHECK_STAGE ?= 3_place
+run_check = rm -f $(REPORTS)/$(1).rpt; \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/checks/$(2).tcl RUN_LOG_NAME_STEM=$(1) \
+    CHECK_STAGE=$(CHECK_STAGE) CHECK_REPORT=$(REPORTS)/$(1).rpt $(3) > /dev/null; \
+  awk '/^SDC CHECK BEGIN/ { on = 1 } on && /WARNING|ERROR|Warning|Error/ { print; bad = 1 } \
+    /^SDC CHECK END/ { on = 0 } END { exit bad }' $(LOGS)/$(1).log && \
+  tail -n 40 $(REPORTS)/$(1).rpt 2>/dev/null && \
+  test "$$(tail -n 1 $(REPORTS)/$(1).rpt 2>/dev/null)" = "CHECK PASS"
+
+checks: check_floorplan check_layout check_sdc
+
+check_floorplan:
+	@$(call run_check,check_floorplan_$(CHECK_STAGE),floorplan)
+
+check_layout:
+	@$(call run_check,check_layout_$(CHECK_STAGE),layout)
+
+check_sdc:
+	@$(call run_check,check_sdc_func_$(CHECK_STAGE),sdc,CHECK_MODE=func)
+	@$(call run_check,check_sdc_shift_$(CHECK_STAGE),sdc,CHECK_MODE=shift)
+	@$(call run_check,check_sdc_flow_$(CHECK_STAGE),sdc,CHECK_MODE=flow)
+
+# REPORTS
+place_report:
+	@for mode in func flow; do for corner in slow fast; do \
+	  $(call run_check,timing_$${mode}_$${corner}_3_place,timing_report, \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_STAGE=3_place) | head -n 6 || exit 1; \
+	done; done
+
+# Cells of the flow's own netlist, counted by unit.
+unit_report:
+	@$(call run_check,units_$(CHECK_STAGE),unit_cells,CHECK_STAGE=$(CHECK_STAGE))
+
+clean:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) \
+	  $(WORK_HOME)/objects/asap7/potoroo_dnr/$(FLOW_VARIANT)
