@@ -3,9 +3,27 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/potoroo_dnr.toml
 
-.PHONY: all test ci model-test cases cases-check sim sim-taps5 sim-taps9 lint synth floorplan place cts route final views signoff early check-floorplan clean
+.PHONY: all test ci bench-ci flow-ci early-ci model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route final checks place_report unit_report clock_report stage-report fourstate bench signoff clean
 
 all: test
+
+test: ci
+
+# CI
+# The threads are pinned so that the flow repeats exactly.
+FLOW = $(MAKE) -f flow/flow.mk NUM_CORES=8
+PLACED = build/flow/results/asap7/potoroo_dnr/base/3_place.odb
+
+ci: model-test cases-check bench-ci flow-ci early-ci
+
+bench-ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+flow-ci:
+	$(FLOW) place
+
+early-ci:
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED) --out build/signoff_early
 
 # MODEL
 model-test:
@@ -17,7 +35,7 @@ cases:
 # The committed vectors must equal what the generator writes now.
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
-	$(PYTHON) model/gen_cases.py --out build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases > /dev/null
 	diff -r tests/cases build/cases
 
 # SIMULATION
@@ -29,6 +47,16 @@ sim-taps5:
 
 sim-taps9:
 	bash tb/run_taps9.sh
+
+# FLOW
+synth floorplan place cts route final checks place_report unit_report clock_report:
+	$(FLOW) $@
+
+stage-report:
+	bash scripts/stage_report.sh
+
+fourstate:
+	bash scripts/fourstate.sh
 
 # SIGN-OFF
 bench:

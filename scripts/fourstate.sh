@@ -4,10 +4,24 @@ cd "$(dirname "$0")/.."
 
 # DESIGN="files" replaces the RTL of design.json, for example with a netlist, and MODELS="files"
 # replaces the macro and clock-gate models (a netlist adds the kit's cell models here).
+out=${OBJ:-build/fourstate}
+mkdir -p "$out"
+
+# Icarus cannot parse the SystemVerilog, so by default Yosys elaborates the RTL of
+# design.json into plain Verilog first, with the macros and the clock gate as black boxes.
 if [ -n "${DESIGN:-}" ]; then
   read -r -a design <<< "$DESIGN"
 else
-  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  rm -f "$out/rtl_elaborated.v"
+  if ! yosys -q -l "$out/yosys.log" -p "read_verilog -lib sim/models/*.v; \
+      read_slang --ignore-assertions ${rtl[*]} --top potoroo_dnr; hierarchy -top potoroo_dnr; \
+      proc; opt_clean; write_verilog -noattr $out/rtl_elaborated.v" > /dev/null 2>&1; then
+    tail -n 20 "$out/yosys.log"
+    echo "FOURSTATE FAIL: Yosys could not elaborate the RTL"
+    exit 1
+  fi
+  design=("$out/rtl_elaborated.v")
 fi
 if [ -n "${MODELS:-}" ]; then
   read -r -a models <<< "$MODELS"
@@ -19,8 +33,6 @@ if [ ${#design[@]} -eq 0 ]; then
   exit 1
 fi
 
-out=${OBJ:-build/fourstate}
-mkdir -p "$out"
 command -v iverilog > /dev/null && command -v vvp > /dev/null || { echo "FOURSTATE FAIL: iverilog or vvp not found"; exit 1; }
 
 # Icarus drops the concurrent assertions, which the Verilator testbench checks.

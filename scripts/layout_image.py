@@ -1,36 +1,71 @@
-# Usage: klayout -zz -r scripts/layout_image.py -rd def_file=FILE -rd png=FILE [-rd width=PIXELS]
-import glob
-import os
+"""Draw a placed or routed block from an instance listing (scripts/layout_dump.tcl) as a PNG."""
+import argparse
+import struct
+import zlib
 
-import klayout.db as db
-import klayout.lay as lay
+import numpy as np
 
-platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-lefs += [os.path.join(platform, "lef", name) for name in ("fakeram_256x64.lef", "fakeram7_256x32.lef")]
+UNITS = [
+    ("u_phase", (230, 25, 75)), ("u_unwrap", (245, 130, 49)), ("u_stream_in", (154, 99, 36)),
+    ("u_line_buffer", (128, 128, 0)), ("u_window.", (60, 180, 75)), ("u_weight.", (70, 200, 200)),
+    ("u_weight_sum", (0, 128, 128)), ("u_window_f0", (67, 99, 216)), ("u_slice_f0", (67, 99, 216)),
+    ("u_window_f1", (145, 30, 180)), ("u_slice_f1", (145, 30, 180)), ("u_reciprocal", (240, 50, 230)),
+    ("u_norm_f0", (0, 0, 117)), ("u_norm_f1", (128, 0, 0)), ("u_stream_out", (170, 255, 195)),
+    ("u_config", (255, 225, 25)), ("u_ring_node", (255, 225, 25)), ("u_pipe_control", (169, 169, 169)),
+]
+OTHER = (200, 200, 200)
+MACRO = (60, 60, 60)
+SKIPPED = ("TAPCELL", "FILL", "DECAP")
 
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.cell_outline_layer = "OUTLINE"
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(def_file, options, True)
-view.max_hier()
-view.zoom_fit()
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
-# Cell and macro outlines only: the rails and straps would cover everything
-for layer in view.each_layer():
-    layer.visible = "OUTLINE" in layer.source
-    layer.fill_color = 0x3060c0
-    layer.frame_color = 0x203060
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
 
-pixels = int(globals().get("width", 1200))
-box = view.active_cellview().layout().top_cell().dbbox()
-view.zoom_box(box)
-view.save_image(png, pixels, int(pixels * box.height() / box.width()))
+    with open(path, "wb") as png:
+        png.write(b"\x89PNG\r\n\x1a\n")
+        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        png.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("tsv")
+    parser.add_argument("png")
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    rows = [line.rstrip("\n").split("\t") for line in open(args.tsv)]
+    die = next(row for row in rows if row[0] == "die")
+    x_min, y_min, x_max, y_max = (int(value) for value in die[1:5])
+    scale = args.width / (x_max - x_min)
+    height = int((y_max - y_min) * scale)
+    image = np.full((height, args.width, 3), 255, dtype=np.uint8)
+
+    # Macros first, then cells on top
+    for want_macro in (True, False):
+        for name, x0, y0, x1, y1, master in rows:
+            if name == "die" or master.startswith(SKIPPED):
+                continue
+            macro = master.startswith("fakeram")
+            if macro != want_macro:
+                continue
+            colour = MACRO if macro else next((c for unit, c in UNITS if name.startswith(unit)), OTHER)
+            left = int((int(x0) - x_min) * scale)
+            right = max(left + 1, int((int(x1) - x_min) * scale))
+            top = height - max(1, int((int(y1) - y_min) * scale))
+            bottom = max(top + 1, height - int((int(y0) - y_min) * scale))
+            image[top:bottom, left:right] = colour
+
+    image[0, :] = image[-1, :] = 0
+    image[:, 0] = image[:, -1] = 0
+    write_png(args.png, image)
+
+
+if __name__ == "__main__":
+    main()
