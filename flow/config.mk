@@ -9,7 +9,7 @@ export PLATFORM        = asap7
 
 export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND  = slang
-export VERILOG_TOP_PARAMS  = TAPS 9
+export VERILOG_TOP_PARAMS  = TAPS 5
 
 # The flow SDC leaves scan_en free. POST_CTS_TCL sources it again once the
 # tree is built, and SDC_FILE is gone by then, so it also travels as FLOW_SDC.
@@ -76,11 +76,16 @@ export SLICE_TOLERANCE_UM     = 1.0
 
 # CLOCK TREE
 # Port budgets follow the built tree, so timing repair waits for the SDC to
-# be sourced again in POST_CTS_TCL.
+# be sourced again in POST_CTS_TCL. The tree is LVT, with the clock gates
+# swapped to LVT in PRE_CTS_TCL. CTS_ARGS replaces the stock arguments: the
+# builder's own root rule is off, because repair after the tree can stop on
+# it (ODB-0445), and POST_CTS_TCL puts its own rule on the trunk instead.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {$(CTS_BUF_LIST)}
 # Margins are in ps, the unit of the kit's Liberty and of the SDC.
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0

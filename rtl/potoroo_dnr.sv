@@ -1,6 +1,6 @@
 // Joint bilateral denoiser for two-frequency iToF phasors.
 module potoroo_dnr #(
-  parameter int TAPS = 9
+  parameter int TAPS = 5
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
