@@ -5,41 +5,40 @@ set core [$block getCoreArea]
 # SLICE REGISTERS
 # Each word is one row of bit columns, least significant bit at the west,
 # and keeps its row when synthesis has removed constant bits. The window and
-# accumulate words are 24 bits wide. The replica holds one word for each of
-# the 9 taps, in the first columns, at the slice's west end. Instance names
-# carry escaped brackets, which are dropped for matching.
-set slice_registers {
-  replica u_slice_F.u_stage15
-  main    u_window_F.gen_delay\[12\].u_stage
-  main    u_window_F.gen_delay\[13\].u_stage
-  main    u_window_F.gen_delay\[14\].u_stage
-  main    u_window_F.u_right
-  main    u_window_F.u_center
-  main    u_window_F.gen_left_full.u_left
-  main    u_slice_F.u_stage16
-  main    u_slice_F.u_stage17
-  main    u_slice_F.u_stage18
-}
-set taps 9
-set main_columns 24
-
+# accumulate words are 24 bits wide. The replica holds one 13-bit word of
+# Booth digits for each tap, in the first columns, at the slice's west end.
+# Instance names carry escaped brackets, which are dropped for matching. A
+# register of one group, such as the 24-bit left column at 5 taps, keeps
+# the plain q[n] names.
 set flop_bits [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  if { [regexp {^(.*)\.gen_group\[\d+\]\.group_q\[(\d+)\]} $name -> register bit] } {
+  if { [regexp {^(.*)\.(?:gen_group\[\d+\]\.group_q|q)\[(\d+)\]} $name -> register bit] } {
     dict lappend flop_bits $register [list $bit $inst]
   }
 }
 
-set replica [string map {F f0 \\ {}} [lindex $slice_registers 1]]
-if { ![dict exists $flop_bits $replica] } {
-  utl::error FLW 941 "Slice register $replica not found."
+# With 5 taps the left window column holds only its middle row.
+set left_register gen_left_full.u_left
+if { ![dict exists $flop_bits u_window_f0.$left_register] } {
+  set left_register gen_left_middle.u_left
 }
-set replica_bits [expr { [lindex [lsort -integer -index 0 [dict get $flop_bits $replica]] end 0] + 1 }]
-set replica_columns [expr { $replica_bits / $taps }]
+set slice_registers [list \
+  replica u_slice_F.u_stage15 \
+  main    {u_window_F.gen_delay\[12\].u_stage} \
+  main    {u_window_F.gen_delay\[13\].u_stage} \
+  main    {u_window_F.gen_delay\[14\].u_stage} \
+  main    u_window_F.u_right \
+  main    u_window_F.u_center \
+  main    u_window_F.$left_register \
+  main    u_slice_F.u_stage16 \
+  main    u_slice_F.u_stage17 \
+  main    u_slice_F.u_stage18]
+set main_columns 24
+set replica_columns 13
 
 # ROWS AND OCCUPANCY
 # Rows are keyed by their y. Cells already placed (taps) are obstacles.
