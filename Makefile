@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/potoroo_dnr.toml
 
-.PHONY: all test ci bench-ci flow-ci early-ci model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route final checks place_report unit_report clock_report stage-report fourstate bench signoff clean
+.PHONY: all test ci bench-ci flow-ci early-ci units units-full model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route final checks place_report unit_report clock_report stage-report fourstate bench signoff clean
 
 all: test
 
@@ -14,7 +14,7 @@ test: ci
 FLOW = $(MAKE) -f flow/flow.mk NUM_CORES=8
 PLACED = build/flow/results/asap7/potoroo_dnr/base/3_place.odb
 
-ci: model-test cases-check bench-ci flow-ci early-ci
+ci: model-test cases-check units bench-ci flow-ci early-ci
 
 bench-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -39,6 +39,12 @@ cases-check:
 	diff -r tests/cases build/cases
 
 # SIMULATION
+units:
+	PYTHON=$(PYTHON) bash tests/units/run_units.sh --quick
+
+units-full:
+	PYTHON=$(PYTHON) bash tests/units/run_units.sh
+
 sim:
 	bash tb/run_bench.sh
 
