@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/potoroo_dnr.toml
 
-.PHONY: all test ci bench-ci flow-ci early-ci units units-full model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route final checks place_report unit_report clock_report stage-report fourstate bench signoff clean
+.PHONY: all test ci bench-ci flow-ci early-ci units units-full model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route final checks place_report unit_report clock_report stage-report fourstate scan-shift slvt-share bench signoff clean
 
 all: test
 
@@ -63,6 +63,14 @@ stage-report:
 
 fourstate:
 	bash scripts/fourstate.sh
+
+# Own checks on a database; ODB defaults to the final one.
+ODB ?=
+scan-shift:
+	ODB=$(ODB) bash scripts/scan_shift.sh
+
+slvt-share:
+	ODB=$(or $(ODB),build/flow/results/asap7/potoroo_dnr/base/6_final.odb) openroad -no_init -no_splash -threads 1 -exit scripts/slvt_share.tcl
 
 # SIGN-OFF
 bench:
