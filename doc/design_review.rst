@@ -79,7 +79,9 @@ Findings
      - high
      - ICGx4 or stronger, at most 32 flip-flops a gate, clock cells in LVT or
        SLVT, a wide-rule trunk on M6 and M7, and a written insertion budget.
-     - Open: the project's clock script on the first full-size tree.
+     - ``make clock_report`` on the first full-size tree (TAPS = 5, placement
+       parasitics): insertion 336 ps, skew 67 ps at SS, worst clock-pin slew
+       50 ps at TT. Its figures on the routed layout are in the run records.
    * - R7
      - Holding ``scan_en`` at 1 in shift mode leaves every gated register
        unclocked in OpenSTA, so no hold check or repair reaches the scan-in
@@ -87,8 +89,10 @@ Findings
      - medium
      - The flow's SDC leaves ``scan_en`` free. Sign-off holds it at 0 in
        ``func`` only and times it in ``shift`` under its 4 ns budget.
-     - Open: sign-off ``shift`` timing at the fast corner (hold at every SI
-       pin, no unclocked register) and the scan shift simulation.
+     - Sign-off ``shift`` timing at the fast corner (hold at every SI pin,
+       no unclocked register), and ``make scan-shift``, which shifts a
+       pattern through all 16 chains of the netlist (16 of 16 pass on the
+       placed and clock-tree databases).
    * - R8
      - With scan flip-flops and derates a stage keeps about 740 ps, so three
        CORDIC micro-rotations (900 to 1,100 ps) cannot fit a stage.

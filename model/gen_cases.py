@@ -19,7 +19,7 @@ from dnr_model import (
 
 COMMAND = "python3 model/gen_cases.py"
 REPOSITORY = Path(__file__).resolve().parent.parent
-SIZE_LIMIT = 5 * 1000 * 1000
+SIZE_LIMIT = 6 * 1000 * 1000
 
 
 # CASE FILE
@@ -282,6 +282,223 @@ def rounding_cases(results):
     return counts
 
 
+# ROUNDING SWEEP
+
+# Sweep stripes run at range shift 14 with the default wrap, scale and unwrap table, where D is
+# 64 times the f0 phase. A tap whose (I0, Q0) lies in the center's quadrant then takes R[0] and one
+# in the opposite quadrant R[1], whatever the values. R[2] is set equal to R[1] because a tap
+# exactly opposite the center reads index 2.
+SWEEP_THRESHOLD = 100
+SWEEP_SIZE = (24, 12)
+SWEEP_STRIPES = 28
+BIG_BASE = 2040
+MASKED, SAME, OPPOSITE = 0, 1, 2
+FIELDS = ("i0", "q0", "i1", "q1")
+
+
+def sweep_windows(taps, width, height):
+    """Centers of windows that share no pixel with each other, each inside the stripe."""
+    if taps == 9:
+        return [(x, y) for y in range(1, height - 1, 3) for x in range(1, width - 1, 3)]
+    return [(x, y) for y in range(1, height - 1) for x in range(1, width - 1) if (x + 2 * y) % 5 == 0]
+
+
+def tie_residues(total, step, kind):
+    """Residues of |sum| modulo total, nearest to a rounding tie first, on the side that kind names."""
+    below = list(range((total - 1) // 2 // step * step, -1, -step))
+    above = list(range(((total // 2) // step + 1) * step, total, step))
+    if kind == "tie" and total % 2 == 0 and (total // 2) % step == 0:
+        return [total // 2] + below
+    return above + below if kind == "above" else below
+
+
+class OffsetSolver:
+    """Offsets from a base value for the unmasked taps of a window, so that |sum| has a given residue.
+
+    The last two taps come from a table of offset pairs, the others are drawn
+    at random until the table holds the residue that is still needed. Windows
+    with few taps fall back to a wider table.
+    """
+
+    NARROW = range(-12, 8)
+    WIDE = range(-60, 8)
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.tables = {}
+
+    def pair_table(self, first, second, total, offsets):
+        key = (first, second, total, offsets.start)
+        if key not in self.tables:
+            table = {}
+            for a in offsets:
+                for b in offsets:
+                    value = first * a + second * b
+                    residue = value % total
+                    if residue not in table or abs(value) < abs(table[residue][0]):
+                        table[residue] = (value, a, b)
+            self.tables[key] = table
+        return self.tables[key]
+
+    def solve(self, weights, total, residues):
+        """The first residue in the list that some offsets reach, and those offsets."""
+        if len(weights) == 1:
+            return 0, [0]
+        for residue in residues:
+            for offsets in (self.NARROW, self.WIDE):
+                table = self.pair_table(weights[-2], weights[-1], total, offsets)
+                for attempt in range(100 if len(weights) > 2 else 1):
+                    free = [self.rng.randrange(-4, 5) if attempt else 0 for _ in weights[:-2]]
+                    partial = sum(weight * offset for weight, offset in zip(weights, free))
+                    entry = table.get((residue - partial) % total)
+                    if entry is not None:
+                        return residue, free + [entry[1], entry[2]]
+        raise AssertionError(f"no offsets reach any residue of total {total}")
+
+
+def tap_choices(settings, center):
+    """Weight of each tap when masked, in the center's quadrant and in the opposite one."""
+    choices = []
+    for tap, spatial in enumerate(settings.spatial):
+        same = (settings.range_table[0] * spatial + 8) >> 4
+        opposite = (settings.range_table[1] * spatial + 8) >> 4
+        choices.append((0, same) if tap == center else (0, same, opposite))
+    return choices
+
+
+def reachable_totals(choices):
+    totals = {0}
+    for options in choices:
+        totals = {total + weight for total in totals for weight in options}
+    return totals
+
+
+def sweep_settings(rng, taps, wanted, windows):
+    """Range and spatial weights whose window totals hit the most wanted ones, of many drawn."""
+    center = (taps - 1) // 2
+    best, best_count = None, -1
+    for attempt in range(60):
+        low = (40, 20, 16) if attempt % 2 else (56, 48, 44)  # every other draw aims at the largest totals
+        same, opposite = rng.randrange(low[0], 64), rng.randrange(low[1], 64)
+        table = (same, opposite, opposite) + tuple(rng.randrange(64) for _ in range(13))
+        settings = Settings(width=SWEEP_SIZE[0], height=SWEEP_SIZE[1], threshold=SWEEP_THRESHOLD, shift=14,
+                            range_table=table, spatial=tuple(rng.randrange(low[2], 64) for _ in range(taps)))
+        count = min(len(reachable_totals(tap_choices(settings, center)) & wanted), windows)
+        if count > best_count:
+            best, best_count = settings, count
+    return best
+
+
+def window_states(choices):
+    """Every assignment of masked, same or opposite to the taps, by total."""
+    states = {(): 0}
+    for options in choices:
+        states = {state + (kind,): total + weight
+                  for state, total in states.items() for kind, weight in enumerate(options)}
+    by_total = {}
+    for state, total in states.items():
+        if total:
+            by_total.setdefault(total, []).append(state)
+    return by_total
+
+
+def sweep_image(rng, solver, settings, wanted):
+    """Random pixels, then one window after another set to a chosen total and near-tie sums.
+
+    Returns the image and the planned (center, total, targets) of every window.
+    Targets are (sign, residue) for each planned field and None for the others.
+    """
+    taps, width, height = settings.taps, settings.width, settings.height
+    offsets = TAP_OFFSETS[taps]
+    center = (taps - 1) // 2
+    choices = tap_choices(settings, center)
+    states = window_states(choices)
+    image = random_image(rng, width, height)
+
+    plans = []
+    for x, y in sweep_windows(taps, width, height):
+        open_totals = sorted(wanted & states.keys())
+        total = rng.choice(open_totals or sorted(states))
+        wanted.discard(total)
+        state = rng.choice(states[total])
+        live = [tap for tap in range(taps) if state[tap] != MASKED]
+        weights = [choices[tap][state[tap]] for tap in live]
+        phased = sorted(set(live) | {center})  # a masked center still sets the quadrant
+        step = math.gcd(*weights)
+        mixed = OPPOSITE in state
+        values = {tap: {} for tap in range(taps)}
+
+        # I1 and Q1 always, I0 and Q0 only when no tap lies in the opposite quadrant
+        targets = []
+        big_below = rng.choice((2, 3) if mixed else range(4))
+        for field, name in enumerate(FIELDS):
+            sign = rng.choice((1, -1))
+            if field == big_below or rng.random() < 0.4:
+                base, kind = BIG_BASE, "below"
+            else:
+                base, kind = rng.choice((BIG_BASE, rng.randrange(300, 1990))), rng.choice(("below", "tie", "above"))
+            if mixed and field < 2:
+                for tap in phased:
+                    flip = -1 if state[tap] == OPPOSITE else 1
+                    values[tap][name] = flip * sign * (base + rng.randrange(-4, 5))
+                targets.append(None)
+                continue
+            residue, solution = solver.solve(weights, total, tie_residues(total, step, kind))
+            values[center][name] = sign * base
+            for tap, offset in zip(live, solution):
+                values[tap][name] = sign * (base + offset)
+            targets.append((sign, residue))
+
+        # amplitudes set the mask
+        for tap in range(taps):
+            dy, dx = offsets[tap]
+            if state[tap] == MASKED:
+                low = rng.randrange(SWEEP_THRESHOLD)
+                a0, a1 = (low, rng.randrange(256)) if rng.randrange(2) else (rng.randrange(256), low)
+            else:
+                a0, a1 = rng.randrange(SWEEP_THRESHOLD, 256), rng.randrange(SWEEP_THRESHOLD, 256)
+            image[y + dy][x + dx] = dataclasses.replace(image[y + dy][x + dx], a0=a0, a1=a1, **values[tap])
+        plans.append(((x, y), total, targets))
+    return image, plans
+
+
+def check_sweep(results, plans):
+    by_place = {(result.x, result.y): result for result in results}
+    for place, total, targets in plans:
+        result = by_place[place]
+        assert result.total == total, (place, result.total, total)
+        for value, target in zip(result.sums, targets):
+            if target is not None:
+                sign, residue = target
+                assert (value > 0) == (sign > 0) and abs(value) % total == residue, (place, value, total, target)
+
+
+def rounding_sweep(case, taps):
+    """Stripes of windows that each hold one planned total and sums at or near a rounding tie.
+
+    A window takes a total above half the largest that no window has had yet,
+    while the stripe's weights reach one. Each such total is the largest of
+    its normalized total, so that many normalized totals meet a mean near 2040
+    just below a tie. Returns how many of these totals were planned and how
+    many there are.
+    """
+    rng = random.Random(9108 + taps)
+    solver = OffsetSolver(rng)
+    largest = 248 * taps
+    top = set(range(largest // 2 + 1, largest + 1))
+    wanted = set(top)
+    windows = len(sweep_windows(taps, *SWEEP_SIZE))
+    for index in range(SWEEP_STRIPES):
+        settings = sweep_settings(rng, taps, wanted, windows)
+        image, plans = sweep_image(rng, solver, settings, wanted)
+        results = case.stripe(raster(image), all_writes(settings), commit=True,
+                              note=f"rounding sweep {index}")
+        check_sweep(results, plans)
+        if not wanted & top:
+            break
+    return len(top - wanted), len(top)
+
+
 # CASES
 
 def workload(taps=9):
@@ -318,10 +535,16 @@ WIDTH_CASES = (
 )
 
 
+# W, H, borders of the tall stripes at range shift 0
+EDGE_CASES = ((6, 40, 1), (7, 40, 2), (5, 40, 3))
+
+
 def widths(taps=9):
     case = CaseFile("widths.vec", taps, [
         "Stripe widths 3, 5, 427, 429, 511 and 512 with interior and border sides at",
-        "heights 1 to 3, random data. Borders: bit 0 left, bit 1 right.",
+        "heights 1 to 3, random data. Borders: bit 0 left, bit 1 right. Then tall narrow",
+        "stripes with image borders at range shift 0, where a replicated edge tap must",
+        "compare with the center at distance 0 exactly.",
     ])
     rng = random.Random(9102 if taps == 9 else 9202)
     settings = dataclasses.replace(random_settings(rng, taps), threshold=40, shift=11)
@@ -331,6 +554,18 @@ def widths(taps=9):
             writes = all_writes(with_geometry(settings, width, height, borders))
         case.stripe(raster(random_image(rng, width, height)), writes, commit=True,
                     note=f"W {width} H {height} borders {borders}")
+
+    # Random data puts almost every other tap at index 15. R[0] and R[1] lie far apart, so that
+    # a replica whose distance is off by one step changes its weight.
+    for width, height, borders in EDGE_CASES:
+        edge = random_settings(rng, taps, settings)
+        table = (63, 5) + tuple(rng.randrange(8, 64) for _ in range(14))
+        edge = dataclasses.replace(edge, shift=0, threshold=rng.randrange(1, 12), range_table=table,
+                                   spatial=tuple(rng.randrange(16, 64) for _ in range(taps)))
+        edge = with_geometry(edge, width, height, borders)
+        case.stripe(raster(random_image(rng, width, height)), all_writes(edge), commit=True,
+                    note=f"W {width} H {height} borders {borders}, range shift 0")
+        settings = edge
     return case
 
 
@@ -541,7 +776,10 @@ def framing(case=None, taps=9):
         case = CaseFile("framing.vec", taps, [
             "Framing errors (discarded pixels before a start of frame, early, late and",
             "missing tlast, tuser inside a stripe), zero weight sums, ties and near ties of",
-            "the rounding, and extreme values.",
+            "the rounding, and extreme values. Then the rounding sweep: stripes of disjoint",
+            "windows, each planned for one weight total and for sums of either sign at, just",
+            "below or just above a rounding tie, most with a mean near 2040. The planned",
+            "totals are those above half the largest, each at most once.",
         ])
     rng = random.Random(9105 + taps)
     scene = Scene()
@@ -600,6 +838,9 @@ def framing(case=None, taps=9):
               for _ in range(6)] for _ in range(3)]
     case.stripe(raster(image), all_writes(dataclasses.replace(with_geometry(base, 6, 3, 0), threshold=1)),
                 commit=True, note="extreme values mixed, amplitudes 0 and 255")
+
+    planned, possible = rounding_sweep(case, taps)
+    case.lines.append(f"# rounding sweep: {planned} of the {possible} totals above half the largest planned")
     return case
 
 
