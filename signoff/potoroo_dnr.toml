@@ -68,3 +68,55 @@ reason = "scan flip-flops are swapped in and stitched by the flow after the floo
 workload = "test=workload"
 from_ns = "stream_from_ns"
 to_ns = "stream_to_ns"
+# The block is fed only through its M9 straps, which are its VDD and VSS
+# pins (1.6 um wide, 21.6 um pitch). The parent's grid meets each strap along
+# its length, modelled as a point at both ends and in the middle of each pin.
+sources.VDD = [
+  ["M9", 16.96, 3.00], ["M9", 16.96, 56.16], ["M9", 16.96, 109.30],
+  ["M9", 38.56, 3.00], ["M9", 38.56, 56.16], ["M9", 38.56, 109.30],
+  ["M9", 60.16, 3.00], ["M9", 60.16, 56.16], ["M9", 60.16, 109.30],
+  ["M9", 81.76, 3.00], ["M9", 81.76, 56.16], ["M9", 81.76, 109.30],
+  ["M9", 103.36, 3.00], ["M9", 103.36, 56.16], ["M9", 103.36, 109.30],
+  ["M9", 124.96, 3.00], ["M9", 124.96, 56.16], ["M9", 124.96, 109.30],
+  ["M9", 146.56, 3.00], ["M9", 146.56, 56.16], ["M9", 146.56, 109.30],
+]
+sources.VSS = [
+  ["M9", 6.16, 3.00], ["M9", 6.16, 56.16], ["M9", 6.16, 109.30],
+  ["M9", 27.76, 3.00], ["M9", 27.76, 56.16], ["M9", 27.76, 109.30],
+  ["M9", 49.36, 3.00], ["M9", 49.36, 56.16], ["M9", 49.36, 109.30],
+  ["M9", 70.96, 3.00], ["M9", 70.96, 56.16], ["M9", 70.96, 109.30],
+  ["M9", 92.56, 3.00], ["M9", 92.56, 56.16], ["M9", 92.56, 109.30],
+  ["M9", 114.16, 3.00], ["M9", 114.16, 56.16], ["M9", 114.16, 109.30],
+  ["M9", 135.76, 3.00], ["M9", 135.76, 56.16], ["M9", 135.76, 109.30],
+  ["M9", 157.36, 3.00], ["M9", 157.36, 56.16], ["M9", 157.36, 109.30],
+]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "rows are framed by the geometry registers, so the specification leaves s_axis_tlast unused"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+reason = "asynchronous reset pin into its two-stage synchronizer in the core_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage"]
+reason = "asynchronous reset pin into its two-stage synchronizer in the ring_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.acknowledge"]
+reason = "configuration request (ring to core) and acknowledge (core to ring) levels, each through dnr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.gen_transfer[*].bits"]
+to = ["u_config.gen_working[*].bits"]
+reason = "the transfer registers change only on a commit taken while the handshake is idle, and the working registers load only on the synchronized request"

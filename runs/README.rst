@@ -1,0 +1,19 @@
+====
+Runs
+====
+
+One row a run of the flow that decided something. Timing is func mode:
+setup at SS and hold at FF, in ps; TNS in ns. Placement rows use placement
+parasitics and ideal clocks. Cells are placed standard cells without taps,
+fill or decap. Each run has a record beside this table.
+
+=== =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
+Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC   Area (um2) Cells   Record
+=== =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
+01  detailed placement, TAPS 9  12fb363      -353.5  -87.3  met   n/a      n/a   8,278      62,872  run01_first_placement.rst
+02  detailed placement, TAPS 9  4d4632b      +3.1    0      +20.0 n/a      n/a   7,914      57,409  run02_carry_save.rst
+03  detailed placement, TAPS 5  4d4632b      -0.2    -0.0   +19.8 n/a      n/a   6,424      46,020  run03_taps5.rst
+=== =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
+
+Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
+99f0320).
