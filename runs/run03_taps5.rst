@@ -47,5 +47,20 @@ Unwrap stage 9 is the slowest stage at both tap counts, because it forms
 in one stage. It is the first candidate for more work before the clock tree
 takes its share of the margin.
 
+Cells by unit at synthesis, TAPS = 5 (``make unit_report``, flat netlist
+counted by register fan-in cone):
+
+============== ====== ======= =============== ====== =======
+Unit           Cells  Flops   Unit            Cells  Flops
+============== ====== ======= =============== ====== =======
+u_phase        8,784  436     u_unwrap        2,305  104
+u_slice_f0     5,242  471     u_line_buffer   1,934  747
+u_slice_f1     5,175  471     u_reciprocal    1,362  143
+u_norm_f0      5,205  368     u_window        1,282  368
+u_norm_f1      4,904  368     u_window_f0/f1  1,701  768
+u_weight       3,166  138     u_weight_sum    231    11
+u_config       2,684  940     stream, control 1,908  569
+============== ====== ======= =============== ====== =======
+
 .. image:: run03_place_taps5.png
    :width: 600

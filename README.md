@@ -7,8 +7,9 @@ combined distance of both frequencies and by position, and returns the
 normalized I and Q of both frequencies 24 cycles later. It is hardened as one
 flat ASAP7 block, `potoroo_dnr`, for 1.0 GHz at SS, 0.63 V, 100 C.
 
-**Status: not signed off.** The design has been placed but not yet routed.
-See [Closed and open](#closed-and-open).
+**Status: not signed off.** The design is placed and has a clock tree; the
+first routed run is not complete. See [Closed and open](#closed-and-open) and
+signoff/pending.
 
 ![Placed block at TAPS = 5: SRAM macros dark, registers coloured by unit, logic grey](runs/run03_place_taps5.png)
 
@@ -34,8 +35,10 @@ placement parasitics and ideal clocks; nothing is routed yet.
 | Outline | 3:2 | 168.48 x 112.32 um | run 03 |
 | Bench coverage | 90% lines and branches | lines 99.6%, branches 98% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | passed; 4 control survivors | sign-off mutants |
-| Clock insertion / skew at SS | 350 ps / 80 ps | not measured yet | |
-| SLVT share | at most 25% | 2 SLVT cells of 57,409 at TAPS = 9 | run 02 |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 336 ps / 67 ps after the tree, placement parasitics | flow run `base`, make clock_report |
+| Clock-pin slew at TT | 60 ps | 50 ps after the tree | flow run `base`, make clock_report |
+| Setup / hold after the tree | met | SS +1.1 ps, hold met, placement parasitics | flow run `base` |
+| SLVT share | at most 25% | 0.05% placed, 3.38% after the tree | make slvt-share on run 03's flow |
 | Static IR drop | 3% per rail | not measured yet | |
 | Routing layers | signals M1-M7, power M8-M9 | set in the flow; not routed yet | |
 | DRC, LVS, antennas | clean | not run yet | |
@@ -52,16 +55,34 @@ Closed:
   mutants pass sign-off's bars.
 - Constraints for `func`, `shift` and the flow; the flow through detailed
   placement with scan swap and stitching, bit-slice placement and its
-  checks; `signoff --early` on the placed database.
+  checks; `signoff --early` on the placed database passes.
 - Placed timing at SS within 5% of the period (run 03).
+- Clock tree within its budget on placement parasitics (336 ps insertion,
+  67 ps skew, 50 ps slew at TT); sign-off's structure and crossings checks
+  pass on the clock-tree database.
+- Own checks: four-state Icarus run of the elaborated RTL, datapath unit
+  regression against the model (every rounding tie of every weight total),
+  scan shift through all 16 chains of the clock-tree netlist, SLVT share,
+  per-stage timing report.
 
 Open:
 
-- Clock tree, routing, GDS and a whole sign-off run; until then the design is
-  not signed off. signoff/pending lists each miss.
-- Scan shift simulation through every chain, the clock report and the IR
-  drop figures, which need the routed layout.
-- RTL freeze (after the first routed run).
+- Routing, GDS and a whole sign-off run; until then the design is not signed
+  off. The first detailed route stopped at 23 shorts on the north macros'
+  off-track M4 pins; the floorplan fix is in the flow and the run is to be
+  repeated. signoff/pending lists each open check.
+- The scan shift, clock report, IR drop and gate-level figures on the routed
+  layout.
+- RTL freeze, after the first routed run.
+- Unwrap stage 9 is the slowest stage (+1.1 ps after the tree), the first
+  candidate for RTL work if the routed run misses.
+- Mutants that survive: two normalizer bits whose error the remainder
+  correction absorbs for every reachable sum (so no pin shows them), and
+  three control mutants (reads in idle slots, one stage's gate under reset,
+  a line-buffer flag's reset value) that the bench does not reach.
+- Not tested: a stripe sent shorter than its geometry (the vector format
+  cannot express it), and the working registers' reset values beyond the
+  first rows of the reset-size stripe.
 
 ## Using the repository
 
@@ -85,6 +106,10 @@ Other targets:
 | `make sim-taps5` | the 5-tap design against its own vectors |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place` | the flow, stage by stage, into build/flow |
+| `make units` | the datapath unit regression (quick mode; `units-full` is exhaustive) |
+| `make fourstate` | four-state Icarus run of the elaborated RTL |
+| `make stage-report` | worst slack of every pipeline stage after synthesis |
+| `make clock_report`, `scan-shift`, `slvt-share` | own checks on a database |
 | `make signoff` | the whole sign-off run |
 
 `build/` is a scratch folder. Every result can be rebuilt from the committed
@@ -95,4 +120,5 @@ files with `make`.
 - doc/plan.rst: the specification, pipeline, floorplan and clocking.
 - doc/interface.rst: ports, ring packets, registers and what is seen at them.
 - doc/design_review.rst: the review findings and the test that covers each.
+- doc/integration.rst: notes for the chip top level.
 - runs/: the table of runs and a record of each run that decided something.
