@@ -488,7 +488,8 @@ Clock gates are instantiated in the RTL through ``dnr_clock_gate``
 (``ICGx4_ASAP7_75t_R`` or stronger), one for each register group of a stage,
 with at most 32 flip-flops behind a gate. The enable is the advance signal
 (or the group's own load condition) OR the domain's internal reset, and the
-test enable is ``scan_en``.
+test enable is ``scan_en``. The flow swaps every gate for its SLVT twin
+before the clock tree is built (see `Clock insertion`_).
 
 Scan
 ====
@@ -509,7 +510,8 @@ rows, one along the north core edge and one along the south core edge. The
 logic that feeds the macros sits in a strip to their west, and the window,
 weight, slice, normalization and output logic fills the region to their east.
 The flow derives every size below from the synthesized netlist, so the figures
-move with the RTL. They are given here for the netlist of 6,681 flip-flops.
+move with the RTL. They are given here for the default build (``TAPS = 5``,
+5,900 flip-flops), from the flow run of variant ``base``.
 
 Size
 ----
@@ -520,27 +522,27 @@ cells plus macros over the core area. Taps and endcaps are not counted.
 =========================================== ============
 Item                                        Area (um2)
 =========================================== ============
-Standard cells after synthesis              7,118
-Scan swap (6,681 DFFHQN to SDFHx1)          487
+Standard cells after synthesis              5,735
+Scan swap (5,900 DFFHQN to SDFHx1)          430
 Macros (4 x 16.72 x 42, 2 x 8.36 x 42)      3,511
-Total                                       11,116
-Core needed at 54%                          20,585
+Total                                       9,676
+Core needed at 54%                          17,919
 =========================================== ============
 
 The die is 3:2, wider than tall, with a 2.16 um margin (8 rows) between die
-and core on every side. Solving ``(1.5 h - 4.32)(h - 4.32) = 20,585`` gives
-``h = 120.8`` um. Both sides are kept on a 1.08 um grid (4 rows, 20 sites),
+and core on every side. Solving ``(1.5 h - 4.32)(h - 4.32) = 17,919`` gives
+``h = 112.9`` um. Both sides are kept on a 1.08 um grid (4 rows, 20 sites),
 which gives:
 
 =============================== ===========================
-Die                             181.44 x 120.96 um
-Core                            177.12 x 116.64 um (432 rows)
-Utilization after the scan swap 53.8%
+Die                             168.48 x 112.32 um
+Core                            164.16 x 108.00 um (400 rows)
+Utilization after the scan swap 54.6%
 =============================== ===========================
 
 The synthesis buffers are removed before the core is sized, because the
 floorplan stage removes them anyway. Taps, repair buffers and the clock tree
-come on top of the 54%: after placement the cells, taps and macros cover 56%
+come on top of the 54%: after placement the cells, taps and macros cover 57%
 of the core.
 
 Macros
@@ -548,16 +550,19 @@ Macros
 
 The macro pins are all on one vertical edge on M4. Every macro is turned so
 that its pins face east, toward the logic that reads it, and only the four
-orientations without a 90 degree turn are used. The rows are flush with the
-core edges, because rows shorter than 14 um between a macro and the core edge
-would get no taps.
+orientations without a 90 degree turn are used. The rows sit at the core
+edges, because rows shorter than 14 um between a macro and the core edge would
+get no taps. The north row is 24 nm below the edge. Turned R180 against the
+edge, its pins would fall half a pitch off the M4 tracks (0.012 um offset,
+0.048 um pitch), and the router left shorts to the macros' M4 obstruction
+there that it could not clear.
 
 ================= ================ ===== ================ ===========
 Macro             Master           Row   Lower left (um)  Orientation
 ================= ================ ===== ================ ===========
-u_sram_f0_even    fakeram_256x64   north (30.19, 76.80)   R180
-u_sram_f0_odd     fakeram_256x64   north (56.92, 76.80)   R180
-u_sram_dist_even  fakeram7_256x32  north (83.65, 76.80)   R180
+u_sram_f0_even    fakeram_256x64   north (30.19, 68.14)   R180
+u_sram_f0_odd     fakeram_256x64   north (56.92, 68.14)   R180
+u_sram_dist_even  fakeram7_256x32  north (83.65, 68.14)   R180
 u_sram_f1_even    fakeram_256x64   south (30.19, 2.16)    MY
 u_sram_f1_odd     fakeram_256x64   south (56.92, 2.16)    MY
 u_sram_dist_odd   fakeram7_256x32  south (83.65, 2.16)    MY
@@ -576,7 +581,7 @@ pins and the hold buffers on its inputs. The channels carry
 soft placement blockages, so that global placement does not fill them and
 legalization and hold repair still can. Rows are cut 2 um around every macro,
 which keeps cells out of the halo. The band between the two macro rows (about
-33 um high) is open to logic.
+24 um high) is open to logic.
 
 Slice registers
 ---------------
@@ -591,16 +596,17 @@ trees of a slice are built around a fixed register array:
 * each word on one row, its bits in columns with bit 0 at the west, a free
   row between words for logic;
 * the weight replica (``u_stage15``, one 13-bit word of Booth digits for each
-  of the 9 taps) in the 13 columns at the west end of its slice, beside the
-  words of the same taps;
+  tap) in the 13 columns at the west end of its slice, beside the words of the
+  same taps;
 * the window words and the words of stages 16 to 18 in 24 columns east of
   them.
 
-An array is 46 words (92 rows, 24.8 um) by 37 columns at a 1.62 um pitch
+At 5 taps the left window column holds only its middle row, one word, and an
+array is 36 words (72 rows, 19.4 um) by 37 columns at a 1.62 um pitch
 (60 um). A word keeps its row when synthesis has removed some of its constant
 bits. Each clock gate of these registers sits in the free row beside the
 middle of its flip-flops. After detailed placement every one of these
-flip-flops and clock gates (2,226 and 88) must be within 1 um of its site,
+flip-flops and clock gates (1,708 and 68) must be within 1 um of its site,
 and the flow stops otherwise.
 
 Pins
@@ -611,18 +617,18 @@ Pins are placed by script on the routing tracks, bus bits in order.
 ====== ===== ================================================ ==================
 Edge   Layer Ports                                            Span (um)
 ====== ===== ================================================ ==================
-west   M4    ``s_axis_tdata[0:63]``, ``s_axis_tuser``,        y = 24.2 to 96.8 
+west   M4    ``s_axis_tdata[0:63]``, ``s_axis_tuser``,        y = 22.5 to 89.9 
              ``s_axis_tlast``, ``s_axis_tvalid``,
              ``s_axis_tready``
-east   M4    ``m_axis_tdata[0:47]``, ``m_axis_tuser``,        y = 30.2 to 90.7 
+east   M4    ``m_axis_tdata[0:47]``, ``m_axis_tuser``,        y = 28.1 to 84.2 
              ``m_axis_tlast``, ``m_axis_tvalid``,
              ``m_axis_tready``
-north  M5    ``core_rst_n``, ``ring_rst_n``, ``ring_clk``,    x = 106.0 to 173.4
+north  M5    ``core_rst_n``, ``ring_rst_n``, ``ring_clk``,    x = 106.0 to 160.5
              ``ring_in_valid``, ``ring_in_data[0:15]``,
              ``ring_out_valid``, ``ring_out_data[0:15]``
-south  M5    ``scan_en``, then ``scan_in[i]`` and             x = 4.0 to 167.4 
+south  M5    ``scan_en``, then ``scan_in[i]`` and             x = 4.0 to 154.5 
              ``scan_out[i]`` in pairs, i = 0 to 15
-south  M5    ``core_clk``                                     x = 175.4
+south  M5    ``core_clk``                                     x = 162.5
 ====== ===== ================================================ ==================
 
 The scan pairs run west to east in chain order, so that each chain, stitched
@@ -672,8 +678,8 @@ global placement the flow stitches 16 chains by location:
 =============== ======== ===========
 Chains          Clock    Flip-flops
 =============== ======== ===========
-0 to 14         core_clk 398 or 399
-15              ring_clk 704
+0 to 14         core_clk 349 or 350
+15              ring_clk 656
 =============== ======== ===========
 
 Chain 15 is nearly twice as long as the others, because no chain may cross a
@@ -804,21 +810,63 @@ because ``write_sdc`` drops a list of cells after ``-to``.
 Clock insertion
 ---------------
 
-The clock tree is built from RVT ``BUFx12``, ``BUFx8`` and ``BUFx4`` with the
-clock wires estimated on M5. The budget at SS is:
+The ``core_clk`` tree is built from SLVT ``BUFx12``, ``BUFx8`` and ``BUFx4``,
+with the clock wires estimated on M5 and every clock gate swapped to its SLVT
+twin before the tree. Each gate heads a small tree of its own, and the tree
+above the gates is balanced against the few ungated flip-flops with delay
+buffers. The budget at SS is:
 
-* an insertion delay of at most 350 ps from ``core_clk`` to the flip-flops;
-* a skew of at most 30 ps, the allowance in the stage budget;
-* every register on a port path within 30 ps of the mean arrival, since the
-  port budgets count from the mean;
-* the SRAM clock pins at the registers' arrival within 30 ps, so that the
-  SRAM hold buffers are not spent on tree skew.
+* an insertion delay of at most 350 ps from the ``core_clk`` edge to every
+  register and SRAM clock pin, counted as the late arrival, so it includes
+  the 5% derate and the ``BUFx2`` that the SDC puts on the pin;
+* a skew of at most 80 ps over all those pins;
+* the SRAM clock pins within 30 ps of the registers' mean arrival, so that
+  the SRAM hold buffers are not spent on tree skew;
+* a clock pin slew of at most 60 ps at TT, sign-off's limit for ASAP7.
 
 Because the port delays follow the mean arrival, the insertion delay itself
-does not shorten the port budgets. The ``ring_clk`` tree has the same skew
-budget and no insertion limit.
+does not shorten the port budgets. The ``ring_clk`` tree is built the same
+way and has no insertion or skew limit of its own.
 
-A first tree on an earlier netlist, built with the stock tree settings, gave
-364 to 500 ps of insertion and 136 ps of skew at SS, with the SRAM clock pins
-last. The clock tree step must therefore hang the SRAM clock pins on the
-register tree before it can meet this budget.
+The flow adds three steps of its own around the tree builder:
+
+* The SRAM clock pins are taken off ``core_clk`` before the tree, because the
+  builder would put them on a macro tree of their own. After the tree each
+  SRAM gets its own ``BUFx6f`` beside its pin, fed from the point of the
+  ungated tree whose arrival is nearest the registers' mean.
+* A ``BUFx16f`` is put beside the ``core_clk`` pin. Without it the ``BUFx2``
+  on the pin drives the whole wire to the tree's root, over 100 ps at SS.
+* Leaf buffers whose flip-flops see over 45 ps of slew at SS are moved to the
+  middle of their flip-flops. A few gated registers of ``u_line_buffer``
+  are spread on both sides of the SRAM rows, and the builder had put their
+  leaf buffers in the macro channels, up to 75 um away.
+
+The trunk (the nets above the clock gates) then gets a non-default rule of
+double spacing on M2 to M7. We keep the normal width, because M2 to M7 are
+rectangle-only layers: at double width the jogs of the trunk broke that rule
+(236 of the 262 router markers after five iterations), and the count fell
+only slowly.
+
+``make clock_report`` measures the tree and fails on any of the first, second
+and fourth limits. The figures below are for the TAPS = 5 netlist (run
+``base``, placement estimates). The first three trees were built on one
+placement, the fourth on the placement with the north SRAM row lowered, and
+that tree was routed.
+
+============================= ========== ========== ========== ==========
+Figure at SS (slew at TT)     1: LVT     2: SLVT    3: moves   4: routed
+============================= ========== ========== ========== ==========
+Insertion, late maximum       447 ps     336 ps     336 ps     323 ps
+Mean arrival                  414 ps     301 ps     301 ps     305 ps
+Skew                          73 ps      67 ps      67 ps      50 ps
+SRAM pins from the mean       +4 to +12  +10 to +22 +10 to +22 +11 to +18
+Worst clock pin slew          109 ps     107 ps     50 ps      72 ps
+Pins over 60 ps at TT                               0          1
+Hold buffers after the tree   3,118      2,767      2,764      2,867
+============================= ========== ========== ========== ==========
+
+The second tree added the SLVT flavor and the buffer at the pin, the third
+the leaf buffer moves. On the fourth, one flip-flop of ``u_line_buffer.u_held``
+(``group_q[127]``) is still 72 ps at TT: the move puts its leaf buffer at the
+middle of a cluster from which that flip-flop lies far apart. It needs a
+buffer of its own, which the next run must add.

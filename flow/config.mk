@@ -76,16 +76,20 @@ export SLICE_TOLERANCE_UM     = 1.0
 
 # CLOCK TREE
 # Port budgets follow the built tree, so timing repair waits for the SDC to
-# be sourced again in POST_CTS_TCL. The tree is LVT, with the clock gates
-# swapped to LVT in PRE_CTS_TCL. CTS_ARGS replaces the stock arguments: the
-# builder's own root rule is off, because repair after the tree can stop on
-# it (ODB-0445), and POST_CTS_TCL puts its own rule on the trunk instead.
+# be sourced again in POST_CTS_TCL. The tree is SLVT, with the clock gates
+# swapped to SLVT in PRE_CTS_TCL, to bring the insertion under 350 ps.
+# CTS_ARGS replaces the stock arguments. The builder's own root rule is off,
+# because repair after the tree can stop on it (ODB-0445), and POST_CTS_TCL
+# puts its own rule on the trunk instead. Leaf clusters are kept within
+# 30 um, since some gated registers are spread over half the die and a
+# looser cluster broke the 60 ps clock slew limit.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list {$(CTS_BUF_LIST)}
+export CLOCK_VT               = SL
+export CTS_BUF_LIST           = $(foreach size,12 8 4,BUFx$(size)_ASAP7_75t_$(CLOCK_VT))
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 # Margins are in ps, the unit of the kit's Liberty and of the SDC.
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0

@@ -1,3 +1,184 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Late and early mean of the rising core_clk arrival at the slow corner, in ps
+proc slow_arrival { pin_name } {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ slow \S+ core_clk \^} [$path tag]] } {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if { [llength $times] == 0 } {
+    utl::error FLW 952 "$pin_name has no core_clk arrival."
+  }
+  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
+}
+
+proc iterm_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# Some gated registers lie on both sides of the SRAM rows, and the builder
+# legalizes their leaf buffers into the macro channels, up to 75 um away,
+# which gave 107 ps of clock slew at TT. A leaf buffer whose registers see
+# over 45 ps at the slow corner is moved to the middle of them, and
+# detailed placement below puts it on a site.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net == "NULL" || [get_property $pin slew_max] <= 45.0 } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    lappend slow_leaves [$driver getInst]
+  }
+}
+foreach buffer [lsort -unique $slow_leaves] {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [iterm_center $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  $buffer setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+}
+utl::info FLW 956 "[llength [lsort -unique $slow_leaves]] leaf buffers moved beside their registers."
+
+# ROOT BUFFER AT THE PIN
+# The SDC drives core_clk with a BUFx2, which is slow on the long wire from
+# the south-east pin to the tree's root (over 100 ps at SS). A strong buffer
+# beside the pin takes that wire.
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set root_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
+set root_y [expr { [[$block getCoreArea] yMin] / double($dbu) + 0.5 }]
+insert_buffer -net core_clk -buffer_cell BUFx16f_ASAP7_75t_$::env(CLOCK_VT) \
+  -location [list $root_x $root_y] -buffer_name clkbuf_root_core_clk -net_name clknet_root_core_clk
+
+# UNGATED TREE
+# Outputs of the buffers between the core_clk port and the clock gates.
+set tree_outputs {}
+set queue [list [[$block findBTerm core_clk] getNet]]
+while { [llength $queue] } {
+  set next {}
+  foreach net $queue {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      # The tree builder's dummy loads have no output net.
+      set output [$inst findITerm Y]
+      if { [$output getNet] != "NULL" } {
+        lappend tree_outputs $output
+        lappend next [$output getNet]
+      }
+    }
+  }
+  set queue $next
+}
+
+# SRAM CLOCK PINS ON THE TREE
+# Each SRAM gets its own buffer beside its clock pin, fed from the tree
+# output whose arrival plus the buffer's delay is nearest the registers'
+# mean. A far tap is charged 0.2 ps/um, for its wire and its extra load.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+set target [mean_clock_arrival core_clk slow]
+utl::info FLW 953 [format "Mean register arrival %.1f ps at the slow corner." $target]
+
+set buffer_master [$db findMaster BUFx6f_ASAP7_75t_$::env(CLOCK_VT)]
+set hung {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name
+  regexp {u_sram_(\w+)\.} $inst_name -> slot
+  set sram [$block findInst $inst_name]
+  set clock_pin [$sram findITerm clk]
+  lassign [iterm_center $clock_pin] pin_x pin_y
+
+  # The pins face east, so the buffer goes 1 um into the channel.
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$slot]
+  $buffer setLocation [expr { $pin_x + $dbu }] $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$slot]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  lappend hung [list $slot $buffer $clock_pin]
+}
+
+# Delay from the feeding net to the SRAM pin, first tried on the nearest tap
+foreach item $hung {
+  lassign $item slot buffer clock_pin
+  lassign [iterm_center $clock_pin] pin_x pin_y
+  set best ""
+  foreach output $tree_outputs {
+    lassign [iterm_center $output] x y
+    set distance [expr { hypot($x - $pin_x, $y - $pin_y) / $dbu }]
+    if { $best == "" || $distance < [lindex $best 1] } {
+      set best [list $output $distance]
+    }
+  }
+  [$buffer findITerm A] connect [[lindex $best 0] getNet]
+}
+estimate_parasitics -placement
+
+foreach item $hung {
+  lassign $item slot buffer clock_pin
+  lassign [iterm_center $clock_pin] pin_x pin_y
+  set input [$buffer findITerm A]
+  set feed [lindex [[$input getNet] getITerms] 0]
+  foreach iterm [[$input getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set feed $iterm
+    }
+  }
+  set sram_pin [[$clock_pin getInst] getName]/clk
+  set feed_pin [[$feed getInst] getName]/Y
+  set delay [expr { [slow_arrival $sram_pin] - [slow_arrival $feed_pin] }]
+
+  set best ""
+  foreach output $tree_outputs {
+    lassign [iterm_center $output] x y
+    set distance [expr { hypot($x - $pin_x, $y - $pin_y) / $dbu }]
+    set pin_name [[$output getInst] getName]/Y
+    set cost [expr { abs([slow_arrival $pin_name] + $delay - $target) + 0.2 * $distance }]
+    if { $best == "" || $cost < [lindex $best 1] } {
+      set best [list $output $cost]
+    }
+  }
+  $input disconnect
+  $input connect [[lindex $best 0] getNet]
+}
+estimate_parasitics -placement
+
+foreach item $hung {
+  lassign $item slot buffer clock_pin
+  set arrival [slow_arrival [[$clock_pin getInst] getName]/clk]
+  utl::info FLW 954 [format "SRAM %s clock at %.1f ps, %+.1f ps from the mean." \
+    $slot $arrival [expr { $arrival - $target }]]
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the mean clock arrival at the registers, which
 # exists only now, so the flow SDC is read again before any repair.
@@ -11,5 +192,36 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# TRUNK RULE
+# Nets of the ungated tree that drive only buffers and clock gates get
+# double spacing. Double width was tried and left 236 RECTONLY markers on
+# M2 to M5 at the jogs of the wide wires after five router iterations, so
+# the width stays single. The rule is assigned after repair, which can stop
+# on rules set by the tree builder (ODB-0445).
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
+set trunk_nets [list [[$block findBTerm core_clk] getNet]]
+foreach output $tree_outputs {
+  lappend trunk_nets [$output getNet]
+}
+set trunk 0
+foreach net [lsort -unique $trunk_nets] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [$master getName]] } {
+      set leaf 1
+    }
+  }
+  if { !$leaf } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+}
+utl::info FLW 955 "Trunk rule on $trunk core_clk nets."
+
 report_tns
 report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew

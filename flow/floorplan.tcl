@@ -40,6 +40,20 @@ foreach {row orient slots} $macro_rows {
       set y $core_y0
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+
+    # The pins must sit on the M4 tracks (0.012 um offset, 0.048 um pitch).
+    # Turned R180 against the core edge they fall half a pitch off, which
+    # left shorts to the macro's M4 obstruction that the router could not
+    # clear, so the north row is lowered by that half pitch.
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set off_track [expr { ($pin_y - round(0.012 * $dbu)) % round(0.048 * $dbu) }]
+    if { $off_track != 0 } {
+      set y [expr { $y - $off_track / double($dbu) }]
+      set box [$inst getBBox]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [$box xMin] [expr { [$box yMin] - $off_track }]
+    }
     $inst setPlacementStatus FIRM
 
     # The channel's blockage is soft: global placement keeps out, while

@@ -23,7 +23,7 @@ ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final checks check_floorplan check_sdc \
-  check_layout place_report unit_report clean FORCE
+  check_layout place_report cts_report unit_report clock_report clean FORCE
 
 # A stage's stamp is touched only after the stage and its checks pass.
 synth:     $(STAMPS)/synth.done
@@ -97,14 +97,17 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-cts
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout CHECK_STAGE=4_cts
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-route
 	touch $@
 
+# The stock finish stops at the report, so the GDS is streamed here.
 $(STAMPS)/final.done: $(STAMPS)/route.done
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-finish
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-finish do-gds
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout CHECK_STAGE=6_final
 	touch $@
 
 # CHECKS
@@ -133,11 +136,32 @@ check_sdc:
 	@$(call run_check,check_sdc_flow_$(CHECK_STAGE),sdc,CHECK_MODE=flow)
 
 # REPORTS
-place_report:
-	@for mode in func flow; do for corner in slow fast; do \
-	  $(call run_check,timing_$${mode}_$${corner}_3_place,timing_report, \
-	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_STAGE=3_place) | head -n 6 || exit 1; \
+stage_timing = for mode in func flow; do for corner in slow fast; do \
+	  $(call run_check,timing_$${mode}_$${corner}_$(1),timing_report, \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_STAGE=$(1)) | head -n 6 || exit 1; \
 	done; done
+
+place_report:
+	@$(call stage_timing,3_place)
+
+cts_report:
+	@$(call stage_timing,4_cts)
+
+# Insertion and skew at SS, clock pin slew at every corner, judged against
+# these limits in ps. The slew limit is sign-off's for ASAP7 at TT.
+CLOCK_STAGE ?= 4_cts
+CLOCK_MAX_INSERTION_PS ?= 350
+CLOCK_MAX_SKEW_PS ?= 80
+CLOCK_MAX_SLEW_PS ?= 60
+
+clock_report:
+	@rm -f $(REPORTS)/clock_$(CLOCK_STAGE).rpt; \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) \
+	  CHECK_STAGE=$(CLOCK_STAGE) CHECK_REPORT=$(REPORTS)/clock_$(CLOCK_STAGE).rpt \
+	  CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
+	  CLOCK_MAX_SLEW_PS=$(CLOCK_MAX_SLEW_PS) > /dev/null; \
+	cat $(REPORTS)/clock_$(CLOCK_STAGE).rpt 2>/dev/null; \
+	test "$$(tail -n 1 $(REPORTS)/clock_$(CLOCK_STAGE).rpt 2>/dev/null)" = "CHECK PASS"
 
 # Cells of the flow's own netlist, counted by unit.
 unit_report:

@@ -13,7 +13,9 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 01  detailed placement, TAPS 9  12fb363      -353.5  -87.3  met   n/a      n/a   8,278      62,872  run01_first_placement.rst
 02  detailed placement, TAPS 9  4d4632b      +3.1    0      +20.0 n/a      n/a   7,914      57,409  run02_carry_save.rst
 03  detailed placement, TAPS 5  4d4632b      -0.2    -0.0   +19.8 n/a      n/a   6,424      46,020  run03_taps5.rst
+04  detailed route (stopped)    99f0320      +1.1    0      +19.7 0        21    n/a        n/a     run04_clock_tree_route.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
-99f0320).
+99f0320). Run 04's timing is after the clock tree with placement
+parasitics; its DRC column is the router's count when it was stopped.

@@ -62,11 +62,17 @@ foreach {slot row orient} $slots {
   verdict $report [expr { [$inst getOrient] == $orient }] "$slot orientation [$inst getOrient] (want $orient)"
   verdict $report [expr { [$inst getPlacementStatus] in {FIRM LOCKED} }] "$slot status [$inst getPlacementStatus]"
   if { $row == "north" } {
-    verdict $report [expr { [$box yMax] == [$core yMax] }] "$slot flush with the north core edge"
+    # The north row may stand up to one M4 pitch below the edge, to put its
+    # pins on the M4 tracks.
+    set gap [expr { [$core yMax] - [$box yMax] }]
+    verdict $report [expr { $gap >= 0 && $gap < 48 }] "$slot flush with the north core edge ($gap nm below)"
   } else {
     verdict $report [expr { [$box yMin] == [$core yMin] }] "$slot flush with the south core edge"
   }
   verdict $report [expr { [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] }] "$slot inside the core"
+  # A pin is 24 nm high, centered on an M4 track at 12 nm + k x 48 nm.
+  set clock_pin_y [[[$inst findITerm clk] getBBox] yMin]
+  verdict $report [expr { $clock_pin_y % 48 == 0 }] "$slot pins on the M4 tracks"
 
   # Signal pins must face east: their mean x lies in the east half.
   set pin_x 0

@@ -4,8 +4,16 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
+
+# From the tree on, clocks are propagated and the clock wires estimated on
+# M5, as the tree was built.
+set tree_built [regexp {^[4-6]_} $::env(CHECK_STAGE)]
+set ::clock_tree_built $tree_built
 read_sdc $::env(PROJECT_DIR)/constraints/potoroo_dnr_$::env(CHECK_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+if { $tree_built } {
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 set report [open $::env(CHECK_REPORT) w]
