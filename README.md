@@ -35,10 +35,10 @@ placement parasitics and ideal clocks; nothing is routed yet.
 | Outline | 3:2 | 168.48 x 112.32 um | run 03 |
 | Bench coverage | 90% lines and branches | lines 99.6%, branches 98% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | passed; 4 control survivors | sign-off mutants |
-| Clock insertion / skew at SS | 350 ps / 80 ps | 336 ps / 67 ps after the tree, placement parasitics | flow run `base`, make clock_report |
-| Clock-pin slew at TT | 60 ps | 50 ps after the tree | flow run `base`, make clock_report |
-| Setup / hold after the tree | met | SS +1.1 ps, hold met, placement parasitics | flow run `base` |
-| SLVT share | at most 25% | 0.05% placed, 3.38% after the tree | make slvt-share on run 03's flow |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 336 ps / 67 ps after the tree, placement parasitics | run 04, make clock_report |
+| Clock-pin slew at TT | 60 ps | 50 ps after the tree | run 04, make clock_report |
+| Setup / hold after the tree | met | SS +1.1 ps, hold met, placement parasitics | run 04 |
+| SLVT share | at most 25% | 0.05% placed, 3.38% after the tree | make slvt-share, runs 03 and 04 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Routing layers | signals M1-M7, power M8-M9 | set in the flow; not routed yet | |
 | DRC, LVS, antennas | clean | not run yet | |
