@@ -81,7 +81,8 @@ Findings
        SLVT, a wide-rule trunk on M6 and M7, and a written insertion budget.
      - ``make clock_report`` on the first full-size tree (TAPS = 5, placement
        parasitics): insertion 336 ps, skew 67 ps at SS, worst clock-pin slew
-       50 ps at TT. Its figures on the routed layout are in the run records.
+       50 ps at TT. On the routed layout sign-off's clocks check passes
+       (run 05).
    * - R7
      - Holding ``scan_en`` at 1 in shift mode leaves every gated register
        unclocked in OpenSTA, so no hold check or repair reaches the scan-in
@@ -90,17 +91,18 @@ Findings
      - The flow's SDC leaves ``scan_en`` free. Sign-off holds it at 0 in
        ``func`` only and times it in ``shift`` under its 4 ns budget.
      - Sign-off ``shift`` timing at the fast corner (hold at every SI pin,
-       no unclocked register), and ``make scan-shift``, which shifts a
-       pattern through all 16 chains of the netlist (16 of 16 pass on the
-       placed and clock-tree databases).
+       no unclocked register): passes on the routed layout, worst hold
+       +10.6 ps over both modes (run 05). ``make scan-shift`` shifts a
+       pattern through all 16 chains: 16 of 16 pass on the routed netlist.
    * - R8
      - With scan flip-flops and derates a stage keeps about 740 ps, so three
        CORDIC micro-rotations (900 to 1,100 ps) cannot fit a stage.
      - medium
      - Two micro-rotations a stage, the phase unit in LVT where needed, the
        budget stated as 740 ps.
-     - Per-stage timing report of the phase unit at synthesis, and placed
-       timing at SS within 5% of the period.
+     - Per-stage timing report of the phase unit at synthesis
+       (``make stage-report``), placed timing at SS within 5% of the period
+       (run 03), and sign-off timing on the routed layout met (run 05).
    * - R9
      - The scan swap raises about 7,800 flip-flops by 25% in area, and cells
        grow 10 to 20% from synthesis to placement, so utilization and cell

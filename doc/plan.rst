@@ -866,7 +866,31 @@ Hold buffers after the tree   3,118      2,767      2,764      2,867
 ============================= ========== ========== ========== ==========
 
 The second tree added the SLVT flavor and the buffer at the pin, the third
-the leaf buffer moves. On the fourth, one flip-flop of ``u_line_buffer.u_held``
-(``group_q[127]``) is still 72 ps at TT: the move puts its leaf buffer at the
-middle of a cluster from which that flip-flop lies far apart. It needs a
-buffer of its own, which the next run must add.
+the leaf buffer moves. On the fourth tree one flip-flop of
+``u_line_buffer.u_held`` (``group_q[127]``) read 72 ps at TT in the placement
+estimate, because the move puts its leaf buffer at the middle of a cluster
+from which that flip-flop lies far apart. Extracted after routing, the same
+tree is within every limit:
+
+======================================= ==========
+Figure, routed and extracted            Value
+======================================= ==========
+Insertion at SS, late maximum           298 ps
+Mean arrival at SS                      281 ps
+Skew at SS                              50 ps
+SRAM pins from the mean                 +10 to +14 ps
+Worst clock pin slew at TT              42 ps
+======================================= ==========
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 99f0320, the RTL of the first routed run, whose
+whole sign-off run passes every check of function, logic and timing. Later
+RTL changes need a reason from a report, a review or a failing test.
+
+At freeze, with ``TAPS = 5``, the standard cells take 6,166 um2 after the
+scan swap and the macros 3,511 um2. At 54% utilization the 3:2 outline is a
+die of 168.48 x 112.32 um (18,924 um2) around a core of 164.16 x 108.00 um
+(17,729 um2).
+

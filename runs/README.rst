@@ -14,8 +14,11 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 02  detailed placement, TAPS 9  4d4632b      +3.1    0      +20.0 n/a      n/a   7,914      57,409  run02_carry_save.rst
 03  detailed placement, TAPS 5  4d4632b      -0.2    -0.0   +19.8 n/a      n/a   6,424      46,020  run03_taps5.rst
 04  detailed route (stopped)    99f0320      +1.1    0      +19.7 0        21    n/a        n/a     run04_clock_tree_route.rst
+05  GDS, whole sign-off         99f0320      +15.9   0      +10.6 0        0     6,953      50,586  run05_routed_signoff.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
 99f0320). Run 04's timing is after the clock tree with placement
 parasitics; its DRC column is the router's count when it was stopped.
+Run 05's timing is sign-off's, with extracted parasitics, worst over the
+``func`` and ``shift`` modes at SS and FF.
