@@ -76,8 +76,12 @@ slvt-share:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
-signoff:
+# From a clean checkout to GDS, then the sign-off command and the own checks
+# that it does not make. Each own check stops make on a miss.
+signoff: final
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/potoroo_dnr
+	$(MAKE) fourstate scan-shift slvt-share
+	$(FLOW) clock_report CLOCK_STAGE=6_final
 
 clean:
 	rm -rf build/*
