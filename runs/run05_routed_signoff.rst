@@ -53,11 +53,11 @@ Own checks on the routed database:
 * ``make scan-shift``: 16 of 16 chains shift a pattern through, 349 or 350
   flops in chains 0 to 14 and 656 in chain 15.
 * ``make slvt-share``: 3.35% of 50,586 cells are SLVT (cap 25%), 9.55% LVT.
-* ``make clock_report CLOCK_STAGE=6_final``: 232.3 ps latest insertion,
-  55.2 ps skew at SS, 23.9 ps worst clock-pin slew at TT. Every SRAM pin
-  and many register pins read exactly the same arrival, which is not
-  credible for a routed tree, so this report is not yet trusted on the
-  final database; sign-off's own clocks check passes.
+* ``make clock_report CLOCK_STAGE=6_final`` with the extracted parasitics:
+  insertion 298.0 ps latest, 247.8 ps earliest, skew 50.2 ps at SS, worst
+  clock-pin slew 42.2 ps at TT (budgets 350, 80 and 60 ps). Sign-off's clocks
+  check gives a mean latency of 262 ps, 47 ps of skew and 30 ps of port skew
+  at SS.
 
 Causes of the open items
 ========================

@@ -26,8 +26,12 @@ foreach net [$block getNets] {
   }
 }
 if { $routed } {
+  # The timer sees the extraction only through a SPEF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/clock_$::env(CHECK_STAGE).spef
+  write_spef $spef
+  read_spef $spef
   set parasitics extracted
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl

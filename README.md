@@ -35,8 +35,8 @@ figures from runs 02 and 03.
 | Size | about 50,000 cells; TAPS 5 to 9 nearest | 46,020 placed at TAPS = 5 (57,409 at 9); 50,586 routed | runs 02, 03, 05 |
 | Utilization after the scan swap | 54% | 54.58% | run 03 |
 | Outline | 3:2, fixed at freeze | 168.48 x 112.32 um | run 03, doc/plan.rst |
-| Clock insertion / skew at SS | 350 ps / 80 ps | 336 ps / 67 ps on the tree; signoff clocks check passes on the routed layout | runs 04, 05 |
-| Clock-pin slew at TT | 60 ps | 50 ps on the tree; passes at sign-off | runs 04, 05 |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 298 ps / 50 ps routed and extracted (signoff: mean 262 ps, skew 47 ps) | run 05, make clock_report |
+| Clock-pin slew at TT | 60 ps | 42 ps routed | run 05, make clock_report |
 | SLVT share | at most 25% | 3.35% of cells | run 05, make slvt-share |
 | Static IR drop | 3% per rail | VSS 3.30%, VDD 3.14% (missed) | run 05, signoff ir |
 | Power on the workload | (figure) | 65.3 mW, estimate (typical-only macro views) | run 05, signoff power |
@@ -77,8 +77,6 @@ Open:
 - runs/signoff.csv, the record of the main figures, is written by a run with
   `--record`.
 - Hand-off views (LEF, Liberty per corner) are not yet produced by the flow.
-- The own clock report reads identical arrivals on many pins of the routed
-  database and is not yet trusted there; sign-off's clocks check passes.
 - Mutants that survive: two normalizer bits whose error the remainder
   correction absorbs for every reachable sum, and three control mutants
   (reads in idle slots, one stage's gate under reset, a line-buffer flag's
