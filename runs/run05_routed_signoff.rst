@@ -11,7 +11,10 @@ corners with extracted parasitics.
 Routing
 =======
 
-Global routing had no overflow. Detailed routing converged in 14 minutes
+The clock trunk keeps double spacing at normal width: a double-width rule
+left 216 markers at the wide wires' jogs after eight iterations, because M2
+to M7 allow only rectangles, so that route was stopped. Global routing had
+no overflow. Detailed routing converged in 14 minutes
 on 8 threads, from 10,286 violations after the first pass to 0::
 
     [INFO DRT-0199]   Number of violations = 577.
