@@ -48,7 +48,8 @@ electrical                   open: 16 scan ports meet a flip-flop with no buffer
 ir                           open: VSS 3.30% (23.1 mV), VDD 3.14% (22.0 mV),
                              against 3%
 goals                        pass
-record                       written by a second run with ``--record``
+record                       runs/signoff.csv, written by a second whole run with
+                             ``--record``, which ended SIGNOFF OPEN (26 passed)
 ============================ ======================================================
 
 Own checks on the routed database:

@@ -8,8 +8,8 @@ combined distance of both frequencies and by position, and returns the
 normalized I and Q of both frequencies 24 cycles later. It is hardened as one
 flat ASAP7 block, `potoroo_dnr`, for 1.0 GHz at SS, 0.63 V, 100 C.
 
-**Status: not signed off.** The block is routed and its GDS passes every
-check of the whole sign-off run except three items: 16 scan ports without a
+**Status: not signed off.** The block is routed, and the whole sign-off run
+on its GDS ends SIGNOFF OPEN: 26 checks pass and three items are open: 16 scan ports without a
 port buffer, and static IR drop of 3.30% (VSS) and 3.14% (VDD) against 3%.
 signoff/pending lists them. The RTL is frozen at commit 99f0320.
 
@@ -74,8 +74,6 @@ Open:
 
 - Port buffers on the 16 scan ports, and IR drop above 3% at the distance
   macros (signoff/pending).
-- runs/signoff.csv, the record of the main figures, is written by a run with
-  `--record`.
 - Hand-off views (LEF, Liberty per corner) are not yet produced by the flow.
 - Mutants that survive: two normalizer bits whose error the remainder
   correction absorbs for every reachable sum, and three control mutants
