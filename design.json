@@ -4,6 +4,7 @@
     "rtl/dnr_clock_gate.sv",
     "rtl/dnr_pipe_reg.sv",
     "rtl/dnr_sync.sv",
+    "rtl/dnr_event_sync.sv",
     "rtl/dnr_reset_sync.sv",
     "rtl/dnr_sram_256x64.sv",
     "rtl/dnr_sram_256x32.sv",
@@ -71,7 +72,8 @@
       "+test=framing",
       "+test=stalls +seed=3 +vec=workload",
       "+test=stalls +seed=4 +vec=framing",
-      "+test=skid"
+      "+test=skid",
+      "+test=fullsize"
     ]
   },
   "spec": "doc/plan.rst",

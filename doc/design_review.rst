@@ -5,8 +5,9 @@ potoroo-dnr design review
 The architecture plan was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
-own hazards. Findings R1 to R9 came from the first review and C1 to C3 from a
-second reading of the plan against the requirements. Each row gives the
+own hazards. Findings R1 to R9 came from the first review, C1 to C3 from a
+second reading of the plan against the requirements, and D1 and D2 from a
+reading of the design as first routed. Each row gives the
 failing case, the fix now in the specification, and the test or run that
 covers it. "Open" in the last column means that the test or run does not
 exist yet or has not passed.
@@ -139,3 +140,23 @@ Findings
        corrects its estimate with a remainder comparison in the spare
        normalizer stage.
      - Model tests of ties and near-ties, and the bench's ``framing`` run.
+   * - D1
+     - ``s_axis_tlast`` was an unread input. A stream whose line length
+       disagrees with the programmed geometry was misframed without any sign
+       to the chip: results came out shifted and nothing could be read.
+     - medium
+     - A sticky framing-error status in ``STATUS`` (``eol_early``,
+       ``eol_missing``, ``sof_mid``), read over the ring and cleared by a
+       ring write. The data path stays framed by the geometry. This is the
+       one RTL change after freeze.
+     - Model tests of each case, the bench's ``framing`` and ``config`` runs
+       (STATUS after every stripe, clears against events) and ``status.vec``.
+   * - D2
+     - A stripe sent shorter than its geometry, and the working registers'
+       reset values beyond the first rows, could not be tested: the vector
+       format had no way to describe them.
+     - low
+     - The vector format carries pauses, STATUS reads and clears, core
+       resets, and a generated reset-size stripe checked by a CRC of all
+       491,520 results.
+     - Bench runs ``framing`` (``status.vec``) and ``fullsize``.

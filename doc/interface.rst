@@ -21,7 +21,7 @@ Port              Dir Width Edge    Clock      Meaning
 ``s_axis_tdata``  in  64    west    core_clk   input pixel
 ``s_axis_tuser``  in  1     west    core_clk   start of frame (first pixel of
                                                a stripe)
-``s_axis_tlast``  in  1     west    core_clk   end of line (not used)
+``s_axis_tlast``  in  1     west    core_clk   end of line (checked only)
 ``m_axis_tvalid`` out 1     east    core_clk   result valid
 ``m_axis_tready`` in  1     east    core_clk   result accepted
 ``m_axis_tdata``  out 48    east    core_clk   result
@@ -152,8 +152,11 @@ Address   Name            Access Reset        Fields
 0x01      ``CONTROL``     WO     0            bit 0 ``commit``: writing 1
                                               commits the shadow set
 0x02      ``STATUS``      RO/W1C 0            bit 0 ``pending`` (RO), bit 1
-                                              ``commit_error`` (write 1 to
-                                              clear)
+                                              ``commit_error``, bit 2
+                                              ``eol_early``, bit 3
+                                              ``eol_missing``, bit 4
+                                              ``sof_mid`` (bits 1 to 4:
+                                              write 1 to clear)
 0x04      ``WIDTH``       RW     511          8:0 ``W - 1``
 0x05      ``HEIGHT``      RW     959          9:0 ``H - 1``
 0x06      ``BORDERS``     RW     3            bit 0 ``left_border``, bit 1
@@ -174,6 +177,50 @@ the specification).
 
 ``W - 1`` below 2 is outside the specified range (``W`` is 3 to 512); the
 block then runs without hanging but its results are not specified.
+
+Framing-error status
+====================
+
+The data path is framed by the programmed geometry alone: ``W`` pixels a row
+(columns 0 to ``W - 1``) and ``H`` rows a stripe, counted from the pixel that
+starts the stripe. ``s_axis_tlast`` and ``s_axis_tuser`` of each pixel that
+the block takes inside a stripe (from the start pixel to the last pixel of
+row ``H - 1``) are compared with that framing, and a disagreement sets a
+sticky bit of ``STATUS``:
+
+=============== === ====================================== ==================================
+Bit             Bit Set by a pixel taken inside a stripe   Data path
+=============== === ====================================== ==================================
+``eol_early``   2   ``s_axis_tlast`` high on a column      unchanged: the next pixel is the
+                    other than ``W - 1`` (the start pixel  next column of the geometry
+                    included)
+``eol_missing`` 3   ``s_axis_tlast`` low on column         unchanged: the next pixel starts
+                    ``W - 1``                              the next row of the geometry
+``sof_mid``     4   ``s_axis_tuser`` high on any pixel     unchanged: the pixel is the next
+                    but the start pixel                    pixel of the stripe, not a new
+                                                           start
+=============== === ====================================== ==================================
+
+* Pixels taken while the block waits for a start of frame are discarded and
+  are not checked: extra rows after the last row of a stripe set no bit.
+* A stripe sent shorter than its geometry leaves the block waiting for the
+  rest of it; no result of that stripe's last rows leaves until more pixels
+  arrive. The next stripe's start pixel is then taken as the next pixel of
+  the short stripe and sets ``sof_mid``; its ``s_axis_tlast`` comparisons set
+  ``eol_early`` or ``eol_missing`` as its columns fall. A core reset, or
+  further pixels, end such a stripe.
+* The bits live in the ``ring_clk`` domain. Each kind of event crosses from
+  ``core_clk`` by a four-phase request and acknowledge handshake through two
+  two-stage synchronizers. A bit reads set at most four ``ring_clk`` cycles
+  (80 ns at 50 MHz) after the pixel; events of one kind during a handshake
+  are kept and merged, so none is lost.
+* A bit stays set until written with 1 to ``STATUS`` (a 0 leaves it). If an
+  event arrives in the cycle of the clearing write, the bit stays set.
+* Ring reset clears the bits. An event that the ring has not yet seen when
+  a ring reset starts, or that comes while the ring is held in reset, sets
+  its bit after the reset ends (with both clocks running and the core out of
+  reset). Core reset ends crossings in flight without setting a bit if the
+  ring has not yet seen them.
 
 Requests that meet
 ==================
@@ -206,9 +253,12 @@ for a start of frame                        transfer registers in that cycle; a
 Several stripes with one commit pending     The first start of frame after the
                                             request is synchronized takes it;
                                             later stripes keep those settings.
-Early, late or missing ``s_axis_tlast``     No effect (geometry frames the rows).
-``s_axis_tuser`` inside a stripe            Ignored; the pixel is the next pixel
-                                            of the stripe.
+Early, late or missing ``s_axis_tlast``     No effect on the data path (geometry
+                                            frames the rows); sets ``eol_early``
+                                            or ``eol_missing`` (see Framing-error
+                                            status).
+``s_axis_tuser`` inside a stripe            The pixel is the next pixel of the
+                                            stripe; sets ``sof_mid``.
 Pixel without ``s_axis_tuser`` while        Accepted and discarded.
 waiting for a start of frame
 Core reset with a commit pending            The commit is applied at the first

@@ -378,15 +378,28 @@ Framing errors
 --------------
 
 The geometry registers, not the stream's side-band bits, frame a stripe.
+``s_axis_tlast`` and ``s_axis_tuser`` are only compared with that framing,
+and a disagreement sets a sticky bit of ``STATUS`` that the ring can read and
+clear (see the interface's framing-error status).
 
-* ``s_axis_tlast`` is not used. An early, late or missing end of line has no
-  effect on the results or on ``m_axis_tlast``.
+* An early, late or missing end of line has no effect on the results or on
+  ``m_axis_tlast``. It sets ``eol_early`` (end of line on a column other than
+  ``W - 1``) or ``eol_missing`` (no end of line on column ``W - 1``).
 * ``s_axis_tuser`` is used only to start a stripe. Set on a pixel inside a
-  stripe, it is ignored and the pixel is taken as the next pixel of the
+  stripe, it sets ``sof_mid``, and the pixel is taken as the next pixel of the
   current stripe.
 * A stripe that is sent shorter than ``W x H`` is completed by the first
   pixels of the next one, and the block falls back into step at the first
-  start of frame that arrives while it is waiting for one.
+  start of frame that arrives while it is waiting for one. The next stripe's
+  start pixel then sets ``sof_mid``.
+
+The comparison is made one cycle after the pixel is taken, from registered
+copies of the two bits, so it adds no logic to the port's input paths. Each
+kind of event crosses into ``ring_clk`` by its own four-phase request and
+acknowledge handshake (``dnr_event_sync``), whose two levels each pass a
+``dnr_sync``. An event that comes during a handshake is held and starts the
+next one, so none is lost. The ring reads a bit set at most four
+``ring_clk`` cycles after the pixel.
 
 Output framing
 --------------
@@ -516,8 +529,13 @@ move with the RTL. They are given here for the default build (``TAPS = 5``,
 Size
 ----
 
-We size the core for 54% utilization, counted after the scan swap as standard
-cells plus macros over the core area. Taps and endcaps are not counted.
+We sized the core for 54% utilization, counted after the scan swap as
+standard cells plus macros over the core area. Taps and endcaps are not
+counted. The outline was derived once, from the netlist of the RTL freeze
+commit, and is fixed from then on: the flow's configuration carries the die
+and core as figures, and the floorplan only reports the utilization that
+the netlist leaves of them. A cell added later (a port buffer, a closure fix)
+can no longer move the die.
 
 =========================================== ============
 Item                                        Area (um2)
@@ -534,13 +552,15 @@ and core on every side. Solving ``(1.5 h - 4.32)(h - 4.32) = 17,919`` gives
 ``h = 112.9`` um. Both sides are kept on a 1.08 um grid (4 rows, 20 sites),
 which gives:
 
-=============================== ===========================
-Die                             168.48 x 112.32 um
-Core                            164.16 x 108.00 um (400 rows)
-Utilization after the scan swap 54.6%
-=============================== ===========================
+=============================== ====================================
+Die                             168.48 x 112.32 um (18,923.7 um2)
+Core                            164.16 x 108.00 um (400 rows), from
+                                (2.16, 2.16) to (166.32, 110.16)
+Utilization after the scan swap 54.6% at freeze; the floorplan check
+                                holds it within 52% to 56%
+=============================== ====================================
 
-The synthesis buffers are removed before the core is sized, because the
+The synthesis buffers are removed before the floorplan, because the
 floorplan stage removes them anyway. Taps, repair buffers and the clock tree
 come on top of the 54%: after placement the cells, taps and macros cover 57%
 of the core.
@@ -639,26 +659,104 @@ Power grid
 ----------
 
 Signals are routed on M1 to M7. M8 and M9 carry only the supply mesh, whose M9
-straps are the block's VDD and VSS pins.
+straps are the block's VDD and VSS pins. The parent feeds each M9 strap at
+its two ends and its middle (y = 3.00, 56.16 and 109.30 um), which is how the
+drop analysis places its sources.
 
-====== =========== ========= ========== ==============================
+====== =========== ========= ========== ======================================
 Layer  Direction   Width     Pitch      Use
-====== =========== ========= ========== ==============================
+====== =========== ========= ========== ======================================
 M1, M2 horizontal  0.018 um  0.54 um    rails on the cell rows
-M5     vertical    0.12 um   5.4 um     straps, also over the macros
+M5     vertical    0.12 um   5.4 um     core straps, cut at the macro halos
+M5     vertical    0.12 um   2.16 um    macro straps, 7 a net on a 256x64 and
+                                        4 on a 256x32
 M6     horizontal  0.288 um  5.4 um     straps
 M7     vertical    0.544 um  10.8 um    straps
-M8     horizontal  1.6 um    21.6 um    mesh
+M8     horizontal  1.6 um    10.8 um    mesh
 M9     vertical    1.6 um    21.6 um    mesh and block pins
-====== =========== ========= ========== ==============================
+====== =========== ========= ========== ======================================
 
-Each pitch holds one VDD and one VSS strap. The macros block M1 to M4 only,
-so the core M5 straps cross them and drop onto their horizontal M4 supply pins
-through a macro grid with M4 to M5 and M5 to M6 connections. Two vias need an
-explicit cut pitch, because pdngen's default arrays break the deck: M6 to M7
-uses ``{0.34 0.08}`` and M8 to M9 uses 0.114. The platform gives M8 and M9 no
-resistance, so the flow sets 8.4e-3 and 8.9e-3 (the extraction rules' figures)
-with ``set_layer_rc`` before any drop analysis.
+Each pitch holds one VDD and one VSS strap. The macros block M1 to M4 only.
+Two vias need an explicit cut pitch, because pdngen's default arrays break
+the deck: M6 to M7 uses ``{0.34 0.08}`` and M8 to M9 uses 0.114. The platform
+gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 (the
+extraction rules' figures) with ``set_layer_rc`` before any drop analysis.
+
+The static drop limit is 3% on each rail. The sign-off analysis runs at
+0.7 V with the workload's power, so 3% is 21 mV.
+
+Currents
+~~~~~~~~
+
+=============== ========== ============ ============ ============= ===========
+Macro           Locked     Current at   Workload     Current at    Supply pins
+                power      0.63 V       power        0.7 V         a net
+=============== ========== ============ ============ ============= ===========
+256x64 (f0, f1) 3 mW       4.8 mA       5.85 mW      8.4 mA        28 on M4
+256x32 (dist)   2 mW       3.2 mA       4.84 mW      6.9 mA        28 on M4
+=============== ========== ============ ============ ============= ===========
+
+The workload figures are sign-off's power analysis of run 05, and the grid is
+sized for them, the larger pair. The six macros take about half of the
+block's 65 mW.
+
+The core pitch gave each macro too few M5 straps. A 256x32 is 8.36 um wide,
+and only one strap a net crossed its pins: the VDD strap at its west edge
+overlapped the pin ends and got no vias (110 PDN-0110 warnings a macro).
+Its 6.9 mA then passed eight M5 to M6 crossings of two cuts each (0.74 ohm,
+5 mV) and one 0.12 um strap (2.3 mV).
+
+Macro grids
+~~~~~~~~~~~
+
+pdn.tcl queries every macro instance and gives it a grid of its own, with as
+many M5 straps a net as fit at a 2.16 um pitch inside the pins' span:
+``int((width - 1.8) / 2.16) + 1``, which is 7 on a 256x64 and 4 on a 256x32.
+Each strap crosses all 28 pins of its net. The core straps stop at the 2 um
+halo, and the pin-escape channels east of the macros keep the core grid.
+Expected drop below M7 at a macro, with 11.8 ohm a V4 or V5 cut and 8.2 ohm
+a V6 cut:
+
+=============================== ============= =============
+Path                            256x64        256x32
+=============================== ============= =============
+V4, pins to straps              0.25 mV       0.36 mV
+M5 straps between M6 crossings  0.4 mV        0.6 mV
+V5, M5 to M6                    0.9 mV        1.3 mV
+M6 to the nearest M7 strap      1.2 mV        3.0 mV
+V6, M6 to M7                    1.0 mV        1.2 mV
+Sum                             3.7 mV        6.4 mV
+=============================== ============= =============
+
+Global mesh
+~~~~~~~~~~~
+
+The rest of the drop lay in the mesh above M7. With M8 at a 21.6 um pitch
+the nearest M8 strap of a net was up to 17.5 um from a supply point along
+the M9 strap, and one M9 segment next to a bottom point carried 7.2 mA. M8 is
+free of signals, so its pitch is halved to 10.8 um: every supply point now
+has an M8 strap of its net within 5.4 um, and each point spreads over twice
+as many M7 straps. The M9 straps, which are the block's pins and the
+parent's connection, are unchanged.
+
+We compared the candidates with an OpenROAD drop analysis of run 05's routed
+database (scripts/ir_explore.tcl), with the grid rebuilt by each candidate
+script, sign-off's per-instance workload power of run 05, sign-off's layer
+resistances and the same supply points. On the unchanged grid it reads what
+sign-off read, 3.30% and 3.14%.
+
+=================================== =========== ===========
+Grid                                VSS         VDD
+=================================== =========== ===========
+Run 05 (core pitch, M8 21.6 um)     3.30%       3.14%
+Macro straps at 1.08 um, M8 21.6    3.03%       3.09%
+Macro grids as built, M8 10.8       1.82%       2.00%
+Macro grids as built, M8 5.4        1.42%       2.25%
+=================================== =========== ===========
+
+The macro straps alone gain little, because most of the drop lay above M7.
+We keep M8 at 10.8 um, where the two rails come out alike, for a planned
+drop of 2.0% at most, a margin of 1.0 point under the limit.
 
 Scan chains
 -----------
@@ -888,6 +986,14 @@ RTL freeze
 The RTL is frozen at commit 99f0320, the RTL of the first routed run, whose
 whole sign-off run passes every check of function, logic and timing. Later
 RTL changes need a reason from a report, a review or a failing test.
+
+One change has been made since. Review finding D1 found ``s_axis_tlast``
+unread, so that a misframed stream gave no sign to the chip. The block now
+compares ``s_axis_tlast`` and ``s_axis_tuser`` with the geometry and keeps a
+sticky framing-error status in ``STATUS`` (see Framing errors). The data path
+and its timing are unchanged: the comparison works on registered copies of
+the two bits, one cycle after the port. It adds ``dnr_event_sync`` and 27
+flip-flops (5,927 against 5,900 after synthesis).
 
 At freeze, with ``TAPS = 5``, the standard cells take 6,166 um2 after the
 scan swap and the macros 3,511 um2. At 54% utilization the 3:2 outline is a

@@ -1,4 +1,5 @@
 import dataclasses
+import zlib
 from dataclasses import dataclass
 from fractions import Fraction
 
@@ -73,6 +74,13 @@ SCALE = 0x0A
 RANGE_BASE = 0x10
 SPATIAL_BASE = 0x20
 UNWRAP_BASE = 0x40
+
+# STATUS bits
+COMMIT_ERROR = 1 << 1
+EOL_EARLY = 1 << 2
+EOL_MISSING = 1 << 3
+SOF_MID = 1 << 4
+FRAMING_BITS = EOL_EARLY | EOL_MISSING | SOF_MID
 
 RANGE_RESET = tuple(63 - 4 * i for i in range(16))
 SPATIAL_RESET = {
@@ -170,7 +178,7 @@ def reset_settings(taps=9):
 
 
 class RegisterFile:
-    """Shadow registers on the ring side and the core's working settings.
+    """Shadow registers and STATUS on the ring side, and the core's working settings.
 
     The commit handshake is taken at once here, so pending never reads 1 and
     commit_error is never set by the model.
@@ -187,24 +195,31 @@ class RegisterFile:
     def reset_ring(self):
         self.shadow = {address: reset for address, (_, reset) in self.fields.items()}
         self.commit_error = False
+        self.framing = 0
 
     def reset_core(self):
         self.working = reset_settings(self.taps)
 
-    def write(self, address, data):
+    def write(self, address, data, events=0):
         data &= 0xFFFF
         if address in self.fields:
             self.shadow[address] = data & self.fields[address][0]
         elif address == CONTROL and data & 1:
             self.commit()
-        elif address == STATUS and data & 2:
-            self.commit_error = False
+        elif address == STATUS:
+            if data & COMMIT_ERROR:
+                self.commit_error = False
+            self.framing &= ~data
+        self.framing |= events & FRAMING_BITS
+
+    def raise_events(self, events):
+        self.framing |= events & FRAMING_BITS
 
     def read(self, address):
         if address == ID:
             return 0xD500 + self.taps
         if address == STATUS:
-            return int(self.commit_error) << 1
+            return int(self.commit_error) << 1 | self.framing
         return self.shadow.get(address, 0)
 
     def settings(self):
@@ -376,32 +391,205 @@ class IncompleteStripe(ValueError):
     pass
 
 
-def run_block(offered, settings):
-    """Results for a list of offered (Pixel, tuser, tlast), in output order.
+class StripeFraming:
+    """Core-side framing: where the next taken pixel falls, and the errors it raises.
 
-    Framing follows the geometry only. A pixel without tuser while the core
-    waits for a start of frame is discarded, tuser and tlast inside a stripe
-    are ignored, and Result.index counts over every offered pixel.
+    The geometry of the working settings frames every stripe. Pixels taken while
+    waiting for a start of frame are discarded and raise nothing.
+    """
+
+    def __init__(self, settings):
+        self.settings = settings
+        self.position = None
+
+    @property
+    def waiting(self):
+        return self.position is None
+
+    def take(self, tuser, tlast):
+        """Events of one taken pixel, and its index in the stripe (None when discarded)."""
+        width, height = self.settings.width, self.settings.height
+        if self.position is None:
+            if not tuser:
+                return 0, None
+            self.position = 0
+            events = 0
+        else:
+            events = SOF_MID if tuser else 0
+
+        column = self.position % width
+        if tlast and column != width - 1:
+            events |= EOL_EARLY
+        if not tlast and column == width - 1:
+            events |= EOL_MISSING
+
+        index = self.position
+        self.position += 1
+        if self.position == width * height:
+            self.position = None
+        return events, index
+
+
+def partial_results(taken, settings):
+    """Results of a stripe left open after its first len(taken) pixels.
+
+    A result leaves once the slot that completes its window has passed: its
+    bottom-right pixel, or the replica that follows a whole row. No flush row
+    comes, so row H - 1 never leaves.
+    """
+    width, height = settings.width, settings.height
+    count = len(taken)
+    padding = taken[-1] if taken else Pixel(0, 0, 0, 0, 0, 0)
+    filled = list(taken) + [padding] * (width * height - count)
+    image = [filled[y * width:(y + 1) * width] for y in range(height)]
+    kept = []
+    for result in filter_stripe(image, settings):
+        if result.index >= 0:
+            done = result.index < count
+        else:
+            done = result.y + 1 < height and (result.y + 2) * width <= count
+        if not done:
+            break
+        kept.append(result)
+    return kept
+
+
+@dataclass
+class StreamRun:
+    results: list
+    events: list        # framing bits raised by each offered pixel
+    open_pixels: int    # pixels of a stripe still waiting for the rest of it
+
+
+def run_stream(offered, settings):
+    """Results and framing events of a list of offered (Pixel, tuser, tlast).
+
+    A stripe sent short is completed by whatever pixels follow, its start of
+    frame included. If the list ends inside a stripe, the results that have
+    left by then are returned. Result.index counts over every offered pixel.
     """
     check_geometry(settings)
-    count = settings.width * settings.height
-    results = []
-    position = 0
-    while position < len(offered):
-        if not offered[position][1]:
-            position += 1
-            continue
+    framing = StripeFraming(settings)
+    results, events = [], []
+    stripe, start = [], 0
 
-        stripe = offered[position:position + count]
-        if len(stripe) < count:
-            raise IncompleteStripe(f"stripe at pixel {position} has {len(stripe)} of {count} pixels")
-        image = [[stripe[y * settings.width + x][0] for x in range(settings.width)]
-                 for y in range(settings.height)]
-        for result in filter_stripe(image, settings):
-            index = result.index + position if result.index >= 0 else -1
+    def add(found):
+        for result in found:
+            index = result.index + start if result.index >= 0 else -1
             results.append(dataclasses.replace(result, index=index))
-        position += count
-    return results
+
+    for position, (pixel, tuser, tlast) in enumerate(offered):
+        raised, index = framing.take(tuser, tlast)
+        events.append(raised)
+        if index is None:
+            continue
+        if index == 0:
+            stripe, start = [], position
+        stripe.append(pixel)
+        if framing.waiting:
+            image = [stripe[y * settings.width:(y + 1) * settings.width] for y in range(settings.height)]
+            add(filter_stripe(image, settings))
+            stripe = []
+
+    if stripe:
+        add(partial_results(stripe, settings))
+    return StreamRun(results, events, len(stripe))
+
+
+def run_block(offered, settings):
+    """Results for a list of offered (Pixel, tuser, tlast) whose every stripe is whole.
+
+    Raises IncompleteStripe if the list ends inside a stripe.
+    """
+    run = run_stream(offered, settings)
+    if run.open_pixels:
+        raise IncompleteStripe(f"the last stripe has {run.open_pixels} of "
+                               f"{settings.width * settings.height} pixels")
+    return run.results
+
+
+def framing_status(offered, settings, actions, registers=None):
+    """Values that STATUS reads at ring accesses placed in the offered stream.
+
+    Each action is (pixels, kind, value) and takes place once the first `pixels`
+    offered pixels have been taken and their events have reached the ring:
+
+    * "read" reads STATUS;
+    * "clear" writes value to STATUS;
+    * "clear_meeting" writes value in the ring cycle in which the events of the
+      last pixel before the point arrive, so a bit that both set stays set;
+    * "ring_reset" and "core_reset" reset one domain. A core reset ends the
+      stripe and brings back the reset geometry.
+    """
+    registers = registers or RegisterFile(settings.taps)
+    framing = StripeFraming(settings)
+    reads = []
+    position = 0
+    arriving = 0
+    for pixels, kind, value in actions:
+        if pixels < position:
+            raise ValueError("actions must follow the stream")
+        while position < pixels:
+            registers.raise_events(arriving)
+            _, tuser, tlast = offered[position]
+            arriving, _ = framing.take(tuser, tlast)
+            position += 1
+
+        if kind == "clear_meeting":
+            registers.write(STATUS, value, events=arriving)
+            arriving = 0
+            continue
+        registers.raise_events(arriving)
+        arriving = 0
+        if kind == "read":
+            reads.append(registers.read(STATUS))
+        elif kind == "clear":
+            registers.write(STATUS, value)
+        elif kind == "ring_reset":
+            registers.reset_ring()
+        elif kind == "core_reset":
+            framing = StripeFraming(reset_settings(settings.taps))
+        else:
+            raise ValueError(f"unknown action {kind}")
+    return reads
+
+
+# PIXEL GENERATOR
+
+def xorshift(state):
+    state ^= (state << 13) & 0xFFFF_FFFF_FFFF_FFFF
+    state ^= state >> 7
+    state ^= (state << 17) & 0xFFFF_FFFF_FFFF_FFFF
+    return state
+
+
+def generated_stripe(seed, width, height):
+    """Pixel words of a stripe made from a xorshift64 sequence, in raster order.
+
+    Each pixel takes two steps, a word and a selector. When the selector's bits
+    1:0 are 0 the word takes I0 and Q0 of its left neighbour, else when bits 3:2
+    are 0 those of the pixel above, so that some taps match the center's phase.
+    """
+    state = seed
+    words = []
+    for y in range(height):
+        for x in range(width):
+            state = xorshift(state)
+            word = state
+            state = xorshift(state)
+            if x > 0 and state & 3 == 0:
+                word = word & ~0xFFFFFF | words[-1] & 0xFFFFFF
+            elif y > 0 and (state >> 2) & 3 == 0:
+                word = word & ~0xFFFFFF | words[-width] & 0xFFFFFF
+            words.append(word)
+    return words
+
+
+def result_crc(results):
+    """CRC-32 (as zlib) of the results, each as 7 bytes of {tlast, tuser, tdata}, low byte first."""
+    data = b"".join((result.word() | result.tuser << 48 | result.tlast << 49).to_bytes(7, "little")
+                    for result in results)
+    return zlib.crc32(data)
 
 
 # FRAME

@@ -1,12 +1,15 @@
 import dataclasses
+import zlib
 
 import pytest
 
 from dnr_model import (
-    BORDERS, HEIGHT, ID, RANGE_BASE, SCALE, SPATIAL_BASE, STATUS, THRESHOLD, UNWRAP_BASE, WIDTH, WRAP,
+    BORDERS, COMMIT_ERROR, EOL_EARLY, EOL_MISSING, HEIGHT, ID, RANGE_BASE, SCALE, SOF_MID, SPATIAL_BASE,
+    STATUS, THRESHOLD, UNWRAP_BASE, WIDTH, WRAP,
     IncompleteStripe, Pixel, RegisterFile, Settings, StripePlan, check_coverage, cordic_phase,
-    filter_stripe, pack_result, plan_stripes, rounded_mean, run_block, run_frame, tap_weight,
-    unpack_result, unwrap_distance, unwrap_table, weighted_mean,
+    filter_stripe, framing_status, generated_stripe, pack_result, plan_stripes, result_crc, rounded_mean,
+    run_block, run_frame, run_stream, tap_weight, unpack_result, unwrap_distance, unwrap_table,
+    weighted_mean, xorshift,
 )
 
 
@@ -257,6 +260,194 @@ def test_pixels_before_start_of_frame_discarded():
 def test_short_stripe_raises():
     with pytest.raises(IncompleteStripe):
         run_block(ramp_stream(4, 3)[:-1], flat_settings(4, 3, 3))
+
+
+# FRAMING STATUS
+
+def reflag(stream, users=(), lasts=None, drop_lasts=()):
+    """Stream with tuser added at some positions and tlast set or cleared at others."""
+    flagged = []
+    for position, (pixel, tuser, tlast) in enumerate(stream):
+        if lasts is not None:
+            tlast = int(position in lasts)
+        if position in drop_lasts:
+            tlast = 0
+        flagged.append((pixel, int(tuser or position in users), tlast))
+    return flagged
+
+
+def reads_after(stream, settings, points):
+    return framing_status(stream, settings, [(point, "read", 0) for point in points])
+
+
+def test_clean_stream_raises_nothing():
+    run = run_stream(ramp_stream(4, 2), flat_settings(4, 2, 3))
+    assert run.events == [0] * 8
+    assert reads_after(ramp_stream(4, 2), flat_settings(4, 2, 3), [8]) == [0]
+
+
+def test_eol_early():
+    # 4 x 2: tlast on column 1 of row 0 as well as on column 3
+    stream = reflag(ramp_stream(4, 2), lasts={1, 3, 7})
+    settings = flat_settings(4, 2, 3)
+    assert run_stream(stream, settings).events == [0, EOL_EARLY, 0, 0, 0, 0, 0, 0]
+    assert reads_after(stream, settings, [1, 2, 8]) == [0, 0x04, 0x04]
+    assert run_block(stream, settings) == run_block(ramp_stream(4, 2), settings)
+
+
+def test_eol_early_on_start_pixel():
+    stream = reflag(ramp_stream(4, 2), lasts={0, 3, 7})
+    assert run_stream(stream, flat_settings(4, 2, 3)).events[0] == EOL_EARLY
+
+
+def test_eol_missing():
+    stream = reflag(ramp_stream(4, 2), drop_lasts={3})
+    settings = flat_settings(4, 2, 3)
+    assert run_stream(stream, settings).events == [0, 0, 0, EOL_MISSING, 0, 0, 0, 0]
+    assert reads_after(stream, settings, [3, 4]) == [0, 0x08]
+
+
+def test_tlast_one_column_late_sets_both():
+    # tlast on column 0 of row 1 instead of column 3 of row 0
+    stream = reflag(ramp_stream(4, 2), lasts={4, 7})
+    events = run_stream(stream, flat_settings(4, 2, 3)).events
+    assert events == [0, 0, 0, EOL_MISSING, EOL_EARLY, 0, 0, 0]
+
+
+def test_sof_mid():
+    stream = reflag(ramp_stream(4, 2), users={5})
+    settings = flat_settings(4, 2, 3)
+    run = run_stream(stream, settings)
+    assert run.events == [0, 0, 0, 0, 0, SOF_MID, 0, 0]
+    assert run.results == run_block(ramp_stream(4, 2), settings)
+    assert reads_after(stream, settings, [5, 6]) == [0, 0x10]
+
+
+def test_pixels_while_waiting_unchecked():
+    leading = [(ramp_pixel(9, 9), 0, 1), (ramp_pixel(8, 8), 0, 0), (ramp_pixel(7, 7), 0, 1)]
+    run = run_stream(leading + ramp_stream(4, 2), flat_settings(4, 2, 3))
+    assert run.events == [0] * 11
+
+
+def test_extra_row_sets_nothing():
+    extra = [(ramp_pixel(x, 5), 0, int(x % 2 == 0)) for x in range(4)]
+    settings = flat_settings(4, 2, 3)
+    run = run_stream(ramp_stream(4, 2) + extra, settings)
+    assert run.events == [0] * 12
+    assert run.results == run_block(ramp_stream(4, 2), settings)
+    assert run.open_pixels == 0
+
+
+def second_pixel(x, y):
+    return Pixel(i0=100 + x + 10 * y, q0=0, a0=200, i1=0, q1=0, a1=250)
+
+
+def test_short_stripe_then_next_stripe():
+    # 4 x 3 with image borders, sent with 9 of its 12 pixels: rows 0 and 1 and column 0 of row 2.
+    # Row 0 leaves: (0,0) to (2,0) by pixels 5 to 7, (3,0) by the replica after row 1.
+    settings = flat_settings(4, 3, 3)
+    short = ramp_stream(4, 3)[:9]
+    run = run_stream(short, settings)
+    assert run.open_pixels == 9
+    assert i0_grid(run.results) == [RAMP_4X3_BORDERS[0]]
+    assert [result.index for result in run.results] == [5, 6, 7, -1]
+    assert run.events == [0] * 9
+
+    # The next stripe's start pixel and the two after it fill columns 1 to 3 of row 2, so row 2
+    # reads 20, 100, 101, 102. Its start pixel sets sof_mid, and its column 2 (no tlast) falls on
+    # column 3, which sets eol_missing. The rest is discarded while waiting.
+    following = [(second_pixel(x, y), int(x == 0 and y == 0), int(x == 3)) for y in range(3) for x in range(4)]
+    run = run_stream(short + following, settings)
+    assert run.open_pixels == 0
+    assert run.events == [0] * 9 + [SOF_MID, 0, EOL_MISSING] + [0] * 9
+    # (1,1): 0+1+2 + 10+11+12 + 20+100+101 = 257, / 9 = 28.6. (2,2): 36 + 2 * 303 = 642, / 9 = 71.3
+    assert i0_grid(run.results) == [[4, 4, 5, 6], [19, 29, 38, 39], [35, 53, 71, 72]]
+    assert [result.index for result in run.results][4:8] == [9, 10, 11, -1]
+    assert reads_after(short + following, settings, [9, 10, 12, 21]) == [0, 0x10, 0x18, 0x18]
+
+    # A clean stripe after it runs as if alone.
+    clean = ramp_stream(4, 3)
+    run = run_stream(short + following + clean, settings)
+    assert i0_grid(run.results[12:]) == RAMP_4X3_BORDERS
+    assert run.events[21:] == [0] * 12
+
+
+def test_short_stripe_interior_sides():
+    # Interior sides: results are columns 1 and 2, each completed by a pixel, none by a replica.
+    settings = flat_settings(4, 3, 0)
+    run = run_stream(ramp_stream(4, 3)[:7], settings)
+    assert [(result.x, result.y, result.index) for result in run.results] == [(1, 0, 6)]
+    with pytest.raises(IncompleteStripe):
+        run_block(ramp_stream(4, 3)[:7], settings)
+
+
+def test_core_reset_ends_short_stripe():
+    # The reset brings back W = 512, so the clean stripe's tlast on columns 3, 7 and 11 is early.
+    settings = flat_settings(4, 3, 3)
+    stream = ramp_stream(4, 3)[:9] + ramp_stream(4, 3)
+    actions = [(9, "read", 0), (9, "core_reset", 0), (9, "read", 0), (21, "read", 0)]
+    assert framing_status(stream, settings, actions) == [0, 0, EOL_EARLY]
+    actions = [(9, "core_reset", 0), (12, "read", 0), (13, "read", 0)]
+    assert framing_status(stream, settings, actions) == [0, EOL_EARLY]
+
+
+def test_set_wins_over_clear():
+    stream = reflag(ramp_stream(4, 2), users={5})
+    settings = flat_settings(4, 2, 3)
+    assert framing_status(stream, settings, [(6, "clear", SOF_MID), (6, "read", 0)]) == [0]
+    assert framing_status(stream, settings, [(6, "clear_meeting", SOF_MID), (6, "read", 0)]) == [SOF_MID]
+
+    registers = RegisterFile()
+    registers.raise_events(EOL_EARLY)
+    registers.write(STATUS, EOL_EARLY | EOL_MISSING, events=EOL_MISSING)
+    assert registers.read(STATUS) == EOL_MISSING
+
+
+def test_bit_stays_until_written_with_one():
+    stream = reflag(ramp_stream(4, 2), users={2}, lasts={0, 3, 7})
+    settings = flat_settings(4, 2, 3)
+    actions = [(8, "read", 0), (8, "read", 0), (8, "clear", 0), (8, "read", 0),
+               (8, "clear", EOL_MISSING | COMMIT_ERROR), (8, "read", 0),
+               (8, "clear", SOF_MID), (8, "read", 0), (8, "clear", 0xFFFF), (8, "read", 0)]
+    assert framing_status(stream, settings, actions) == [0x14, 0x14, 0x14, 0x14, 0x04, 0]
+
+
+def test_ring_reset_clears_framing_bits():
+    registers = RegisterFile()
+    registers.commit_error = True
+    registers.raise_events(SOF_MID | EOL_EARLY)
+    assert registers.read(STATUS) == 0x16
+    registers.write(STATUS, COMMIT_ERROR)
+    assert registers.read(STATUS) == 0x14
+    registers.reset_ring()
+    assert registers.read(STATUS) == 0
+
+
+# GENERATED STRIPE
+
+def test_xorshift_and_generator():
+    # 1 ^ 1 << 13 = 0x2001, ^ >> 7 gives 0x2041, ^ << 17 gives 0x40822041
+    assert xorshift(1) == 0x40822041
+    words = generated_stripe(1, 4, 3)
+    assert words[0] == 0x40822041
+    assert len(words) == 12 and all(0 <= word < 1 << 64 for word in words)
+
+    # copies of I0 and Q0 from the left or from above
+    state, copies = 1, 0
+    for y in range(3):
+        for x in range(4):
+            state = xorshift(xorshift(state))
+            if x > 0 and state & 3 == 0:
+                assert words[y * 4 + x] & 0xFFFFFF == words[y * 4 + x - 1] & 0xFFFFFF
+                copies += 1
+    assert copies > 0
+
+
+def test_result_crc_packs_flags():
+    settings = flat_settings(4, 3, 3)
+    results = run_block(ramp_stream(4, 3), settings)
+    first = results[0].word() | 1 << 48
+    assert result_crc(results[:1]) == zlib.crc32(first.to_bytes(7, "little"))
 
 
 # FRAME

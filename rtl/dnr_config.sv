@@ -15,6 +15,7 @@ module dnr_config #(
   input  logic                 core_reset,
   input  logic                 scan_en,
   input  logic                 waiting,        // core waits for a start of frame, pipeline drained
+  input  logic [2:0]           frame_event,    // framing errors seen by the stream input
   output logic [8:0]           width_m1,
   output logic [9:0]           height_m1,
   output logic                 left_border,
@@ -233,23 +234,44 @@ module dnr_config #(
   logic error_clear;
   logic status_clk;
 
+  logic [2:0] frame_seen;
+  logic [2:0] frame_error;
+  logic [2:0] frame_clear;
+
   assign pending       = request | acknowledge_sync;
   assign commit_write  = reg_write && reg_address == 8'h01 && reg_write_data[0];
   assign commit_accept = commit_write & ~pending & ~ring_reset;
   assign error_clear   = reg_write && reg_address == 8'h02 && reg_write_data[1];
+  assign frame_clear   = (reg_write && reg_address == 8'h02) ? reg_write_data[4:2] : 3'b000;
+
+  // FRAMING-ERROR EVENTS
+  // Each kind crosses from core_clk by its own handshake and sets a sticky status bit.
+  for (genvar i = 0; i < 3; i++) begin : gen_frame_event
+    dnr_event_sync u_event (
+      .core_clk    (core_clk),
+      .core_reset  (core_reset),
+      .scan_en     (scan_en),
+      .event_pulse (frame_event[i]),
+      .ring_clk    (ring_clk),
+      .ring_reset  (ring_reset),
+      .seen        (frame_seen[i])
+    );
+  end
 
   dnr_clock_gate u_status_gate (
     .clk       (ring_clk),
-    .enable    (reg_write | pending),
+    .enable    (reg_write | pending | (|frame_seen)),
     .reset     (ring_reset),
     .scan_en   (scan_en),
     .gated_clk (status_clk)
   );
 
+  // An event seen in the cycle of a clearing write sets its bit: set wins over clear.
   always_ff @(posedge status_clk) begin
     if (ring_reset) begin
       request      <= 1'b0;
       commit_error <= 1'b0;
+      frame_error  <= 3'b000;
     end else begin
       request <= commit_accept | (request & ~acknowledge_sync);
       if (commit_write && pending) begin
@@ -257,6 +279,7 @@ module dnr_config #(
       end else if (error_clear) begin
         commit_error <= 1'b0;
       end
+      frame_error <= frame_seen | (frame_error & ~frame_clear);
     end
   end
 
@@ -310,7 +333,7 @@ module dnr_config #(
     reg_read_data = '0;
     case (reg_address) inside
       8'h00:          reg_read_data       = ID_VALUE;
-      8'h02:          reg_read_data[1:0]  = {commit_error, pending};
+      8'h02:          reg_read_data[4:0]  = {frame_error, commit_error, pending};
       8'h04:          reg_read_data[8:0]  = shadow_width;
       8'h05:          reg_read_data[9:0]  = shadow_height;
       8'h06:          reg_read_data[1:0]  = shadow_borders;

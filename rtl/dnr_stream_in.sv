@@ -9,6 +9,7 @@ module dnr_stream_in (
   output logic        s_axis_tready,
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tuser,
+  input  logic        s_axis_tlast,
 
   input  logic [8:0]  width_m1,
   input  logic [9:0]  height_m1,
@@ -19,6 +20,7 @@ module dnr_stream_in (
   output logic        waiting,
   output logic        stage1_valid,
   output logic [63:0] pixel,          // stage 1
+  output logic [2:0]  frame_event,    // early end of line, missing end of line, start of frame in mid-stripe
 
   // STAGE 2 SLOT
   output logic        slot_valid,
@@ -53,6 +55,7 @@ module dnr_stream_in (
   logic       s1_valid;
   logic       s1_candidate;           // pixel taken while searching for a start of frame
   logic       s1_tuser;
+  logic       s1_tlast;
   logic       s1_read;
   logic       s1_write;
   logic       s1_replica;
@@ -192,15 +195,38 @@ module dnr_stream_in (
 
   // STAGE 1 PORT REGISTERS
   dnr_pipe_reg #(
-    .WIDTH (65)
+    .WIDTH (66)
   ) u_port (
     .clk     (clk),
     .reset   (reset),
     .enable  (handshake),
     .scan_en (scan_en),
-    .d       ({s_axis_tuser, s_axis_tdata}),
-    .q       ({s1_tuser, pixel})
+    .d       ({s_axis_tlast, s_axis_tuser, s_axis_tdata}),
+    .q       ({s1_tlast, s1_tuser, pixel})
   );
+
+  // FRAMING CHECK
+  // The data path is framed by the geometry alone. The port's tlast and tuser are only
+  // compared with it, one cycle after the pixel is taken, for the framing-error status.
+  // A stripe's first pixel is taken while searching and checked when its tuser is found.
+  logic frame_check;                  // an in-stripe pixel was taken in the last cycle
+  logic frame_last_column;            // it was the geometry's last column
+
+  dnr_pipe_reg #(
+    .WIDTH     (2),
+    .HAS_RESET (1'b1)
+  ) u_frame_check (
+    .clk     (clk),
+    .reset   (reset),
+    .enable  (handshake | frame_check),
+    .scan_en (scan_en),
+    .d       ({handshake & ~searching, last_column}),
+    .q       ({frame_check, frame_last_column})
+  );
+
+  assign frame_event[0] = (frame_check & s1_tlast & ~frame_last_column) | (sof_found & search & s1_tlast);
+  assign frame_event[1] = frame_check & ~s1_tlast & frame_last_column;
+  assign frame_event[2] = frame_check & s1_tuser;
 
   // STAGE 1 SLOT
   logic s1_valid_next;

@@ -29,8 +29,8 @@ module potoroo_dnr #(
   output logic [15:0] scan_out
 );
 
-  // Scan chains are stitched by the flow. The geometry registers frame every stripe, so
-  // s_axis_tlast is left unconnected.
+  // Scan chains are stitched by the flow. The geometry registers frame every stripe;
+  // s_axis_tlast is only compared with them for the framing-error status.
   assign scan_out = '0;
 
   // RESETS
@@ -55,6 +55,7 @@ module potoroo_dnr #(
   logic [15:0]          reg_write_data;
   logic [15:0]          reg_read_data;
   logic                 waiting;
+  logic [2:0]           frame_event;
   logic [8:0]           width_m1;
   logic [9:0]           height_m1;
   logic                 left_border;
@@ -95,6 +96,7 @@ module potoroo_dnr #(
     .core_reset     (core_reset),
     .scan_en        (scan_en),
     .waiting        (waiting),
+    .frame_event    (frame_event),
     .width_m1       (width_m1),
     .height_m1      (height_m1),
     .left_border    (left_border),
@@ -151,6 +153,7 @@ module potoroo_dnr #(
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
     .width_m1      (width_m1),
     .height_m1     (height_m1),
     .left_border   (left_border),
@@ -159,6 +162,7 @@ module potoroo_dnr #(
     .waiting       (waiting),
     .stage1_valid  (stage1_valid),
     .pixel         (pixel),
+    .frame_event   (frame_event),
     .slot_valid    (slot_valid),
     .slot_read     (slot_read),
     .slot_write    (slot_write),

@@ -92,11 +92,6 @@ sources.VSS = [
 ]
 
 # STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tlast"]
-reason = "rows are framed by the geometry registers, so the specification leaves s_axis_tlast unused"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -114,6 +109,11 @@ reason = "asynchronous reset pin into its two-stage synchronizer in the ring_clk
 scheme = "synchroniser"
 from = ["u_config.request", "u_config.acknowledge"]
 reason = "configuration request (ring to core) and acknowledge (core to ring) levels, each through dnr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.gen_frame_event[*].u_event.request", "u_config.gen_frame_event[*].u_event.acknowledge"]
+reason = "framing-error event request (core to ring) and acknowledge (ring to core) levels of each four-phase handshake, each through dnr_sync"
 
 [[crossing]]
 scheme = "qualified"

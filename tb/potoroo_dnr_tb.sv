@@ -11,6 +11,7 @@ module potoroo_dnr_tb;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
   localparam logic [7:0] ADDR_STATUS = 8'h02;
   localparam logic [7:0] ADDR_WIDTH = 8'h04;
+  localparam logic [15:0] FRAMING_BITS = 16'h001C;  // eol_early, eol_missing, sof_mid
 
   // DUT
   logic        core_clk = 1'b0;
@@ -174,6 +175,23 @@ module potoroo_dnr_tb;
   logic [15:0] image_store[$];   // working settings of each block
   logic [15:0] shadow_store[$];  // shadow set after each block's writes
 
+  // ring and stream actions of each block, in file order
+  typedef enum int {ACT_PAUSE, ACT_STATUS, ACT_CLEAR, ACT_CORE_RESET} action_kind_t;
+  action_kind_t act_kind[$];
+  int    act_pixels[$];
+  int    act_value[$];          // results left at a pause, STATUS value, or mask written
+  int    blk_act_first[$];
+  int    blk_act_count[$];
+  int    blk_end_status[$];     // STATUS read after the last pixel, -1 if not given
+  int    blk_received[int];
+
+  // generated blocks: pixels from the xorshift64 generator, results by CRC and sample words
+  bit          blk_generated[$];
+  logic [31:0] blk_crc[$];
+  logic [31:0] blk_crc_state[int];
+  logic [49:0] sample_word[longint];
+  int          sample_k[longint];
+
   logic [15:0] model_shadow[IMAGE_SIZE];
   logic [15:0] model_work[IMAGE_SIZE];
 
@@ -205,6 +223,10 @@ module potoroo_dnr_tb;
     blk_commit.push_back(1'b0);
     blk_main_live.push_back(1'b1);
     blk_alt_live.push_back(1'b1);
+    blk_act_first.push_back(act_kind.size());
+    blk_act_count.push_back(0);
+    blk_generated.push_back(1'b0);
+    blk_crc.push_back('0);
   endfunction
 
   function automatic void close_block();
@@ -221,25 +243,75 @@ module potoroo_dnr_tb;
     blk_left.push_back(model_work[6][0]);
     blk_right.push_back(model_work[6][1]);
     blk_pix_count[b] = pix_data.size() - blk_pix_first[b];
-    blk_res_count[b] = res_data.size() - blk_res_first[b];
+    if (!blk_generated[b]) blk_res_count[b] = res_data.size() - blk_res_first[b];
     blk_cfg_count[b] = cfg_addr.size() - blk_cfg_first[b];
+    blk_act_count[b] = act_kind.size() - blk_act_first[b];
+    blk_end_status.push_back(end_status(b));
     sof = -1;
     for (int i = 0; i < blk_pix_count[b] && sof < 0; i++)
       if (pix_user[blk_pix_first[b] + i]) sof = i;
     blk_sof.push_back(sof);
     blk_plain.push_back(sof >= 0 && blk_pix_count[b] - sof == w * h && blk_res_count[b] == ncols_of(b) * h);
-    for (int i = 0; i < blk_res_count[b]; i++)
+    for (int i = 0; i < blk_res_count[b] && !blk_generated[b]; i++)
       if (res_k[blk_res_first[b] + i] >= blk_pix_count[b] || res_k[blk_res_first[b] + i] < -1)
         fail($sformatf("%s: result %0d names pixel %0d, outside the block",
                        block_name(b), i, res_k[blk_res_first[b] + i]));
   endfunction
 
+  // STATUS read after a pause at the block's last pixel, before any clear
+  function automatic int end_status(int b);
+    int last_pause = -1;
+    for (int a = blk_act_first[b]; a < blk_act_first[b] + blk_act_count[b]; a++) begin
+      if (act_kind[a] == ACT_PAUSE) last_pause = act_pixels[a];
+      if (act_kind[a] == ACT_STATUS && last_pause == blk_pix_count[b]) return act_value[a];
+      if (act_kind[a] == ACT_CLEAR && last_pause == blk_pix_count[b]) return -1;
+    end
+    return -1;
+  endfunction
+
+  function automatic void add_action(action_kind_t kind, int pixels, int value);
+    act_kind.push_back(kind);
+    act_pixels.push_back(pixels);
+    act_value.push_back(value);
+  endfunction
+
+  function automatic logic [63:0] xorshift(logic [63:0] state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  // Same pixels as generated_stripe() of the model: a word and a selector a pixel. Selector bits
+  // 1:0 at 0 copy I0 and Q0 from the left neighbour, else bits 3:2 at 0 from the pixel above.
+  function automatic void generate_pixels(logic [63:0] seed, int count);
+    int width = int'(model_work[4][8:0]) + 1;
+    int base = pix_data.size();
+    int x;
+    logic [63:0] state = seed;
+    logic [63:0] word;
+    for (int p = 0; p < count; p++) begin
+      x = p % width;
+      state = xorshift(state);
+      word = state;
+      state = xorshift(state);
+      if (x > 0 && state[1:0] == 2'b00) word[23:0] = pix_data[base + p - 1][23:0];
+      else if (p >= width && state[3:2] == 2'b00) word[23:0] = pix_data[base + p - width][23:0];
+      pix_data.push_back(word);
+      pix_user.push_back(p == 0);
+      pix_last.push_back(x == width - 1);
+      pix_cycle.push_back(-1);
+    end
+  endfunction
+
   function automatic void load_cases(string name);
-    int fd, n, line_number, in_block, user, last, k, number;
+    int fd, n, line_number, in_block, user, last, k, number, ordinal, count;
+    bit core_reset_due;
     string line, word, path;
     logic [63:0] value;
     logic [7:0] addr;
     logic [15:0] data;
+    logic [31:0] crc;
 
     path = {cases_dir, "/", name, ".vec"};
     fd = $fopen(path, "r");
@@ -253,6 +325,7 @@ module potoroo_dnr_tb;
     end
     in_block = 0;
     line_number = 0;
+    core_reset_due = 1'b0;
     while ($fgets(line, fd) > 0) begin
       line_number++;
       if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
@@ -290,9 +363,39 @@ module potoroo_dnr_tb;
         res_user.push_back(user != 0);
         res_last.push_back(last != 0);
         res_k.push_back(k);
+      end else if (word == "pause") begin
+        n = $sscanf(line, "%s %d %d", word, k, count);
+        if (n != 3) fail($sformatf("%s line %0d: short pause record", path, line_number));
+        add_action(ACT_PAUSE, k, count);
+      end else if (word == "status" || word == "clear") begin
+        n = $sscanf(line, "%s %h", word, data);
+        if (n != 2) fail($sformatf("%s line %0d: short %s record", path, line_number, word));
+        add_action(word == "status" ? ACT_STATUS : ACT_CLEAR, 0, int'(data));
+      end else if (word == "core_reset") begin
+        add_action(ACT_CORE_RESET, 0, 0);
+        core_reset_due = 1'b1;
+      end else if (word == "gen") begin
+        n = $sscanf(line, "%s %h %d", word, value, count);
+        if (n != 3) fail($sformatf("%s line %0d: short gen record", path, line_number));
+        generate_pixels(value, count);
+      end else if (word == "crc") begin
+        n = $sscanf(line, "%s %h %d", word, crc, count);
+        if (n != 3) fail($sformatf("%s line %0d: short crc record", path, line_number));
+        blk_generated[blk_generated.size() - 1] = 1'b1;
+        blk_crc[blk_crc.size() - 1] = crc;
+        blk_res_count[blk_res_count.size() - 1] = count;
+      end else if (word == "sample") begin
+        n = $sscanf(line, "%s %d %h %d %d %d", word, ordinal, value, user, last, k);
+        if (n != 6) fail($sformatf("%s line %0d: short sample record", path, line_number));
+        sample_word[longint'(blk_number.size() - 1) << 32 | longint'(ordinal)] = {last[0], user[0], value[47:0]};
+        sample_k[longint'(blk_number.size() - 1) << 32 | longint'(ordinal)] = k;
       end else if (word == "end") begin
         close_block();
         in_block = 0;
+        // the working registers of later blocks start from their reset values
+        if (core_reset_due)
+          for (int a = 0; a < IMAGE_SIZE; a++) model_work[a] = reset_value(a);
+        core_reset_due = 1'b0;
       end else begin
         fail($sformatf("%s line %0d: unknown record '%s'", path, line_number, word));
       end
@@ -467,6 +570,50 @@ module potoroo_dnr_tb;
     return anchor + 1 + ((blk_right[b] || w % 2 == 1) ? 1 : 0) + x + 1;
   endfunction
 
+  // CRC-32 as zlib computes it, over {tlast, tuser, tdata} in seven bytes, low bit first
+  function automatic logic [31:0] crc_update(logic [31:0] crc, logic [55:0] value);
+    bit feedback;
+    for (int i = 0; i < 56; i++) begin
+      feedback = crc[0] ^ value[i];
+      crc = crc >> 1;
+      if (feedback) crc ^= 32'hEDB8_8320;
+    end
+    return crc;
+  endfunction
+
+  // Completing pixel of a result of a whole stripe, -1 for a replica or flush slot
+  function automatic int completing_pixel(int b, int i);
+    int w = blk_width[b], h = blk_height[b], ncols = ncols_of(b);
+    int x = (blk_left[b] ? 0 : 1) + i % ncols, y = i / ncols;
+    if (x + 1 < w && y + 1 < h) return blk_sof[b] + (y + 1) * w + x + 1;
+    return -1;
+  endfunction
+
+  function automatic void check_generated(int b, int i);
+    longint key = longint'(b) << 32 | longint'(i);
+    int ncols = ncols_of(b);
+    logic [49:0] word = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    logic [31:0] crc;
+    if (m_axis_tuser !== (i == 0) || m_axis_tlast !== (i % ncols == ncols - 1))
+      fail($sformatf("%s %s: user %0d last %0d", block_name(b), place_text(b, i), m_axis_tuser, m_axis_tlast));
+    if (sample_word.exists(key) && word !== sample_word[key])
+      fail($sformatf("%s %s: expected %h user %0d last %0d, got %h user %0d last %0d",
+                     block_name(b), place_text(b, i), sample_word[key][47:0], sample_word[key][48],
+                     sample_word[key][49], m_axis_tdata, m_axis_tuser, m_axis_tlast));
+    if (sample_k.exists(key) && sample_k[key] != completing_pixel(b, i))
+      fail($sformatf("%s %s: the vectors name pixel %0d as completing, the bench %0d",
+                     block_name(b), place_text(b, i), sample_k[key], completing_pixel(b, i)));
+    crc = (i == 0) ? 32'hFFFF_FFFF : blk_crc_state[b];
+    crc = crc_update(crc, {6'b0, word});
+    blk_crc_state[b] = crc;
+    if (i == blk_res_count[b] - 1) begin
+      if (~crc !== blk_crc[b])
+        fail($sformatf("%s: CRC-32 of its %0d results is %h, expected %h", block_name(b), i + 1, ~crc, blk_crc[b]));
+      else
+        $display("%s: CRC-32 %h over %0d results matches", block_name(b), ~crc, i + 1);
+    end
+  endfunction
+
   function automatic void check_result();
     int r, alt, b, i, k, latency, used, alt_count;
     longint s_cycle, anchor;
@@ -482,41 +629,47 @@ module potoroo_dnr_tb;
     i = exp_index.pop_front();
     blk_end_ns[b] = $realtime;
     results_checked++;
+    blk_received[b] = blk_received.exists(b) ? blk_received[b] + 1 : 1;
 
-    main_ok = result_matches(r);
     used = r;
-    if (!blk_alt_of.exists(b)) begin
-      if (!main_ok)
-        fail($sformatf("%s %s: expected %h user %0d last %0d, got %h user %0d last %0d",
-                       block_name(b), place_text(b, i), res_data[r], res_user[r], res_last[r],
-                       m_axis_tdata, m_axis_tuser, m_axis_tlast));
+    if (blk_generated[b]) begin
+      check_generated(b, i);
+      k = completing_pixel(b, i);
     end else begin
-      // Both lists stay candidates until a result contradicts one of them.
-      alt_ok = result_matches(alt);
-      if (!main_ok) blk_main_live[b] = 1'b0;
-      if (!alt_ok) blk_alt_live[b] = 1'b0;
-      if (!main_ok && alt_ok) used = alt;
-      if (!blk_main_live[b] && !blk_alt_live[b]) begin
-        fail($sformatf("%s result %0d: got %h user %0d last %0d, which fits neither the new settings nor the old ones with the results before it",
-                       block_name(b), i, m_axis_tdata, m_axis_tuser, m_axis_tlast));
-        blk_main_live[b] = 1'b1;
-        blk_alt_live[b] = 1'b1;
-      end
-      alt_count = blk_res_count[blk_alt_of[b]];
-      if ((!blk_main_live[b] || i + 1 >= blk_res_count[b]) && (!blk_alt_live[b] || i + 1 >= alt_count))
-        while (exp_blk.size() > 0 && exp_blk[0] == b) begin
-          void'(exp_res.pop_front());
-          void'(exp_alt.pop_front());
-          void'(exp_blk.pop_front());
-          void'(exp_index.pop_front());
+      main_ok = result_matches(r);
+      if (!blk_alt_of.exists(b)) begin
+        if (!main_ok)
+          fail($sformatf("%s %s: expected %h user %0d last %0d, got %h user %0d last %0d",
+                         block_name(b), place_text(b, i), res_data[r], res_user[r], res_last[r],
+                         m_axis_tdata, m_axis_tuser, m_axis_tlast));
+      end else begin
+        // Both lists stay candidates until a result contradicts one of them.
+        alt_ok = result_matches(alt);
+        if (!main_ok) blk_main_live[b] = 1'b0;
+        if (!alt_ok) blk_alt_live[b] = 1'b0;
+        if (!main_ok && alt_ok) used = alt;
+        if (!blk_main_live[b] && !blk_alt_live[b]) begin
+          fail($sformatf("%s result %0d: got %h user %0d last %0d, which fits neither the new settings nor the old ones with the results before it",
+                         block_name(b), i, m_axis_tdata, m_axis_tuser, m_axis_tlast));
+          blk_main_live[b] = 1'b1;
+          blk_alt_live[b] = 1'b1;
         end
+        alt_count = blk_res_count[blk_alt_of[b]];
+        if ((!blk_main_live[b] || i + 1 >= blk_res_count[b]) && (!blk_alt_live[b] || i + 1 >= alt_count))
+          while (exp_blk.size() > 0 && exp_blk[0] == b) begin
+            void'(exp_res.pop_front());
+            void'(exp_alt.pop_front());
+            void'(exp_blk.pop_front());
+            void'(exp_index.pop_front());
+          end
+      end
+      if (used < 0) return;
+      k = res_k[used];
     end
-    if (used < 0) return;
 
     // The skid buffer is known empty once the output has gone idle after the last low ready,
     // and nothing stalls while ready stays high, so only then must the latency be exact.
     clean = last_out_idle > last_ready_low + 2;
-    k = res_k[used];
     if (k >= 0) begin
       s_cycle = pix_cycle[blk_pix_first[b] + k];
       if (s_cycle < 0) begin
@@ -677,6 +830,7 @@ module potoroo_dnr_tb;
   longint ring_flits_sampled = 0;
   event   ring_sampled;
   longint ring_forwarded = 0;
+  realtime status_write_ns = 0;   // edge that sampled the data flit of the last STATUS write
 
   function automatic logic [15:0] read_value(logic [7:0] addr);
     if (addr == ADDR_ID) return 16'hD500 + 16'(taps);
@@ -718,8 +872,8 @@ module potoroo_dnr_tb;
                        forward_response ? $sformatf(" (read response, address %h)", forward_addr) : ""));
       if (forward_valid) ring_forwarded++;
       if (forward_response) begin
-        if (forward_addr == ADDR_STATUS && ring_out_data[15:2] != 0)
-          fail($sformatf("STATUS reads %h, bits above 1 set", ring_out_data));
+        if (forward_addr == ADDR_STATUS && ring_out_data[15:5] != 0)
+          fail($sformatf("STATUS reads %h, bits above 4 set", ring_out_data));
         ring_resp_data = ring_out_data;
         ring_resp_count++;
         -> ring_sampled;
@@ -756,6 +910,7 @@ module potoroo_dnr_tb;
           end
           if (ring_node == NODE && ring_op == 2'd1 && field_mask(ring_addr) != 0)
             shadow_mirror[ring_addr] = ring_in_data & field_mask(ring_addr);
+          if (ring_node == NODE && ring_op == 2'd1 && ring_addr == ADDR_STATUS) status_write_ns = $realtime;
         end
       end
     end
@@ -1000,10 +1155,11 @@ module potoroo_dnr_tb;
     blk_alt_live[b] = (alt >= 0);
     if (alt >= 0) blk_alt_of[b] = alt;
     else blk_alt_of.delete(b);
+    blk_received[b] = 0;
     for (int i = 0; i < blk_pix_count[b]; i++) pix_cycle[blk_pix_first[b] + i] = -1;
     if (alt >= 0 && blk_res_count[alt] > count) count = blk_res_count[alt];
     for (int i = 0; i < count; i++) begin
-      exp_res.push_back(i < blk_res_count[b] ? blk_res_first[b] + i : -1);
+      exp_res.push_back(blk_generated[b] ? -2 : i < blk_res_count[b] ? blk_res_first[b] + i : -1);
       exp_alt.push_back(alt >= 0 && i < blk_res_count[alt] ? blk_res_first[alt] + i : -1);
       exp_blk.push_back(b);
       exp_index.push_back(i);
@@ -1030,6 +1186,40 @@ module potoroo_dnr_tb;
   endtask
 
   // PLAIN RUNS
+  // At a pause the stream stops until the block's results so far have left and no more come.
+  // The quiet time also covers the four ring cycles that a framing event takes to reach STATUS.
+  task automatic settle_pause(int b, int pixels, int left);
+    longint start = cycle;
+    int limit = 4000 + 30 * (blk_width[b] + 40);
+    int quiet = 2 * blk_width[b] + 200 + (stall_mode ? 1000 : 0);
+    while (blk_received[b] < left && cycle - start < limit) @(posedge core_clk);
+    repeat (quiet) @(posedge core_clk);
+    if (blk_received[b] != left)
+      fail($sformatf("%s: %0d results left after its first %0d pixels, expected %0d",
+                     block_name(b), blk_received[b], pixels, left));
+  endtask
+
+  // Streams a block, stopping at its pauses for STATUS reads, clears and core resets.
+  task automatic send_block(int b);
+    int sent = 0;
+    string why;
+    for (int a = blk_act_first[b]; a < blk_act_first[b] + blk_act_count[b]; a++) begin
+      why = $sformatf("%s after %0d of %0d pixels", block_name(b), sent, blk_pix_count[b]);
+      case (act_kind[a])
+        ACT_PAUSE: begin
+          if (act_pixels[a] > sent) send_pixels(b, sent, act_pixels[a] - sent);
+          sent = act_pixels[a];
+          settle_pause(b, sent, act_value[a]);
+        end
+        ACT_STATUS: expect_register(ADDR_STATUS, 16'(act_value[a]), why);
+        ACT_CLEAR: ring_write(ADDR_STATUS, 16'(act_value[a]));
+        ACT_CORE_RESET: core_reset_pulse(4, -1);
+        default: ;
+      endcase
+    end
+    if (sent < blk_pix_count[b]) send_pixels(b, sent, blk_pix_count[b] - sent);
+  endtask
+
   // Each block is configured as its vector file says, with the core idle, and then streamed.
   task automatic run_blocks(int first, int last);
     for (int b = first; b <= last; b++) begin
@@ -1038,7 +1228,7 @@ module potoroo_dnr_tb;
         configure_block(b);
       end
       expect_block(b, -1);
-      send_pixels(b, 0, blk_pix_count[b]);
+      send_block(b);
     end
     wait_results("end of file");
   endtask
@@ -1176,18 +1366,47 @@ module potoroo_dnr_tb;
       if (field_mask(a) != 0) ring_read(8'(a), value);
   endtask
 
-  // A second commit while the first is pending, with the older settings in the shadow set.
+  // FRAMING BITS IN CONFIG RUNS
+  // Stripes that follow each other without a pause share one check, of the bits of all of them.
+  // A stripe that may run with either settings allows the bits of either.
+  logic [15:0] framing_due = '0;
+  logic [15:0] framing_either = '0;
+  bit          framing_loose = 1'b0;
+
+  function automatic logic [15:0] end_bits(int b);
+    return (blk_end_status[b] < 0) ? 16'h0000 : 16'(blk_end_status[b]) & FRAMING_BITS;
+  endfunction
+
+  task automatic check_framing(string why);
+    logic [15:0] status;
+    wait_results(why);
+    repeat (8) @(posedge ring_clk);
+    ring_read(ADDR_STATUS, status);
+    if ((status & FRAMING_BITS) !== framing_due && !(framing_loose && (status & FRAMING_BITS) === framing_either))
+      fail($sformatf("%s: STATUS %h, expected framing bits %h%s", why, status, framing_due,
+                     framing_loose ? $sformatf(" or %h", framing_either) : ""));
+    if ((status & FRAMING_BITS) != 0) begin
+      ring_write(ADDR_STATUS, FRAMING_BITS);
+      ring_read(ADDR_STATUS, status);
+      if ((status & FRAMING_BITS) != 0) fail($sformatf("%s: STATUS %h after writing 1 to the framing bits", why, status));
+    end
+    framing_due = '0;
+    framing_loose = 1'b0;
+  endtask
+
+  // A second commit while the first is pending, with the older settings in the shadow set. The
+  // framing bits of the running stripe may be set, so only the commit bits are compared.
   task automatic refused_commit(int b, int old);
     logic [15:0] status;
     ring_write(ADDR_CONTROL, 16'h0001);
     write_shadow_set(old, 1'b1);
     ring_write(ADDR_CONTROL, 16'h0001);
     ring_read(ADDR_STATUS, status);
-    if (status !== 16'h0003)
+    if ((status & ~FRAMING_BITS) !== 16'h0003)
       fail($sformatf("%s: STATUS %h after a commit while one was pending, expected 0003", block_name(b), status));
     ring_write(ADDR_STATUS, 16'h0002);
     ring_read(ADDR_STATUS, status);
-    if (status !== 16'h0001)
+    if ((status & ~FRAMING_BITS) !== 16'h0001)
       fail($sformatf("%s: STATUS %h after clearing commit_error, expected 0001", block_name(b), status));
     write_shadow_set(b, 1'b0);
     refused_runs++;
@@ -1226,7 +1445,7 @@ module potoroo_dnr_tb;
   task automatic racy_start(int b, int old, int offset);
     realtime target;
     logic [15:0] status;
-    wait_results({block_name(old), ", before a commit at the start of frame"});
+    check_framing({block_name(old), ", before a commit at the start of frame"});
     write_shadow_set(b, 1'b1);
     wait_not_pending(block_name(b), status);
     expect_block(b, old);
@@ -1240,7 +1459,10 @@ module potoroo_dnr_tb;
         send_pixels(b, 0, blk_pix_count[b]);
       end
     join
-    wait_results(block_name(b));
+    framing_due = blk_main_live[b] ? end_bits(b) : end_bits(old);
+    framing_either = end_bits(old);
+    framing_loose = blk_main_live[b] && blk_alt_live[b];
+    check_framing(block_name(b));
     if (!blk_main_live[b]) racy_old++;
     racy_runs++;
     $display("config: %s, start of frame %0d cycles after the commit, ran with the %s settings",
@@ -1280,14 +1502,15 @@ module potoroo_dnr_tb;
         write_shadow_set(b, 1'b0);
         if (mode[next] == BEFORE) continue;
       end else if (mode[b] == BEFORE || mode[b] == AFTER) begin
-        wait_results({block_name(b), ", before its configuration"});
+        check_framing({block_name(b), ", before its configuration"});
         configure_block(b);
         for (int c = 0; c < blk_cfg_count[b]; c++) ring_read(cfg_addr[blk_cfg_first[b] + c], status);
       end
       expect_block(b, -1);
       send_with_hook(b, next, mode[next]);
+      framing_due |= end_bits(b);
     end
-    wait_results("end of run");
+    check_framing("end of run");
     wait_not_pending("end of run", status);
     if (status !== 16'h0000) fail($sformatf("STATUS %h at the end of the run", status));
     if (racy_runs == 0) fail("config: no stripe pair allowed a commit at the start of frame");
@@ -1552,6 +1775,147 @@ module potoroo_dnr_tb;
     $display("reset: start of frame taken at most %0d cycles after the core reset pin rose", first_sof_max);
   endtask
 
+  // FRAMING EVENTS AGAINST CLEARS AND RING RESETS
+  // A whole stripe is sent again with one or two framing errors of one kind, timed against the
+  // clearing write of that bit or against the end of a ring reset. An event takes up to about four
+  // ring cycles to reach STATUS, so events close to the clear or the reset may go either way.
+  localparam real EVENT_SETTLE_NS = 120.0;
+  string kind_names[3] = '{"eol_early", "eol_missing", "sof_mid"};
+  int    crossings_set = 0;
+  int    crossings_cleared = 0;
+  int    crossings_free = 0;
+
+  // Row n of the stripe carries the event: tlast on column 2, no tlast on column W - 1, or tuser
+  // on column 2.
+  function automatic int event_index(int b, int kind, int n);
+    return n * blk_width[b] + (kind == 1 ? blk_width[b] - 1 : 2);
+  endfunction
+
+  function automatic void mark_event(int b, int kind, int n, bit on);
+    int p = blk_pix_first[b] + event_index(b, kind, n);
+    if (kind == 0) pix_last[p] = on;
+    else if (kind == 1) pix_last[p] = !on;
+    else pix_user[p] = on;
+  endfunction
+
+  task automatic clear_framing(int b, int kind, logic [15:0] status, string why);
+    if ((status & FRAMING_BITS & ~(16'h0004 << kind)) != 0)
+      fail($sformatf("%s: STATUS %h, only %s may be set", why, status, kind_names[kind]));
+    if ((status & FRAMING_BITS) != 0) ring_write(ADDR_STATUS, FRAMING_BITS);
+    mark_event(b, kind, 0, 1'b0);
+    mark_event(b, kind, 1, 1'b0);
+  endtask
+
+  // The clear is written 150 ns into the race and its data flit is sampled 30 to 50 ns later. The
+  // last event is taken delay_ns into the race, and with a gap the first one that much earlier.
+  task automatic clear_race(int b, int kind, real gap_ns, real delay_ns);
+    bit pair = gap_ns > 0.0;
+    int first = event_index(b, kind, 0);
+    int last = pair ? event_index(b, kind, 1) : first;
+    realtime event_ns;
+    real offset;
+    logic [15:0] status;
+    string why;
+    mark_event(b, kind, 0, 1'b1);
+    if (pair) mark_event(b, kind, 1, 1'b1);
+    expect_block(b, -1);
+    send_pixels(b, 0, first);
+    fork
+      begin
+        #(150ns);
+        ring_write(ADDR_STATUS, 16'h0004 << kind);
+      end
+      begin
+        if (pair) begin
+          #((delay_ns - gap_ns) * 1ns);
+          send_pixels(b, first, last - first);
+          #((gap_ns - (last - first) * period_ns) * 1ns);
+        end else begin
+          #(delay_ns * 1ns);
+        end
+        send_pixels(b, last, 1);
+        event_ns = $realtime;
+        send_pixels(b, last + 1, blk_pix_count[b] - last - 1);
+      end
+    join
+    wait_results("clear race");
+    repeat (8) @(posedge ring_clk);
+    ring_read(ADDR_STATUS, status);
+
+    offset = event_ns - status_write_ns;
+    why = pair ? $sformatf("%s events %0.0f ns apart, the second %0.1f ns from the clearing write", kind_names[kind], gap_ns, offset)
+               : $sformatf("%s event %0.1f ns from the clearing write", kind_names[kind], offset);
+    if (offset >= 0.0) begin
+      crossings_set++;
+      if (!status[kind + 2]) fail($sformatf("%s: STATUS %h, the event after the clear was lost", why, status));
+    end else if (offset < -EVENT_SETTLE_NS) begin
+      crossings_cleared++;
+      if (status[kind + 2]) fail($sformatf("%s: STATUS %h, the clear did not take", why, status));
+    end else begin
+      crossings_free++;
+    end
+    clear_framing(b, kind, status, why);
+  endtask
+
+  // The ring pin is low for four ring periods. An event taken after the third ring edge that
+  // follows the rise comes after the ring reset by any allowed timing, so it must set its bit.
+  task automatic reset_race(int b, int kind, real delay_ns);
+    int first = event_index(b, kind, 0);
+    realtime event_ns, released_ns;
+    logic [15:0] status;
+    string why;
+    mark_event(b, kind, 0, 1'b1);
+    expect_block(b, -1);
+    send_pixels(b, 0, first);
+    @(negedge ring_clk);
+    #1ns;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(8 * ring_half_ns * 1ns);
+        ring_rst_n = 1'b1;
+        repeat (3) @(posedge ring_clk);
+        released_ns = $realtime;
+      end
+      begin
+        #(delay_ns * 1ns);
+        send_pixels(b, first, 1);
+        event_ns = $realtime;
+      end
+    join
+    mirror_reset();
+    send_pixels(b, first + 1, blk_pix_count[b] - first - 1);
+    wait_results("ring reset race");
+    repeat (8) @(posedge ring_clk);
+    ring_read(ADDR_STATUS, status);
+
+    why = $sformatf("%s event %0.1f ns after the third ring edge past a ring reset", kind_names[kind], event_ns - released_ns);
+    if (event_ns > released_ns) begin
+      crossings_set++;
+      if (!status[kind + 2]) fail($sformatf("%s: STATUS %h, the event was lost", why, status));
+    end else begin
+      crossings_free++;
+    end
+    clear_framing(b, kind, status, why);
+  endtask
+
+  task automatic run_crossings(int b);
+    real reset_rise_ns = 8 * ring_half_ns;
+    if (!blk_plain[b] || blk_sof[b] != 0 || blk_height[b] < 2 || blk_cfg_count[b] != 0 || blk_commit[b]) begin
+      fail($sformatf("%s must be a whole stripe of two rows or more at the settings before it", block_name(b)));
+      return;
+    end
+    // A second event within a handshake must survive a clear that lands after the first one.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (real delay = 0.0; delay < 320.0; delay += 7.0) clear_race(b, kind, 0.0, delay);
+      for (real gap = 30.0; gap < 130.0; gap += 20.0)
+        for (real delay = 170.0; delay < 250.0; delay += 2.5) clear_race(b, kind, gap, delay);
+      for (real delay = reset_rise_ns - 20.0; delay < reset_rise_ns + 120.0; delay += 1.5) reset_race(b, kind, delay);
+    end
+    $display("crossings: %0d events that must set their bit, %0d that a clear must remove, %0d free either way",
+             crossings_set, crossings_cleared, crossings_free);
+  endtask
+
   // SEAMS
   // Stripes of one frame follow each other from a left image border to a right one, and
   // neighbours share two columns.
@@ -1591,6 +1955,9 @@ module potoroo_dnr_tb;
     prepare_seams(file_first[1], file_last[1]);
     run_blocks(file_first[1], file_last[1]);
     check_seams(file_first[1], file_last[1]);
+    restore_reset_values();
+    run_blocks(file_first[2], file_last[2]);
+    run_crossings(file_last[2]);
   endtask
 
   // THROUGHPUT
@@ -1649,7 +2016,7 @@ module potoroo_dnr_tb;
 
   initial begin
     while (!test_go) @(posedge core_clk);
-    if (test_name inside {"workload", "stalls", "skid", "widths"}) begin
+    if (test_name inside {"workload", "stalls", "skid", "widths", "fullsize"}) begin
       run_files();
       test_finished = 1'b1;
     end
@@ -1723,9 +2090,9 @@ module potoroo_dnr_tb;
     check_reset_map("register map after power-on reset");
 
     case (test_name)
-      "workload", "widths", "backtoback", "config", "reset": names = '{test_name};
+      "workload", "widths", "backtoback", "config", "reset", "fullsize": names = '{test_name};
       "stalls", "skid": names = '{"widths"};
-      "framing": names = '{"framing", "seams"};
+      "framing": names = '{"framing", "seams", "status"};
       default:   fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (vec_name != "") names = '{vec_name};
