@@ -74,6 +74,9 @@
       "+test=stalls +seed=4 +vec=framing",
       "+test=skid",
       "+test=fullsize"
+    ],
+    "defines": [
+      "DNR_MACRO_PINS"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,3 +1,30 @@
+// MACRO PINS
+// The SRAM models in sim/models post each access here when built with DNR_MACRO_PINS, as
+// tb/run_bench.sh does. The bench takes them at the next falling edge of core_clk. Sign-off
+// builds with the kit's models, which carry no monitor, so the macro checks do not run there.
+package macro_pins;
+  localparam int SLOTS = 8;
+  string paths[SLOTS];
+  int    attached = 0;
+  bit [SLOTS-1:0] read_now = '0;
+  bit [SLOTS-1:0] write_now = '0;
+  bit [SLOTS-1:0] unknown_now = '0;
+
+  function automatic int attach(string path);
+    if (attached == SLOTS) return -1;
+    paths[attached] = path;
+    attached++;
+    return attached - 1;
+  endfunction
+
+  function automatic void note(int index, logic ce, logic we);
+    if (index < 0) return;
+    if (ce === 1'b1 && we === 1'b1) write_now[index] = 1'b1;
+    else if (ce === 1'b1 && we === 1'b0) read_now[index] = 1'b1;
+    else if (ce !== 1'b0) unknown_now[index] = 1'b1;
+  endfunction
+endpackage
+
 module potoroo_dnr_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -413,6 +440,8 @@ module potoroo_dnr_tb;
   bit     core_quiet = 1'b0;
   bit     core_reset_acted = 1'b0;
   longint s_hs_count = 0;
+  realtime last_accept_ns = 0;
+  longint last_accept_cycle = 0;
   int     offer_index = -1;
   bit     offer_taken = 1'b0;
   event   accepted;
@@ -614,6 +643,8 @@ module potoroo_dnr_tb;
     end
   endfunction
 
+  int result_blk = -1;     // block of the result just checked
+
   function automatic void check_result();
     int r, alt, b, i, k, latency, used, alt_count;
     longint s_cycle, anchor;
@@ -627,6 +658,7 @@ module potoroo_dnr_tb;
     alt = exp_alt.pop_front();
     b = exp_blk.pop_front();
     i = exp_index.pop_front();
+    result_blk = b;
     blk_end_ns[b] = $realtime;
     results_checked++;
     blk_received[b] = blk_received.exists(b) ? blk_received[b] + 1 : 1;
@@ -770,9 +802,12 @@ module potoroo_dnr_tb;
         if (offer_taken || offer_index < 0) fail("bench offered one pixel twice");
         else begin
           pix_cycle[offer_index] = cycle;
+          last_accept_ns = $realtime;
+          last_accept_cycle = cycle;
           if (offer_index == blk_pix_first[active_blk]) blk_start_ns[active_blk] = $realtime;
           note_pixel_for_stalls(offer_index);
           note_pixel_for_skid(offer_index);
+          note_pixel_for_macros(offer_index);
         end
         offer_taken = 1'b1;
         -> accepted;
@@ -781,7 +816,9 @@ module potoroo_dnr_tb;
       end
 
       if (m_axis_tvalid && m_axis_tready) begin
+        result_blk = -1;
         check_result();
+        note_result_for_macros(result_blk);
         last_progress = cycle;
       end
 
@@ -800,6 +837,223 @@ module potoroo_dnr_tb;
       $finish;
     end
   end
+
+  // MACRO ACCESS CHECK
+  // A memory slot at column x reads the three macros of the parity of x, and a slot of rows 0 to
+  // H-1 writes them in the next cycle. Per stripe that is one read a macro for each slot of its
+  // parity in rows 0 to H-1 and the flush row, and none for replica or idle slots. Between stripes
+  // and in reset the macros are left alone.
+  // The flush row reads only, although the specification has every memory slot write. Writing
+  // there is harmless, so a flush row that writes at every memory slot passes as well, and one
+  // that writes at some and not others fails.
+  typedef enum int {MACRO_IDLE, MACRO_COUNTED, MACRO_FREE} macro_state_t;
+  int     macro_of_slot[macro_pins::SLOTS] = '{default: -1};
+  bit     macro_watched = 1'b0;
+  macro_state_t macro_state = MACRO_IDLE;
+  string  macro_idle_reason = "before the first start of frame";
+  int     macro_blk = -1;
+  bit     macro_from_sof = 1'b0;   // the open stripe started from an idle core at its block's start pixel
+  int     macro_row_reads = -1;    // reads before the flush row in a counted stripe, else -1
+  int     macro_reads[2] = '{0, 0};
+  int     macro_writes[2] = '{0, 0};
+  int     flush_written = 0;
+  int     flush_unwritten = 0;
+  bit [1:0] macro_read_last = '0;
+  bit [1:0] macro_read_last_row = '0;
+  longint macro_stripes = 0;
+  longint macro_partials = 0;
+  longint macro_free_stripes = 0;
+  longint flush_rows_writing = 0;
+  longint macro_total_reads = 0;
+  longint macro_total_writes = 0;
+  longint macro_idle_cycles = 0;
+  string  parity_names[2] = '{"even", "odd"};
+
+  // Memory slots of one parity among the first pixels slots of rows width wide
+  function automatic int parity_slots(int width, int pixels, int parity);
+    return (pixels / width) * ((width + 1 - parity) / 2) + (pixels % width + 1 - parity) / 2;
+  endfunction
+
+  function automatic void compare_macro_counts(int width, int read_pixels, int write_pixels, string why);
+    int reads, writes;
+    for (int p = 0; p < 2; p++) begin
+      reads = parity_slots(width, read_pixels, p);
+      writes = parity_slots(width, write_pixels, p);
+      if (macro_reads[p] != reads || macro_writes[p] != writes)
+        fail($sformatf("%s: %0d reads and %0d writes of the %s macros, expected %0d and %0d",
+                       why, macro_reads[p], macro_writes[p], parity_names[p], reads, writes));
+    end
+  endfunction
+
+  function automatic void note_pixel_for_macros(int p);
+    int b = active_blk;
+    if (!macro_watched || !pix_user[p] || macro_state != MACRO_IDLE) return;
+    macro_blk = b;
+    macro_from_sof = blk_sof[b] >= 0 && p == blk_pix_first[b] + blk_sof[b];
+    macro_state = (macro_from_sof && blk_plain[b]) ? MACRO_COUNTED : MACRO_FREE;
+    macro_row_reads = (macro_state == MACRO_COUNTED) ? blk_width[b] * blk_height[b] : -1;
+    if (macro_state == MACRO_FREE) macro_free_stripes++;
+    macro_reads = '{0, 0};
+    macro_writes = '{0, 0};
+    flush_written = 0;
+    flush_unwritten = 0;
+  endfunction
+
+  // The last result of a whole stripe closes its count. A stripe that may have run with the
+  // settings of another block is counted with the geometry of the list that its results fit.
+  function automatic void note_result_for_macros(int b);
+    int g = b;
+    int w, h;
+    if (macro_state != MACRO_COUNTED || b < 0 || b != macro_blk) return;
+    if (exp_blk.size() > 0 && exp_blk[0] == b) return;
+    if (blk_alt_of.exists(b) && !blk_main_live[b]) g = blk_alt_of[b];
+    w = blk_width[g];
+    h = blk_height[g];
+    if (blk_alt_of.exists(b) && blk_main_live[b] && blk_alt_live[b] &&
+        (blk_width[b] != blk_width[blk_alt_of[b]] || blk_height[b] != blk_height[blk_alt_of[b]])) begin
+      macro_free_stripes++;
+    end else if (!blk_plain[g] || w * h != macro_row_reads) begin
+      macro_free_stripes++;
+    end else begin
+      if (flush_written > 0 && flush_unwritten > 0)
+        fail($sformatf("%s: the flush row wrote the macros at %0d memory slots and not at %0d",
+                       block_name(b), flush_written, flush_unwritten));
+      if (flush_written > 0) flush_rows_writing++;
+      compare_macro_counts(w, w * (h + 1), w * h + (flush_written > 0 ? w : 0), block_name(b));
+      macro_stripes++;
+    end
+    macro_state = MACRO_IDLE;
+    macro_idle_reason = $sformatf("after the last result of %s", block_name(b));
+  endfunction
+
+  // Counts of a stripe that is still open, once every accepted pixel has passed the macros
+  function automatic void check_macro_partial(int b, int pixels, string why);
+    if (!macro_watched) return;
+    if (macro_blk != b || !macro_from_sof || macro_state == MACRO_IDLE) begin
+      fail($sformatf("%s: no count of SRAM accesses is open for %s", why, block_name(b)));
+      return;
+    end
+    compare_macro_counts(blk_width[b], pixels, pixels, $sformatf("%s, first %0d pixels of %s", why, pixels, block_name(b)));
+    macro_partials++;
+  endfunction
+
+  always @(negedge core_clk) begin
+    bit [5:0] reads, writes, unknown;
+    bit [1:0] pair_read, pair_write, row_read;
+    bit [2:0] group_read, group_write;
+    bit armed;
+    reads = '0;
+    writes = '0;
+    unknown = '0;
+    for (int i = 0; i < macro_pins::attached; i++)
+      if (macro_of_slot[i] >= 0) begin
+        reads[macro_of_slot[i]] = macro_pins::read_now[i];
+        writes[macro_of_slot[i]] = macro_pins::write_now[i];
+        unknown[macro_of_slot[i]] = macro_pins::unknown_now[i];
+      end
+    macro_pins::read_now = '0;
+    macro_pins::write_now = '0;
+    macro_pins::unknown_now = '0;
+
+    if (core_reset_acted && macro_watched) begin
+      // the three macros of a parity
+      for (int p = 0; p < 2; p++) begin
+        group_read = {reads[4 + p], reads[2 + p], reads[p]};
+        group_write = {writes[4 + p], writes[2 + p], writes[p]};
+        if (!(group_read inside {3'b000, 3'b111}) || !(group_write inside {3'b000, 3'b111}))
+          fail($sformatf("%s macros accessed apart at cycle %0d: reads %b, writes %b (dist, f1, f0)",
+                         parity_names[p], cycle, group_read, group_write));
+        pair_read[p] = reads[p];
+        pair_write[p] = writes[p];
+      end
+      if (pair_read == 2'b11) fail($sformatf("even and odd macros both read at cycle %0d", cycle));
+      if (unknown != 0 && (core_rst_n || core_quiet))
+        fail($sformatf("SRAM ce_in or we_in unknown at cycle %0d (macros %b)", cycle, unknown));
+
+      // A read of rows 0 to H-1 is written back in the next cycle. Outside a counted stripe a
+      // read may belong to a flush row, so only the write is checked for its read.
+      armed = core_rst_n && core_high_edges >= 4;
+      if (armed)
+        for (int p = 0; p < 2; p++) begin
+          if (macro_read_last[p] && !pair_write[p] && macro_read_last_row[p])
+            fail($sformatf("read of the %s macros at cycle %0d is not followed by a write", parity_names[p], cycle - 1));
+          if (pair_write[p] && !macro_read_last[p])
+            fail($sformatf("write of the %s macros at cycle %0d without a read in the cycle before", parity_names[p], cycle));
+          if (macro_read_last[p] && !macro_read_last_row[p] && macro_state == MACRO_COUNTED) begin
+            if (pair_write[p]) flush_written++;
+            else flush_unwritten++;
+          end
+        end
+
+      // stripe windows
+      row_read = '0;
+      if (core_quiet) begin
+        if (pair_read != 0 || pair_write != 0)
+          fail($sformatf("SRAM access at cycle %0d while the core is in reset (reads %b, writes %b, odd and even)",
+                         cycle, pair_read, pair_write));
+        macro_state = MACRO_IDLE;
+        macro_idle_reason = "after a core reset";
+      end else if (!core_rst_n) begin
+        macro_state = MACRO_FREE;
+      end else begin
+        if (macro_state == MACRO_IDLE) begin
+          macro_idle_cycles++;
+          if (pair_read != 0 || pair_write != 0)
+            fail($sformatf("SRAM access at cycle %0d with no stripe running, %s (reads %b, writes %b, odd and even)",
+                           cycle, macro_idle_reason, pair_read, pair_write));
+        end
+        if (macro_state == MACRO_COUNTED && macro_reads[0] + macro_reads[1] < macro_row_reads) row_read = pair_read;
+        for (int p = 0; p < 2; p++) begin
+          macro_reads[p] += pair_read[p];
+          macro_writes[p] += pair_write[p];
+        end
+      end
+      macro_read_last = pair_read;
+      macro_read_last_row = row_read;
+      macro_total_reads += $countones(pair_read);
+      macro_total_writes += $countones(pair_write);
+    end
+  end
+
+  // Monitor slot to macro: 2 * unit + parity, with units f0, f1 and dist
+  function automatic int macro_index(string path);
+    string units[3] = '{"f0", "f1", "dist"};
+    string parities[2] = '{"even", "odd"};
+    string name;
+    for (int u = 0; u < 3; u++)
+      for (int p = 0; p < 2; p++) begin
+        name = {"u_sram_", units[u], "_", parities[p]};
+        for (int i = 0; i + name.len() <= path.len(); i++)
+          if (path.substr(i, i + name.len() - 1) == name) return 2 * u + p;
+      end
+    return -1;
+  endfunction
+
+  function automatic void check_macro_monitors();
+    int seen[6] = '{0, 0, 0, 0, 0, 0};
+`ifdef DNR_MACRO_PINS
+    for (int i = 0; i < macro_pins::attached; i++) begin
+      macro_of_slot[i] = macro_index(macro_pins::paths[i]);
+      if (macro_of_slot[i] < 0) fail($sformatf("SRAM pin monitor on %s, which is no line-buffer macro", macro_pins::paths[i]));
+      else seen[macro_of_slot[i]]++;
+    end
+    for (int m = 0; m < 6; m++)
+      if (seen[m] != 1) fail($sformatf("SRAM pin monitor %0d found on %0d macros, expected one", m, seen[m]));
+    macro_watched = 1'b1;
+`else
+    if (macro_pins::attached != 0) fail("SRAM pin monitors attached in a build without DNR_MACRO_PINS");
+`endif
+  endfunction
+
+  function automatic void report_macros();
+    if (!macro_watched) begin
+      $display("macros: not checked, the SRAM models of this build carry no pin monitor");
+      return;
+    end
+    $display("macros: %0d stripes with exact access counts (%0d with flush rows that write), %0d partial counts, %0d stripes not counted, %0d reads and %0d writes a macro, %0d idle cycles watched",
+             macro_stripes, flush_rows_writing, macro_partials, macro_free_stripes, macro_total_reads, macro_total_writes, macro_idle_cycles);
+    if (macro_stripes == 0) fail("macros: no stripe had its SRAM accesses counted");
+  endfunction
 
   // READY DRIVER
   always @(negedge core_clk) begin
@@ -831,6 +1085,7 @@ module potoroo_dnr_tb;
   event   ring_sampled;
   longint ring_forwarded = 0;
   realtime status_write_ns = 0;   // edge that sampled the data flit of the last STATUS write
+  realtime ring_edge_ns = 0;       // last rising edge of ring_clk
 
   function automatic logic [15:0] read_value(logic [7:0] addr);
     if (addr == ADDR_ID) return 16'hD500 + 16'(taps);
@@ -847,6 +1102,7 @@ module potoroo_dnr_tb;
   // edges after the pin rises. The fourth edge is the first that surely works.
   always @(posedge ring_clk) begin
     bit in_reset;
+    ring_edge_ns = $realtime;
     if (!ring_rst_n) begin
       ring_low_edges++;
       ring_high_edges = 0;
@@ -1092,6 +1348,8 @@ module potoroo_dnr_tb;
   longint stream_issued = 0;
   longint stream_done = 0;
   event   stream_finished;
+  bit     stream_abort = 1'b0;
+  event   stream_aborted;
 
   initial begin : stream_agent
     int b, from, count, p, gap;
@@ -1106,7 +1364,7 @@ module potoroo_dnr_tb;
         from = stream_cmd_from.pop_front();
         count = stream_cmd_count.pop_front();
         active_blk = b;
-        for (int i = from; i < from + count; i++) begin
+        for (int i = from; i < from + count && !stream_abort; i++) begin
           p = blk_pix_first[b] + i;
           gap = 0;
           if (stall_mode) begin
@@ -1124,9 +1382,10 @@ module potoroo_dnr_tb;
           s_axis_tlast = pix_last[p];
           offer_index = p;
           offer_taken = 1'b0;
-          while (!offer_taken) @(accepted);
+          while (!offer_taken && !stream_abort) @(accepted or stream_aborted);
           @(negedge core_clk);
         end
+        stream_abort = 1'b0;
         stream_done++;
         -> stream_finished;
       end
@@ -1138,6 +1397,19 @@ module potoroo_dnr_tb;
     stream_cmd_from.push_back(from);
     stream_cmd_count.push_back(count);
     stream_issued++;
+  endfunction
+
+  // A core reset in mid-stripe ends the pixels being offered and drops those queued.
+  function automatic void abort_stream();
+    stream_done += stream_cmd_blk.size();
+    stream_cmd_blk.delete();
+    stream_cmd_from.delete();
+    stream_cmd_count.delete();
+    if (stream_done < stream_issued) begin
+      stream_abort = 1'b1;
+      -> stream_aborted;
+    end
+    -> stream_finished;
   endfunction
 
   task automatic send_pixels(int b, int from, int count);
@@ -1559,17 +1831,20 @@ module potoroo_dnr_tb;
 
   // RESETS
   longint core_rise_cycle = 0;
+  longint core_fall_gap = 0;      // cycles from the last accepted pixel to the pin's fall
   int     first_sof_max = 0;
 
   // Pin low for exactly low_cycles core periods. Ready is held low from lead cycles before, so
   // the skid buffer is full and the pipeline stalled when the reset comes. A start of frame
   // offered from inside the reset meets the first cycle that s_axis_tready is high.
-  task automatic core_reset_pulse(int low_cycles, int sof_block, int lead = 30);
+  task automatic core_reset_pulse(int low_cycles, int sof_block, int lead = 30, int sof_pixels = -1, bit abort = 1'b0);
     hold_ready_low = 1'b1;
     repeat (lead) @(negedge core_clk);
     #(0.1 * period_ns * 1ns);
     core_rst_n = 1'b0;
+    core_fall_gap = cycle - last_accept_cycle;
     drop_expected();
+    if (abort) abort_stream();
     fork
       begin
         #(low_cycles * period_ns * 1ns);
@@ -1579,7 +1854,7 @@ module potoroo_dnr_tb;
       if (sof_block >= 0) begin
         repeat (4) @(posedge core_clk);
         expect_block(sof_block, -1);
-        queue_pixels(sof_block, 0, blk_pix_count[sof_block]);
+        queue_pixels(sof_block, 0, sof_pixels < 0 ? blk_pix_count[sof_block] : sof_pixels);
       end
     join
     repeat (4) @(posedge core_clk);
@@ -1650,6 +1925,81 @@ module potoroo_dnr_tb;
       first_sof_max = int'(pix_cycle[blk_pix_first[b]] - core_rise_cycle);
     wait_results(why);
     repeat (80) @(posedge core_clk);
+    check_macro_partial(b, blk_pix_count[b] - blk_sof[b], why);
+  endtask
+
+  // Results of block b whose window is completed by one of its first pixels
+  function automatic int results_within(int b, int pixels);
+    int count = 0;
+    for (int i = 0; i < blk_res_count[b]; i++)
+      if (res_k[blk_res_first[b] + i] >= 0 && res_k[blk_res_first[b] + i] < pixels) count++;
+    return count;
+  endfunction
+
+  // The stripe at the reset settings streams on while m_axis_tready falls, so that the pipeline
+  // stalls full of pixel slots with the skid buffer full, and the core reset comes lead cycles
+  // after the fall. The next stripe is offered from inside the reset. It pauses once before its
+  // own cut, where its first results and its SRAM accesses so far are counted.
+  task automatic stalled_core_resets(int b);
+    int leads[12] = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 14, 20, 30};
+    int first = blk_pix_first[b];
+    int pause, cut, lead, left, stalled = 0;
+    string why;
+    if (blk_width[b] != 512 || blk_pix_count[b] < 1536) begin
+      fail($sformatf("%s: three rows of the reset geometry are needed", block_name(b)));
+      return;
+    end
+    core_reset_pulse(4, b, 30, 600);
+    for (int i = 0; i < 24; i++) begin
+      pause = 600 + 11 * i;
+      cut = 1005 + 3 * i;
+      lead = leads[(5 * i) % 12];
+      why = $sformatf("stripe %0d of the stall sweep", i);
+      while (stream_done < stream_issued) @(stream_finished);
+      repeat (60) @(posedge core_clk);
+      left = results_within(b, pause);
+      if (blk_received[b] != left)
+        fail($sformatf("%s: %0d results after the first %0d pixels of %s, expected %0d",
+                       why, blk_received[b], pause, block_name(b), left));
+      check_macro_partial(b, pause, why);
+      fork
+        send_pixels(b, pause, blk_pix_count[b] - pause);
+        begin
+          while (pix_cycle[first + cut] < 0) @(posedge core_clk);
+          core_reset_pulse(4, b, lead, i < 23 ? pause + 11 : 1536, 1'b1);
+        end
+      join
+
+      // The stream offers a pixel in every cycle, so a gap before the pin fell is a stall.
+      if (core_fall_gap >= 3) stalled++;
+    end
+    $display("reset: %0d of 24 core resets in mid-stripe met a stalled pipeline", stalled);
+    if (stalled < 8) fail($sformatf("only %0d of 24 core resets in mid-stripe met a stalled pipeline", stalled));
+    finish_reset_stripe(b, "core resets in a stall");
+    core_reset_pulse(4, -1);
+  endtask
+
+  // A small stripe is cut by a core reset from its last pixel through its flush row and drain, the
+  // stall starting some cycles before. The shadow set stays, so a commit restores the settings.
+  task automatic flush_core_resets(int b);
+    int leads[6] = '{2, 5, 8, 12, 20, 30};
+    int span = flush_slots(b) + DRAIN;
+    int step = 0;
+    apply_image(b, "reset: flush cuts");
+    for (int delay = 0; delay <= span; delay += 3) begin
+      if (delay > 0) commit_and_wait("reset: flush cuts");
+      expect_block(b, -1);
+      fork
+        send_pixels(b, 0, blk_pix_count[b]);
+        begin
+          while (pix_cycle[last_pixel(b)] < 0) @(posedge core_clk);
+          repeat (delay) @(posedge core_clk);
+          core_reset_pulse(4, -1, leads[step % 6]);
+        end
+      join
+      step++;
+      repeat (40) @(posedge core_clk);
+    end
   endtask
 
   task automatic run_plain(int b, string why);
@@ -1772,6 +2122,15 @@ module potoroo_dnr_tb;
       stream_and_check(b, $sformatf("core reset %0d cycles after a commit", core_offsets[i]));
     end
 
+    // stale state after core resets in a stall
+    stalled_core_resets(defaults);
+    flush_core_resets(big);
+    for (int i = 0; i < plain.size(); i++)
+      if (blk_width[plain[i]] % 2 == 1 && !blk_right[plain[i]] && blk_height[plain[i]] >= 2) begin
+        flush_core_resets(plain[i]);
+        break;
+      end
+
     $display("reset: start of frame taken at most %0d cycles after the core reset pin rose", first_sof_max);
   endtask
 
@@ -1857,30 +2216,41 @@ module potoroo_dnr_tb;
     clear_framing(b, kind, status, why);
   endtask
 
-  // The ring pin is low for four ring periods. An event taken after the third ring edge that
-  // follows the rise comes after the ring reset by any allowed timing, so it must set its bit.
-  task automatic reset_race(int b, int kind, real delay_ns);
+  // The ring pin is low for low_ns, and the event is taken delay_ns after the pin falls (before it
+  // when negative). The pin falls 9 ns before a rising edge of ring_clk, which takes it into the
+  // reset synchronizer, so the internal reset clears the ring registers on the third rising edge.
+  // A request raised after the last rising edge before the fall is first sampled on the next one
+  // and cannot act before that third edge, so the event is unseen when the reset starts and must
+  // set its bit after the reset. An event taken 200 ns before the fall has been seen and its
+  // handshake has ended, so the reset clears its bit for good.
+  localparam real EVENT_SEEN_NS = 200.0;
+
+  task automatic reset_race(int b, int kind, real low_ns, real delay_ns);
     int first = event_index(b, kind, 0);
-    realtime event_ns, released_ns;
+    real lead_ns = 0.0;
+    realtime event_ns, fall_ns, edge_ns;
     logic [15:0] status;
     string why;
     mark_event(b, kind, 0, 1'b1);
     expect_block(b, -1);
     send_pixels(b, 0, first);
+    while (lead_ns < -delay_ns + 2.0 * period_ns) lead_ns += 2.0 * ring_half_ns;
     @(negedge ring_clk);
     #1ns;
-    ring_rst_n = 1'b0;
     fork
       begin
-        #(8 * ring_half_ns * 1ns);
+        #(lead_ns * 1ns);
+        ring_rst_n = 1'b0;
+        fall_ns = $realtime;
+        edge_ns = ring_edge_ns;
+        #(low_ns * 1ns);
         ring_rst_n = 1'b1;
         repeat (3) @(posedge ring_clk);
-        released_ns = $realtime;
       end
       begin
-        #(delay_ns * 1ns);
+        #((lead_ns + delay_ns) * 1ns);
         send_pixels(b, first, 1);
-        event_ns = $realtime;
+        event_ns = last_accept_ns;
       end
     join
     mirror_reset();
@@ -1889,10 +2259,14 @@ module potoroo_dnr_tb;
     repeat (8) @(posedge ring_clk);
     ring_read(ADDR_STATUS, status);
 
-    why = $sformatf("%s event %0.1f ns after the third ring edge past a ring reset", kind_names[kind], event_ns - released_ns);
-    if (event_ns > released_ns) begin
+    why = $sformatf("%s event %0.1f ns after the ring reset pin fell, %0.0f ns low", kind_names[kind],
+                    event_ns - fall_ns, low_ns);
+    if (event_ns > edge_ns) begin
       crossings_set++;
       if (!status[kind + 2]) fail($sformatf("%s: STATUS %h, the event was lost", why, status));
+    end else if (event_ns < fall_ns - EVENT_SEEN_NS) begin
+      crossings_cleared++;
+      if (status[kind + 2]) fail($sformatf("%s: STATUS %h, the ring reset did not clear the bit", why, status));
     end else begin
       crossings_free++;
     end
@@ -1910,9 +2284,13 @@ module potoroo_dnr_tb;
       for (real delay = 0.0; delay < 320.0; delay += 7.0) clear_race(b, kind, 0.0, delay);
       for (real gap = 30.0; gap < 130.0; gap += 20.0)
         for (real delay = 170.0; delay < 250.0; delay += 2.5) clear_race(b, kind, gap, delay);
-      for (real delay = reset_rise_ns - 20.0; delay < reset_rise_ns + 120.0; delay += 1.5) reset_race(b, kind, delay);
+      for (real delay = reset_rise_ns - 20.0; delay < reset_rise_ns + 120.0; delay += 1.5)
+        reset_race(b, kind, reset_rise_ns, delay);
+      // ring held in reset for 16 ring periods, events from before the fall to after the release
+      for (real delay = -260.0; delay < 420.0; delay += 17.0) reset_race(b, kind, 32 * ring_half_ns, delay);
+      for (real delay = -14.0; delay < 2.0; delay += 1.5) reset_race(b, kind, 32 * ring_half_ns, delay);
     end
-    $display("crossings: %0d events that must set their bit, %0d that a clear must remove, %0d free either way",
+    $display("crossings: %0d events that must set their bit, %0d that a clear or a ring reset must remove, %0d free either way",
              crossings_set, crossings_cleared, crossings_free);
   endtask
 
@@ -2086,6 +2464,7 @@ module potoroo_dnr_tb;
     core_rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
     read_taps();
+    check_macro_monitors();
     expect_register(ADDR_STATUS, 16'h0000, "STATUS after reset");
     check_reset_map("register map after power-on reset");
 
@@ -2117,6 +2496,7 @@ module potoroo_dnr_tb;
              lat_count, lat_count > 0 ? lat_min : 0, lat_max, lat_loose, LATENCY);
     $display("latency, border windows: %0d results, %0d timed from their internal slot, min %0d, max %0d cycles",
              border_count, border_timed, border_timed > 0 ? border_min : 0, border_max);
+    report_macros();
     if (test_name == "workload") report_line_rate();
     if (skid_mode) $display("skid: %0d stalls of one or two cycles around first results and row ends", skid_stalls);
     if (stall_mode || skid_mode)

@@ -19,6 +19,10 @@ fi
 models=(sim/models/*.v)
 [ -e "${models[0]}" ] || models=()
 
+# the SRAM models report their accesses to the bench
+defines=()
+[ ${#models[@]} -gt 0 ] && defines=(+define+DNR_MACRO_PINS)
+
 # Verilator options, then "--" and the runs to make instead of the listed ones
 options=()
 while [ $# -gt 0 ] && [ "$1" != "--" ]; do options+=("$1"); shift; done
@@ -28,7 +32,7 @@ out=${OBJ:-build/tb/obj}
 mkdir -p "$out"
 start=$(date +%s.%N)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 \
-  --top-module potoroo_dnr_tb -Mdir "$out" -o potoroo_dnr_tb "${inc[@]}" "${options[@]}" \
+  --top-module potoroo_dnr_tb -Mdir "$out" -o potoroo_dnr_tb "${inc[@]}" "${defines[@]}" "${options[@]}" \
   "${models[@]}" "${rtl[@]}" tb/potoroo_dnr_tb.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; echo "BUILD FAIL"; exit 1; }
 built=$(date +%s.%N)

@@ -17,6 +17,16 @@ module fakeram_256x64 (
 
   reg [63:0] memory [0:255];
 
+  // PIN MONITOR
+  // Accesses go to the testbench's macro_pins package when the bench is built with DNR_MACRO_PINS.
+`ifdef DNR_MACRO_PINS
+  int pin_monitor = -1;
+
+  initial pin_monitor = macro_pins::attach($sformatf("%m"));
+
+  always @(posedge clk) macro_pins::note(pin_monitor, ce_in, we_in);
+`endif
+
   // A write also reads the old word at its address, as the macro does.
   // Read data is X after a cycle without access because the macro does not hold it.
   always @(posedge clk) begin

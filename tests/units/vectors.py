@@ -229,6 +229,22 @@ def rounded_means(sums, totals, broken=False):
     return np.where(totals == 0, 0, result)
 
 
+def near_steps(total, reach):
+    """Magnitudes of sum whose product P lies within reach of a step of the estimate."""
+    value, shift, _ = reciprocal_of(total)
+    divisor = 8192 | value & 8191
+    step = 1 << (25 - shift)
+    offset = 1 << (24 - shift)
+    top = 2048 * total
+    edges = np.arange((top * divisor + offset) // step + 2, dtype=np.int64) * step
+    first = np.maximum(-((offset + reach - edges) // divisor), 0)
+    width = 2 * reach // divisor + 2
+    magnitudes = np.unique((first[:, None] + np.arange(width)[None, :]).ravel())
+    magnitudes = magnitudes[magnitudes <= top]
+    position = (magnitudes * divisor + offset) % step
+    return magnitudes[(position <= reach) | (step - position <= reach)]
+
+
 def normalize(args, out):
     rng = np.random.default_rng(11)
     sample = np.random.default_rng(13)
@@ -261,6 +277,31 @@ def normalize(args, out):
                 sums = np.concatenate([sums, [0]])
             half = sums.size // 2
             emit(np.full(half, total), sums[:half], sums[half:])
+        return
+
+    if args.mode == "near":
+        # Every sum in range whose estimate moves when P moves by up to 2^reach
+        reach = 1 << args.reach
+        totals, sum_i, sum_q = [], [], []
+        for total in args.totals:
+            magnitudes = near_steps(total, reach)
+            sums = np.concatenate([magnitudes[magnitudes <= 2047 * total],
+                                   -magnitudes[(magnitudes > 0) & (magnitudes <= 2048 * total)]])
+            totals.append(np.full(sums.size, total))
+            sum_i.append(rng.permutation(sums))
+            sum_q.append(rng.permutation(sums))
+            if sum(a.size for a in totals) >= 1 << 20 or total == args.totals[-1]:
+                emit(*(np.concatenate(a) for a in (totals, sum_i, sum_q)))
+                totals, sum_i, sum_q = [], [], []
+        return
+
+    if args.mode == "every":
+        # Every sum in range of each total, or every 24-bit sum
+        for total in args.totals:
+            low, high = (-(1 << 23), (1 << 23) - 1) if args.any_sum else (-2048 * total, 2047 * total)
+            for start in range(low, high + 1, 1 << 21):
+                sums = np.arange(start, min(start + (1 << 21), high + 1))
+                emit(np.full(sums.size, total), rng.permutation(sums), sums)
         return
 
     # Any total with sums spread over the whole 24-bit range
@@ -310,8 +351,12 @@ def main():
     command.set_defaults(run=reciprocal)
 
     command = units.add_parser("normalize")
-    command.add_argument("mode", choices=["ties", "random"])
-    command.add_argument("--totals", type=parse_totals, default="1-2232", help="totals for ties, as 1-64,2232")
+    command.add_argument("mode", choices=["ties", "random", "near", "every"])
+    command.add_argument("--totals", type=parse_totals, default="1-2232",
+                         help="totals for ties, near and every, as 1-64,2232")
+    command.add_argument("--reach", type=int, default=13,
+                         help="near: the largest change of P that is covered, as a power of two")
+    command.add_argument("--any-sum", action="store_true", help="every: all 24-bit sums, not only those in range")
     command.add_argument("--count", type=int, default=3000000)
     command.add_argument("--break-reference", action="store_true",
                          help="round ties toward zero, which the comparison with the model must catch")

@@ -96,3 +96,64 @@ stays under a minute from a clean folder.
 - Reset values, `scan_en` (held low) and the test enable of the clock gates.
 - The line buffer, window, control and stream units, which only the top-level
   testbench covers.
+
+## Mutant equivalence
+
+Two mutants of `dnr_normalize` survive the sign-off mutant check, and
+`mutant_equivalence.sh` shows that no input of the taps can tell them from the
+design. Each patch in `tests/units/mutants` is applied to a copy of the RTL in
+`build/mutant_equivalence` (`OBJ` moves it), never to `rtl/`, and the copy is
+built as the normalize unit above. The unmutated copy is built and run in the
+same way. Every model takes the same records, four at a time.
+
+| Patch | Change | Move of `P` on the Q path |
+|---|---|---|
+| `survivor_7` | row 3, bit 4 of the partial product held at 1 before the sign inversion | +-2^10 |
+| `survivor_28` | bit 13 of the adjustment row held at 1 for shift 11 | +2^13, total 1 and a negative sum only |
+| `control_middle` | bit 13 of the adjustment row held at 1 for shift 0 to 10 | +2^13 for a positive sum |
+
+A patch named `survivor_*` must give no differing output and one named
+`control_*` must give at least one. The script prints either "no input reaches
+a different output (N inputs run)" or the first differing record, and exits
+non-zero on any other outcome, on a failed build or on a missing tool. An input
+is one record, which carries a total and an I and a Q sum.
+
+The taps produce a total of 0 to 2232 (TAPS = 9) or 0 to 1240 (TAPS = 5) and a
+sum of -2048 * total to 2047 * total. The taps do not produce every one of
+these pairs (a weight never takes 25 of the values from 204 to 247, which
+leaves out 20 totals near the top), and we take the whole range. That is
+1.02e10 sums per component for TAPS = 9 (3.15e9 for TAPS = 5). At about 2
+million records a second that is close to 1.5 hours of simulation per mutant,
+without the generator, so we do not run them all. We run instead every input on which the mutant can act.
+
+Both mutants change only the stage 19 rows of the Q path, and the rows only
+through their sum `P`. Stages 20 to 22 see `P` only as `floor(P / 2^(25 -
+shift))`. A mutant that moves `P` by at most 2^13 can therefore change a
+result only where `P` lies within 2^13 of a multiple of `2^(25 - shift)`. The
+`near` records of `vectors.py` hold every such sum of every total. Outside
+them the mutant gives what the design gives, and inside them both are compared
+with the model.
+
+The move of `P` is read from the rows in a second build with the internal
+signals visible (`normalize_product.cpp`), on 256 sums of each total. A
+survivor that moves `P` by more than 2^13 fails the script, because the near
+records would then not cover it. This is a sample, and the bound itself
+follows from the RTL (one bit of one row in a carry-save tree, with `P`
+between 2^13 and 2^37 + 2^24 so that no move wraps).
+
+| Records | Count |
+|---|---|
+| random sums and totals | 3,000,000 |
+| ties of totals 1-4095 | 41,945,087 |
+| near, totals 0-2232 | 13,349,432 |
+| near, totals 2233-4095 | 11,791,674 |
+| totals 0 and 1, every 24-bit sum | 33,554,432 |
+
+    tests/units/mutant_equivalence.sh
+
+On the shared build machine the script took 124 s and 139 s in two runs (the
+eight builds 38 s to 40 s), and `control_middle` differed in 313 random, 5,682
+tie and 11,254 near records.
+Survivors 7 and 28 gave no difference on 103,640,625 records each. With a
+copy of the control named as a survivor, a patch that moves `P` by 2^16 and a
+patch of plain text, the script reported all three and exited 1.
