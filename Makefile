@@ -3,9 +3,12 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/potoroo_dnr.toml
 
-.PHONY: all test ci bench-ci flow-ci early-ci units units-full model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route final checks place_report unit_report clock_report stage-report fourstate scan-shift slvt-share bench signoff clean
+.PHONY: all test ci bench-ci flow-ci early-ci units units-full units-mutants model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report stage-report fourstate scan-shift slvt-share cell-kinds ir-map bench signoff clean
 
 all: test
+
+# Hand-off views from the final database: make handoff, make handoff-check.
+include flow/handoff.mk
 
 test: ci
 
@@ -45,6 +48,10 @@ units:
 units-full:
 	PYTHON=$(PYTHON) bash tests/units/run_units.sh
 
+# Surviving normalizer mutants against the design, over every input they can move.
+units-mutants:
+	PYTHON=$(PYTHON) bash tests/units/mutant_equivalence.sh
+
 sim:
 	bash tb/run_bench.sh
 
@@ -55,7 +62,7 @@ sim-taps9:
 	bash tb/run_taps9.sh
 
 # FLOW
-synth floorplan place cts route final checks place_report unit_report clock_report:
+synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report:
 	$(FLOW) $@
 
 stage-report:
@@ -72,16 +79,25 @@ scan-shift:
 slvt-share:
 	ODB=$(or $(ODB),build/flow/results/asap7/potoroo_dnr/base/6_final.odb) openroad -no_init -no_splash -threads 1 -exit scripts/slvt_share.tcl
 
+# Cells by kind and threshold voltage, for the run records.
+cell-kinds:
+	ODB=$(ODB) openroad -no_init -no_splash -threads 1 -exit scripts/cell_kinds.tcl
+
+# Drop maps of the last sign-off run, worst point marked.
+IR_DIR ?= build/signoff/potoroo_dnr/ir
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv build/ir_vss.png --supply 0.7 --ground
+	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv build/ir_vdd.png --supply 0.7
+
 # SIGN-OFF
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
-# From a clean checkout to GDS, then the sign-off command and the own checks
-# that it does not make. Each own check stops make on a miss.
+# From a clean checkout to GDS, then the sign-off command and every own check
+# that it does not make. A miss does not stop the later checks, and the
+# summary fails unless all pass.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/potoroo_dnr
-	$(MAKE) fourstate scan-shift slvt-share
-	$(FLOW) clock_report CLOCK_STAGE=6_final
+	SIGNOFF="$(SIGNOFF)" CONFIG=$(CONFIG) MAKE="$(MAKE)" bash scripts/signoff_summary.sh
 
 clean:
 	rm -rf build/*

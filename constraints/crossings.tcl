@@ -23,6 +23,17 @@ set acknowledge_first [get_pins u_config.u_acknowledge_sync.first_stage*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_first
 set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_first
 
+# FRAMING-ERROR EVENTS
+# Each kind of event crosses by its own four-phase handshake: the request
+# (core_clk) and the acknowledge (ring_clk) are levels, each caught by a
+# two-flop synchronizer in the other domain, as for the configuration.
+set event_request_first [get_pins u_config.gen_frame_event*.u_event.u_request_sync.first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $event_request_first
+set_false_path -hold -from [get_clocks core_clk] -to $event_request_first
+set event_acknowledge_first [get_pins u_config.gen_frame_event*.u_event.u_acknowledge_sync.first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $event_acknowledge_first
+set_false_path -hold -from [get_clocks ring_clk] -to $event_acknowledge_first
+
 # TRANSFER TO WORKING REGISTERS
 # The transfer registers change only on a commit taken while the handshake is
 # idle, so they are stable whenever the core copies them. The bound keeps the

@@ -318,8 +318,9 @@ flush row of its own: slots for columns 0 to ``W-1`` (and the replica when
 ``H-1``. ``s_axis_tready`` is low in replica and flush slots.
 
 A slot at column ``x`` reads the even macros when ``x`` is even and the odd
-macros when ``x`` is odd, and writes the same macros one cycle later. Replica
-and idle slots touch no macro. Two consecutive memory slots therefore must
+macros when ``x`` is odd, and writes the same macros one cycle later. Slots of
+the flush row read but do not write, since they carry no pixel. Replica and
+idle slots touch no macro. Two consecutive memory slots therefore must
 not have the same column parity. When the last slot of a row is at an even
 column and is not a replica (``W`` odd and ``right_border`` clear), one idle
 cycle is inserted before the next row's column 0, and before the flush row.
@@ -776,13 +777,20 @@ global placement the flow stitches 16 chains by location:
 =============== ======== ===========
 Chains          Clock    Flip-flops
 =============== ======== ===========
-0 to 14         core_clk 349 or 350
-15              ring_clk 656
+0 to 14         core_clk 350 or 351
+15              ring_clk 668
 =============== ======== ===========
 
 Chain 15 is nearly twice as long as the others, because no chain may cross a
 clock. It sets the shift time. ``SDFHx1`` has only ``QN``, so every link
 inverts.
+
+Placement buffers the ports before the chains exist, so the stitch gives each
+``scan_in`` and ``scan_out`` port its own ``BUFx2`` beside the pin, and takes
+``scan_en`` from behind its port buffer. Every port that switches then meets
+one buffer, and a chain's last flip-flop no longer drives the port on the
+net of its functional loads. This happens in the placement stage, before
+timing repair, so hold repair sees the buffered scan links.
 
 Timing budget
 =============
@@ -897,6 +905,11 @@ From                     To (first stage of)      Why a bound is enough
 ``ring_clk`` registers   ``u_request_sync``       the request is a level, caught by a
                                                   two-flop synchronizer
 ``core_clk`` registers   ``u_acknowledge_sync``   as above, for the acknowledge
+``core_clk`` registers   each ``u_event``'s       the framing-error request is a
+                         ``u_request_sync``       level, caught by a two-flop
+                                                  synchronizer
+``ring_clk`` registers   each ``u_event``'s       as above, for its acknowledge
+                         ``u_acknowledge_sync``
 transfer registers       working registers (not   stable whenever the core copies
                          a synchronizer)          them, two synchronizer cycles after
                                                   the request

@@ -49,15 +49,16 @@ export SYNTH_MINIMUM_KEEP_SIZE ?= 0
 export TMPDIR                 = /tmp
 
 # FLOORPLAN
-# floorplan_size.tcl sets DIE_AREA and CORE_AREA from the synthesized netlist.
-export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_size.tcl
+# The 3:2 outline is fixed from RTL freeze on (derived in the plan's RTL
+# freeze section), so an added cell can no longer move the die. The core
+# keeps a 2.16 um margin, four rows and forty sites.
+export DIE_AREA           = 0 0 168.48 112.32
+export CORE_AREA          = 2.16 2.16 166.32 110.16
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_prepare.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # Setup repair waits for placement: without wires it only slows this stage.
 export REMOVE_ABC_BUFFERS = 1
-export TARGET_UTILIZATION = 54
-export DIE_ASPECT         = 1.5
-export CORE_MARGIN_UM     = 2.16
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
@@ -99,3 +100,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/layer_rc.tcl
 export SKIP_REPORT_METRICS  ?= 0
+
+# ECO
+export ECO_HOLD_MARGIN_PS    = 10
+export ECO_SLEW_MARGIN_PCT   = 10
+export ECO_SLEW_BUFFER       = BUFx8_ASAP7_75t_R

@@ -22,8 +22,8 @@ ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory 
   -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final checks check_floorplan check_sdc \
-  check_layout place_report cts_report unit_report clock_report clean FORCE
+.PHONY: synth floorplan place cts route eco final checks check_floorplan check_sdc \
+  check_layout slice_report place_report cts_report unit_report clock_report clean FORCE
 
 # A stage's stamp is touched only after the stage and its checks pass.
 synth:     $(STAMPS)/synth.done
@@ -31,6 +31,7 @@ floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
 
 # INPUT DIGESTS
@@ -49,11 +50,15 @@ $(STAMPS)/yosys.hash: FORCE
 	  $(call config_section,DESIGN|MACROS|LIBRARIES AND CORNERS|SYNTHESIS); \
 	  echo '$(SYNTH_DONT_USE)')
 
+# The flow reads its own SDC and the files that it sources, not the mode or
+# view SDCs beside them.
+FLOW_SDC_FILES = $(addprefix $(PROJECT_DIR)/constraints/,potoroo_dnr_flow.sdc clocks.tcl ports.tcl crossings.tcl)
+
 $(STAMPS)/sdc.hash: FORCE
-	$(call digest,cat $(sort $(wildcard $(PROJECT_DIR)/constraints/*)); echo '$(DONT_USE_CELLS)')
+	$(call digest,cat $(FLOW_SDC_FILES); echo '$(DONT_USE_CELLS)')
 
 $(STAMPS)/floorplan.hash: FORCE
-	$(call digest,cat $(addprefix $(FLOW_DIR)/,floorplan_size.tcl floorplan.tcl scan_swap.tcl \
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,floorplan_prepare.tcl floorplan.tcl scan_swap.tcl \
 	  sdc_refresh.tcl pdn.tcl); \
 	  $(call config_section,FLOORPLAN))
 
@@ -68,6 +73,9 @@ $(STAMPS)/cts.hash: FORCE
 
 $(STAMPS)/route.hash: FORCE
 	$(call digest,cat $(FLOW_DIR)/layer_rc.tcl; $(call config_section,ROUTING))
+
+$(STAMPS)/eco.hash: FORCE
+	$(call digest,cat $(FLOW_DIR)/eco_find.tcl $(FLOW_DIR)/eco.tcl; $(call config_section,ECO))
 
 # STAGES
 $(STAMPS)/yosys.done: $(STAMPS)/yosys.hash
@@ -97,17 +105,42 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-cts
-	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout CHECK_STAGE=4_cts
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report CHECK_STAGE=4_cts
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
+	$(MAKE) -f $(FLOW_DIR)/flow.mk slice_report CHECK_STAGE=5_route_routed
+	touch $@
+
+# Violations left after routing are repaired on the routed database, never
+# by another run of the flow. eco_find.tcl times 5_route_routed.odb as
+# sign-off does and writes the edits; eco.tcl makes them, with incremental
+# global and detailed routing, into 5_route.odb, which the finish reads.
+# With nothing to edit the database is copied. eco_find.tcl then reports on
+# the result.
+ECO_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run
+
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
+	$(ECO_RUN) RUN_SCRIPT=$(FLOW_DIR)/eco_find.tcl RUN_LOG_NAME_STEM=5_4_eco_find \
+	  ECO_DB=5_route_routed.odb ECO_STEM=5_eco_find > /dev/null
+	cat $(REPORTS)/5_eco_find.rpt
+	if [ -s $(RESULTS)/5_eco_find_patch.tcl ]; then \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco > /dev/null; \
+	else \
+	  cp $(RESULTS)/5_route_routed.odb $(RESULTS)/5_route.odb; \
+	fi
+	$(ECO_RUN) RUN_SCRIPT=$(FLOW_DIR)/eco_find.tcl RUN_LOG_NAME_STEM=5_6_eco_check \
+	  ECO_DB=5_route.odb ECO_STEM=5_eco_check > /dev/null
+	cat $(REPORTS)/5_eco_check.rpt
+	$(MAKE) -f $(FLOW_DIR)/flow.mk slice_report CHECK_STAGE=5_route
 	touch $@
 
 # The stock finish stops at the report, so the GDS is streamed here.
-$(STAMPS)/final.done: $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/eco.done
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-finish do-gds
-	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout CHECK_STAGE=6_final
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report CHECK_STAGE=6_final
 	touch $@
 
 # CHECKS
@@ -119,13 +152,17 @@ run_check = rm -f $(REPORTS)/$(1).rpt; \
     CHECK_STAGE=$(CHECK_STAGE) CHECK_REPORT=$(REPORTS)/$(1).rpt $(3) > /dev/null; \
   awk '/^SDC CHECK BEGIN/ { on = 1 } on && /WARNING|ERROR|Warning|Error/ { print; bad = 1 } \
     /^SDC CHECK END/ { on = 0 } END { exit bad }' $(LOGS)/$(1).log && \
-  tail -n 40 $(REPORTS)/$(1).rpt 2>/dev/null && \
+  { grep '^FAIL' $(REPORTS)/$(1).rpt; tail -n 40 $(REPORTS)/$(1).rpt; } 2>/dev/null && \
   test "$$(tail -n 1 $(REPORTS)/$(1).rpt 2>/dev/null)" = "CHECK PASS"
 
-checks: check_floorplan check_layout check_sdc
+checks: check_floorplan check_layout check_sdc slice_report
 
 check_floorplan:
 	@$(call run_check,check_floorplan_$(CHECK_STAGE),floorplan)
+
+# Slice registers within SLICE_TOLERANCE_UM of the sites that slice.tcl gave.
+slice_report:
+	@$(call run_check,slice_$(CHECK_STAGE),slice)
 
 check_layout:
 	@$(call run_check,check_layout_$(CHECK_STAGE),layout)

@@ -127,8 +127,63 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
 }
 lappend chains [serpentine [chain_items [dict get $domain_flops ring_clk]]]
 
+# PORT BUFFERS
+# Placement buffered the ports before the chains were joined to them, so the
+# scan ports get their buffers here: every switching port then drives or
+# loads one buffer, and a chain's end no longer shares a net with the logic.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc place_port_buffer { buffer bterm } {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - 1000) }]
+  $buffer setLocation $x [$core yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# Returns the net behind an input port's buffer, adding the buffer if needed.
+proc buffered_input { bterm master } {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 } {
+    set load_inst [[lindex $loads 0] getInst]
+    if { [string match BUF* [[$load_inst getMaster] getName]] } {
+      return [[$load_inst findITerm Y] getNet]
+    }
+  }
+  set base [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "${base}_port_buffer"]
+  set inner [odb::dbNet_create $block "${base}_buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  place_port_buffer $buffer $bterm
+  return $inner
+}
+
+proc buffer_output { bterm net master } {
+  set block [ord::get_db_block]
+  set base [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "${base}_port_buffer"]
+  set outer [odb::dbNet_create $block "${base}_port"]
+  $bterm disconnect
+  $bterm connect $outer
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $outer
+  place_port_buffer $buffer $bterm
+}
+
 # STITCH
-set scan_en [[$block findBTerm scan_en] getNet]
+set scan_en [buffered_input [$block findBTerm scan_en] $port_buffer]
 foreach flop $flops {
   [$flop findITerm SE] connect $scan_en
 }
@@ -137,12 +192,7 @@ set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain 0
 foreach items $chains {
   set chain_flops [concat {*}$items]
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
-  if { $net == "NULL" } {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
-  }
+  set net [buffered_input [$block findBTerm "scan_in\[$chain\]"] $port_buffer]
   foreach flop $chain_flops {
     [$flop findITerm SI] connect $net
     set qn [$flop findITerm QN]
@@ -158,7 +208,6 @@ foreach items $chains {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
   if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 } {
     set loads 0
     foreach iterm [$tie_net getITerms] {
@@ -173,7 +222,9 @@ foreach items $chains {
       odb::dbNet_destroy $tie_net
     }
   }
+  buffer_output $scan_out $net $port_buffer
   utl::info FLW 932 "Chain $chain: [llength $chain_flops] flops"
   incr chain
 }
 close $listing
+

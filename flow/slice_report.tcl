@@ -6,7 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 set limit $::env(SLICE_TOLERANCE_UM)
 
 set sites [open $::env(RESULTS_DIR)/slice_sites.txt r]
-set report [open $::env(REPORTS_DIR)/3_slice_distance.rpt w]
+set report_file [expr { [info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$::env(REPORTS_DIR)/3_slice_distance.rpt" }]
+set report [open $report_file w]
 set count 0
 set misses 0
 set worst 0.0
@@ -29,6 +30,9 @@ while { [gets $sites line] >= 0 } {
 }
 close $sites
 puts $report [format "registers %d, worst %.3f um, over %.1f um: %d" $count $worst $limit $misses]
+if { $count > 0 && $misses == 0 } {
+  puts $report "CHECK PASS"
+}
 close $report
 
 if { $misses > 0 } {

@@ -84,3 +84,11 @@ max = 24
 [[goal]]
 figure = "bench_min_latency_cycles"
 min = 24
+
+# OUTLINE
+# 3:2 outline fixed at RTL freeze: 168.48 x 112.32 um, sized for 54%
+# utilization after the scan swap
+[[goal]]
+figure = "die_area_um2"
+min = 18923
+max = 18924

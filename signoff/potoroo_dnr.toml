@@ -53,9 +53,11 @@ driver = "BUFx2_ASAP7_75t_R"
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
+model = "sim/models/fakeram_256x64.v"
 
 [[macro]]
 name = "fakeram7_256x32"
+model = "sim/models/fakeram7_256x32.v"
 
 # SCAN
 [[inserted]]
@@ -120,3 +122,83 @@ scheme = "qualified"
 from = ["u_config.gen_transfer[*].bits"]
 to = ["u_config.gen_working[*].bits"]
 reason = "the transfer registers change only on a commit taken while the handshake is idle, and the working registers load only on the synchronized request"
+
+# FAULTS
+# Built files over 1 MB reach the copy of the build only when listed under
+# needs, so each database that a fault damages is listed.
+[[fault]]
+name = "crossed_chains_placed"
+build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/3_place.odb FAULT_CHAINS='3 4' openroad -no_init -no_splash -threads 1 -exit tests/faults/cross_chains.tcl"
+command = "make -f flow/flow.mk check_floorplan CHECK_STAGE=3_place"
+says = "ends at 'scan_out[3]'"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/3_place.odb"]
+release = true
+
+[[fault]]
+name = "turned_sram"
+build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/3_place.odb openroad -no_init -no_splash -threads 1 -exit tests/faults/turn_sram.tcl"
+command = "make -f flow/flow.mk check_floorplan CHECK_STAGE=3_place"
+says = "FAIL f0_even orientation R0 (want R180)"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/3_place.odb"]
+release = true
+
+[[fault]]
+name = "moved_slice_register"
+build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/6_final.odb openroad -no_init -no_splash -threads 1 -exit tests/faults/move_slice_register.tcl"
+command = "make -f flow/flow.mk slice_report CHECK_STAGE=6_final"
+says = "2.000 um from its site"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "rvt_clock_tree"
+build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/6_final.odb openroad -no_init -no_splash -threads 1 -exit tests/faults/rvt_clock_tree.tcl"
+command = "make clock_report CLOCK_STAGE=6_final"
+says = "FAIL insertion"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "crossed_chains_routed"
+build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/6_final.odb FAULT_CHAINS='1 2' openroad -no_init -no_splash -threads 1 -exit tests/faults/cross_chains.tcl"
+command = "make scan-shift"
+says = "14 passed, 2 failed"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "slvt_overuse"
+build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/6_final.odb openroad -no_init -no_splash -threads 1 -exit tests/faults/slvt_swap.tcl"
+command = "make slvt-share"
+says = "of the cells are SLVT, above"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "skid_count_no_reset"
+patch = "tests/faults/skid_count_no_reset.patch"
+command = "make fourstate"
+says = "m_axis_tvalid unknown"
+
+[[fault]]
+name = "bumped_result"
+build = "bash tests/faults/bump_result.sh"
+command = "make cases-check"
+says = "diff -r tests/cases/taps5/reset.vec build/cases/taps5/reset.vec"
+
+# Hand-off views: both need make handoff first.
+[[fault]]
+name = "handoff_lef_pin_moved"
+build = '''perl -0pi -e 's/(PIN s_axis_tdata\[0\]\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/sprintf("%s%s %.3f %s %.3f", $1, $2, $3 + 1, $4, $5 + 1)/se' build/handoff/lef/potoroo_dnr.lef'''
+command = "make handoff-check"
+says = "s_axis_tdata[0] LEF"
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+release = true
+
+[[fault]]
+name = "handoff_liberty_arc_edited"
+build = '''perl -0pi -e 's/(pin\("s_axis_tdata\[0\]"\).*?setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)(.*?fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)/sprintf("%s%.5f%s%.5f", $1, $2 + 5, $3, $4 + 5)/se' build/handoff/lib/potoroo_dnr_tt.lib'''
+command = "make handoff-check"
+says = "MISS"
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+release = true

@@ -22,9 +22,13 @@ set die [$block getDieArea]
 puts $report "database $db_file"
 
 # DIE AND UTILIZATION
+# The outline fixed at RTL freeze: 168.48 x 112.32 um with a 2.16 um core margin.
 set aspect [expr { double([$die dx]) / [$die dy] }]
-verdict $report [expr { abs($aspect - 1.5) < 0.02 }] [format "die %.2f x %.2f um, aspect %.3f" \
-  [um [$die dx]] [um [$die dy]] $aspect]
+verdict $report [expr { [$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == 168480 && [$die yMax] == 112320 }] \
+  [format "die %.2f x %.2f um (fixed outline 168.48 x 112.32 um)" [um [$die dx]] [um [$die dy]]]
+verdict $report [expr { abs($aspect - 1.5) < 0.001 }] [format "die aspect %.4f (3:2)" $aspect]
+verdict $report [expr { [$core xMin] == 2160 && [$core yMin] == 2160 && [$core xMax] == 166320 && [$core yMax] == 110160 }] \
+  [format "core %.2f %.2f %.2f %.2f um (2.16 um margin)" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 
 set swap_file $::env(REPORTS_DIR)/2_scan_swap.rpt
 set utilization ""
@@ -39,8 +43,6 @@ if { [file exists $swap_file] } {
 }
 verdict $report [expr { $utilization != "" && abs($utilization - 54.0) <= 2.0 }] \
   "utilization after the scan swap $utilization% (band 52% to 56%)"
-verdict $report [expr { $::env(TARGET_UTILIZATION) == 54 && $::env(DIE_ASPECT) == 1.5 }] \
-  "flow sizes for $::env(TARGET_UTILIZATION)% at aspect $::env(DIE_ASPECT)"
 
 # MACROS
 # Slot, row and required orientation of each SRAM.

@@ -1,0 +1,119 @@
+# ROUTED DATABASE
+# The stage always starts from the router's own result, so it can be rerun.
+# Its edits come from flow/eco_find.tcl, which ran on the same database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_routed.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set ::eco_repair_timing 0
+set ::eco_buffers 0
+
+# The finished trunk wires meet the kit's rules, but a router session of its
+# own judges them again by the trunk's double-spacing rule and cannot mend
+# them: over 160 markers in the first pass on the unchanged database with the
+# rule kept, none with it taken off. The rule served the first route only.
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# REPAIR
+# Only new and resized cells move: the rest is held while they are legalized.
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+set fixed {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+source $::env(RESULTS_DIR)/5_eco_find_patch.tcl
+if { $::eco_repair_timing } {
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+}
+
+# insert_buffer leaves some new cells unplaced, which legalization would skip.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+    lappend new_cells $inst
+  }
+}
+utl::info FLW 961 "[llength $new_cells] cells added"
+if { !$::eco_repair_timing && [llength $new_cells] != $::eco_buffers } {
+  utl::error FLW 965 "The edits list $::eco_buffers buffers, but [llength $new_cells] cells were added."
+}
+detailed_placement
+check_placement -verbose
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# WIRES TO REDO
+# The router keeps the old wires of untouched nets, and a pin next to a new
+# cell can then lose its access point (DRT-1231). Every signal net of a new
+# cell or of a cell within 1 um of one loses its wires, and is routed again
+# from its guide.
+# Clock nets keep their wires, so that the tree's delays stay as built.
+proc drop_wire { net } {
+  if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] == "NULL" } {
+    return
+  }
+  if { [string match *_clk* [$net getName]] } {
+    return
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+
+set reach 1000
+set dropped [dict create]
+foreach cell $new_cells {
+  set box [$cell getBBox]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if { [$other xMax] + $reach < [$box xMin] || [$other xMin] - $reach > [$box xMax] ||
+         [$other yMax] + $reach < [$box yMin] || [$other yMin] - $reach > [$box yMax] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![dict exists $dropped [$net getName]] } {
+        dict set dropped [$net getName] 1
+        drop_wire $net
+      }
+    }
+  }
+}
+utl::info FLW 962 "[dict size $dropped] nets routed again"
+global_route -end_incremental
+
+# INCREMENTAL DETAILED ROUTE
+# Should a pin still have no access point, every signal net is routed again
+# from its guide, which costs about as long as the first detailed route.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+if { [catch { detailed_route {*}$route_args } message] } {
+  if { ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  utl::warn FLW 963 "Detailed route stopped on a pin without access point (DRT-1231); every signal net is routed again."
+  foreach net [$block getNets] {
+    drop_wire $net
+  }
+  detailed_route {*}$route_args
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,111 @@
+HANDOFF_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HANDOFF_SCRIPTS := $(HANDOFF_PROJECT)/flow/handoff
+
+FLOW_HOME       ?= /opt/orfs/flow
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_RESULTS ?= build/flow/results/asap7/potoroo_dnr/base
+HANDOFF_REPORTS ?= build/flow/reports/asap7/potoroo_dnr/base
+HANDOFF_ODB     ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_DEF     ?= $(HANDOFF_ODB:.odb=.def)
+HANDOFF_GDS     ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SLICE_REPORT ?= $(HANDOFF_REPORTS)/3_slice_distance.rpt
+HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_CORNERS  = ss tt ff
+
+.PHONY: handoff handoff-check
+
+# PLATFORM FILES
+# Library lists are asked of ORFS with the flow's own configuration, so that
+# the views read exactly the cells and flavors that the flow used.
+handoff_orfs_var = $(wordlist 2,100000,$(shell MAKEFLAGS= make -s --no-print-directory \
+  -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(HANDOFF_PROJECT)/build/flow \
+  DESIGN_CONFIG=$(HANDOFF_PROJECT)/flow/config.mk print-$(1)))
+HANDOFF_LIBS_ss = $(call handoff_orfs_var,WC_NLDM_LIB_FILES) $(call handoff_orfs_var,ADDITIONAL_LIBS)
+HANDOFF_LIBS_tt = $(call handoff_orfs_var,TC_NLDM_LIB_FILES) $(call handoff_orfs_var,ADDITIONAL_LIBS)
+HANDOFF_LIBS_ff = $(call handoff_orfs_var,BC_NLDM_LIB_FILES) $(call handoff_orfs_var,ADDITIONAL_LIBS)
+HANDOFF_LEFS    = $(call handoff_orfs_var,TECH_LEF) $(call handoff_orfs_var,SC_LEF) \
+  $(call handoff_orfs_var,ADDITIONAL_LEFS)
+
+HANDOFF_ENV = PROJECT_DIR=$(HANDOFF_PROJECT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/potoroo_dnr.spef
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+
+HANDOFF_SDC_SOURCES = $(addprefix $(HANDOFF_PROJECT)/constraints/,clocks.tcl ports.tcl crossings.tcl)
+HANDOFF_MODE_SDC = $(shell $(HANDOFF_PYTHON) -c "import tomllib; \
+  modes = tomllib.load(open('$(HANDOFF_PROJECT)/signoff/potoroo_dnr.toml', 'rb'))['mode']; \
+  print(' '.join(file for mode in modes for file in mode['sdc']))")
+
+HANDOFF_VIEWS = \
+  $(HANDOFF_DIR)/gds/potoroo_dnr.gds \
+  $(HANDOFF_DIR)/lef/potoroo_dnr.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/potoroo_dnr_$(corner).lib) \
+  $(HANDOFF_DIR)/verilog/potoroo_dnr.v \
+  $(HANDOFF_DIR)/spef/potoroo_dnr.spef \
+  $(HANDOFF_DIR)/sdc/budgets.rst \
+  $(HANDOFF_DIR)/slice/slice.tcl
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/doc/pin_table.rst
+
+# GDS
+$(HANDOFF_DIR)/gds/potoroo_dnr.gds: $(HANDOFF_GDS) $(HANDOFF_SCRIPTS)/gds_macros.py
+	mkdir -p $(@D)
+	cp $(HANDOFF_GDS) $@
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds_macros.py $@ $(FLOW_HOME)/platforms/asap7 $(@D)/macros.txt
+
+# LEF
+$(HANDOFF_DIR)/lef/potoroo_dnr.lef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/lef.tcl
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/lef.tcl > $(@D)/lef.log 2>&1 || { tail $(@D)/lef.log; exit 1; }
+
+# SPEF
+$(HANDOFF_DIR)/spef/potoroo_dnr.spef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/spef.tcl
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/spef.tcl > $(@D)/spef.log 2>&1 || { tail $(@D)/spef.log; exit 1; }
+
+# LIBERTY
+# One session a corner, with only that corner's libraries loaded.
+$(HANDOFF_DIR)/lib/potoroo_dnr_%.lib: $(HANDOFF_DIR)/spef/potoroo_dnr.spef $(HANDOFF_SCRIPTS)/liberty.tcl \
+  $(HANDOFF_PROJECT)/constraints/potoroo_dnr_views.sdc $(HANDOFF_SDC_SOURCES)
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/liberty.tcl > $(@D)/liberty_$*.log 2>&1 || { tail $(@D)/liberty_$*.log; exit 1; }
+
+# NETLIST
+$(HANDOFF_DIR)/verilog/potoroo_dnr.v: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/netlist.tcl
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail $(@D)/netlist.log; exit 1; }
+
+# SDC
+# The mode SDCs named in the sign-off configuration, the files they source,
+# and the mean clock arrival that their port budgets count from.
+$(HANDOFF_DIR)/sdc/arrival_%.tsv: $(HANDOFF_DIR)/spef/potoroo_dnr.spef $(HANDOFF_SCRIPTS)/arrival.tcl \
+  $(HANDOFF_PROJECT)/constraints/potoroo_dnr_func.sdc $(HANDOFF_SDC_SOURCES)
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/arrival.tcl > $(@D)/arrival_$*.log 2>&1 || { tail $(@D)/arrival_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/sdc/budgets.rst: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/arrival_$(corner).tsv) \
+  $(HANDOFF_SCRIPTS)/budget_table.tcl
+	cp $(addprefix $(HANDOFF_PROJECT)/,$(HANDOFF_MODE_SDC)) $(HANDOFF_SDC_SOURCES) $(@D)
+	tclsh $(HANDOFF_SCRIPTS)/budget_table.tcl $(@D)
+
+# SLICE PLACEMENT
+$(HANDOFF_DIR)/slice/slice.tcl: $(HANDOFF_PROJECT)/flow/slice.tcl $(HANDOFF_RESULTS)/slice_sites.txt \
+  $(HANDOFF_SLICE_REPORT)
+	mkdir -p $(@D)
+	cp $(HANDOFF_RESULTS)/slice_sites.txt $(HANDOFF_SLICE_REPORT) $(@D)
+	cp $(HANDOFF_PROJECT)/flow/slice.tcl $@
+
+# PIN MAP
+$(HANDOFF_DIR)/doc/pin_table.rst: $(HANDOFF_ODB) $(HANDOFF_PROJECT)/scripts/pin_table.tcl
+	mkdir -p $(@D)
+	PIN_TABLE_ODB=$(HANDOFF_ODB) PIN_TABLE_OUT=$@ $(HANDOFF_OPENROAD) $(HANDOFF_PROJECT)/scripts/pin_table.tcl \
+	  > $(@D)/pin_table.log 2>&1 || { tail $(@D)/pin_table.log; exit 1; }
+
+# CHECK
+# The check judges the views in HANDOFF_DIR as they stand and builds none.
+handoff-check:
+	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DEF=$(HANDOFF_DEF) \
+	  HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS_ss="$(HANDOFF_LIBS_ss)" \
+	  HANDOFF_LIBS_tt="$(HANDOFF_LIBS_tt)" HANDOFF_LIBS_ff="$(HANDOFF_LIBS_ff)" \
+	  $(HANDOFF_ENV) bash $(HANDOFF_PROJECT)/scripts/handoff_check.sh

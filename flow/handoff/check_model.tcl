@@ -1,0 +1,50 @@
+set corner $::env(HANDOFF_CORNER)
+set out $::env(HANDOFF_CHECK_DIR)
+
+read_liberty -max $::env(HANDOFF_DIR)/lib/potoroo_dnr_$corner.lib
+read_liberty -min $::env(HANDOFF_DIR)/lib/potoroo_dnr_${corner}_early.lib
+read_verilog $out/wrapper.v
+link_design handoff_top
+
+# Same clocks as the block, ideal at the ports and propagated through the
+# model's clock tree arcs. Neither side is derated.
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+source $::env(PROJECT_DIR)/flow/handoff/check_ports.tcl
+
+# COMPARISON
+# An arc agrees within 1% of the block's value or 1 ps, whichever is larger.
+set block [dict create]
+set file [open $out/block_$corner.tsv]
+foreach line [split [string trim [read $file]] \n] {
+  lassign [split $line \t] port kind value
+  dict set block $port,$kind $value
+}
+close $file
+
+set report [open $out/timing_$corner.txt w]
+set misses 0
+set rows 0
+foreach arc [port_arcs $check_ports] {
+  lassign $arc port kind model
+  if { ![dict exists $block $port,$kind] } {
+    error "$port $kind has no block value"
+  }
+  set value [dict get $block $port,$kind]
+  set difference [expr { $model - $value }]
+  set limit [expr { max(1.0, 0.01 * abs($value)) }]
+  set verdict [expr { abs($difference) <= $limit ? "ok" : "MISS" }]
+  if { $verdict != "ok" } {
+    incr misses
+  }
+  incr rows
+  puts $report [format "%-4s %-18s %-15s %9.1f %9.1f %7.1f %5.1f  %s" \
+    [string toupper $corner] $port $kind $value $model $difference $limit $verdict]
+}
+if { $rows != [dict size $block] } {
+  error "[dict size $block] block arcs, $rows model arcs"
+}
+puts $report "[string toupper $corner]: $rows arcs, $misses misses"
+close $report
