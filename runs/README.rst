@@ -15,6 +15,8 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 03  detailed placement, TAPS 5  4d4632b      -0.2    -0.0   +19.8 n/a      n/a   6,424      46,020  run03_taps5.rst
 04  detailed route (stopped)    99f0320      +1.1    0      +19.7 0        21    n/a        n/a     run04_clock_tree_route.rst
 05  GDS, whole sign-off         99f0320      +15.9   0      +10.6 0        0     6,953      50,586  run05_routed_signoff.rst
+06  GDS, sign-off in part       b5bff90      +16.2   0      +13.6 0        0     6,890      50,305  run06_closure.rst
+07  ECO, GDS, whole sign-off    b5bff90      +16.8   0      +13.7 0        0     6,889      50,284  run07_eco_signoff.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -22,3 +24,6 @@ Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
 parasitics; its DRC column is the router's count when it was stopped.
 Run 05's timing is sign-off's, with extracted parasitics, worst over the
 ``func`` and ``shift`` modes at SS and FF.
+Runs 06 and 07 take the fixed outline, the scan port buffers and the
+supply grid; run 07 adds the crossing bounds of the framing-error
+handshakes and the ECO stage, and its whole sign-off run ends SIGNOFF PASS.
