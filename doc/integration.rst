@@ -2,76 +2,252 @@
 potoroo-dnr integration notes
 ===============================
 
-These notes are for the owner of the chip top level. The function and the
-ports are given in the specification and in the interface document.
+``potoroo_dnr`` is one flat ASAP7 block, signed off for a ``core_clk`` of
+1.0 GHz at SS (0.63 V, 100 C). These notes give what the owner of the chip
+top level needs to place, power, clock, time and test it. The function, the
+ports and the registers are in the specification and in the interface
+document. Figures below come from the run named in each table; the views
+are built by ``make handoff`` (see Hand-off views).
 
-Placement and pins
-==================
+Outline and placement
+=====================
 
-The block is a 3:2 rectangle (168.48 x 112.32 um at ``TAPS = 5``). Its pins
-are placed for its neighbours:
+=================== =========================================================
+Item                Value
+=================== =========================================================
+Die                 168.48 x 112.32 um (18,923.7 um2), 3:2, fixed since
+                    RTL freeze
+Core                (2.16, 2.16) to (166.32, 110.16) um
+Orientation         R0 as delivered; the pins are placed for the neighbours
+                    below, so a turned block needs its pins moved
+Routing inside      signals on M1 to M7, supply mesh on M8 and M9
+Blockage            the LEF obstructs M1 to M8 over the whole die; only M9 is
+                    open, where the block's supply straps are its pins
+Keep-out            none beyond the die edge. Top-level routes may cross the
+                    block on M9 only between its supply straps
+=================== =========================================================
 
-* the stream input on the west edge, next to the phasor stage;
-* the stream output on the east edge, toward the unwrap stage across the
-  channel;
-* the ring, both resets and ``ring_clk`` on the north edge;
-* ``core_clk`` on the south edge, 6 um from the south-east corner, where the
-  ISP cluster's clock spine ends;
-* the scan ports on the south edge, west of ``core_clk``.
+The stream input is on the west edge, facing the phasor stage, and the
+stream output on the east edge, facing the unwrap stage. The ring, both
+resets and ``ring_clk`` are on the north edge. ``core_clk`` is on the south
+edge, 6 um from the south-east corner, where the cluster's clock spine ends,
+and the scan ports are on the south edge west of it.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry the supply mesh, and
-the M9 straps are the block's VDD and VSS pins, to be joined by the parent's
-grid along their length.
+The floorplan script places the pins; the pin map below gives them by edge.
 
-Clocks and budgets
-==================
+.. The pin map and the budget tables are generated, not written: make handoff
+   writes them (scripts/pin_table.tcl, flow/handoff/budget_table.tcl) into
+   build/handoff/, and doc/generated/ holds the copies from the release run.
 
-=============== ============ ========================================
+.. include:: generated/pin_table.rst
+
+Supply
+======
+
+The block has no supply ring. Its M9 straps are its VDD and VSS pins, and the
+parent's grid must join each of them. The drop analysis at sign-off fed
+every strap at three points, 1.6 um squares at its two ends and its middle:
+
+=============== =============================================================
+Item            Value
+=============== =============================================================
+M9 straps       1.6 um wide, vertical, from y = 2.15 to 110.17 um; one VDD
+                and one VSS strap every 21.6 um
+VSS strap x     6.16 + 21.6 k um (k = 0 to 7), centres
+VDD strap x     16.96 + 21.6 k um (k = 0 to 6), centres
+Supply points   (x, 3.00), (x, 56.16) and (x, 109.30) um on every strap
+Block's drop    VSS 1.78% (12.5 mV), VDD 1.76% (12.3 mV) of 0.7 V, static,
+                on the workload, from those points (run 07)
+=============== =============================================================
+
+Below M9 the block carries its own mesh (M8 every 10.8 um, M7 every 10.8 um,
+M5 and M6 every 5.4 um, rails on M1 and M2) and a grid of its own over each
+SRAM. The parent's drop to the supply points comes on top of the block's
+figure.
+
+Clocks
+======
+
+=============== ============ ===================================================
 Clock           Period       Notes
-=============== ============ ========================================
-``core_clk``    1.0 ns       insertion at most 350 ps at SS, balanced
-                             with the ISP neighbours
-``ring_clk``    20 ns        asynchronous to ``core_clk``
-both, shift     10 ns        scan shift mode
-=============== ============ ========================================
+=============== ============ ===================================================
+``core_clk``    1.0 ns       pipeline; balance the parent's registers that talk
+                             to the block against the mean arrival below
+``ring_clk``    20 ns        ring node and configuration registers, asynchronous
+                             to ``core_clk``
+both, shift     10 ns        scan shift, ``scan_en`` high
+=============== ============ ===================================================
 
-Port budgets count from the mean clock arrival at the block's registers:
-400 ps of input delay on ``s_axis_*`` and ``m_axis_tready``, 500 ps of
-output delay on ``s_axis_tready`` and ``m_axis_*``, 10 ns each way on the
-ring. The block expects ``BUFx2_ASAP7_75t_R`` drivers and 5 fF loads (10 fF
-on ``m_axis_*`` and ``ring_out_*``).
+The mean clock arrival at the block's registers, from the clock port, is
+given for each corner with the port budgets below (``make handoff``
+measures it on the extracted layout with the sign-off SDC): 272 ps for
+``core_clk`` at SS, 213 ps at TT and 181 ps at FF. The registers on port
+paths lie within 21 ps of that mean at SS (sign-off allows 30 ps), and the
+clock-pin slew is at most 37 ps at TT (run 07).
+
+Port budgets
+============
+
+Every port budget counts from the mean clock arrival at the block's
+registers, so the parent's tree must be balanced to that arrival, not to
+the clock pin. In ``func`` mode:
+
+=============================================== ======== ============ =========
+Ports                                           Clock    Outside, max Min
+=============================================== ======== ============ =========
+``s_axis_tvalid``, ``s_axis_tdata``,            core_clk 400 ps       0
+``s_axis_tuser``, ``s_axis_tlast``,
+``m_axis_tready`` (inputs)
+``s_axis_tready``, ``m_axis_*`` (outputs)       core_clk 500 ps       0
+``ring_in_*`` (inputs)                          ring_clk 10 ns        0
+``ring_out_*`` (outputs)                        ring_clk 10 ns        0
+``core_rst_n``, ``ring_rst_n``                  async    bounded to one ``core_clk`` period to the
+                                                         first synchronizer stage
+=============================================== ======== ============ =========
+
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input, and a load
+of 5 fF on every output (10 fF on ``m_axis_*`` and ``ring_out_*``). Every
+switching port meets one buffer inside the block.
+
+.. include:: generated/budgets.rst
 
 Resets and start-up
 ===================
 
 Both resets are active low and may be asserted asynchronously. Both clocks
-must run while either reset is low. ``core_rst_n`` must stay low for at
-least 4 ``core_clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
-cycles. At power-on ``core_rst_n`` must not be released before
-``ring_rst_n`` has been low for its minimum length, because the core would
-otherwise read configuration registers that the ring reset has not yet
-defined.
+must run while either reset is low.
+
+=============== ======================= =================================================
+Reset           Minimum low time        Order
+=============== ======================= =================================================
+``ring_rst_n``  4 ``ring_clk`` cycles   first at power-on
+``core_rst_n``  4 ``core_clk`` cycles   not released before ``ring_rst_n`` has been low
+                                        for its minimum, since the core copies the
+                                        configuration registers that the ring reset
+                                        defines
+=============== ======================= =================================================
 
 After reset the block runs with its reset settings (a 512 x 960 stripe with
-image borders on both sides). A new configuration is written over the ring
-and committed with one write to ``CONTROL``; it applies from the next start
-of frame.
+image borders on both sides), without a commit.
 
-Stripes
-=======
+Configuring the block
+=====================
 
-A stripe is at most 512 columns wide. Neighbouring stripes of one image must
-share two input columns at each seam, because an overlap side gives up one
-column. A 1280-column image is sent, for example, as columns 0-511, 510-1021
-and 1020-1279 with the outer sides marked as image borders.
+The block is node 13 (0xD) of the configuration ring. A write is one packet
+of two flits: a header ``{node, op = 1, 00, address}`` and the data. The
+shadow registers take the writes; a write of 1 to ``CONTROL`` commits them,
+and the core takes the new set at the next start of frame. ``STATUS`` bit 0
+(``pending``) is high until the core has taken it.
+
+Example: a 427-column stripe of 480 rows, left image border, right side an
+overlap, default weights:
+
+=========== =========== ================================================
+Header      Data        Effect
+=========== =========== ================================================
+``0xD404``  ``0x01AA``  ``WIDTH``: W - 1 = 426
+``0xD405``  ``0x01DF``  ``HEIGHT``: H - 1 = 479
+``0xD406``  ``0x0001``  ``BORDERS``: left border only
+``0xD401``  ``0x0001``  ``CONTROL``: commit
+``0xD002``  ``0x0000``  read ``STATUS`` until bit 0 reads 0 (the reply
+                        comes back as op 2, header ``0xD802``)
+=========== =========== ================================================
+
+A commit written while ``pending`` is still set is refused and sets
+``commit_error`` (``STATUS`` bit 1, write 1 to clear).
+
+Neighbouring stripes of one image must share two input columns at each seam,
+because an overlap side gives up one column. A 1280-column image is sent,
+for example, as columns 0-511, 510-1021 and 1020-1279, with the outer sides
+marked as image borders.
+
+Framing-error status
+====================
+
+The stream is framed by the programmed geometry, not by ``s_axis_tlast`` and
+``s_axis_tuser``, which are only compared with it. A disagreement sets a
+sticky bit of ``STATUS``, read and cleared (write 1) over the ring:
+
+=============== === =====================================================
+Bit             Bit Set when
+=============== === =====================================================
+``eol_early``   2   ``s_axis_tlast`` on a column other than ``W - 1``
+``eol_missing`` 3   no ``s_axis_tlast`` on column ``W - 1``
+``sof_mid``     4   ``s_axis_tuser`` on any pixel of a stripe but its first
+=============== === =====================================================
+
+A bit reads set at most four ``ring_clk`` cycles after the pixel. Software
+that reads a set bit should resend the stripe after a core reset, or after
+sending the rest of a short stripe; the interface document gives the outcome
+of each case.
+
+Scan
+====
+
+=================== ==============================================================
+Item                Value
+=================== ==============================================================
+Chains              16; ``scan_in[i]`` to ``scan_out[i]``
+Clock               chains 0 to 14 on ``core_clk``, chain 15 on ``ring_clk``
+Length              350 or 351 flip-flops (chains 0 to 14), 668 (chain 15)
+Polarity            every link inverts (``SDFHx1`` has only ``QN``): a chain of
+                    even length returns its input, an odd one its complement
+Shift               10 ns period on both clocks, ``scan_en`` high
+``scan_en``         timed in shift mode with 4 ns of budget outside the block;
+                    hold low in functional operation
+Clock gates         open while ``scan_en`` is high
+=================== ==============================================================
+
+``make scan-shift`` shifts a pattern through every chain of the routed
+netlist in simulation. No test patterns are delivered with the block.
 
 Hand-off views
 ==============
 
-The hand-off views are GDS, LEF, Liberty (slow, typical and fast), the final
-netlist, SPEF and the SDC of each mode. They are built into ``build/`` and
-are not committed. The flow's final stage writes the GDS, the netlist and the
-database; the abstract views (LEF and one Liberty file for each corner, each
-written in a session of its own) are still to be added to the flow. Figures
-that rest on the SRAM macros' typical-only Liberty (derated by 10% at
-sign-off) are estimates.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database, and ``make handoff-check`` reads them back as the top level would.
+None of them is committed.
+
+=============================== ===============================================
+View                            File
+=============================== ===============================================
+GDS                             ``gds/potoroo_dnr.gds``; the SRAMs stay empty
+                                cells, since the kit has no layout for them
+LEF abstract                    ``lef/potoroo_dnr.lef``
+Liberty, late and early, each   ``lib/potoroo_dnr_ss.lib``, ``_tt``, ``_ff``, and
+corner in a session of its own  ``potoroo_dnr_<corner>_early.lib`` (read with
+                                ``read_liberty -min``)
+Netlist                         ``verilog/potoroo_dnr.v``, and
+                                ``potoroo_dnr_physical.v`` with taps, fill and
+                                decap
+SPEF                            ``spef/potoroo_dnr.spef``; the kit has one set of
+                                extraction rules, which serves every corner
+SDC                             ``sdc/`` with the ``func`` and ``shift`` SDCs,
+                                the files they source, and ``budgets.rst``
+Slice registers                 ``slice/slice.tcl``, the site file and its
+                                report, to check the slice registers after a
+                                top-level ECO
+=============================== ===============================================
+
+The delivered SDCs source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, which sets the port delays from the mean clock arrival;
+a top level without that command replaces those lines by the arrivals in
+the budget table. The Liberty models carry no OCV derate: the top level
+applies its own. They
+are written from an SDC without ``set_driving_cell`` on the clock ports, so
+that no driver is counted into the arcs. The hand-off check compares the
+models with the routed block's own timing on 28 port arcs at each corner
+(setup and hold of ``s_axis_tdata``, clock to output of ``m_axis_tdata``
+and ``s_axis_tready``, and the ring ports), within 1% or 1 ps, and the LEF
+with the DEF (size, pins by layer and side, obstructions).
+
+What rests on estimates
+=======================
+
+* The SRAM macros have a typical Liberty view only. Sign-off derates them by
+  10% at every corner, and every path through them, and the Liberty models
+  of the block, are estimates.
+* Power and the drop analysis use the bench's workload activity and the
+  macros' figures from that view.
+* The drop figure assumes the parent reaches every M9 strap at the three
+  points above; the parent's own drop is not included.

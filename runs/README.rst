@@ -17,6 +17,7 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 05  GDS, whole sign-off         99f0320      +15.9   0      +10.6 0        0     6,953      50,586  run05_routed_signoff.rst
 06  GDS, sign-off in part       b5bff90      +16.2   0      +13.6 0        0     6,890      50,305  run06_closure.rst
 07  ECO, GDS, whole sign-off    b5bff90      +16.8   0      +13.7 0        0     6,889      50,284  run07_eco_signoff.rst
+08  release, clean checkout    b5bff90      +16.8   0      +13.7 0        0     6,889      50,284  run08_release.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -27,3 +28,5 @@ Run 05's timing is sign-off's, with extracted parasitics, worst over the
 Runs 06 and 07 take the fixed outline, the scan port buffers and the
 supply grid; run 07 adds the crossing bounds of the framing-error
 handshakes and the ECO stage, and its whole sign-off run ends SIGNOFF PASS.
+Run 08 is the release run from a clean checkout, with the release bars; it
+repeats run 07 exactly.

@@ -10,12 +10,15 @@ when the stream's line markers disagree with the programmed geometry. It is
 hardened as one flat ASAP7 block, `potoroo_dnr`, for 1.0 GHz at SS, 0.63 V,
 100 C.
 
-**Status: signed off at the block level.** The whole sign-off run on the
-routed GDS of run 07 ends SIGNOFF PASS: 29 checks pass and five have nothing
-to judge, and every own check passes (runs/run07_eco_signoff.rst). Figures
-below come from that run: RTL of commit b5bff90, flow of commit a045fbc.
-signoff/pending is empty. The RTL was frozen at commit 99f0320; the one
-change since (the framing-error status) is recorded in doc/plan.rst.
+**Status: signed off, release 1.0.** The release run from a clean checkout
+(run 08: `make signoff` with the release bars, and `make handoff`) ends
+SIGNOFF PASS: 29 checks pass and five have nothing to judge, all ten
+planted faults are caught, every own check passes, and the hand-off check
+passes. It repeats run 07 exactly, whose records give the figures below:
+RTL of commit b5bff90, flow of commit a045fbc, released as commit 81897ba
+(doc/release_notes.rst). signoff/pending is empty. The RTL was frozen at
+commit 99f0320; the one change since (the framing-error status) is recorded
+in doc/plan.rst.
 
 ![Routed block: SRAM macros dark, registers coloured by unit, logic grey](runs/run07_routed.png)
 
@@ -28,7 +31,8 @@ dark blocks the SRAM macros.
 
 Sign-off figures come from the whole run on run 07's routed layout (RTL of
 commit b5bff90, flow of commit a045fbc), own checks from the same database;
-TAPS 9 placement figures from run 02.
+the release run 08 from a clean checkout gave the same figures. TAPS 9
+placement figures come from run 02.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -75,7 +79,8 @@ Closed:
   placement, a clock tree within budget, a supply grid sized from the
   macros' currents, routing, and a scripted ECO stage on the routed database.
 - The whole sign-off run on run 07's GDS: SIGNOFF PASS (runs/signoff.csv
-  recorded from it).
+  recorded from it); the release run from a clean checkout with the release
+  bars, run 08: SIGNOFF PASS, the same figures.
 - Own checks, each seen to fail on a planted fault ([[fault]] entries):
   floorplan and scan targets, slice registers at every stage, clock report,
   scan shift through all 16 chains, SLVT share, four-state run, bench
@@ -84,17 +89,23 @@ Closed:
 
 Open:
 
-- The release run (`make signoff` and `make handoff` from a clean
-  checkout, then `signoff run --release`) is the next step; its result goes
-  into doc/release_notes.rst.
 - Mutants that survive sign-off's draw. Normalizer survivors 7 and 28 give
   the same output as the design on every input they can move
   (`make units-mutants`, 103,640,625 records), so they are equivalent.
   Control survivors 105 (one stage's clock gate not opened by reset) and
-  107 (a line-buffer flag's reset value) leave no mark at the pins or at
-  the SRAM pins in any sequence the specification defines: the stage's
-  contents belong to a slot whose valid bit the reset clears, and the
-  flag's wrong first value is overwritten before any window reads it.
+  107 (a line-buffer flag's reset value) left no mark at the pins or at
+  the SRAM pins in any reset sequence the bench tried (50 core resets over
+  streaming, stalled and draining stripes). By reasoning, not by proof: the
+  stage's contents belong to a slot whose valid bit the reset clears, and
+  the flag's wrong first value is overwritten before any window reads it.
+- Not tested: that a core reset drops a framing event still crossing, and
+  "set wins over clear" is checked only for events at or after the
+  clearing edge.
+- The hand-off check measures the Liberty models' clock-to-output tables
+  the way it reads the block, so their agreement shows the tables were
+  written and interpolate, not an independent characterisation; clock
+  latency arcs, reset and scan ports are not compared. The delivered SDCs
+  source the sign-off command's `sdc.tcl` (for `at_mean_arrival`).
 - DRC runs on 41 of the die's 204 windows (sign-off's sample); 22,459
   markers lie in rules that stock blocks break too and are not judged.
 - The SRAM macros have typical-only timing views: their paths, the power and
