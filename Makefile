@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/potoroo_dnr.toml
 
-.PHONY: all test ci bench-ci flow-ci early-ci units units-full units-mutants model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report stage-report fourstate scan-shift slvt-share cell-kinds ir-map bench signoff clean
+.PHONY: all test ci bench-ci flow-ci early-ci units units-full units-mutants model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report stage-report fourstate scan-shift slvt-share cell-kinds breakdown ir-map bench signoff clean
 
 all: test
 
@@ -82,6 +82,14 @@ slvt-share:
 # Cells by kind and threshold voltage, for the run records.
 cell-kinds:
 	ODB=$(ODB) openroad -no_init -no_splash -threads 1 -exit scripts/cell_kinds.tcl
+
+# Power by group and hold and clock buffers by class, from a sign-off run.
+SIGNOFF_DIR ?= build/signoff/potoroo_dnr
+breakdown:
+	SIGNOFF_DIR=$(SIGNOFF_DIR) BREAKDOWN_DIR=build/breakdown \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/power_breakdown.tcl
+	SIGNOFF_DIR=$(SIGNOFF_DIR) BREAKDOWN_DIR=build/breakdown \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/cell_breakdown.tcl
 
 # Drop maps of the last sign-off run, worst point marked.
 IR_DIR ?= build/signoff/potoroo_dnr/ir

@@ -1,4 +1,7 @@
-set sdc_mode func
+# The views are written in func unless the session has set sdc_mode first.
+if { ![info exists sdc_mode] } {
+  set sdc_mode func
+}
 set sdc_dir [file dirname [file normalize [info script]]]
 source $sdc_dir/clocks.tcl
 

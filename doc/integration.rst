@@ -214,32 +214,73 @@ View                            File
 GDS                             ``gds/potoroo_dnr.gds``; the SRAMs stay empty
                                 cells, since the kit has no layout for them
 LEF abstract                    ``lef/potoroo_dnr.lef``
-Liberty, late and early, each   ``lib/potoroo_dnr_ss.lib``, ``_tt``, ``_ff``, and
-corner in a session of its own  ``potoroo_dnr_<corner>_early.lib`` (read with
-                                ``read_liberty -min``)
+Liberty, ``func``, late and     ``lib/potoroo_dnr_ss.lib``, ``_tt``, ``_ff``, and
+early, each corner in a         ``potoroo_dnr_<corner>_early.lib`` (read with
+session of its own              ``read_liberty -min``)
+Liberty, ``shift``              ``lib/potoroo_dnr_shift_<corner>.lib`` and
+                                ``potoroo_dnr_shift_<corner>_early.lib``, with
+                                the ``scan_en`` arcs
 Netlist                         ``verilog/potoroo_dnr.v``, and
                                 ``potoroo_dnr_physical.v`` with taps, fill and
                                 decap
 SPEF                            ``spef/potoroo_dnr.spef``; the kit has one set of
                                 extraction rules, which serves every corner
-SDC                             ``sdc/`` with the ``func`` and ``shift`` SDCs,
-                                the files they source, and ``budgets.rst``
+SDC                             ``sdc/potoroo_dnr_func.sdc`` and
+                                ``sdc/potoroo_dnr_shift.sdc``, plain SDC;
+                                ``budgets.rst`` and the mean arrivals
+                                (``arrival_<corner>.tsv``)
 Slice registers                 ``slice/slice.tcl``, the site file and its
                                 report, to check the slice registers after a
                                 top-level ECO
 =============================== ===============================================
 
-The delivered SDCs source the sign-off command's ``sdc.tcl`` for
-``at_mean_arrival``, which sets the port delays from the mean clock arrival;
-a top level without that command replaces those lines by the arrivals in
-the budget table. The Liberty models carry no OCV derate: the top level
-applies its own. They
-are written from an SDC without ``set_driving_cell`` on the clock ports, so
-that no driver is counted into the arcs. The hand-off check compares the
-models with the routed block's own timing on 28 port arcs at each corner
-(setup and hold of ``s_axis_tdata``, clock to output of ``m_axis_tdata``
-and ``s_axis_tready``, and the ring ports), within 1% or 1 ps, and the LEF
-with the DEF (size, pins by layer and side, obstructions).
+The SDC files are written by OpenSTA's ``write_sdc`` from the mode SDCs on
+the routed database, so they hold SDC commands only and need no project
+script. They carry the clocks, the derates, ``scan_en`` held at 0 in
+``func``, the drivers and loads, the crossings' exceptions and the port
+budgets. Each port delay counts from the clock pin of one register
+(``-reference_pin``), so the budget follows the clock arrival from SS to FF.
+The register nearest the mean arrival can differ from corner to corner. Each
+file uses, for each clock, the corner's pick whose arrival stays closest to
+the other corners' picks, and names it with its spread in its opening
+comments. The values are in ps and fF, as ``set_units`` states. A session
+whose first Liberty file has other units warns on reading them, so the
+kit's Liberty must be read before the SRAM views, which are in ns and pF.
+
+The ``func`` models have no ``scan_en`` arc, because ``scan_en`` is held at
+0 when they are written. The ``scan_in`` setup and hold arcs and the
+``scan_out`` clock to output tables are in both models with the same values,
+since the scan flip-flops check their SI pin whatever ``scan_en`` is. For
+scan test the parent reads the ``shift`` models, which add the ``scan_en``
+setup and hold arcs to both clocks. The Liberty models carry no OCV derate,
+since the top level applies its own. They are written from an SDC without
+``set_driving_cell`` or ``set_load``, so that no driver or load is counted
+into the arcs.
+
+Neither reset has a recovery or removal arc. Both pins are sampled as data
+by the first stage of a two-flop synchronizer, and no flip-flop in the block
+has an asynchronous reset. The models give each reset a setup arc to its
+clock and no hold arc, since the hold side is a false path.
+
+The hand-off check runs these comparisons:
+
+* The LEF against the DEF: size, pins by layer and side, obstructions.
+* Each Liberty model against the routed block's own timing, within 1% or
+  1 ps, at every corner. In ``func`` the setup and hold of ``s_axis_tdata``,
+  clock to output of ``m_axis_tdata`` and ``s_axis_tready``, the ring ports
+  and the setup of both resets are compared. In ``shift`` the setup and hold
+  of ``scan_in`` and ``scan_en`` and clock to output of ``scan_out`` are
+  compared.
+* Each plain SDC, read in a bare ``sta`` session with the hand-off netlist,
+  SPEF and the kit's Liberty. Any warning on reading fails, as does a port
+  or endpoint that the mode SDC constrains and the plain file leaves
+  unconstrained. The worst setup and hold slack and every port's worst
+  slack must lie within 1 ps of the mode SDC on the routed database.
+* The views against a table of release 1.0's views, so that a later release
+  stays a drop-in. Pins and supply straps must be equal exactly, and each
+  scan chain must have the same length. The mean ``core_clk`` arrival and
+  every port arc of the ``func`` models must lie within 10 ps. The table is
+  ``flow/handoff/reference_1_0.tsv``, written by ``make handoff-reference``.
 
 What rests on estimates
 =======================

@@ -785,6 +785,16 @@ Chain 15 is nearly twice as long as the others, because no chain may cross a
 clock. It sets the shift time. ``SDFHx1`` has only ``QN``, so every link
 inverts.
 
+Once the clock tree is built, each chain is put in a new order within itself
+(``flow/scan_reorder.tcl``), so that consecutive flip-flops share a clock
+leaf wherever the placement allows and links are short otherwise. A link
+between two leaves sees their skew, and in release 1.0 such links took 2,636
+of the 3,073 hold buffers. The reorder keeps every chain's members, its
+exact length and its ports, and keeps each synchronizer's first stage
+followed by its second. It removes the buffers that sat only on the old
+links before hold repair and writes ``scan_chains.txt`` again, and the tree
+stage compares that listing with the placement's.
+
 Placement buffers the ports before the chains exist, so the stitch gives each
 ``scan_in`` and ``scan_out`` port its own ``BUFx2`` beside the pin, and takes
 ``scan_en`` from behind its port buffer. Every port that switches then meets
@@ -921,18 +931,20 @@ because ``write_sdc`` drops a list of cells after ``-to``.
 Clock insertion
 ---------------
 
-The ``core_clk`` tree is built from SLVT ``BUFx12``, ``BUFx8`` and ``BUFx4``,
-with the clock wires estimated on M5 and every clock gate swapped to its SLVT
-twin before the tree. Each gate heads a small tree of its own, and the tree
-above the gates is balanced against the few ungated flip-flops with delay
-buffers. The budget at SS is:
+The ``core_clk`` tree is built from SLVT ``BUFx6f`` and ``BUFx4``, with the
+clock wires estimated on M5 and every clock gate swapped to its SLVT twin
+before the tree. Each gate heads a small tree of its own, and the tree above
+the gates is balanced against the few ungated flip-flops with delay buffers.
+Release 1.0 built the tree from ``BUFx12``, ``BUFx8`` and ``BUFx4``; the
+change and its reasons are given in `Clock tree sizes`_. The budget at SS is:
 
 * an insertion delay of at most 350 ps from the ``core_clk`` edge to every
   register and SRAM clock pin, counted as the late arrival, so it includes
   the 5% derate and the ``BUFx2`` that the SDC puts on the pin;
 * a skew of at most 80 ps over all those pins;
 * the SRAM clock pins within 30 ps of the registers' mean arrival, so that
-  the SRAM hold buffers are not spent on tree skew;
+  the SRAM hold buffers are not spent on tree skew (the flow aims them
+  20 ps early, see `Hold margins`_);
 * a clock pin slew of at most 60 ps at TT, sign-off's limit for ASAP7.
 
 Because the port delays follow the mean arrival, the insertion delay itself
@@ -958,8 +970,8 @@ rectangle-only layers: at double width the jogs of the trunk broke that rule
 (236 of the 262 router markers after five iterations), and the count fell
 only slowly.
 
-``make clock_report`` measures the tree and fails on any of the first, second
-and fourth limits. The figures below are for the TAPS = 5 netlist (run
+``make clock_report`` measures the tree and fails on any of the four
+limits. The figures below are for the TAPS = 5 netlist (run
 ``base``, placement estimates). The first three trees were built on one
 placement, the fourth on the placement with the north SRAM row lowered, and
 that tree was routed.
@@ -992,6 +1004,108 @@ Skew at SS                              50 ps
 SRAM pins from the mean                 +10 to +14 ps
 Worst clock pin slew at TT              42 ps
 ======================================= ==========
+
+Clock tree sizes
+----------------
+
+In release 1.0 the clock network took 12.6 mW of the logic's 32.5 mW on
+sign-off's workload, and 9.4 mW of it in 1,035 buffers below the 269 clock
+gates, 1,023 of them ``BUFx12`` (run 09 record). The builder gives every
+gated net a root buffer and two branch buffers of the root buffer's type,
+whatever the net's size, and a net of 30 or more registers two leaf buffers
+more. A gate of five registers thus drove three ``BUFx12``. Most of that
+power is the buffers' own internal power, not the load of the clock pins,
+so the lever is the buffer size.
+
+The registers behind one gate are at most 32 (see `Clocks and clock
+gating`_). Their spread is 13 x 3 um at the median, and 262 of the 269
+groups fit in a circle of 50 um (206 in one of 30 um). A cluster of 32 and a
+diameter of 50 um therefore give a compact group one leaf buffer. A
+``BUFx4`` drives such a cluster (32 clock pins of 0.48 fF and the cluster's
+wire) within the 60 ps slew limit at TT. The root buffer of every gated net
+is a ``BUFx6f``: with a ``BUFx4`` there the tree took 410 ps of insertion and
+124 ps of skew, because the larger clusters then sit behind weaker branches.
+
+Trees built on one placement, with placement parasitics at the tree stage
+and the clock network's power at TT on a uniform activity of 0.1 (a
+comparison only, not the workload):
+
+=========================== ======== ========== ========== ==========
+Tree                        Network  Insertion  Mean       Skew
+=========================== ======== ========== ========== ==========
+1.0: ``BUFx12`` root, 20/30 13.8 mW  351 ps     316 ps     58 ps
+``BUFx12`` root, ``BUFx4``  12.8 mW  339 ps                79 ps
+``BUFx4`` root, 20/30       7.2 mW   410 ps     350 ps     124 ps
+``BUFx4`` only, 32/50       7.2 mW   421 ps     377 ps     100 ps
+``BUFx6f`` root, 32/50      8.4 mW   337 ps     309 ps     73 ps
+=========================== ======== ========== ========== ==========
+
+The last row is the tree of release 1.1. Two steps of the flow then hold
+it to release 1.0's figures:
+
+* A gate whose registers arrive more than 30 ps before the registers' mean
+  gets a ``BUFx4`` on its clock input. The builder left one group of 32
+  registers 45 ps early, which set the skew.
+* Release 1.1 must drop into a top level that was balanced to release 1.0.
+  At the end of the tree stage, buffers are put ahead of the tree's first
+  level while one of them brings the mean register arrival at SS (placement
+  parasitics) nearer release 1.0's 296 ps at the same point. A pad moves
+  every register and SRAM alike, so the repaired timing inside the block is
+  unchanged.
+
+Hold margins
+------------
+
+Hold is repaired at placement and after the tree with one margin over the
+SDC's 10 ps uncertainty. Release 1.0 used 20 ps everywhere. We compared the
+flow's hold slack after the tree (placement parasitics, FF) with sign-off's
+extracted slack at FF over the 5,635 endpoints that repair had brought near
+its margin (15 to 30 ps in the flow's estimate):
+
+======================== ======= ======= ======= =======
+Flow minus sign-off      p50     p95     p99     Largest
+======================== ======= ======= ======= =======
+Registers (5,594)        0.0 ps  1.8 ps  4.2 ps  10.4 ps
+SRAM inputs (41)                 6.9 ps  12.4 ps 12.4 ps
+======================== ======= ======= ======= =======
+
+The registers' margin is the 99th percentile, rounded up to 5 ps, plus 6 ps
+for the top level's flat timing, which reads hold some ps worse than the
+block alone: 11 ps. The SRAM inputs and the registers that capture the data
+input ports keep 20 ps, through a hold uncertainty on their clock pins
+(``flow/hold_margin.tcl``). Output ports have over 50 ps of hold slack
+before any repair.
+
+The SRAMs need 50 ps of hold at every input. Their clock pins are aimed
+20 ps before the registers' mean, within the 30 ps that `Clock insertion`_
+allows, and placement repairs their inputs with that latency already set.
+In release 1.0 the worst SRAM write setup slack at SS was 271 ps
+(``addr_in``) and the worst read path 349 ps, so the earlier clock costs
+write setup 20 ps and gives the read path as much.
+
+Power
+=====
+
+The logic (all but the macros) of release 1.0 took 32.5 mW on sign-off's
+workload at TT. Release 1.1 brings it down with the same function, pins and
+outline. Each lever was chosen from release 1.0's breakdown (run 09
+record), in the order of what it could save:
+
+* The clock tree's buffer sizes (`Clock tree sizes`_), for the 9.4 mW of
+  the gated subtrees.
+* Power recovery after the tree: cells that keep 20 ps of setup slack are
+  sized down before routing. The clock tree's buffers, gates and dummy
+  loads are held. On the tree stage's estimate this took 3.5% off the
+  combinational logic.
+* The scan reorder (`Scan chains`_), the hold margins and the SRAM clock
+  (`Hold margins`_) remove hold buffers. All 3,073 hold buffers of release
+  1.0 took 0.5 mW, so these are for area more than power.
+
+Only 26 of the 5,927 flip-flops run without a clock gate, all single bits
+(synchronizers, reset synchronizers and five control flags) that toggle at
+most 0.00035 times a cycle on the workload, so no RTL change for gating was
+made. Threshold-voltage swaps are no lever: leakage is 0.85 mW at TT, the
+macros included.
 
 RTL freeze
 ==========

@@ -72,8 +72,16 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY          = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
-export HOLD_MARGIN_PS         = 20
 export SLICE_TOLERANCE_UM     = 1.0
+
+# Hold margins in ps over the SDC's 10 ps hold uncertainty, derived in the
+# plan (Hold margins). SRAM inputs and the registers behind the data input
+# ports keep the class margin (hold_margin.tcl). The SRAMs are clocked ahead
+# of the registers' mean, within the plan's 30 ps, which eases their 50 ps
+# input hold.
+export HOLD_MARGIN_PS         = 11
+export HOLD_CLASS_MARGIN_PS   = 20
+export SRAM_CLOCK_ADVANCE_PS  = 20
 
 # CLOCK TREE
 # Port budgets follow the built tree, so timing repair waits for the SDC to
@@ -81,18 +89,28 @@ export SLICE_TOLERANCE_UM     = 1.0
 # swapped to SLVT in PRE_CTS_TCL, to bring the insertion under 350 ps.
 # CTS_ARGS replaces the stock arguments. The builder's own root rule is off,
 # because repair after the tree can stop on it (ODB-0445), and POST_CTS_TCL
-# puts its own rule on the trunk instead. Leaf clusters are kept within
-# 30 um, since some gated registers are spread over half the die and a
-# looser cluster broke the 60 ps clock slew limit.
+# puts its own rule on the trunk instead. The builder gives every gated net
+# a root buffer and two branch buffers whatever its size, all of the root
+# buffer's type, so the root buffer is a BUFx6f and the leaves BUFx4. Sizes,
+# clusters and the resulting slew are derived in the plan (Clock tree).
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export CLOCK_VT               = SL
-export CTS_BUF_LIST           = $(foreach size,12 8 4,BUFx$(size)_ASAP7_75t_$(CLOCK_VT))
-export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
-# Margins are in ps, the unit of the kit's Liberty and of the SDC.
-export HOLD_SLACK_MARGIN      = 20
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_$(CLOCK_VT) BUFx6f_ASAP7_75t_$(CLOCK_VT)
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 32 \
+  -sink_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)} \
+  -root_buf BUFx6f_ASAP7_75t_$(CLOCK_VT) -sink_clustering_buffer BUFx4_ASAP7_75t_$(CLOCK_VT)
+# The tree's mean register arrival at the slow corner, as the tree stage
+# measures it on placement parasitics, is held to release 1.0's (296 ps),
+# so that the block stays a drop-in. Gates whose registers lead the mean by
+# more than GATE_BALANCE_PS are delayed.
+export CLOCK_MEAN_TARGET_PS   = 296
+export GATE_BALANCE_PS        = 30
+# Margins are in ps, the unit of the kit's Liberty and of the SDC. Power
+# recovery sizes down only cells that keep this much setup slack.
+export HOLD_SLACK_MARGIN      = 11
+export POWER_RECOVERY_MARGIN_PS = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING

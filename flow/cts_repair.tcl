@@ -4,8 +4,16 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Late and early mean of the rising core_clk arrival at the slow corner, in ps
 proc slow_arrival { pin_name } {
+  set arrival [pin_slow_arrival [sta::get_port_pin_error pin $pin_name]]
+  if { $arrival == "" } {
+    utl::error FLW 952 "$pin_name has no core_clk arrival."
+  }
+  return $arrival
+}
+
+proc pin_slow_arrival { pin } {
   sta::worst_slack_cmd max
-  set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
+  set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side {min max} {
     set paths [$vertex path_iterator rise $side]
@@ -18,7 +26,7 @@ proc slow_arrival { pin_name } {
     $paths finish
   }
   if { [llength $times] == 0 } {
-    utl::error FLW 952 "$pin_name has no core_clk arrival."
+    return ""
   }
   return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
 }
@@ -74,6 +82,78 @@ set root_y [expr { [[$block getCoreArea] yMin] / double($dbu) + 0.5 }]
 insert_buffer -net core_clk -buffer_cell BUFx16f_ASAP7_75t_$::env(CLOCK_VT) \
   -location [list $root_x $root_y] -buffer_name clkbuf_root_core_clk -net_name clknet_root_core_clk
 
+# EARLY CLOCK GATES
+# The builder balances most gated branches within a few ps, but left one
+# gate 45 ps ahead of the registers' mean. Such a gate gets a BUFx4 on its
+# clock input, one a round, until its registers are within GATE_BALANCE_PS
+# of the mean.
+proc gate_of { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $driver
+    }
+    if { ![regexp {^(BUF|INV|CKINV)} $master] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+set gate_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set gate [gate_of $net]
+  if { $gate != "" && [pin_slow_arrival $pin] != "" } {
+    dict lappend gate_pins [$gate getName] $pin
+  }
+}
+set pad_master BUFx4_ASAP7_75t_$::env(CLOCK_VT)
+set padded 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set mean [mean_clock_arrival core_clk slow]
+  set early {}
+  dict for {gate pins} $gate_pins {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr { $sum + [pin_slow_arrival $pin] }]
+    }
+    if { $sum / [llength $pins] < $mean - $::env(GATE_BALANCE_PS) } {
+      lappend early $gate
+    }
+  }
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach gate $early {
+    set inst [$block findInst $gate]
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins [list $gate/CLK] -buffer_cell $pad_master \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name clkbuf_gate_pad_$padded -net_name clknet_gate_pad_$padded
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    incr padded
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 958 "$padded buffers put ahead of early clock gates."
+
 # UNGATED TREE
 # Outputs of the buffers between the core_clk port and the clock gates.
 set tree_outputs {}
@@ -101,11 +181,10 @@ while { [llength $queue] } {
 # Each SRAM gets its own buffer beside its clock pin, fed from the tree
 # output whose arrival plus the buffer's delay is nearest the registers'
 # mean. A far tap is charged 0.2 ps/um, for its wire and its extra load.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-source /opt/signoff/sdc.tcl
-set target [mean_clock_arrival core_clk slow]
-utl::info FLW 953 [format "Mean register arrival %.1f ps at the slow corner." $target]
+set mean [mean_clock_arrival core_clk slow]
+set target [expr { $mean - $::env(SRAM_CLOCK_ADVANCE_PS) }]
+utl::info FLW 953 [format "Mean register arrival %.1f ps at the slow corner, SRAM target %.1f ps." \
+  $mean $target]
 
 set buffer_master [$db findMaster BUFx6f_ASAP7_75t_$::env(CLOCK_VT)]
 set hung {}
@@ -176,18 +255,119 @@ foreach item $hung {
   lassign $item slot buffer clock_pin
   set arrival [slow_arrival [[$clock_pin getInst] getName]/clk]
   utl::info FLW 954 [format "SRAM %s clock at %.1f ps, %+.1f ps from the mean." \
-    $slot $arrival [expr { $arrival - $target }]]
+    $slot $arrival [expr { $arrival - $mean }]]
 }
+
+# SCAN CHAIN ORDER
+source $::env(POTOROO_FLOW_DIR)/scan_reorder.tcl
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the mean clock arrival at the registers, which
 # exists only now, so the flow SDC is read again before any repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source $::env(POTOROO_FLOW_DIR)/hold_margin.tcl
+set_hold_classes $::env(HOLD_SLACK_MARGIN)
 estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper
+
+# POWER RECOVERY
+# Cells with setup slack to spare are sized down here, before routing,
+# because the ECO stage reroutes only the nets of the cells that it adds.
+# The clock tree's buffers, gates and dummy loads are held as built.
+set held {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if { [string match ICG* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]
+       || ($output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK") } {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN_PS)
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+utl::info FLW 957 "Power recovery held [llength $held] clock cells."
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# ROOT PAD
+# The block must stay a drop-in for its earlier release, to whose mean
+# register arrival the top level is balanced. Buffers are put ahead of the
+# tree while one of them brings the mean at the slow corner nearer
+# CLOCK_MEAN_TARGET_PS. Each round tries every size and keeps the
+# best. A pad moves every register and SRAM alike, so the repaired timing
+# inside the block stands.
+# remove_buffers strips every buffer when its argument matches nothing, so
+# the name is checked first.
+proc remove_pad { buffer } {
+  set name [$buffer getName]
+  if { [[ord::get_db_block] findInst $name] == "NULL" } {
+    utl::error FLW 959 "No pad $name to remove."
+  }
+  remove_buffers $name
+  estimate_parasitics -placement
+}
+
+proc insert_pad { net master name } {
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [iterm_center $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      set load $iterm
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -load_pins $loads -buffer_cell $master \
+    -location [list [expr { double($sum_x) / [llength $loads] / $dbu }] \
+      [expr { double($sum_y) / [llength $loads] / $dbu }]] \
+    -buffer_name $name -net_name clknet_$name
+  estimate_parasitics -placement
+  # insert_buffer may add a number to the names it is given.
+  return [[[$load getNet] getFirstOutput] getInst]
+}
+
+# The pads go between the port and the buffer beside it, whose input is
+# their only load, so that every branch sees the same added delay.
+set root_net [[$block findBTerm core_clk] getNet]
+set target $::env(CLOCK_MEAN_TARGET_PS)
+set mean [mean_clock_arrival core_clk slow]
+set pads 0
+while { $pads < 2 } {
+  set best ""
+  foreach size { 4 6f 12 } {
+    set master BUFx${size}_ASAP7_75t_$::env(CLOCK_VT)
+    set pad [insert_pad $root_net $master clkbuf_root_pad_$pads]
+    set padded_mean [mean_clock_arrival core_clk slow]
+    if { abs($padded_mean - $target) < abs($mean - $target)
+         && ($best == "" || abs($padded_mean - $target) < abs([lindex $best 1] - $target)) } {
+      set best [list $master $padded_mean]
+    }
+    remove_pad $pad
+  }
+  estimate_parasitics -placement
+  if { $best == "" } {
+    break
+  }
+  set pad [insert_pad $root_net [lindex $best 0] clkbuf_root_pad_$pads]
+  set mean [mean_clock_arrival core_clk slow]
+  set root_net [[$pad findITerm Y] getNet]
+  $root_net setSigType CLOCK
+  lappend tree_outputs [$pad findITerm Y]
+  utl::info FLW 959 [format "%s ahead of the tree, mean register arrival %.1f ps at the slow corner." \
+    [lindex $best 0] $mean]
+  incr pads
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -6,6 +6,12 @@ load_design 5_route_routed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+
+# Timing repair here works on the extraction that eco_find.tcl wrote. The
+# incremental global route below leaves no global-route parasitics to
+# estimate from (EST-0005).
+read_spef -corner slow $::env(RESULTS_DIR)/5_eco_find.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_eco_find.spef
 set ::eco_repair_timing 0
 set ::eco_buffers 0
 
@@ -27,7 +33,7 @@ global_route -start_incremental
 set fixed {}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
   if { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
@@ -35,20 +41,25 @@ foreach inst [$block getInsts] {
 }
 source $::env(RESULTS_DIR)/5_eco_find_patch.tcl
 if { $::eco_repair_timing } {
-  estimate_parasitics -global_routing
   repair_timing -setup -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 }
 
 # insert_buffer leaves some new cells unplaced, which legalization would skip.
+# Cells that repair resized move too, and their nets are routed again below
+# like those of new cells.
 set new_cells {}
+set resized {}
 foreach inst [$block getInsts] {
   if { ![dict exists $before [$inst getName]] } {
     $inst setPlacementStatus PLACED
     lappend new_cells $inst
+  } elseif { [dict get $before [$inst getName]] != [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+    lappend resized $inst
   }
 }
-utl::info FLW 961 "[llength $new_cells] cells added"
+utl::info FLW 961 "[llength $new_cells] cells added, [llength $resized] resized"
 if { !$::eco_repair_timing && [llength $new_cells] != $::eco_buffers } {
   utl::error FLW 965 "The edits list $::eco_buffers buffers, but [llength $new_cells] cells were added."
 }
@@ -61,8 +72,8 @@ foreach inst $fixed {
 # WIRES TO REDO
 # The router keeps the old wires of untouched nets, and a pin next to a new
 # cell can then lose its access point (DRT-1231). Every signal net of a new
-# cell or of a cell within 1 um of one loses its wires, and is routed again
-# from its guide.
+# or resized cell or of a cell within 1 um of one loses its wires, and is
+# routed again from its guide.
 # Clock nets keep their wires, so that the tree's delays stay as built.
 proc drop_wire { net } {
   if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] == "NULL" } {
@@ -76,7 +87,7 @@ proc drop_wire { net } {
 
 set reach 1000
 set dropped [dict create]
-foreach cell $new_cells {
+foreach cell [concat $new_cells $resized] {
   set box [$cell getBBox]
   foreach inst [$block getInsts] {
     set other [$inst getBBox]

@@ -64,11 +64,12 @@ $(STAMPS)/floorplan.hash: FORCE
 
 $(STAMPS)/place.hash: FORCE
 	$(call digest,cat $(addprefix $(FLOW_DIR)/,slice.tcl scan_stitch.tcl place_repair.tcl \
-	  slice_report.tcl); \
+	  hold_margin.tcl slice_report.tcl); \
 	  $(call config_section,PLACEMENT))
 
 $(STAMPS)/cts.hash: FORCE
-	$(call digest,cat $(addprefix $(FLOW_DIR)/,cts_setup.tcl cts_repair.tcl); \
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,cts_setup.tcl cts_repair.tcl hold_margin.tcl \
+	  scan_reorder.tcl); \
 	  $(call config_section,CLOCK TREE))
 
 $(STAMPS)/route.hash: FORCE
@@ -100,11 +101,14 @@ $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.hash
 
 $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-place
+	cp $(RESULTS)/scan_chains.txt $(RESULTS)/scan_chains_place.txt
 	$(MAKE) -f $(FLOW_DIR)/flow.mk checks CHECK_STAGE=3_place
 	touch $@
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-cts
+	bash $(PROJECT_DIR)/tests/units/scan_listing_compare.sh $(RESULTS)/scan_chains_place.txt \
+	  $(RESULTS)/scan_chains.txt
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report CHECK_STAGE=4_cts
 	touch $@
 
@@ -184,19 +188,21 @@ place_report:
 cts_report:
 	@$(call stage_timing,4_cts)
 
-# Insertion and skew at SS, clock pin slew at every corner, judged against
-# these limits in ps. The slew limit is sign-off's for ASAP7 at TT.
+# Insertion, skew and the SRAM clock pins' distance from the mean at SS, and
+# clock pin slew at every corner, judged against these limits in ps. The slew
+# limit is sign-off's for ASAP7 at TT.
 CLOCK_STAGE ?= 4_cts
 CLOCK_MAX_INSERTION_PS ?= 350
 CLOCK_MAX_SKEW_PS ?= 80
 CLOCK_MAX_SLEW_PS ?= 60
+CLOCK_MAX_SRAM_OFFSET_PS ?= 30
 
 clock_report:
 	@rm -f $(REPORTS)/clock_$(CLOCK_STAGE).rpt; \
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) \
 	  CHECK_STAGE=$(CLOCK_STAGE) CHECK_REPORT=$(REPORTS)/clock_$(CLOCK_STAGE).rpt \
 	  CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
-	  CLOCK_MAX_SLEW_PS=$(CLOCK_MAX_SLEW_PS) > /dev/null; \
+	  CLOCK_MAX_SLEW_PS=$(CLOCK_MAX_SLEW_PS) CLOCK_MAX_SRAM_OFFSET_PS=$(CLOCK_MAX_SRAM_OFFSET_PS) > /dev/null; \
 	cat $(REPORTS)/clock_$(CLOCK_STAGE).rpt 2>/dev/null; \
 	test "$$(tail -n 1 $(REPORTS)/clock_$(CLOCK_STAGE).rpt 2>/dev/null)" = "CHECK PASS"
 

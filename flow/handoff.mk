@@ -12,7 +12,7 @@ HANDOFF_SLICE_REPORT ?= $(HANDOFF_REPORTS)/3_slice_distance.rpt
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_CORNERS  = ss tt ff
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-reference
 
 # PLATFORM FILES
 # Library lists are asked of ORFS with the flow's own configuration, so that
@@ -31,16 +31,22 @@ HANDOFF_ENV = PROJECT_DIR=$(HANDOFF_PROJECT) PLATFORM_DIR=$(FLOW_HOME)/platforms
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 HANDOFF_SDC_SOURCES = $(addprefix $(HANDOFF_PROJECT)/constraints/,clocks.tcl ports.tcl crossings.tcl)
-HANDOFF_MODE_SDC = $(shell $(HANDOFF_PYTHON) -c "import tomllib; \
-  modes = tomllib.load(open('$(HANDOFF_PROJECT)/signoff/potoroo_dnr.toml', 'rb'))['mode']; \
-  print(' '.join(file for mode in modes for file in mode['sdc']))")
+# The modes of the sign-off configuration, each with constraints/potoroo_dnr_<mode>.sdc
+HANDOFF_MODES = func shift
+
+HANDOFF_FUNC_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/potoroo_dnr_$(corner).lib)
+HANDOFF_SHIFT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/potoroo_dnr_shift_$(corner).lib)
+HANDOFF_PLAIN_SDC  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/potoroo_dnr_$(mode).sdc)
+HANDOFF_ARRIVALS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/arrival_$(corner).tsv)
 
 HANDOFF_VIEWS = \
   $(HANDOFF_DIR)/gds/potoroo_dnr.gds \
   $(HANDOFF_DIR)/lef/potoroo_dnr.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/potoroo_dnr_$(corner).lib) \
+  $(HANDOFF_FUNC_LIBS) \
+  $(HANDOFF_SHIFT_LIBS) \
   $(HANDOFF_DIR)/verilog/potoroo_dnr.v \
   $(HANDOFF_DIR)/spef/potoroo_dnr.spef \
+  $(HANDOFF_PLAIN_SDC) \
   $(HANDOFF_DIR)/sdc/budgets.rst \
   $(HANDOFF_DIR)/slice/slice.tcl
 
@@ -63,12 +69,20 @@ $(HANDOFF_DIR)/spef/potoroo_dnr.spef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/spef.tcl
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/spef.tcl > $(@D)/spef.log 2>&1 || { tail $(@D)/spef.log; exit 1; }
 
 # LIBERTY
-# One session a corner, with only that corner's libraries loaded.
-$(HANDOFF_DIR)/lib/potoroo_dnr_%.lib: $(HANDOFF_DIR)/spef/potoroo_dnr.spef $(HANDOFF_SCRIPTS)/liberty.tcl \
+# One session a corner and mode, with only that corner's libraries loaded.
+# The shift models add the scan_en arcs, which scan_en = 0 removes in func.
+HANDOFF_LIB_INPUTS = $(HANDOFF_DIR)/spef/potoroo_dnr.spef $(HANDOFF_SCRIPTS)/liberty.tcl \
   $(HANDOFF_PROJECT)/constraints/potoroo_dnr_views.sdc $(HANDOFF_SDC_SOURCES)
+
+$(HANDOFF_FUNC_LIBS): $(HANDOFF_DIR)/lib/potoroo_dnr_%.lib: $(HANDOFF_LIB_INPUTS)
 	mkdir -p $(@D)
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
+	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/liberty.tcl > $(@D)/liberty_$*.log 2>&1 || { tail $(@D)/liberty_$*.log; exit 1; }
+
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/lib/potoroo_dnr_shift_%.lib: $(HANDOFF_LIB_INPUTS)
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/liberty.tcl > $(@D)/liberty_shift_$*.log 2>&1 || { tail $(@D)/liberty_shift_$*.log; exit 1; }
 
 # NETLIST
 $(HANDOFF_DIR)/verilog/potoroo_dnr.v: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/netlist.tcl
@@ -76,17 +90,22 @@ $(HANDOFF_DIR)/verilog/potoroo_dnr.v: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/netlist.
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail $(@D)/netlist.log; exit 1; }
 
 # SDC
-# The mode SDCs named in the sign-off configuration, the files they source,
-# and the mean clock arrival that their port budgets count from.
-$(HANDOFF_DIR)/sdc/arrival_%.tsv: $(HANDOFF_DIR)/spef/potoroo_dnr.spef $(HANDOFF_SCRIPTS)/arrival.tcl \
-  $(HANDOFF_PROJECT)/constraints/potoroo_dnr_func.sdc $(HANDOFF_SDC_SOURCES)
+# The mean clock arrival that the port budgets count from, and plain SDC
+# files of the modes in the sign-off configuration, written by OpenSTA from
+# the project SDC. The SS session writes them, since only the reference
+# registers depend on the corner.
+$(HANDOFF_ARRIVALS): $(HANDOFF_DIR)/sdc/arrival_%.tsv: $(HANDOFF_DIR)/spef/potoroo_dnr.spef \
+  $(HANDOFF_SCRIPTS)/arrival.tcl $(HANDOFF_PROJECT)/constraints/potoroo_dnr_func.sdc $(HANDOFF_SDC_SOURCES)
 	mkdir -p $(@D)
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/arrival.tcl > $(@D)/arrival_$*.log 2>&1 || { tail $(@D)/arrival_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/sdc/budgets.rst: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/arrival_$(corner).tsv) \
-  $(HANDOFF_SCRIPTS)/budget_table.tcl
-	cp $(addprefix $(HANDOFF_PROJECT)/,$(HANDOFF_MODE_SDC)) $(HANDOFF_SDC_SOURCES) $(@D)
+$(HANDOFF_PLAIN_SDC): $(HANDOFF_DIR)/sdc/potoroo_dnr_%.sdc: $(HANDOFF_ARRIVALS) $(HANDOFF_SCRIPTS)/sdc.tcl \
+  $(HANDOFF_PROJECT)/constraints/potoroo_dnr_%.sdc $(HANDOFF_SDC_SOURCES)
+	$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_CORNER=ss HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_LIB_FILES="$(HANDOFF_LIBS_ss)" \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail $(@D)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/sdc/budgets.rst: $(HANDOFF_ARRIVALS) $(HANDOFF_SCRIPTS)/budget_table.tcl
 	tclsh $(HANDOFF_SCRIPTS)/budget_table.tcl $(@D)
 
 # SLICE PLACEMENT
@@ -104,8 +123,21 @@ $(HANDOFF_DIR)/doc/pin_table.rst: $(HANDOFF_ODB) $(HANDOFF_PROJECT)/scripts/pin_
 
 # CHECK
 # The check judges the views in HANDOFF_DIR as they stand and builds none.
+# The reference table holds what the block must keep to stay a drop-in for
+# the released views.
+HANDOFF_REFERENCE ?= $(HANDOFF_SCRIPTS)/reference_1_0.tsv
+
 handoff-check:
-	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DEF=$(HANDOFF_DEF) \
+	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_DEF=$(HANDOFF_DEF) \
+	  HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) HANDOFF_PYTHON=$(HANDOFF_PYTHON) \
 	  HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS_ss="$(HANDOFF_LIBS_ss)" \
 	  HANDOFF_LIBS_tt="$(HANDOFF_LIBS_tt)" HANDOFF_LIBS_ff="$(HANDOFF_LIBS_ff)" \
 	  $(HANDOFF_ENV) bash $(HANDOFF_PROJECT)/scripts/handoff_check.sh
+
+# REFERENCE
+# Written once from a release's views, and committed:
+#   make handoff-reference HANDOFF_RELEASE_VIEWS=<release build/handoff> HANDOFF_RELEASE="release 1.0, commit 81897ba"
+handoff-reference:
+	test -n "$(HANDOFF_RELEASE_VIEWS)" && test -n "$(HANDOFF_RELEASE)"
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/reference.py write $(HANDOFF_RELEASE_VIEWS) \
+	  --release "$(HANDOFF_RELEASE)" --out $(HANDOFF_REFERENCE)

@@ -47,6 +47,7 @@ set clock core_clk
 set max_insertion $::env(CLOCK_MAX_INSERTION_PS)
 set max_skew $::env(CLOCK_MAX_SKEW_PS)
 set max_slew $::env(CLOCK_MAX_SLEW_PS)
+set max_sram_offset $::env(CLOCK_MAX_SRAM_OFFSET_PS)
 
 # SINKS
 # Register and macro clock pins of the clock. Clock gates are part of the
@@ -126,10 +127,15 @@ puts $report [format "%-10s %8.1f" skew $skew]
 
 puts $report ""
 puts $report "SRAM clock pins at ss"
+set sram_offset ""
 foreach item $arrivals {
   lassign $item name arrival
   if { [string match *u_macro/clk $name] } {
-    puts $report [format "  %8.1f  %+7.1f from the mean  %s" $arrival [expr { $arrival - $mean }] $name]
+    set offset [expr { $arrival - $mean }]
+    puts $report [format "  %8.1f  %+7.1f from the mean  %s" $arrival $offset $name]
+    if { $sram_offset == "" || abs($offset) > abs($sram_offset) } {
+      set sram_offset $offset
+    }
   }
 }
 
@@ -179,6 +185,12 @@ puts $report ""
 verdict $report [expr { [lindex $latest 1] <= $max_insertion }] \
   [format "insertion %.1f ps at ss (limit %s)" [lindex $latest 1] $max_insertion]
 verdict $report [expr { $skew <= $max_skew }] [format "skew %.1f ps at ss (limit %s)" $skew $max_skew]
+if { $sram_offset == "" } {
+  verdict $report 0 "no SRAM clock pin found"
+} else {
+  verdict $report [expr { abs($sram_offset) <= $max_sram_offset }] \
+    [format "SRAM clock %+.1f ps from the mean at ss (limit %s)" $sram_offset $max_sram_offset]
+}
 verdict $report [expr { [dict get $corner_worst tt] <= $max_slew }] \
   [format "clock pin slew %.1f ps at tt (limit %s), %d pins over" [dict get $corner_worst tt] \
     $max_slew [dict get $corner_over tt]]

@@ -7,6 +7,7 @@ mkdir -p "$check_dir"
 report=$check_dir/handoff_check.rpt
 scripts=$PROJECT_DIR/flow/handoff
 openroad_cmd="openroad -no_init -no_splash -threads 4 -exit"
+sta_cmd="sta -no_init -no_splash -threads 4 -exit"
 export HANDOFF_CHECK_DIR=$check_dir
 failures=0
 
@@ -21,31 +22,79 @@ else
   failures=$((failures + 1))
 fi
 
-# LIBERTY AGAINST THE BLOCK
-if [ -z "$HANDOFF_CORNERS" ]; then
-  echo "FAIL: no corner to check" >> "$report"
+if [ -z "$HANDOFF_CORNERS" ] || [ -z "$HANDOFF_MODES" ]; then
+  echo "FAIL: no corner or no mode to check" >> "$report"
   failures=$((failures + 1))
 fi
+
+# LIBERTY AGAINST THE BLOCK
+# func models on the functional and reset ports, shift models on the scan ports.
 {
   echo
   echo "Liberty models against the routed block, ps (limit: 1% or 1 ps)"
-  printf "%-4s %-18s %-15s %9s %9s %7s %5s  %s\n" corner port arc block model diff limit result
+  printf "%-4s %-5s %-18s %-15s %9s %9s %7s %5s  %s\n" corner mode port arc block model diff limit result
 } >> "$report"
-for corner in $HANDOFF_CORNERS; do
-  libs_name=HANDOFF_LIBS_$corner
-  if HANDOFF_CORNER=$corner HANDOFF_LIB_FILES="${!libs_name}" \
-      $openroad_cmd "$scripts/check_block.tcl" > "$check_dir/block_$corner.log" 2>&1 \
-    && HANDOFF_CORNER=$corner sta -no_init -no_splash -threads 4 -exit "$scripts/check_model.tcl" \
-      > "$check_dir/model_$corner.log" 2>&1 \
-    && [ -f "$check_dir/timing_$corner.txt" ]; then
-    cat "$check_dir/timing_$corner.txt" >> "$report"
-    grep -q "^${corner^^}: [1-9][0-9]* arcs, 0 misses$" "$check_dir/timing_$corner.txt" || failures=$((failures + 1))
-  else
-    echo "FAIL: the $corner sessions stopped, see $check_dir/block_$corner.log and model_$corner.log" >> "$report"
-    tail -n 5 "$check_dir/block_$corner.log" "$check_dir/model_$corner.log" >> "$report" 2>&1
-    failures=$((failures + 1))
-  fi
+for mode in func shift; do
+  for corner in $HANDOFF_CORNERS; do
+    libs_name=HANDOFF_LIBS_$corner
+    log=$check_dir/${mode}_$corner
+    if HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIB_FILES="${!libs_name}" \
+        $openroad_cmd "$scripts/check_block.tcl" > "$log.block.log" 2>&1 \
+      && HANDOFF_MODE=$mode HANDOFF_CORNER=$corner $sta_cmd "$scripts/check_model.tcl" > "$log.model.log" 2>&1 \
+      && [ -f "$check_dir/timing_${mode}_$corner.txt" ]; then
+      cat "$check_dir/timing_${mode}_$corner.txt" >> "$report"
+      grep -q "^${corner^^} $mode: [1-9][0-9]* arcs, 0 misses$" "$check_dir/timing_${mode}_$corner.txt" \
+        || failures=$((failures + 1))
+    else
+      echo "FAIL: the $mode $corner sessions stopped, see $log.block.log and $log.model.log" >> "$report"
+      tail -n 5 "$log.block.log" "$log.model.log" >> "$report" 2>&1
+      failures=$((failures + 1))
+    fi
+  done
 done
+
+# PLAIN SDC AGAINST THE PROJECT SDC
+# Each plain SDC is read in a bare sta session with the hand-off netlist and
+# SPEF, and timed against the project SDC on the routed database.
+{
+  echo
+  echo "Plain SDC in sta against the project SDC on the routed block, ps (limit 1 ps)"
+  printf "%-5s %-4s %-24s %10s %10s %7s  %s\n" mode corner item project plain diff result
+} >> "$report"
+for mode in $HANDOFF_MODES; do
+  for corner in $HANDOFF_CORNERS; do
+    libs_name=HANDOFF_LIBS_$corner
+    log=$check_dir/sdc_${mode}_$corner
+    if HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIB_FILES="${!libs_name}" \
+        $openroad_cmd "$scripts/sdc_block.tcl" > "$log.block.log" 2>&1 \
+      && HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIB_FILES="${!libs_name}" \
+        $sta_cmd "$scripts/sdc_check.tcl" > "$log.plain.log" 2>&1 \
+      && [ -f "$log.txt" ]; then
+      cat "$log.txt" >> "$report"
+      grep -q "^${corner^^} $mode: 0 misses$" "$log.txt" || failures=$((failures + 1))
+    else
+      echo "FAIL: the $mode $corner SDC sessions stopped, see $log.block.log and $log.plain.log" >> "$report"
+      tail -n 5 "$log.block.log" "$log.plain.log" >> "$report" 2>&1
+      failures=$((failures + 1))
+    fi
+  done
+done
+
+# DROP-IN AGAINST THE RELEASED VIEWS
+{
+  echo
+  echo "Drop-in: pins, straps and scan chains exactly, mean core_clk arrival and port arcs within 10 ps"
+} >> "$report"
+if $HANDOFF_PYTHON "$scripts/reference.py" compare "$HANDOFF_REFERENCE" "$HANDOFF_DIR" \
+    > "$check_dir/reference.txt" 2> "$check_dir/reference.log" \
+  || grep -q '^reference: [0-9]* misses$' "$check_dir/reference.txt"; then
+  cat "$check_dir/reference.txt" >> "$report"
+  grep -q '^reference: 0 misses$' "$check_dir/reference.txt" || failures=$((failures + 1))
+else
+  echo "FAIL: the reference comparison stopped, see $check_dir/reference.log" >> "$report"
+  tail -n 5 "$check_dir/reference.log" >> "$report"
+  failures=$((failures + 1))
+fi
 
 echo >> "$report"
 if [ "$failures" -eq 0 ]; then

@@ -159,6 +159,22 @@ needs = ["build/flow/results/asap7/potoroo_dnr/base/6_final.odb"]
 release = true
 
 [[fault]]
+name = "early_sram_clock"
+build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/6_final.odb openroad -no_init -no_splash -threads 1 -exit tests/faults/early_sram_clock.tcl"
+command = "make clock_report CLOCK_STAGE=6_final CLOCK_MAX_SRAM_OFFSET_PS=30"
+says = "FAIL SRAM clock"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "scan_listing_short"
+build = "sed -i '5d' build/flow/results/asap7/potoroo_dnr/base/scan_chains.txt"
+command = "bash tests/units/scan_listing_compare.sh build/flow/results/asap7/potoroo_dnr/base/scan_chains_place.txt build/flow/results/asap7/potoroo_dnr/base/scan_chains.txt"
+says = "SCAN LISTING FAIL"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/scan_chains.txt", "build/flow/results/asap7/potoroo_dnr/base/scan_chains_place.txt"]
+release = true
+
+[[fault]]
 name = "crossed_chains_routed"
 build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/6_final.odb FAULT_CHAINS='1 2' openroad -no_init -no_splash -threads 1 -exit tests/faults/cross_chains.tcl"
 command = "make scan-shift"
@@ -192,7 +208,7 @@ name = "handoff_lef_pin_moved"
 build = '''perl -0pi -e 's/(PIN s_axis_tdata\[0\]\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/sprintf("%s%s %.3f %s %.3f", $1, $2, $3 + 1, $4, $5 + 1)/se' build/handoff/lef/potoroo_dnr.lef'''
 command = "make handoff-check"
 says = "s_axis_tdata[0] LEF"
-needs = ["build/handoff/spef/potoroo_dnr.spef", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
 release = true
 
 [[fault]]
@@ -200,5 +216,30 @@ name = "handoff_liberty_arc_edited"
 build = '''perl -0pi -e 's/(pin\("s_axis_tdata\[0\]"\).*?setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)(.*?fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)/sprintf("%s%.5f%s%.5f", $1, $2 + 5, $3, $4 + 5)/se' build/handoff/lib/potoroo_dnr_tt.lib'''
 command = "make handoff-check"
 says = "MISS"
-needs = ["build/handoff/spef/potoroo_dnr.spef", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+release = true
+
+# Plain SDC and drop-in faults, also after make handoff.
+[[fault]]
+name = "handoff_sdc_reference_dropped"
+build = "bash tests/faults/handoff_sdc_reference_dropped.sh"
+command = "make handoff-check"
+says = "MISS: worst hold in func at SS"
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+release = true
+
+[[fault]]
+name = "handoff_lef_pin_shifted"
+build = "bash tests/faults/handoff_lef_pin_shifted.sh"
+command = "make handoff-check"
+says = "MISS: pin scan_out[3]"
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+release = true
+
+[[fault]]
+name = "handoff_arrival_shifted"
+build = "bash tests/faults/handoff_arrival_shifted.sh"
+command = "make handoff-check"
+says = "MISS: mean core_clk arrival at SS"
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
 release = true

@@ -21,3 +21,16 @@ foreach group { core_input core_output ring_input ring_output } {
   puts $table [join [list budget $group {*}[set $group]] \t]
 }
 close $table
+
+# CLOCK PINS
+# Late and early arrival at every register, from which sdc.tcl picks the one
+# reference register that follows the mean at all corners.
+file mkdir $::env(HANDOFF_DIR)/work
+set table [open $::env(HANDOFF_DIR)/work/clock_pins_$corner.tsv w]
+foreach clock { core_clk ring_clk } {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    puts $table [join [list $clock [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
+  }
+}
+close $table

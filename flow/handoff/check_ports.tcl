@@ -1,22 +1,40 @@
 # PORT ARCS
 # Each checked port starts or ends at the clock edge on its clock port, with
 # no driver and the loads of the sign-off SDC, so that the block and its
-# model see the same boundary.
-set check_ports {
-  core_clk input  {s_axis_tdata[0] s_axis_tdata[63] s_axis_tvalid m_axis_tready}
-  core_clk output {m_axis_tdata[0] m_axis_tdata[47] m_axis_tvalid s_axis_tready}
-  ring_clk input  {ring_in_data[0] ring_in_data[15] ring_in_valid}
-  ring_clk output {ring_out_data[0] ring_out_data[15] ring_out_valid}
+# model see the same boundary. The scan ports are checked in shift, where
+# scan_en is free and their arcs are written.
+if { $sdc_mode == "shift" } {
+  set check_ports {
+    core_clk input  {scan_in[0] scan_in[14] scan_en}
+    core_clk output {scan_out[0] scan_out[14]}
+    ring_clk input  {scan_in[15]}
+    ring_clk output {scan_out[15]}
+  }
+} else {
+  set check_ports {
+    core_clk input  {s_axis_tdata[0] s_axis_tdata[63] s_axis_tvalid m_axis_tready}
+    core_clk output {m_axis_tdata[0] m_axis_tdata[47] m_axis_tvalid s_axis_tready}
+    ring_clk input  {ring_in_data[0] ring_in_data[15] ring_in_valid}
+    ring_clk output {ring_out_data[0] ring_out_data[15] ring_out_valid}
+    core_clk reset  {core_rst_n}
+    ring_clk reset  {ring_rst_n}
+  }
 }
 
 set_load 5 [all_outputs]
 set_load 10 [get_ports {m_axis_* ring_out_*} -filter "direction == output"]
 foreach {clock direction ports} $check_ports {
-  set_${direction}_delay 0 -clock $clock [get_ports $ports]
+  if { $direction == "output" } {
+    set_output_delay 0 -clock $clock [get_ports $ports]
+  } else {
+    set_input_delay 0 -clock $clock [get_ports $ports]
+  }
 }
 
 # Arc values in ps: setup and hold requirement at an input, latest and
-# earliest clock to output at an output.
+# earliest clock to output at an output. A reset pin reaches only the D pin
+# of its synchronizer's first stage, so it has a setup arc and, with the
+# hold side a false path in the views' SDC, no hold arc.
 proc port_arcs { ports_list } {
   set arcs {}
   foreach {clock direction ports} $ports_list {
@@ -26,6 +44,9 @@ proc port_arcs { ports_list } {
         set setup [worst_slack_from $port max]
         set hold [worst_slack_from $port min]
         lappend arcs [list $port setup [expr { $period - $setup }]] [list $port hold [expr { -$hold }]]
+      } elseif { $direction == "reset" } {
+        set setup [worst_slack_from $port max]
+        lappend arcs [list $port setup [expr { $period - $setup }]]
       } else {
         set late [worst_slack_to $port max]
         set early [worst_slack_to $port min]

@@ -1,5 +1,6 @@
 set corner $::env(HANDOFF_CORNER)
-set name potoroo_dnr_$corner
+set sdc_mode $::env(HANDOFF_MODE)
+set name [expr { $sdc_mode == "func" ? "potoroo_dnr_$corner" : "potoroo_dnr_${sdc_mode}_$corner" }]
 set folder $::env(HANDOFF_DIR)/lib
 
 foreach lib $::env(HANDOFF_LIB_FILES) {
@@ -62,7 +63,7 @@ foreach load $loads {
 # Each model is the written one with its clock to output values replaced.
 # Output pins get no capacitance, since the tables count from the load
 # outside the block and the output net itself is in them.
-set note "[string toupper $corner] estimate: the fakeram macros are timed from their only (typical)\
+set note "[string toupper $corner][expr { $sdc_mode == "func" ? "" : " $sdc_mode mode" }] estimate: the fakeram macros are timed from their only (typical)\
   view. Arcs are without OCV derates, port drivers and port loads, which the parent adds."
 foreach {side model} [list max $name min ${name}_early] {
   set lines {}

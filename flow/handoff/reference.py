@@ -1,0 +1,350 @@
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CORNERS = ("ss", "tt", "ff")
+ARC_LIMIT_PS = 10.0
+ARRIVAL_LIMIT_PS = 10.0
+SHOWN = 10
+
+
+# LEF
+def side(x0, y0, x1, y1, width, height):
+    sides = ""
+    if x0 == 0:
+        sides += "W"
+    if x1 == width:
+        sides += "E"
+    if y0 == 0:
+        sides += "S"
+    if y1 == height:
+        sides += "N"
+    return sides or "inside"
+
+
+def lef_rows(path):
+    rows = []
+    width = height = None
+    pin = direction = use = layer = None
+    for line in path.read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            width, height = float(words[1]), float(words[3])
+        elif words[0] == "PIN":
+            pin, direction, use, layer = words[1], None, None, None
+        elif words[0] == "DIRECTION" and pin:
+            direction = words[1]
+        elif words[0] == "USE" and pin:
+            use = words[1]
+        elif words[0] == "LAYER" and pin:
+            layer = words[1]
+        elif words[0] == "RECT" and pin:
+            x0, y0, x1, y1 = (float(word) for word in words[1:5])
+            where = side(x0, y0, x1, y1, width, height)
+            rect = [f"{value:.3f}" for value in (x0, y0, x1, y1)]
+            if use in ("POWER", "GROUND"):
+                rows.append(["strap", pin, layer, where, *rect])
+            else:
+                rows.append(["pin", pin, direction, layer, where, *rect])
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "OBS":
+            pin = None
+    if width is None:
+        sys.exit(f"{path}: no SIZE")
+    return rows
+
+
+# SCAN CHAINS
+# Each chain is traced from scan_in[i] through buffers, inverters and the
+# scan flip-flops' SI to QN links until it reaches scan_out[i].
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[().,;=\[\]:{}]")
+PASS_CELLS = re.compile(r"^(BUF|HB\d|INV)")
+SCAN_CELLS = re.compile(r"^SDF")
+
+
+def net_name(tokens):
+    if not tokens:
+        return None
+    name = tokens[0].lstrip("\\")
+    if len(tokens) == 4 and tokens[1] == "[" and tokens[3] == "]":
+        name += f"[{tokens[2]}]"
+    elif len(tokens) != 1:
+        return None
+    return name
+
+
+def read_netlist(path):
+    text = path.read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    tokens = TOKEN.findall(text)
+
+    instances = {}
+    aliases = defaultdict(list)
+    statement = []
+    for token in tokens:
+        if token != ";":
+            statement.append(token)
+            continue
+        words, statement = statement, []
+        if not words or words[0] in ("module", "endmodule", "input", "output", "inout", "wire"):
+            continue
+        if words[0] == "endmodule":
+            words = words[1:]
+        if words[0] == "assign":
+            equal = words.index("=")
+            aliases[net_name(words[equal + 1:])].append(net_name(words[1:equal]))
+            continue
+        if len(words) < 3 or words[2] != "(":
+            continue
+        cell, instance = words[0], words[1].lstrip("\\")
+        pins = {}
+        index = 3
+        while index < len(words):
+            if words[index] == ".":
+                pin = words[index + 1]
+                depth, start = 0, index + 2
+                end = start
+                while True:
+                    if words[end] == "(":
+                        depth += 1
+                    elif words[end] == ")":
+                        depth -= 1
+                        if depth == 0:
+                            break
+                    end += 1
+                pins[pin] = net_name(words[start + 1:end])
+                index = end + 1
+            else:
+                index += 1
+        instances[instance] = (cell, pins)
+
+    sinks = defaultdict(list)
+    for instance, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if net is not None:
+                sinks[net].append((instance, pin))
+    return instances, sinks, aliases
+
+
+def next_stops(net, instances, sinks, aliases):
+    stops = set()
+    seen = set()
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current.startswith("scan_out["):
+            stops.add(("port", current))
+        pending.extend(aliases.get(current, []))
+        for instance, pin in sinks.get(current, []):
+            cell, pins = instances[instance]
+            if SCAN_CELLS.match(cell) and pin == "SI":
+                stops.add(("flop", instance))
+            elif PASS_CELLS.match(cell) and pin == "A" and pins.get("Y"):
+                pending.append(pins["Y"])
+    return stops
+
+
+def chain_rows(path):
+    instances, sinks, aliases = read_netlist(path)
+    rows = []
+    chain = 0
+    while f"scan_in[{chain}]" in sinks or f"scan_in[{chain}]" in aliases:
+        net, length, visited = f"scan_in[{chain}]", 0, set()
+        while True:
+            stops = next_stops(net, instances, sinks, aliases)
+            if len(stops) != 1:
+                sys.exit(f"{path}: chain {chain} after {length} flip-flops reaches {sorted(stops) or 'nothing'}")
+            kind, name = stops.pop()
+            if kind == "port":
+                if name != f"scan_out[{chain}]":
+                    sys.exit(f"{path}: chain {chain} ends at {name}")
+                break
+            if name in visited:
+                sys.exit(f"{path}: chain {chain} loops at {name}")
+            visited.add(name)
+            length += 1
+            pins = instances[name][1]
+            net = pins.get("QN") or pins.get("Q")
+        rows.append(["chain", str(chain), str(length)])
+        chain += 1
+    if not rows:
+        sys.exit(f"{path}: no scan_in[0]")
+    return rows
+
+
+# MEAN CLOCK ARRIVAL
+def arrival_rows(folder):
+    rows = []
+    for corner in CORNERS:
+        for line in (folder / f"arrival_{corner}.tsv").read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] == "arrival":
+                rows.append(["arrival", fields[1], fields[2], fields[3]])
+    return rows
+
+
+# LIBERTY ARCS
+TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+
+
+def arc_rows(folder):
+    rows = []
+    for corner in CORNERS:
+        for model, suffix in (("late", ""), ("early", "_early")):
+            path = folder / f"potoroo_dnr_{corner}{suffix}.lib"
+            pin = related = kind = table = index = None
+            for line in path.read_text().splitlines():
+                if match := re.search(r'\bpin\("([^"]+)"\)', line):
+                    pin = match[1]
+                elif re.match(r"\s*timing\(\)", line):
+                    related, kind = "-", None
+                elif match := re.search(r'related_pin : "([^"]+)";', line):
+                    related = match[1]
+                elif match := re.search(r"timing_type : (\w+);", line):
+                    kind = match[1]
+                elif match := re.match(rf"\s*({'|'.join(TABLES)})\(", line):
+                    table, index = match[1], "-"
+                elif match := re.search(r'index_1\("([^"]*)"\)', line):
+                    index = ",".join(f"{float(value):.5f}" for value in match[1].split(","))
+                elif match := re.search(r'values\("([^"]*)"\)', line):
+                    if not (pin and kind and table):
+                        sys.exit(f"{path}: values outside a timing table: {line.strip()}")
+                    values = ",".join(f"{float(value):.5f}" for value in match[1].split(","))
+                    rows.append(["arc", corner, model, pin, related, kind, table, index, values])
+    return rows
+
+
+def view_rows(views):
+    return (lef_rows(views / "lef/potoroo_dnr.lef") + chain_rows(views / "verilog/potoroo_dnr.v")
+            + arrival_rows(views / "sdc") + arc_rows(views / "lib"))
+
+
+# COMPARISON
+def compare(reference_path, views, out):
+    lines = reference_path.read_text().splitlines()
+    release = re.search(r"release [^,]+, commit \w+", lines[0])
+    reference = [line.split("\t") for line in lines[1:] if line]
+    current = view_rows(views)
+    misses = 0
+    report = [f"Views against {release[0] if release else reference_path.name}"]
+
+    def by_kind(rows, kind):
+        return [row for row in rows if row[0] == kind]
+
+    # Pins and straps, each as its set of rectangles.
+    for kind in ("pin", "strap"):
+        def shapes(rows):
+            grouped = defaultdict(list)
+            for row in by_kind(rows, kind):
+                grouped[row[1]].append(" ".join(row[2:]))
+            return {name: sorted(found) for name, found in grouped.items()}
+        before, after = shapes(reference), shapes(current)
+        differing = sorted(name for name in before.keys() | after.keys() if before.get(name) != after.get(name))
+        misses += len(differing)
+        count_before = sum(len(found) for found in before.values())
+        count_after = sum(len(found) for found in after.values())
+        report.append(f"{kind} shapes: {count_before} in the reference, {count_after} now,"
+                      f" {len(differing)} of {len(before.keys() | after.keys())} names differ {'MISS' if differing else 'ok'}")
+        for name in differing[:SHOWN]:
+            report.append(f"  MISS: {kind} {name} release {before.get(name, 'none')} now {after.get(name, 'none')}")
+
+    # Scan chains.
+    before = {row[1]: row[2] for row in by_kind(reference, "chain")}
+    after = {row[1]: row[2] for row in by_kind(current, "chain")}
+    differing = sorted((name for name in before.keys() | after.keys() if before.get(name) != after.get(name)), key=int)
+    misses += len(differing)
+    report.append(f"scan chains: {len(before)} in the reference, {len(after)} now, {len(differing)} differ"
+                  f" {'MISS' if differing else 'ok'}")
+    for name in differing[:SHOWN]:
+        report.append(f"  MISS: chain {name} release {before.get(name, 'none')} now {after.get(name, 'none')} flip-flops")
+
+    # Mean clock arrival. core_clk is judged, since the port budgets count
+    # from it; ring_clk is shown.
+    before = {(row[1], row[2]): float(row[3]) for row in by_kind(reference, "arrival")}
+    after = {(row[1], row[2]): float(row[3]) for row in by_kind(current, "arrival")}
+    for clock in ("core_clk", "ring_clk"):
+        for corner in CORNERS:
+            key = (clock, corner)
+            if key not in before or key not in after:
+                misses += 1
+                report.append(f"MISS: mean {clock} arrival at {corner.upper()} is missing")
+                continue
+            difference = after[key] - before[key]
+            if clock == "core_clk" and abs(difference) > ARRIVAL_LIMIT_PS:
+                misses += 1
+                report.append(f"MISS: mean {clock} arrival at {corner.upper()} is {after[key]:.1f} ps,"
+                              f" {difference:+.1f} ps from the release's {before[key]:.1f} ps (limit {ARRIVAL_LIMIT_PS:.0f} ps)")
+                continue
+            verdict = "ok" if clock == "core_clk" else "shown"
+            report.append(f"mean {clock} arrival at {corner.upper()}: {after[key]:.1f} ps, release {before[key]:.1f} ps,"
+                          f" {difference:+.1f} ps {verdict}")
+
+    # Port arcs, value by value.
+    def arcs(rows):
+        found = {}
+        for row in by_kind(rows, "arc"):
+            key = tuple(row[1:7])
+            if key in found:
+                sys.exit(f"arc {' '.join(key)} is there twice")
+            found[key] = (row[7], [float(value) for value in row[8].split(",")])
+        return found
+    before, after = arcs(reference), arcs(current)
+    differing = []
+    largest = None
+    for key in sorted(before.keys() | after.keys()):
+        if key not in before or key not in after:
+            differing.append(f"  MISS: arc {' '.join(key)} {'not in the reference' if key in after else 'missing now'}")
+            continue
+        (index_before, values_before), (index_after, values_after) = before[key], after[key]
+        if index_before != index_after:
+            differing.append(f"  MISS: arc {' '.join(key)} index {index_before} now {index_after}")
+            continue
+        difference = max((value_after - value_before for value_before, value_after in zip(values_before, values_after)),
+                         key=abs)
+        if largest is None or abs(difference) > abs(largest[0]):
+            largest = (difference, key)
+        if abs(difference) > ARC_LIMIT_PS:
+            differing.append(f"  MISS: arc {' '.join(key)} {difference:+.1f} ps")
+    misses += len(differing)
+    report.append(f"port arcs: {len(before)} tables in the reference, {len(after)} now, {len(differing)} differ by more"
+                  f" than {ARC_LIMIT_PS:.0f} ps {'MISS' if differing else 'ok'}")
+    if largest:
+        report.append(f"  largest difference {largest[0]:+.2f} ps: {' '.join(largest[1])}")
+    report.extend(differing[:SHOWN])
+
+    report.append(f"reference: {misses} misses")
+    out.write("\n".join(report) + "\n")
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    write = commands.add_parser("write")
+    write.add_argument("views", type=Path)
+    write.add_argument("--release", required=True)
+    write.add_argument("--out", type=Path, required=True)
+    check = commands.add_parser("compare")
+    check.add_argument("reference", type=Path)
+    check.add_argument("views", type=Path)
+    arguments = parser.parse_args()
+
+    if arguments.command == "write":
+        rows = view_rows(arguments.views)
+        header = f"# Generated by flow/handoff/reference.py from the hand-off views of {arguments.release}"
+        arguments.out.write_text("\n".join([header] + ["\t".join(row) for row in rows]) + "\n")
+    else:
+        sys.exit(1 if compare(arguments.reference, arguments.views, sys.stdout) else 0)
+
+
+if __name__ == "__main__":
+    main()
