@@ -101,11 +101,12 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_$(CLOCK_VT) BUFx6f_ASAP7_75t_$(C
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 32 \
   -sink_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)} \
   -root_buf BUFx6f_ASAP7_75t_$(CLOCK_VT) -sink_clustering_buffer BUFx4_ASAP7_75t_$(CLOCK_VT)
-# The tree's mean register arrival at the slow corner, as the tree stage
-# measures it on placement parasitics, is held to release 1.0's (296 ps),
-# so that the block stays a drop-in. Gates whose registers lead the mean by
-# more than GATE_BALANCE_PS are delayed.
+# The trees' mean register arrivals at the slow corner, as the tree stage
+# measures them on placement parasitics, are held to release 1.0's (296 ps
+# and 169 ps), so that the block stays a drop-in. Gates whose registers lead
+# the mean by more than GATE_BALANCE_PS are delayed.
 export CLOCK_MEAN_TARGET_PS   = 296
+export RING_CLOCK_MEAN_TARGET_PS = 169
 export GATE_BALANCE_PS        = 30
 # Margins are in ps, the unit of the kit's Liberty and of the SDC. Power
 # recovery sizes down only cells that keep this much setup slack.

@@ -286,11 +286,60 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+
+# The cells between the data ports and the first or last register, and
+# those registers, are held too: recovery would swap the port buffers to
+# RVT, and the block's port arcs must stay those of its earlier release.
+proc port_register { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]] }]
+}
+set queue {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getNet] != "NULL" && [$bterm getName] ni {core_clk ring_clk scan_en} } {
+    lappend queue [list [$bterm getNet] [$bterm getIoType]]
+  }
+}
+set port_cells [dict create]
+while { [llength $queue] } {
+  set queue [lassign $queue entry]
+  lassign $entry net direction
+  set reached {}
+  foreach iterm [$net getITerms] {
+    if { ($direction == "INPUT" && [$iterm isInputSignal]) || ($direction == "OUTPUT" && [$iterm isOutputSignal]) } {
+      lappend reached [$iterm getInst]
+    }
+  }
+  foreach inst $reached {
+    if { [dict exists $port_cells [$inst getName]] } {
+      continue
+    }
+    dict set port_cells [$inst getName] $inst
+    if { [port_register $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set next [$iterm getNet]
+      if { $next == "NULL" || [$next getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { ($direction == "INPUT" && [$iterm isOutputSignal]) || ($direction == "OUTPUT" && [$iterm isInputSignal]) } {
+        lappend queue [list $next $direction]
+      }
+    }
+  }
+}
+dict for {name inst} $port_cells {
+  if { ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN_PS)
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-utl::info FLW 957 "Power recovery held [llength $held] clock cells."
+utl::info FLW 957 "Power recovery held [llength $held] clock and port cells."
 detailed_placement
 check_placement -verbose
 global_connect
@@ -298,11 +347,11 @@ estimate_parasitics -placement
 
 # ROOT PAD
 # The block must stay a drop-in for its earlier release, to whose mean
-# register arrival the top level is balanced. Buffers are put ahead of the
-# tree while one of them brings the mean at the slow corner nearer
-# CLOCK_MEAN_TARGET_PS. Each round tries every size and keeps the
-# best. A pad moves every register and SRAM alike, so the repaired timing
-# inside the block stands.
+# register arrivals the top level is balanced. Buffers are put ahead of each
+# tree while one of them brings the mean at the slow corner nearer its
+# target. Each round tries three sizes and keeps the best. A pad moves every
+# register and SRAM alike, so the repaired timing inside the block stands.
+
 # remove_buffers strips every buffer when its argument matches nothing, so
 # the name is checked first.
 proc remove_pad { buffer } {
@@ -337,36 +386,38 @@ proc insert_pad { net master name } {
   return [[[$load getNet] getFirstOutput] getInst]
 }
 
-# The pads go between the port and the buffer beside it, whose input is
-# their only load, so that every branch sees the same added delay.
-set root_net [[$block findBTerm core_clk] getNet]
-set target $::env(CLOCK_MEAN_TARGET_PS)
-set mean [mean_clock_arrival core_clk slow]
-set pads 0
-while { $pads < 2 } {
-  set best ""
-  foreach size { 4 6f 12 } {
-    set master BUFx${size}_ASAP7_75t_$::env(CLOCK_VT)
-    set pad [insert_pad $root_net $master clkbuf_root_pad_$pads]
-    set padded_mean [mean_clock_arrival core_clk slow]
-    if { abs($padded_mean - $target) < abs($mean - $target)
-         && ($best == "" || abs($padded_mean - $target) < abs([lindex $best 1] - $target)) } {
-      set best [list $master $padded_mean]
+# The pads go between the port and the tree's first buffer, the only load
+# of the port's net, so that every branch sees the same added delay.
+foreach {clock target} [list core_clk $::env(CLOCK_MEAN_TARGET_PS) ring_clk $::env(RING_CLOCK_MEAN_TARGET_PS)] {
+  set root_net [[$block findBTerm $clock] getNet]
+  set mean [mean_clock_arrival $clock slow]
+  set pads 0
+  while { $pads < 2 } {
+    set best ""
+    foreach size { 4 6f 12 } {
+      set master BUFx${size}_ASAP7_75t_$::env(CLOCK_VT)
+      set pad [insert_pad $root_net $master clkbuf_${clock}_pad_$pads]
+      set padded_mean [mean_clock_arrival $clock slow]
+      if { abs($padded_mean - $target) < abs($mean - $target)
+           && ($best == "" || abs($padded_mean - $target) < abs([lindex $best 1] - $target)) } {
+        set best [list $master $padded_mean]
+      }
+      remove_pad $pad
     }
-    remove_pad $pad
+    if { $best == "" } {
+      break
+    }
+    set pad [insert_pad $root_net [lindex $best 0] clkbuf_${clock}_pad_$pads]
+    set mean [mean_clock_arrival $clock slow]
+    set root_net [[$pad findITerm Y] getNet]
+    $root_net setSigType CLOCK
+    if { $clock == "core_clk" } {
+      lappend tree_outputs [$pad findITerm Y]
+    }
+    utl::info FLW 959 [format "%s ahead of the %s tree, mean register arrival %.1f ps at the slow corner." \
+      [lindex $best 0] $clock $mean]
+    incr pads
   }
-  estimate_parasitics -placement
-  if { $best == "" } {
-    break
-  }
-  set pad [insert_pad $root_net [lindex $best 0] clkbuf_root_pad_$pads]
-  set mean [mean_clock_arrival core_clk slow]
-  set root_net [[$pad findITerm Y] getNet]
-  $root_net setSigType CLOCK
-  lappend tree_outputs [$pad findITerm Y]
-  utl::info FLW 959 [format "%s ahead of the tree, mean register arrival %.1f ps at the slow corner." \
-    [lindex $best 0] $mean]
-  incr pads
 }
 detailed_placement
 check_placement -verbose

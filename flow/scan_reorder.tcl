@@ -331,12 +331,20 @@ foreach entry $scan_chains {
   foreach inst [concat $head $tail $flops] {
     dict set ::scan_centers $inst [scan_center $inst]
   }
-  foreach flop $flops {
+  # The first and last items keep their place and their links to the ports,
+  # buffers included, so that the scan ports' timing stays as stitched.
+  set items [scan_items $chain $flops]
+  set first [lindex $items 0]
+  set last [lindex $items end]
+  foreach flop [lrange $flops 1 end] {
     dict set ::scan_sinks "[$flop getName]/SI" 1
   }
-  dict set ::scan_sinks "[$tail getName]/A" 1
-  set order [scan_order [scan_items $chain $flops] \
-    [dict get $::scan_centers $head] [dict get $::scan_centers $tail]]
+  if { [llength $items] < 3 } {
+    set order $flops
+  } else {
+    set order [concat $first [scan_order [lrange $items 1 end-1] \
+      [dict get $::scan_centers [lindex $first end]] [dict get $::scan_centers [lindex $last 0]]] $last]
+  }
   if { [lsort $order] != [lsort $flops] } {
     utl::error FLW 938 "Chain $chain would change its members."
   }
@@ -364,10 +372,9 @@ foreach plan $plans removed $doomed {
   lassign $plan head tail flops buffers order
   lassign [scan_measure $head $tail $flops] shared_before length_before
 
-  foreach flop $flops {
+  foreach flop [lrange $flops 1 end] {
     [$flop findITerm SI] disconnect
   }
-  [$tail findITerm A] disconnect
 
   set dead_nets {}
   foreach buffer $removed {
@@ -380,9 +387,11 @@ foreach plan $plans removed $doomed {
     }
   }
 
-  set net [[$head findITerm Y] getNet]
+  set net ""
   foreach flop $order {
-    [$flop findITerm SI] connect $net
+    if { $net != "" } {
+      [$flop findITerm SI] connect $net
+    }
     set qn [$flop findITerm QN]
     set net [$qn getNet]
     if { $net == "NULL" } {
@@ -394,11 +403,11 @@ foreach plan $plans removed $doomed {
     }
     lappend lines "$chain [$flop getName]"
   }
-  [$tail findITerm A] connect $net
 
   # Trace the new order back
   lassign [scan_trace $chain] -> -> traced left
-  if { $traced != $order || [llength $left] > 0 } {
+  set kept [lmap buffer $buffers { expr { $buffer in $removed ? [continue] : $buffer } }]
+  if { $traced != $order || [lsort $left] != [lsort $kept] } {
     utl::error FLW 938 "Chain $chain does not trace back to the order that was written."
   }
   scan_items $chain $traced
