@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/potoroo_dnr.toml
 
-.PHONY: all test ci bench-ci flow-ci early-ci units units-full units-mutants model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report stage-report fourstate scan-shift slvt-share cell-kinds breakdown ir-map bench signoff clean
+.PHONY: all test ci bench-ci flow-ci early-ci units units-full units-mutants model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report stage-report fourstate scan-shift slvt-share cell-kinds breakdown hold-compare ir-map bench signoff clean
 
 all: test
 
@@ -82,6 +82,10 @@ slvt-share:
 # Cells by kind and threshold voltage, for the run records.
 cell-kinds:
 	ODB=$(ODB) openroad -no_init -no_splash -threads 1 -exit scripts/cell_kinds.tcl
+
+# The flow's hold estimate against sign-off's, for the hold margin.
+hold-compare:
+	$(FLOW) hold_compare
 
 # Power by group and hold and clock buffers by class, from a sign-off run.
 SIGNOFF_DIR ?= build/signoff/potoroo_dnr

@@ -791,7 +791,9 @@ leaf wherever the placement allows and links are short otherwise. A link
 between two leaves sees their skew, and in release 1.0 such links took 2,636
 of the 3,073 hold buffers. The reorder keeps every chain's members, its
 exact length and its ports, and keeps each synchronizer's first stage
-followed by its second. It removes the buffers that sat only on the old
+followed by its second. Each chain's first and last item keep their place
+and their links to the ports, buffers included, so that the scan ports'
+timing stays as stitched. It removes the buffers that sat only on the old
 links before hold repair and writes ``scan_chains.txt`` again, and the tree
 stage compares that listing with the placement's.
 
@@ -1046,12 +1048,18 @@ it to release 1.0's figures:
 * A gate whose registers arrive more than 30 ps before the registers' mean
   gets a ``BUFx4`` on its clock input. The builder left one group of 32
   registers 45 ps early, which set the skew.
-* Release 1.1 must drop into a top level that was balanced to release 1.0.
-  At the end of the tree stage, buffers are put ahead of the tree's first
-  level while one of them brings the mean register arrival at SS (placement
-  parasitics) nearer release 1.0's 296 ps at the same point. A pad moves
-  every register and SRAM alike, so the repaired timing inside the block is
-  unchanged.
+* Release 1.1 must drop into a top level that was balanced to release 1.0,
+  whose routed mean register arrival at SS is 272.3 ps for ``core_clk`` and
+  167.6 ps for ``ring_clk``. At the end of the tree stage, buffers are put
+  between each clock port and its tree while one of them brings the mean at
+  SS (placement parasitics) nearer a target. The target is the routed mean
+  plus the new tree's gap between the tree stage's estimate and the routed
+  extraction, measured on its first routed run: the estimate read 293.8 ps
+  where the routed block gave 286.9 ps for ``core_clk``, and 170.2 ps where
+  it gave 160.6 ps for ``ring_clk``, so the targets are 279 ps and 177 ps.
+  Release 1.0's tree had a gap of 23.5 ps, so its own estimate (296 ps) is
+  no target for the new tree. A pad moves every register and SRAM alike, so
+  the repaired timing inside the block is unchanged.
 
 Hold margins
 ------------
@@ -1060,7 +1068,8 @@ Hold is repaired at placement and after the tree with one margin over the
 SDC's 10 ps uncertainty. Release 1.0 used 20 ps everywhere. We compared the
 flow's hold slack after the tree (placement parasitics, FF) with sign-off's
 extracted slack at FF over the 5,635 endpoints that repair had brought near
-its margin (15 to 30 ps in the flow's estimate):
+its margin (15 to 30 ps in the flow's estimate), with ``make
+hold-compare`` on release 1.0's databases:
 
 ======================== ======= ======= ======= =======
 Flow minus sign-off      p50     p95     p99     Largest
@@ -1094,8 +1103,12 @@ record), in the order of what it could save:
 * The clock tree's buffer sizes (`Clock tree sizes`_), for the 9.4 mW of
   the gated subtrees.
 * Power recovery after the tree: cells that keep 20 ps of setup slack are
-  sized down before routing. The clock tree's buffers, gates and dummy
-  loads are held. On the tree stage's estimate this took 3.5% off the
+  sized down or moved to a higher threshold voltage before routing. The
+  clock tree's buffers, gates and dummy loads are held, and so are the
+  cells between the data ports and their first or last register, with
+  those registers: in the first routed run of the new tree recovery had
+  moved the port buffers to RVT, and the port arcs then missed release 1.0's
+  by up to 145 ps. On the tree stage's estimate recovery took 3.5% off the
   combinational logic.
 * The scan reorder (`Scan chains`_), the hold margins and the SRAM clock
   (`Hold margins`_) remove hold buffers. All 3,073 hold buffers of release

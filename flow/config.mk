@@ -102,11 +102,13 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 32
   -sink_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)} \
   -root_buf BUFx6f_ASAP7_75t_$(CLOCK_VT) -sink_clustering_buffer BUFx4_ASAP7_75t_$(CLOCK_VT)
 # The trees' mean register arrivals at the slow corner, as the tree stage
-# measures them on placement parasitics, are held to release 1.0's (296 ps
-# and 169 ps), so that the block stays a drop-in. Gates whose registers lead
-# the mean by more than GATE_BALANCE_PS are delayed.
-export CLOCK_MEAN_TARGET_PS   = 296
-export RING_CLOCK_MEAN_TARGET_PS = 169
+# measures them on placement parasitics, are aimed so that the routed means
+# equal release 1.0's (272.3 ps and 167.6 ps), and the block stays a drop-in.
+# The targets add the new tree's own gap between that estimate and the
+# routed mean (plan, Clock tree sizes). Gates whose registers lead the mean
+# by more than GATE_BALANCE_PS are delayed.
+export CLOCK_MEAN_TARGET_PS   = 279
+export RING_CLOCK_MEAN_TARGET_PS = 177
 export GATE_BALANCE_PS        = 30
 # Margins are in ps, the unit of the kit's Liberty and of the SDC. Power
 # recovery sizes down only cells that keep this much setup slack.

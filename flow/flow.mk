@@ -23,7 +23,7 @@ ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place cts route eco final checks check_floorplan check_sdc \
-  check_layout slice_report place_report cts_report unit_report clock_report clean FORCE
+  check_layout slice_report place_report cts_report unit_report clock_report hold_compare clean FORCE
 
 # A stage's stamp is touched only after the stage and its checks pass.
 synth:     $(STAMPS)/synth.done
@@ -205,6 +205,15 @@ clock_report:
 	  CLOCK_MAX_SLEW_PS=$(CLOCK_MAX_SLEW_PS) CLOCK_MAX_SRAM_OFFSET_PS=$(CLOCK_MAX_SRAM_OFFSET_PS) > /dev/null; \
 	cat $(REPORTS)/clock_$(CLOCK_STAGE).rpt 2>/dev/null; \
 	test "$$(tail -n 1 $(REPORTS)/clock_$(CLOCK_STAGE).rpt 2>/dev/null)" = "CHECK PASS"
+
+# The flow's hold estimate after the tree against sign-off's extracted hold
+# slack at FF, endpoint by endpoint, from which the hold margin is set.
+SIGNOFF_TIMING ?= $(PROJECT_DIR)/build/signoff/potoroo_dnr/timing
+hold_compare:
+	@$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hold_slack_dump.tcl RUN_LOG_NAME_STEM=hold_slack_4_cts \
+	  CHECK_DB=$(RESULTS)/4_cts.odb CHECK_REPORT=$(REPORTS)/hold_slack_4_cts.tsv > /dev/null
+	@python3 $(PROJECT_DIR)/scripts/hold_margin_compare.py $(REPORTS)/hold_slack_4_cts.tsv \
+	  $(SIGNOFF_TIMING)/func/FF/sta.tsv
 
 # Cells of the flow's own netlist, counted by unit.
 unit_report:

@@ -11,8 +11,34 @@ sta_cmd="sta -no_init -no_splash -threads 4 -exit"
 export HANDOFF_CHECK_DIR=$check_dir
 failures=0
 
+# PARTS
+# Every part runs unless HANDOFF_CHECK_PARTS names some; a planted fault then
+# runs only the part that should catch it. The report says what was left out.
+all_parts="lef liberty sdc reference"
+parts=${HANDOFF_CHECK_PARTS:-$all_parts}
+: > "$report"
+for part in $parts; do
+  case " $all_parts " in
+    *" $part "*) ;;
+    *) echo "FAIL: no check part '$part'" >> "$report"; failures=$((failures + 1)) ;;
+  esac
+done
+for part in $all_parts; do
+  case " $parts " in
+    *" $part "*) ;;
+    *) echo "NOT RUN: the $part part (HANDOFF_CHECK_PARTS=$parts)" >> "$report" ;;
+  esac
+done
+part_on() {
+  case " $parts " in
+    *" $1 "*) return 0 ;;
+  esac
+  return 1
+}
+
 # LEF AGAINST THE DEF
-echo "LEF $HANDOFF_DIR/lef/potoroo_dnr.lef against $HANDOFF_DEF" > "$report"
+if part_on lef; then
+echo "LEF $HANDOFF_DIR/lef/potoroo_dnr.lef against $HANDOFF_DEF" >> "$report"
 if $openroad_cmd "$scripts/check_lef.tcl" > "$check_dir/lef.log" 2>&1 && [ -f "$check_dir/lef.txt" ]; then
   cat "$check_dir/lef.txt" >> "$report"
   grep -q '^lef: 0 misses$' "$check_dir/lef.txt" || failures=$((failures + 1))
@@ -20,6 +46,7 @@ else
   echo "FAIL: the LEF session stopped, see $check_dir/lef.log" >> "$report"
   tail -n 5 "$check_dir/lef.log" >> "$report"
   failures=$((failures + 1))
+fi
 fi
 
 if [ -z "$HANDOFF_CORNERS" ] || [ -z "$HANDOFF_MODES" ]; then
@@ -29,6 +56,7 @@ fi
 
 # LIBERTY AGAINST THE BLOCK
 # func models on the functional and reset ports, shift models on the scan ports.
+if part_on liberty; then
 {
   echo
   echo "Liberty models against the routed block, ps (limit: 1% or 1 ps)"
@@ -52,10 +80,12 @@ for mode in func shift; do
     fi
   done
 done
+fi
 
 # PLAIN SDC AGAINST THE PROJECT SDC
 # Each plain SDC is read in a bare sta session with the hand-off netlist and
 # SPEF, and timed against the project SDC on the routed database.
+if part_on sdc; then
 {
   echo
   echo "Plain SDC in sta against the project SDC on the routed block, ps (limit 1 ps)"
@@ -79,8 +109,10 @@ for mode in $HANDOFF_MODES; do
     fi
   done
 done
+fi
 
 # DROP-IN AGAINST THE RELEASED VIEWS
+if part_on reference; then
 {
   echo
   echo "Drop-in: pins, straps and scan chains exactly, mean core_clk arrival and port arcs within 10 ps"
@@ -94,6 +126,7 @@ else
   echo "FAIL: the reference comparison stopped, see $check_dir/reference.log" >> "$report"
   tail -n 5 "$check_dir/reference.log" >> "$report"
   failures=$((failures + 1))
+fi
 fi
 
 echo >> "$report"

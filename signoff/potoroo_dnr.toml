@@ -206,7 +206,7 @@ says = "diff -r tests/cases/taps5/reset.vec build/cases/taps5/reset.vec"
 [[fault]]
 name = "handoff_lef_pin_moved"
 build = '''perl -0pi -e 's/(PIN s_axis_tdata\[0\]\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/sprintf("%s%s %.3f %s %.3f", $1, $2, $3 + 1, $4, $5 + 1)/se' build/handoff/lef/potoroo_dnr.lef'''
-command = "make handoff-check"
+command = "make handoff-check HANDOFF_CHECK_PARTS=lef"
 says = "s_axis_tdata[0] LEF"
 needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
 release = true
@@ -214,7 +214,7 @@ release = true
 [[fault]]
 name = "handoff_liberty_arc_edited"
 build = '''perl -0pi -e 's/(pin\("s_axis_tdata\[0\]"\).*?setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)(.*?fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)/sprintf("%s%.5f%s%.5f", $1, $2 + 5, $3, $4 + 5)/se' build/handoff/lib/potoroo_dnr_tt.lib'''
-command = "make handoff-check"
+command = "make handoff-check HANDOFF_CHECK_PARTS=liberty"
 says = "MISS"
 needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
 release = true
@@ -223,7 +223,7 @@ release = true
 [[fault]]
 name = "handoff_sdc_reference_dropped"
 build = "bash tests/faults/handoff_sdc_reference_dropped.sh"
-command = "make handoff-check"
+command = "make handoff-check HANDOFF_CHECK_PARTS=sdc"
 says = "MISS: worst hold in func at SS"
 needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
 release = true
@@ -231,7 +231,7 @@ release = true
 [[fault]]
 name = "handoff_lef_pin_shifted"
 build = "bash tests/faults/handoff_lef_pin_shifted.sh"
-command = "make handoff-check"
+command = "make handoff-check HANDOFF_CHECK_PARTS=reference"
 says = "MISS: pin scan_out[3]"
 needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
 release = true
@@ -239,7 +239,7 @@ release = true
 [[fault]]
 name = "handoff_arrival_shifted"
 build = "bash tests/faults/handoff_arrival_shifted.sh"
-command = "make handoff-check"
+command = "make handoff-check HANDOFF_CHECK_PARTS=reference"
 says = "MISS: mean core_clk arrival at SS"
 needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
 release = true

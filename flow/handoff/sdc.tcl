@@ -26,8 +26,8 @@ close $file
 # REFERENCE REGISTERS
 # at_mean_arrival picks the register nearest the mean arrival of the session's
 # corner, and the corners' picks can differ. The one file serves every corner,
-# so it takes the pick whose late and early arrival stay closest to the pick
-# of every other corner.
+# so it takes the register whose late and early arrival stay closest to the
+# pick of every corner.
 set corners $::env(HANDOFF_CORNERS)
 foreach other $corners {
   set file [open $::env(HANDOFF_DIR)/sdc/arrival_$other.tsv]
@@ -44,6 +44,7 @@ foreach other $corners {
   foreach line [split [string trim [read $file]] \n] {
     lassign [split $line \t] clock pin late early
     set arrival($pin,$other) [list $late $early]
+    set clock_pins($clock,$pin) 1
   }
   close $file
 }
@@ -52,16 +53,26 @@ set notes {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock own
   set best ""
-  foreach candidate_corner $corners {
-    set candidate $pick($clock,$candidate_corner)
+  foreach entry [lsort [array names clock_pins $clock,*]] {
+    set candidate [string range $entry [string length $clock,] end]
     set spread 0.0
     foreach other $corners {
+      if { ![info exists arrival($candidate,$other)] } {
+        set spread Inf
+        break
+      }
       foreach value $arrival($candidate,$other) target $arrival($pick($clock,$other),$other) {
         set spread [expr { max($spread, abs($value - $target)) }]
       }
     }
-    if { $best == "" || $spread < $best_spread } {
-      lassign [list $candidate $candidate_corner $spread] best best_corner best_spread
+    if { $spread != "Inf" && ($best == "" || $spread < $best_spread) } {
+      lassign [list $candidate $spread] best best_spread
+    }
+  }
+  set best_corner ""
+  foreach other $corners {
+    if { $pick($clock,$other) == $best } {
+      set best_corner $other
     }
   }
 
@@ -70,7 +81,11 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     error "write_sdc gave no $old for $clock"
   }
   set text [string map [list $old "-reference_pin \[get_pins {$best}\]"] $text]
-  lappend notes "# $clock port delays count from $best, which at_mean_arrival picks at [string toupper $best_corner]."
+  if { $best_corner != "" } {
+    lappend notes "# $clock port delays count from $best, which at_mean_arrival picks at [string toupper $best_corner]."
+  } else {
+    lappend notes "# $clock port delays count from $best, the register nearest every corner's pick."
+  }
   lappend notes [format "# At every corner its arrival lies within %.2f ps of that corner's pick." $best_spread]
 }
 
