@@ -39,6 +39,32 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
+
+# CLOCK PAD
+# The top level is balanced to release 1.0's mean core_clk arrival, which the
+# tree stage's estimate cannot aim at closely enough. A buffer of
+# ECO_CLOCK_PAD, sized on the routed block (plan, Clock tree sizes), goes
+# between the port and the buffer beside it, whose input was the port net's
+# only load. The port net is routed again to the pad.
+set pads 0
+if { $::env(ECO_CLOCK_PAD) != "" } {
+  set port_net [[$block findBTerm core_clk] getNet]
+  set loads [lmap iterm [$port_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $loads] != 1 } {
+    utl::error FLW 966 "The core_clk port net has [llength $loads] loads, expected one."
+  }
+  set root [[lindex $loads 0] getInst]
+  lassign [$root getLocation] x y
+  insert_buffer -load_pins [list "[$root getName]/A"] -buffer_cell $::env(ECO_CLOCK_PAD) \
+    -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] [expr { double($y) / [$block getDbUnitsPerMicron] }]] \
+    -buffer_name clkbuf_core_clk_eco_pad -net_name clknet_core_clk_eco_pad
+  [[$root findITerm A] getNet] setSigType CLOCK
+  if { [$port_net getWire] != "NULL" } {
+    odb::dbWire_destroy [$port_net getWire]
+  }
+  set pads 1
+}
+
 source $::env(RESULTS_DIR)/5_eco_find_patch.tcl
 if { $::eco_repair_timing } {
   repair_timing -setup -skip_last_gasp -verbose
@@ -60,8 +86,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 961 "[llength $new_cells] cells added, [llength $resized] resized"
-if { !$::eco_repair_timing && [llength $new_cells] != $::eco_buffers } {
-  utl::error FLW 965 "The edits list $::eco_buffers buffers, but [llength $new_cells] cells were added."
+if { !$::eco_repair_timing && [llength $new_cells] != $::eco_buffers + $pads } {
+  utl::error FLW 965 "The edits list $::eco_buffers buffers and $pads pads, but [llength $new_cells] cells were added."
 }
 detailed_placement
 check_placement -verbose
