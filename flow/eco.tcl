@@ -89,6 +89,26 @@ utl::info FLW 961 "[llength $new_cells] cells added, [llength $resized] resized"
 if { !$::eco_repair_timing && [llength $new_cells] != $::eco_buffers + $pads } {
   utl::error FLW 965 "The edits list $::eco_buffers buffers and $pads pads, but [llength $new_cells] cells were added."
 }
+# CONNECTIONS
+# Every input of a new cell must be driven, and no net it touches may have
+# two drivers.
+foreach cell $new_cells {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 967 "[$cell getName]/[[$iterm getMTerm] getName] is not connected."
+    }
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set drivers [llength [lmap other [$net getITerms] { expr { [$other isOutputSignal] ? $other : [continue] } }]]
+    incr drivers [llength [lmap bterm [$net getBTerms] { expr { [$bterm getIoType] == "INPUT" ? $bterm : [continue] } }]]
+    if { $drivers != 1 } {
+      utl::error FLW 967 "[$net getName] at [$cell getName] has $drivers drivers."
+    }
+  }
+}
+
 detailed_placement
 check_placement -verbose
 foreach inst $fixed {

@@ -69,7 +69,21 @@ dict for {net pins} $slow_pins {
   }
   set x [expr { $sum_x / [llength $pins] / double($dbu) }]
   set y [expr { $sum_y / [llength $pins] / double($dbu) }]
-  puts $patch [format "insert_buffer -buffer_cell %s -net {%s} -location {%.3f %.3f} -buffer_name eco_slew_%d -net_name eco_slew_net_%d -load_pins \[concat%s\]" \
+  # With every load of the net named, insert_buffer moved the driver onto
+  # the new net and left the buffer's input open. Such a net is buffered
+  # whole instead.
+  set net_loads 0
+  foreach iterm [[$block findNet $net] getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr net_loads
+    }
+  }
+  if { [llength $pins] >= $net_loads } {
+    set loads ""
+  } else {
+    set loads " -load_pins \[concat$loads\]"
+  }
+  puts $patch [format "insert_buffer -buffer_cell %s -net {%s} -location {%.3f %.3f} -buffer_name eco_slew_%d -net_name eco_slew_net_%d%s" \
     $::env(ECO_SLEW_BUFFER) $net $x $y $count $count $loads]
   puts $report "slew: $net, [llength $pins] pins behind eco_slew_$count at ($x, $y)"
   incr count
