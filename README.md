@@ -20,6 +20,18 @@ RTL of commit b5bff90, flow of commit a045fbc, released as commit 81897ba
 commit 99f0320; the one change since (the framing-error status) is recorded
 in doc/plan.rst.
 
+**Release 1.1, in progress (lower logic power as a drop-in for 1.0).** The
+flow of commit 56a95ec carries a smaller clock tree, a scan reorder after
+the tree, hold margins by class of endpoint, an earlier SRAM clock, power
+recovery before routing and clock pads that hold 1.0's mean arrival
+(doc/plan.rst, Power and Clock tree sizes). Release 1.0's power was
+measured by group in run 09; the first routes of the new tree are runs 10
+and 11. Run 11's sign-off failed on three slew buffers that the ECO stage
+had left with open inputs (since fixed), and its hand-off check found the
+mean `core_clk` arrival 18 ps early and 2,630 of 4,536 port-arc tables more
+than 10 ps from 1.0's. Until a 1.1 run is signed off, the figures below
+and the signed-off release remain 1.0's.
+
 ![Routed block: SRAM macros dark, registers coloured by unit, logic grey](runs/run07_routed.png)
 
 Routed database of run 07. Registers are coloured by unit: blue the
