@@ -94,12 +94,12 @@ if { !$::eco_repair_timing && [llength $new_cells] != $::eco_buffers + $pads } {
 # two drivers.
 foreach cell $new_cells {
   foreach iterm [$cell getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
     set net [$iterm getNet]
     if { $net == "NULL" } {
       utl::error FLW 967 "[$cell getName]/[[$iterm getMTerm] getName] is not connected."
-    }
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
     }
     set drivers [llength [lmap other [$net getITerms] { expr { [$other isOutputSignal] ? $other : [continue] } }]]
     incr drivers [llength [lmap bterm [$net getBTerms] { expr { [$bterm getIoType] == "INPUT" ? $bterm : [continue] } }]]
