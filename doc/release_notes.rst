@@ -1,13 +1,74 @@
-=============================
-potoroo-dnr release notes 1.0
-=============================
+=========================
+potoroo-dnr release notes
+=========================
+
+Release 1.1 (candidate, not released)
+=====================================
+
+Release 1.1 is to keep 1.0's function, interface and outline with lower
+logic power. Its candidate, run 12 (flow of commit e9f3b4c), is signed off
+in the working tree but is not released, because it is not yet a drop-in
+for 1.0.
+
+What changed and why, each from release 1.0's measurement (run 09):
+
+* The clock tree is built from ``BUFx6f`` and ``BUFx4`` in clusters of 32
+  within 50 um, where 1.0 used ``BUFx12``: the 1,035 buffers below the
+  clock gates took 9.4 mW. Early gates get a buffer on their clock input,
+  and clock pads hold 1.0's mean arrival (one at the tree stage on
+  ``ring_clk``, one in the ECO stage on ``core_clk``).
+* Scan chains are reordered within themselves after the tree (first and
+  last flip-flop kept): their links took 2,636 of 1.0's 3,073 hold buffers.
+* The hold margin is 11 ps, 20 ps at SRAM inputs and port capture
+  registers, and the SRAMs are clocked 20 ps ahead of the registers' mean.
+* Power recovery sizes cells down before routing, holding the clock tree
+  and the cells between the ports and their registers.
+* The ECO stage repairs timing on the extracted SPEF, reroutes resized
+  cells' nets, and checks its new cells' connections.
+* Hand-off: plain SDC files without the sign-off command's Tcl, ``shift``
+  Liberty views, the resets' setup arcs, and a reference table of 1.0's
+  views that ``make handoff-check`` compares against.
+
+Power on sign-off's workload at TT (``make breakdown``):
+
+=================================== ============ ============
+Group                               1.0 (run 07) 1.1 (run 12)
+=================================== ============ ============
+Total                               65.60 mW     60.14 mW
+Macros, with fixed and clock power  33.08 mW     33.08 mW
+Logic                               32.52 mW     27.06 mW
+Clock buffers and inverters         10.98 mW     5.90 mW
+Clock gates                         0.64 mW      0.67 mW
+Flip-flop clock pins                1.98 mW      1.98 mW
+Clock wires                         1.02 mW      1.02 mW
+Flip-flops without clock pins       6.57 mW      6.59 mW
+Combinational logic                 9.72 mW      9.68 mW
+Hold buffers                        0.50 mW      0.09 mW
+Port and other repair buffers       1.12 mW      1.13 mW
+Leakage (in the rows above)         0.85 mW      0.82 mW
+=================================== ============ ============
+
+Against the 1.1 targets: power 60.1 mW (at most 62.3), the logic 16.8%
+below 1.0's (at least 10%); SIGNOFF PASS with the locked limits, lock
+judged and passing; setup +8.5 ps (func, SS), hold +9.8 ps (FF); clock
+insertion 323 ps and skew 68 ps at SS; clock-pin slew 43.1 ps at TT; SLVT
+4.02%; IR drop 1.72%; slice registers 0.000 um at every stage; scan shift
+16 of 16; four-state run clean; floorplan check passes. Drop-in: die, pins,
+M9 straps and chain lengths equal 1.0's; the mean ``core_clk`` arrival is
+273.2, 212.1 and 178.6 ps at SS, TT and FF (1.0: 272.3, 212.9, 180.6). Port
+arcs: 1,359 of 4,536 tables of the Liberty models lie more than 10 ps from
+1.0's, the largest +40 ps on ``ring_out_data``. This is the open item, and
+the release run (clean checkout, ``--release``) waits for it.
+
+Release 1.0
+===========
 
 Release 1.0 of ``potoroo_dnr``, the two-frequency iToF phasor denoiser,
 hardened as one flat ASAP7 block for a ``core_clk`` of 1.0 GHz at SS
 (0.63 V, 100 C), ``TAPS = 5``.
 
 Released commit
-===============
+---------------
 
 The release is commit 81897ba. The flow ran from a clean checkout of commit
 a045fbc, with an empty ``HOME``: ``make final``, then ``make handoff
@@ -20,7 +81,7 @@ cannot write itself, hence the two commits. Later commits change only
 documents.
 
 Sign-off
-========
+--------
 
 ``signoff run signoff/potoroo_dnr.toml --release`` ended **SIGNOFF PASS**: 29
 checks pass, and lock, frozen, antenna, rebuilt and levels have nothing to
@@ -35,7 +96,7 @@ DEF with 0 misses, and 28 port arcs a corner at SS, TT and FF with 0
 misses. The figures equal those of run 07 (runs/run07_eco_signoff.rst).
 
 Figures against the targets
-===========================
+---------------------------
 
 =================================== ============================= ======================================
 Target                              Specification                 Release run
@@ -60,7 +121,7 @@ Scan chains                         16                            16 of 16 shift
 =================================== ============================= ======================================
 
 Delivered
-=========
+---------
 
 Built by ``make handoff`` into ``build/handoff/`` from the final database
 (the ECO stage's output); none of the views is committed. The integration
@@ -85,7 +146,7 @@ Slice registers     ``slice/``: flow/slice.tcl, its site file and its report
 =================== =========================================================
 
 Known limits and estimates
-==========================
+--------------------------
 
 * The SRAM macros have a typical Liberty view only. Their paths, the power
   (65.6 mW on the workload, 33.1 mW of it in the macros) and the block's
@@ -102,7 +163,7 @@ Known limits and estimates
   pixels; the framing-error status tells software, which must resend.
 
 Rebuilding
-==========
+----------
 
 =================================== ==========================================
 Command                             Result

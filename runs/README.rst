@@ -17,9 +17,11 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 05  GDS, whole sign-off         99f0320      +15.9   0      +10.6 0        0     6,953      50,586  run05_routed_signoff.rst
 06  GDS, sign-off in part       b5bff90      +16.2   0      +13.6 0        0     6,890      50,305  run06_closure.rst
 07  ECO, GDS, whole sign-off    b5bff90      +16.8   0      +13.7 0        0     6,889      50,284  run07_eco_signoff.rst
-08  release, clean checkout    b5bff90      +16.8   0      +13.7 0        0     6,889      50,284  run08_release.rst
+08  release, clean checkout     b5bff90      +16.8   0      +13.7 0        0     6,889      50,284  run08_release.rst
 09  release 1.0 measured        b5bff90      n/a     n/a    n/a   n/a      n/a   n/a        n/a     run09_release10_power.rst
 10  GDS, hand-off, new tree     b5bff90      +27.4   0      +3.5  0        n/a   n/a        n/a     run10_new_tree.rst
+11  GDS, whole sign-off (fail)  b5bff90      n/a     n/a    n/a   0        0     n/a        n/a     run11_run12_candidate.rst
+12  ECO, GDS, whole sign-off    b5bff90      +8.5    0      +9.8  0        0     6,620      48,065  run11_run12_candidate.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -34,4 +36,7 @@ Run 08 is the release run from a clean checkout, with the release bars; it
 repeats run 07 exactly. Run 09 measures release 1.0's power by group and
 its hold and clock buffers by class, with no flow run. Run 10 is the first
 two routes of release 1.1's tree (10b's figures in the row, from the ECO
-stage's own timing with the flow SDC, both corners).
+stage's own timing with the flow SDC, both corners). Run 11 failed sign-off
+on an ECO that left three buffers open; run 12 is its ECO again with the
+clock pad, ends SIGNOFF PASS, and recorded runs/signoff.csv (sign-off's
+placed-cell count).
