@@ -276,10 +276,25 @@ The hand-off check runs these comparisons:
   or endpoint that the mode SDC constrains and the plain file leaves
   unconstrained. The worst setup and hold slack and every port's worst
   slack must lie within 1 ps of the mode SDC on the routed database.
+* The port budgets at the Liberty models' pins
+  (``flow/handoff/budget_check.tcl``). In a bare ``sta`` session the block is
+  one cell of its late and early model under a top with the block's port
+  names, and the kit's Liberty of the corner gives the driving cells. The
+  plain SDC of the mode is read with each port delay counted from the
+  corner's mean clock arrival, as a number, in place of its reference
+  register; the commands that name a pin inside the block (the crossing
+  bounds and the synchronizers' hold false paths) cannot stand there and are
+  left out and counted. Every port with a budget must be timed on setup and
+  on hold (the resets' hold is a false path), and no slack may be negative,
+  at SS, TT and FF in ``func`` and ``shift``. The report gives the worst
+  slack of each port group beside the block's own, derated slack on the
+  same budgets.
 * The views against a table of release 1.0's views, so that a later release
-  stays a drop-in. Pins and supply straps must be equal exactly, and each
-  scan chain must have the same length. The mean ``core_clk`` arrival and
-  every port arc of the ``func`` models must lie within 10 ps. The table is
+  stays a drop-in. Pins and supply straps must be equal exactly, each scan
+  chain must have the same length, and the mean ``core_clk`` arrival must
+  lie within 10 ps at SS, TT and FF. The port arcs of the ``func`` models
+  are compared table by table and reported, not judged: the change list
+  below is written from them. The table is
   ``flow/handoff/reference_1_0.tsv``, written by ``make handoff-reference``.
 
 What rests on estimates

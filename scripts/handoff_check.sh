@@ -14,7 +14,7 @@ failures=0
 # PARTS
 # Every part runs unless HANDOFF_CHECK_PARTS names some; a planted fault then
 # runs only the part that should catch it. The report says what was left out.
-all_parts="lef liberty sdc reference"
+all_parts="lef liberty sdc budget reference"
 parts=${HANDOFF_CHECK_PARTS:-$all_parts}
 : > "$report"
 for part in $parts; do
@@ -111,17 +111,54 @@ for mode in $HANDOFF_MODES; do
 done
 fi
 
+# PORT BUDGETS AT THE MODELS' PINS
+# Each Liberty model is read in a bare sta session as one cell under a top,
+# with the plain SDC's budgets counted from the corner's mean clock arrival.
+# The block's own slacks are shown beside the model's where the sdc part
+# ran before.
+if part_on budget; then
+{
+  echo
+  echo "Port budgets at the Liberty models' pins, worst slack by port group, ps (no slack may be negative)"
+  printf "%-4s %-5s %-15s %4s %9s %9s %-18s %9s %9s %-18s  %s\n" corner mode group ports setup block port hold block port result
+} >> "$report"
+for mode in $HANDOFF_MODES; do
+  for corner in $HANDOFF_CORNERS; do
+    libs_name=HANDOFF_LIBS_$corner
+    log=$check_dir/budget_${mode}_$corner
+    if HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIB_FILES="${!libs_name}" \
+        $sta_cmd "$scripts/budget_check.tcl" > "$log.log" 2>&1 \
+      && [ -f "$log.txt" ]; then
+      cat "$log.txt" >> "$report"
+      grep -q "^${corner^^} $mode: [1-9][0-9]* ports, 0 misses$" "$log.txt" || failures=$((failures + 1))
+    else
+      echo "FAIL: the $mode $corner budget session stopped, see $log.log" >> "$report"
+      grep -v '^Warning 1212' "$log.log" | tail -n 5 >> "$report"
+      failures=$((failures + 1))
+    fi
+  done
+done
+fi
+
 # DROP-IN AGAINST THE RELEASED VIEWS
 if part_on reference; then
 {
   echo
-  echo "Drop-in: pins, straps and scan chains exactly, mean core_clk arrival and port arcs within 10 ps"
+  echo "Drop-in: pins, straps and scan chains exactly, mean core_clk arrival within 10 ps; port arcs reported"
 } >> "$report"
 if $HANDOFF_PYTHON "$scripts/reference.py" compare "$HANDOFF_REFERENCE" "$HANDOFF_DIR" \
     > "$check_dir/reference.txt" 2> "$check_dir/reference.log" \
   || grep -q '^reference: [0-9]* misses$' "$check_dir/reference.txt"; then
   cat "$check_dir/reference.txt" >> "$report"
   grep -q '^reference: 0 misses$' "$check_dir/reference.txt" || failures=$((failures + 1))
+  # The change list for the integration notes.
+  if $HANDOFF_PYTHON "$scripts/reference.py" changes "$HANDOFF_REFERENCE" "$HANDOFF_DIR" \
+      --out "$check_dir/changes.rst" 2>> "$check_dir/reference.log" && [ -s "$check_dir/changes.rst" ]; then
+    echo "change list: $check_dir/changes.rst" >> "$report"
+  else
+    echo "FAIL: the change list was not written, see $check_dir/reference.log" >> "$report"
+    failures=$((failures + 1))
+  fi
 else
   echo "FAIL: the reference comparison stopped, see $check_dir/reference.log" >> "$report"
   tail -n 5 "$check_dir/reference.log" >> "$report"

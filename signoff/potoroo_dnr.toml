@@ -229,6 +229,14 @@ needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_d
 release = true
 
 [[fault]]
+name = "handoff_budget_tightened"
+build = "bash tests/faults/handoff_budget_tightened.sh"
+command = "make handoff-check HANDOFF_CHECK_PARTS=budget"
+says = "MISS: negative budget slack on m_axis_tready in func at SS"
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+release = true
+
+[[fault]]
 name = "handoff_lef_pin_shifted"
 build = "bash tests/faults/handoff_lef_pin_shifted.sh"
 command = "make handoff-check HANDOFF_CHECK_PARTS=reference"
