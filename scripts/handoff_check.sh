@@ -138,6 +138,14 @@ for mode in $HANDOFF_MODES; do
     fi
   done
 done
+# The func table for the integration notes.
+if $HANDOFF_PYTHON "$scripts/budget_summary.py" "$check_dir" --mode func --out "$check_dir/budget_slack.rst" \
+    2> "$check_dir/budget_summary.log" && [ -s "$check_dir/budget_slack.rst" ]; then
+  echo "budget table: $check_dir/budget_slack.rst" >> "$report"
+else
+  echo "FAIL: the budget table was not written, see $check_dir/budget_summary.log" >> "$report"
+  failures=$((failures + 1))
+fi
 fi
 
 # DROP-IN AGAINST THE RELEASED VIEWS

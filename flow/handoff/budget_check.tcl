@@ -224,6 +224,7 @@ if { [file exists $block_table] } {
 }
 
 set report [open $out/budget_${mode}_$corner.txt w]
+set table [open $out/budget_${mode}_$corner.tsv w]
 puts $report "$label: budgets from the mean arrival, core_clk [dict get $means core_clk] ps, ring_clk [dict get $means ring_clk] ps;\
   $moved port delays moved, [join [lmap {command count} $left_out { string cat "$count $command" }] {, }] left out"
 if { ![dict size $block] } {
@@ -240,11 +241,14 @@ foreach {group pattern} $groups {
     if { [dict exists $rows [list $group $kind]] } {
       lassign [dict get $rows [list $group $kind]] slack port
       lappend cells [format "%9.1f %9s %-18s" $slack $block_slack $port]
+      puts $table [join [list $corner $mode $group [llength [dict get $members $group]] $kind \
+        [format %.1f $slack] $block_slack $port] \t]
       if { $slack < 0 } {
         set verdict MISS
       }
     } else {
       lappend cells [format "%9s %9s %-18s" - $block_slack "not timed"]
+      puts $table [join [list $corner $mode $group [llength [dict get $members $group]] $kind - $block_slack -] \t]
     }
   }
   puts $report [format "%-4s %-5s %-15s %4d %s %s  %s" [string toupper $corner] $mode $group \
@@ -263,3 +267,4 @@ if { [llength $hold_free] } {
 }
 puts $report "$label: [dict size $budgeted] ports, $misses misses"
 close $report
+close $table
