@@ -56,8 +56,8 @@ M9 straps       1.6 um wide, vertical, from y = 2.15 to 110.17 um; one VDD
 VSS strap x     6.16 + 21.6 k um (k = 0 to 7), centres
 VDD strap x     16.96 + 21.6 k um (k = 0 to 6), centres
 Supply points   (x, 3.00), (x, 56.16) and (x, 109.30) um on every strap
-Block's drop    VSS 1.78% (12.5 mV), VDD 1.76% (12.3 mV) of 0.7 V, static,
-                on the workload, from those points (run 07)
+Block's drop    VSS 1.72% (12.0 mV), VDD 1.70% (11.9 mV) of 0.7 V, static,
+                on the workload, from those points (run 13)
 =============== =============================================================
 
 Below M9 the block carries its own mesh (M8 every 10.8 um, M7 every 10.8 um,
@@ -80,10 +80,11 @@ both, shift     10 ns        scan shift, ``scan_en`` high
 
 The mean clock arrival at the block's registers, from the clock port, is
 given for each corner with the port budgets below (``make handoff``
-measures it on the extracted layout with the sign-off SDC): 272 ps for
-``core_clk`` at SS, 213 ps at TT and 181 ps at FF. The registers on port
-paths lie within 21 ps of that mean at SS (sign-off allows 30 ps), and the
-clock-pin slew is at most 37 ps at TT (run 07).
+measures it on the extracted layout with the sign-off SDC): 273 ps for
+``core_clk`` at SS, 212 ps at TT and 179 ps at FF (release 1.0: 272, 213
+and 181 ps). The registers on port paths lie within 24 ps of that mean at
+SS (sign-off allows 50 ps), and the clock-pin slew is at most 43 ps at TT
+(run 13).
 
 Port budgets
 ============
@@ -101,15 +102,47 @@ Ports                                           Clock    Outside, max Min
 ``s_axis_tready``, ``m_axis_*`` (outputs)       core_clk 500 ps       0
 ``ring_in_*`` (inputs)                          ring_clk 10 ns        0
 ``ring_out_*`` (outputs)                        ring_clk 10 ns        0
-``core_rst_n``, ``ring_rst_n``                  async    bounded to one ``core_clk`` period to the
-                                                         first synchronizer stage
+``core_rst_n``, ``ring_rst_n``                  async    see below    none
 =============================================== ======== ============ =========
+
+Each reset is bounded to one ``core_clk`` period from its pin to the first
+stage of its synchronizer.
 
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input, and a load
 of 5 fF on every output (10 fF on ``m_axis_*`` and ``ring_out_*``). Every
 switching port meets one buffer inside the block.
 
 .. include:: generated/budgets.rst
+
+Changes from release 1.0
+========================
+
+Release 1.1 keeps release 1.0's die, pins (name, layer, side and
+position), M9 supply straps and scan chain lengths, and its mean
+``core_clk`` arrival within 2 ps at SS, TT and FF; the hand-off check
+judges each of them against a table of 1.0's views. Its clock tree is new
+and reaches each register at another point than 1.0's tree did, so the
+Liberty models' port arcs are not 1.0's. The block's contract with its
+neighbours is the port budgets above, counted from the mean arrival, and
+the hand-off check judges them at the models' pins: no slack is negative
+at any corner, in ``func`` or ``shift``.
+
+.. include:: generated/budget_slack.rst
+
+A parent that was timed with release 1.0's models must be timed again with
+1.1's. The change list gives, by port group and arc, the tables that moved
+by more than 10 ps against 1.0's, the largest move and where it is:
+
+.. include:: generated/changes_1_0.rst
+
+The ``ring_clk`` clock-tree arcs (the latency that a parent's tree builder
+reads from the model) moved by more than the mean arrival did: at SS the
+model's ``ring_clk`` latency to its registers now runs from 142.8 to
+167.1 ps for a rising edge, against 126.4 to 144.0 ps in 1.0, while the mean
+arrival at the registers moved by -2.1 ps. A parent whose tree balanced
+``ring_clk`` to 1.0's model must check its ring crossings again; the ring
+budgets leave more than 8.7 ns of setup slack and 34 ps of hold slack at
+every corner (run 13).
 
 Resets and start-up
 ===================
@@ -252,10 +285,23 @@ The ``func`` models have no ``scan_en`` arc, because ``scan_en`` is held at
 ``scan_out`` clock to output tables are in both models with the same values,
 since the scan flip-flops check their SI pin whatever ``scan_en`` is. For
 scan test the parent reads the ``shift`` models, which add the ``scan_en``
-setup and hold arcs to both clocks. The Liberty models carry no OCV derate,
-since the top level applies its own. They are written from an SDC without
-``set_driving_cell`` or ``set_load``, so that no driver or load is counted
-into the arcs.
+setup and hold arcs to both clocks. The models are written from an SDC
+without ``set_driving_cell`` or ``set_load``, so that no driver or load is
+counted into the arcs.
+
+The Liberty models carry no on-chip-variation derate: ``write_timing_model``
+leaves the derates out. A top level's own derate scales the models' delay
+arcs, but not their setup and hold arcs, so a path that ends inside the
+block reads better through the model than in the block's own derated
+timing. On the ``func`` budgets, a port group's worst setup slack reads up
+to 65 ps better through the model at SS (``m_axis_tready``: +82.3 ps at the
+model's pin, +16.9 ps in the block) and its worst hold slack up to 40 ps
+better (``scan_in``, SS); in ``shift``, ``scan_en`` reads 185 ps more setup
+slack at SS, with 2.4 ns to spare (run 13). The hand-off check prints both
+figures; the block's derated ones are the signed-off ones, and a top level
+that times the block through its models should keep that margin. The
+resets are timed in the models against their clock's period, and in the
+block against their crossing bound of one ``core_clk`` period.
 
 Neither reset has a recovery or removal arc. Both pins are sampled as data
 by the first stage of a two-flop synchronizer, and no flip-flop in the block

@@ -22,6 +22,7 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 10  GDS, hand-off, new tree     b5bff90      +27.4   0      +3.5  0        n/a   n/a        n/a     run10_new_tree.rst
 11  GDS, whole sign-off (fail)  b5bff90      n/a     n/a    n/a   0        0     n/a        n/a     run11_run12_candidate.rst
 12  ECO, GDS, whole sign-off    b5bff90      +8.5    0      +9.8  0        0     6,620      48,065  run11_run12_candidate.rst
+13  release 1.1, clean clone    b5bff90      +8.5    0      +9.8  0        0     6,620      48,065  run13_release11.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -39,4 +40,5 @@ two routes of release 1.1's tree (10b's figures in the row, from the ECO
 stage's own timing with the flow SDC, both corners). Run 11 failed sign-off
 on an ECO that left three buffers open; run 12 is its ECO again with the
 clock pad, ends SIGNOFF PASS, and recorded runs/signoff.csv (sign-off's
-placed-cell count).
+placed-cell count). Run 13 is release 1.1's release run from a clean
+checkout, with the release bars; it repeats run 12 exactly.

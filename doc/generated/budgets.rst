@@ -16,15 +16,15 @@ extracted layout with the sign-off SDC.
 ========  =====  =====  =====
 clock     SS     TT     FF
 ========  =====  =====  =====
-core_clk  272.3  212.9  180.6
-ring_clk  167.6  125.6  102.7
+core_clk  273.2  212.1  178.6
+ring_clk  165.5  123.2  99.6
 ========  =====  =====  =====
 
 Reference registers (-reference_pin) chosen by at_mean_arrival:
 
-- core_clk, SS: ``u_norm_f1.u_stage19.gen_group[1].group_q[49]$_DFF_P_/CLK``
-- core_clk, TT: ``u_stream_in.u_generator.q[2]$_SDFF_PP0_/CLK``
-- core_clk, FF: ``u_window.gen_left_middle.u_left.q[8]$_DFF_P_/CLK``
-- ring_clk, SS: ``u_config.gen_transfer[3].bits[21]$_DFF_P_/CLK``
-- ring_clk, TT: ``u_config.gen_range[1].entries[14]$_SDFFE_PP1P_/CLK``
-- ring_clk, FF: ``u_config.shadow_threshold[1]$_SDFFE_PP0P_/CLK``
+- core_clk, SS: ``u_stream_out.u_skid_1.gen_group[1].group_q[49]$_DFF_P_/CLK``
+- core_clk, TT: ``u_slice_f1.u_stage15.gen_group[0].group_q[12]$_DFF_P_/CLK``
+- core_clk, FF: ``u_stream_out.u_skid_1.gen_group[1].group_q[36]$_DFF_P_/CLK``
+- ring_clk, SS: ``u_config.gen_transfer[8].bits[16]$_DFF_P_/CLK``
+- ring_clk, TT: ``u_config.gen_transfer[8].bits[19]$_DFF_P_/CLK``
+- ring_clk, FF: ``u_config.shadow_scale[1]$_SDFFE_PP1P_/CLK``
