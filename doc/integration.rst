@@ -125,7 +125,8 @@ and reaches each register at another point than 1.0's tree did, so the
 Liberty models' port arcs are not 1.0's. The block's contract with its
 neighbours is the port budgets above, counted from the mean arrival, and
 the hand-off check judges them at the models' pins: no slack is negative
-at any corner, in ``func`` or ``shift``.
+at any corner, in ``func`` or ``shift`` (run 13, the release run; the
+tables below are its copies).
 
 .. include:: generated/budget_slack.rst
 
