@@ -77,25 +77,13 @@ foreach clock { core_clk ring_clk } {
 # the synchronizers, whose ports the model already times as the views' SDC
 # left them. The ports named by a hold false path keep no hold check.
 set sdc $views/sdc/potoroo_dnr_$mode.sdc
-set file [open $sdc]
-set lines [split [read $file] \n]
-close $file
+source $::env(PROJECT_DIR)/flow/handoff/sdc_commands.tcl
 set kept {}
 set moved 0
 set left_out [dict create]
 set hold_free {}
 set budgeted [dict create]
-set command ""
-foreach line $lines {
-  append command $line \n
-  if { ![info complete $command] || [regexp {\\\n$} $command] } {
-    continue
-  }
-  set words [string trim $command]
-  set command ""
-  if { $words == "" || [string index $words 0] == "#" } {
-    continue
-  }
+foreach words [sdc_commands $sdc] {
   regexp {^(\S+)} $words -> first
   if { $first in {set_input_delay set_output_delay} } {
     if { ![regexp {^(\S+) (\S+) -clock \[get_clocks \{(\w+)\}\](.*?) -reference_pin \[get_pins \{[^{}]+\}\] \[get_ports \{([^{}]+)\}\]$} \

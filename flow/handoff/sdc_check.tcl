@@ -46,17 +46,8 @@ set others {}
 set delays 0
 set without_reference 0
 set units ""
-set command ""
-foreach line $lines {
-  append command $line \n
-  if { ![info complete $command] || [regexp {\\\n$} $command] } {
-    continue
-  }
-  set words [string trim $command]
-  set command ""
-  if { $words == "" || [string index $words 0] == "#" } {
-    continue
-  }
+source $::env(PROJECT_DIR)/flow/handoff/sdc_commands.tcl
+foreach words [sdc_commands $sdc] {
   set bare [regsub -all {\{[^{}]*\}} $words {}]
   set first [lindex [split $bare " \t\n"] 0]
   if { $first ni $top_commands } {
