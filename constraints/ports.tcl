@@ -47,17 +47,12 @@ port_delay input $core_edge {0 0} [get_ports core_rst_n]
 port_delay input $ring_edge {0 0} [get_ports ring_rst_n]
 
 # SCAN
-# Chains 0 to 14 are clocked by core_clk and chain 15 by ring_clk.
-set core_scan_in {}
-set core_scan_out {}
-for { set chain 0 } { $chain < 15 } { incr chain } {
-  lappend core_scan_in "scan_in\[$chain\]"
-  lappend core_scan_out "scan_out\[$chain\]"
-}
-port_delay input $core_edge $core_input [get_ports $core_scan_in]
-port_delay output $core_edge $core_output [get_ports $core_scan_out]
-port_delay input $ring_edge $ring_input [get_ports {scan_in[15]}]
-port_delay output $ring_edge $ring_output [get_ports {scan_out[15]}]
+# Each chain's ends take the budget of its own clock's ports.
+source $sdc_dir/scan_chains.tcl
+port_delay input $core_edge $core_input [get_ports [scan_chain_ports in core_clk]]
+port_delay output $core_edge $core_output [get_ports [scan_chain_ports out core_clk]]
+port_delay input $ring_edge $ring_input [get_ports [scan_chain_ports in ring_clk]]
+port_delay output $ring_edge $ring_output [get_ports [scan_chain_ports out ring_clk]]
 
 # SCAN ENABLE
 if { $sdc_mode == "shift" } {

@@ -52,7 +52,8 @@ $(STAMPS)/yosys.hash: FORCE
 
 # The flow reads its own SDC and the files that it sources, not the mode or
 # view SDCs beside them.
-FLOW_SDC_FILES = $(addprefix $(PROJECT_DIR)/constraints/,potoroo_dnr_flow.sdc clocks.tcl ports.tcl crossings.tcl)
+FLOW_SDC_FILES = $(addprefix $(PROJECT_DIR)/constraints/,potoroo_dnr_flow.sdc clocks.tcl ports.tcl \
+  scan_chains.tcl scan_chains.tsv crossings.tcl)
 
 $(STAMPS)/sdc.hash: FORCE
 	$(call digest,cat $(FLOW_SDC_FILES); echo '$(DONT_USE_CELLS)')

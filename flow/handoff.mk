@@ -30,7 +30,8 @@ HANDOFF_ENV = PROJECT_DIR=$(HANDOFF_PROJECT) PLATFORM_DIR=$(FLOW_HOME)/platforms
   HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/potoroo_dnr.spef
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-HANDOFF_SDC_SOURCES = $(addprefix $(HANDOFF_PROJECT)/constraints/,clocks.tcl ports.tcl crossings.tcl)
+HANDOFF_SDC_SOURCES = $(addprefix $(HANDOFF_PROJECT)/constraints/,clocks.tcl ports.tcl scan_chains.tcl \
+  scan_chains.tsv crossings.tcl)
 # The modes of the sign-off configuration, each with constraints/potoroo_dnr_<mode>.sdc
 HANDOFF_MODES = func shift
 
