@@ -6,8 +6,9 @@ The architecture plan was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Findings R1 to R9 came from the first review, C1 to C3 from a
-second reading of the plan against the requirements, and D1 and D2 from a
-reading of the design as first routed. Each row gives the
+second reading of the plan against the requirements, D1 and D2 from a
+reading of the design as first routed, and S1 to S5 from the review of the
+release 1.2 plan (balanced chains, spare cells, derated models). Each row gives the
 failing case, the fix now in the specification, and the test or run that
 covers it. "Open" in the last column means that the test or run does not
 exist yet or has not passed.
@@ -160,3 +161,62 @@ Findings
        resets, and a generated reset-size stripe checked by a CRC of all
        491,520 results.
      - Bench runs ``framing`` (``status.vec``) and ``fullsize``.
+   * - S1
+     - A spare flip-flop on the nearest ``core_clk`` leaf is almost always
+       behind a functional clock gate (5,901 of 5,927 flip-flops are). It
+       would capture only when that gate opens, so it could not serve a
+       register that loads during a stall, and the ring region would have no
+       ``ring_clk`` spare.
+     - high
+     - Each spare flip-flop is clocked from its domain's ungated clock net
+       and sits on a chain of that clock. Groups over the ring registers take
+       a ``ring_clk`` flip-flop. The power table lists the added free-running
+       load.
+     - The spare check's per-spare connection items (clock reached through
+       buffers only, flip-flop on a chain), and ``make scan-shift`` through
+       every chain of the routed netlist.
+   * - S2
+     - A model that is merely no more optimistic than the block would pass
+       with the 5% derate on every arc. Its ``core_clk`` clock-tree arc then
+       reads 286.9 ps at SS instead of 273.2 ps, and the parent's own derate
+       scales its delay arcs a second time.
+     - medium
+     - Only the input setup and hold arcs carry the derate, measured on the
+       derated block. Delay and clock-tree arcs stay underated. Each class is
+       compared with the block as it is written, and the clock-tree arcs are
+       judged against release 1.1's within 10 ps.
+     - The hand-off check's liberty and reference parts.
+   * - S3
+     - The budget part kept only each group's worst model and block slack,
+       which can come from different ports, so one port's optimism could
+       hide. Run alone, as its fault runs it, it had no block figure. Its
+       groups were named by index, so a ring-clocked ``scan_in[14]`` would
+       have joined the core group.
+     - medium
+     - Every port is judged on setup and hold, with the model's slack at
+       most the block's plus 1 ps. The part computes the block's slack
+       itself or fails, and groups ports by clock.
+     - The fault ``handoff_model_optimistic``, which makes one port's model
+       arc optimistic.
+   * - S4
+     - The chain-to-clock map was written into several places: the CI
+       floorplan check took chains below 15 as ``core_clk``, the sign-off
+       configuration gave the ring budget only to port 15, and the hand-off
+       check judged chain lengths equal to 1.0's. The drop-in mean judged
+       against 1.0's table also left a window of -8 to +12 ps around 1.1's
+       at FF.
+     - medium
+     - One table of chain clocks (``constraints/scan_chains.tsv``) read by
+       every user, with ``scripts/chain_table_check.py`` holding the sign-off
+       configuration's port entries to it. A reference table written from
+       1.1's views. Chain lengths are reported in the change list.
+     - The CI floorplan check and the hand-off check on the 1.2 database.
+   * - S5
+     - A spare check that counts cells and measures distance cannot see a
+       spare swapped to SLVT, resized, or moved by 2 um, and a dont_touch
+       spare flip-flop stops the tree builder.
+     - medium
+     - Each spare's name, master, location and orientation is compared at
+       every stage with the list written at placement. Spare flip-flops stay
+       free of dont_touch.
+     - The faults ``spare_master_swapped`` and ``spare_group_moved``.

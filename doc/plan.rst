@@ -511,8 +511,9 @@ Scan
 Every flip-flop is a scan flip-flop in the final netlist. The RTL carries
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` (tied low), and the flow
 swaps each flip-flop for ``SDFHx1`` after the floorplan and stitches 16
-chains by location after global placement. Chains 0 to 14 hold the
-``core_clk`` domain and chain 15 the ``ring_clk`` domain. No chain ends on the
+chains by location after global placement. Chains 0 to 13 hold the
+``core_clk`` domain and chains 14 and 15 the ``ring_clk`` domain, as the
+chain table ``constraints/scan_chains.tsv`` gives. No chain ends on the
 first stage of a synchronizer. ``SDFHx1`` has only ``QN``, so each link
 inverts. In shift mode both clocks run at 100 MHz.
 
@@ -764,26 +765,34 @@ Scan chains
 
 After the floorplan every DFFHQN flip-flop is rebuilt as an ``SDFHx1`` with
 the same name and connections (``scan_replace`` crashes on this kit). After
-global placement the flow stitches 16 chains by location:
+global placement the flow stitches 16 chains by location. Each chain's clock
+comes from one table, ``constraints/scan_chains.tsv``, which the stitch, the
+reorder, the constraints, the floorplan check, the scan-shift bench and the
+hand-off check all read:
 
-* chains 0 to 14 hold the ``core_clk`` flip-flops, cut into 15 vertical strips
-  of equal count, each walked north on its west half and back south on its
-  east half;
-* chain 15 holds every flip-flop clocked from ``ring_clk`` (``u_ring_node``,
-  the ring half of ``u_config`` and ``u_ring_reset_sync``);
+* chains 0 to 13 hold the ``core_clk`` flip-flops, spare flip-flops
+  included, cut into 14 vertical strips of equal count, each walked north on
+  its west half and back south on its east half;
+* chains 14 and 15 hold the ``ring_clk`` flip-flops (``u_ring_node``, the
+  ring half of ``u_config``, ``u_ring_reset_sync`` and the ring spares), cut
+  into a west and an east half of equal count;
 * the first stage of each synchronizer is followed by its own second stage,
-  so that no chain ends on it.
+  so that no chain ends on it. A pair that would make a strip one too long
+  waits for the next strip, and the next single flip-flop takes its place.
 
-=============== ======== ===========
-Chains          Clock    Flip-flops
-=============== ======== ===========
-0 to 14         core_clk 350 or 351
-15              ring_clk 668
-=============== ======== ===========
+=============== ======== =========== =========== ===========
+Chains          Clock    Release 1.1 Release 1.2 Ports
+=============== ======== =========== =========== ===========
+0 to 13         core_clk 350 or 351  378 or 379  pairs 0-13
+14              ring_clk 350         336         pair 14
+15              ring_clk 668         336         pair 15
+=============== ======== =========== =========== ===========
 
-Chain 15 is nearly twice as long as the others, because no chain may cross a
-clock. It sets the shift time. ``SDFHx1`` has only ``QN``, so every link
-inverts.
+In release 1.1 chain 14 was a ``core_clk`` chain and chain 15 held every
+``ring_clk`` flip-flop, so a load took 668 shift cycles. Now the longest chain
+is the ``core_clk`` count divided by 14, rounded up (5,303 flip-flops, 379
+cycles). The pins did not move: pair 14 is now timed to ``ring_clk``.
+``SDFHx1`` has only ``QN``, so every link inverts.
 
 Once the clock tree is built, each chain is put in a new order within itself
 (``flow/scan_reorder.tcl``), so that consecutive flip-flops share a clock
@@ -803,6 +812,73 @@ Placement buffers the ports before the chains exist, so the stitch gives each
 one buffer, and a chain's last flip-flop no longer drives the port on the
 net of its functional loads. This happens in the placement stage, before
 timing repair, so hold repair sees the buffered scan links.
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later change of function can be
+made in the metal layers alone. They stand in groups on a regular grid over
+the core, and every group is placed and fixed by ``flow/spares.tcl`` right
+after global placement, before the chains are stitched. Every later stage
+works around them.
+
+The grid divides the core (164.16 x 108 um) into 8 columns and 6 rows of
+20.52 x 18 um, and puts one group at the centre of each cell. No point of a
+cell is then more than 13.6 um from its centre (half the diagonal). A centre
+that falls on a macro or its 2 um halo moves to the nearest free run of
+sites in the nearby rows, which sends the groups of the macro columns
+into the west strip and into the pin channels east of each macro (x = 48.9,
+75.6 and 94.0 um). A logic cell in a channel then has a group in the same
+channel. The search treats taps, slice registers and their clock gates as
+obstacles, and the placed logic is legalized around the groups. Their
+required distance is 15 um from every placed logic cell to its nearest
+group, which the spare check measures at every stage.
+
+Each group stands in one row, 5.24 um wide (97 sites), and holds:
+
+=============== ===== ==========================================================
+Cell            Count Use
+=============== ===== ==========================================================
+``TIELOx1`` R   1     ties every spare input of the group low
+``SDFHx1`` R    1     a register; with a mux from the same or the next group, a
+                      register with an enable made in data
+``INVx1`` L     2     polarity (``SDFHx1`` has only ``QN``), a mux select
+``NAND2x1`` L   2     glue, a 2:1 mux from three gates
+``NOR2x1`` L    2     glue
+``AOI22x1`` L   1     a four-input AND-OR term, or a 2:1 mux bit with an inverter
+``OAI22x1`` L   1     the dual term
+``XOR2x1`` L    1     a parity or compare bit
+``BUFx4`` L     1     drives a net of 50 um
+=============== ===== ==========================================================
+
+The combinational spares are LVT, the flavor of most of the logic, so that
+a spare on a 1 ns path is as fast as the cells around it. The flip-flop and
+the tie cell are RVT like every other flip-flop and tie in the block. No
+spare is SLVT, which would raise leakage and the SLVT share for cells that
+do nothing.
+
+The 48 groups hold 576 cells and 67.9 um2, about 1% of the 6,620 um2 of logic
+cells of release 1.1. The spare check reports the measured share on every
+stage, and fails outside 0.5% to 1.5%.
+
+Every spare instance's name begins with ``spare`` (``spare_g07_nand1``). All
+inputs are tied to the group's own ``TIELOx1``, and all outputs are open.
+The combinational spares, the tie cells and the tie nets are dont_touch, so
+no repair can size, move, buffer or remove them.
+
+The spare flip-flop is the exception. Its clock pin is on its domain's
+ungated clock net, so the tree builder gives it a leaf of its own, and it
+sits on a scan chain of that clock. A group takes a ``ring_clk`` flip-flop
+when most of the flip-flops nearest to it are ``ring_clk`` ones (4 groups
+in the north-east). Almost every register of the block is behind a clock
+gate (5,901 of 5,927), so a spare clocked from the nearest leaf would capture
+only when that gate opens, and could not serve a register that must load
+during a stall. An ECO that takes a spare flip-flop rewires only its data
+pins, and finds it clocked, balanced and scan-tested. These 48 flip-flops
+and the 26 free-running ones of the RTL are the only ungated flip-flops of
+the block, and the power table lists the clock load that they add. The
+spare flip-flops are fixed but not dont_touch, because the tree builder
+cannot connect a dont_touch clock pin.
 
 Timing budget
 =============

@@ -67,12 +67,15 @@ export IO_PLACER_V        = M5
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/slice.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY          = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
 export SLICE_TOLERANCE_UM     = 1.0
+# Spare groups on a grid of 8 x 6 cells over the core (plan, Spare cells).
+export SPARE_COLUMNS          = 8
+export SPARE_ROWS             = 6
 
 # Hold margins in ps over the SDC's 10 ps hold uncertainty, derived in the
 # plan (Hold margins). SRAM inputs and the registers behind the data input

@@ -23,7 +23,8 @@ ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place cts route eco final checks check_floorplan check_sdc \
-  check_layout slice_report place_report cts_report unit_report clock_report hold_compare clean FORCE
+  check_layout slice_report spare_report place_report cts_report unit_report clock_report hold_compare \
+  clean FORCE
 
 # A stage's stamp is touched only after the stage and its checks pass.
 synth:     $(STAMPS)/synth.done
@@ -64,8 +65,9 @@ $(STAMPS)/floorplan.hash: FORCE
 	  $(call config_section,FLOORPLAN))
 
 $(STAMPS)/place.hash: FORCE
-	$(call digest,cat $(addprefix $(FLOW_DIR)/,slice.tcl scan_stitch.tcl place_repair.tcl \
-	  hold_margin.tcl slice_report.tcl); \
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,slice.tcl global_place_post.tcl spares.tcl \
+	  clock_domain.tcl scan_stitch.tcl place_repair.tcl hold_margin.tcl slice_report.tcl) \
+	  $(addprefix $(PROJECT_DIR)/constraints/,scan_chains.tcl scan_chains.tsv); \
 	  $(call config_section,PLACEMENT))
 
 $(STAMPS)/cts.hash: FORCE
@@ -110,13 +112,13 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-cts
 	bash $(PROJECT_DIR)/tests/units/scan_listing_compare.sh $(RESULTS)/scan_chains_place.txt \
 	  $(RESULTS)/scan_chains.txt
-	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report CHECK_STAGE=4_cts
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report spare_report CHECK_STAGE=4_cts
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
-	$(MAKE) -f $(FLOW_DIR)/flow.mk slice_report CHECK_STAGE=5_route_routed
+	$(MAKE) -f $(FLOW_DIR)/flow.mk slice_report spare_report CHECK_STAGE=5_route_routed
 	touch $@
 
 # Violations left after routing are repaired on the routed database, never
@@ -139,13 +141,13 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	$(ECO_RUN) RUN_SCRIPT=$(FLOW_DIR)/eco_find.tcl RUN_LOG_NAME_STEM=5_6_eco_check \
 	  ECO_DB=5_route.odb ECO_STEM=5_eco_check > /dev/null
 	cat $(REPORTS)/5_eco_check.rpt
-	$(MAKE) -f $(FLOW_DIR)/flow.mk slice_report CHECK_STAGE=5_route
+	$(MAKE) -f $(FLOW_DIR)/flow.mk slice_report spare_report CHECK_STAGE=5_route
 	touch $@
 
 # The stock finish stops at the report, so the GDS is streamed here.
 $(STAMPS)/final.done: $(STAMPS)/eco.done
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-finish do-gds
-	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report CHECK_STAGE=6_final
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report spare_report CHECK_STAGE=6_final
 	touch $@
 
 # CHECKS
@@ -160,7 +162,7 @@ run_check = rm -f $(REPORTS)/$(1).rpt; \
   { grep '^FAIL' $(REPORTS)/$(1).rpt; tail -n 40 $(REPORTS)/$(1).rpt; } 2>/dev/null && \
   test "$$(tail -n 1 $(REPORTS)/$(1).rpt 2>/dev/null)" = "CHECK PASS"
 
-checks: check_floorplan check_layout check_sdc slice_report
+checks: check_floorplan check_layout check_sdc slice_report spare_report
 
 check_floorplan:
 	@$(call run_check,check_floorplan_$(CHECK_STAGE),floorplan)
@@ -171,6 +173,10 @@ slice_report:
 
 check_layout:
 	@$(call run_check,check_layout_$(CHECK_STAGE),layout)
+
+# Spares against the list that spares.tcl wrote at global placement.
+spare_report:
+	@$(call run_check,spares_$(CHECK_STAGE),spares)
 
 check_sdc:
 	@$(call run_check,check_sdc_func_$(CHECK_STAGE),sdc,CHECK_MODE=func)

@@ -1,36 +1,6 @@
 set block [ord::get_db_block]
 
-# CLOCK DOMAIN OF EACH FLOP
-# Walk from the clock pin through clock gates and buffers up to the port.
-proc clock_port { iterm } {
-  set net [$iterm getNet]
-  for { set depth 0 } { $net != "NULL" && $depth < 32 } { incr depth } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
-    }
-    if { $driver == "NULL" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    set next [$inst findITerm CLK]
-    if { $next == "NULL" } {
-      set next [$inst findITerm A]
-    }
-    if { $next == "NULL" } {
-      return ""
-    }
-    set net [$next getNet]
-  }
-  return ""
-}
+source $::env(POTOROO_FLOW_DIR)/clock_domain.tcl
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -107,25 +77,55 @@ proc serpentine { items } {
 }
 
 # CHAIN ORDER
-set chains {}
-set core_items [lsort -command { apply {{a b} { expr { [item_x $a] - [item_x $b] } }} } \
-  [chain_items [dict get $domain_flops core_clk]]]
-set core_count [llength [dict get $domain_flops core_clk]]
-set core_chains 15
-set start 0
-set placed 0
-for { set chain 0 } { $chain < $core_chains } { incr chain } {
-  set goal [expr { round(double($core_count) * ($chain + 1) / $core_chains) }]
-  set strip {}
-  while { $start < [llength $core_items] && $placed < $goal } {
-    set item [lindex $core_items $start]
-    lappend strip $item
-    incr placed [llength $item]
-    incr start
+# The flops of each clock are cut west to east into strips, one for each of
+# its chains in the chain table, whose lengths differ by one at most. A
+# synchronizer pair that would overfill a strip waits for the next one, and
+# the next single flop takes its place.
+proc split_strips { items count } {
+  set total 0
+  foreach item $items {
+    incr total [llength $item]
   }
-  lappend chains [serpentine $strip]
+  set strips {}
+  for { set strip_index 0 } { $strip_index < $count } { incr strip_index } {
+    set goal [expr { ($total * ($strip_index + 1)) / $count - ($total * $strip_index) / $count }]
+    set strip {}
+    set length 0
+    while { $length < $goal && [llength $items] } {
+      set pick 0
+      if { $length + [llength [lindex $items 0]] > $goal } {
+        set pick [lsearch [lmap item $items { llength $item }] 1]
+        if { $pick < 0 } {
+          set pick 0
+        }
+      }
+      set item [lindex $items $pick]
+      set items [lreplace $items $pick $pick]
+      lappend strip $item
+      incr length [llength $item]
+    }
+    lappend strips [serpentine $strip]
+  }
+  if { [llength $items] } {
+    utl::error FLW 948 "[llength $items] scan items left over after $count strips."
+  }
+  return $strips
 }
-lappend chains [serpentine [chain_items [dict get $domain_flops ring_clk]]]
+
+source $::env(PROJECT_DIR)/constraints/scan_chains.tcl
+set chain_clocks [scan_chain_clocks]
+set chains [lrepeat [llength $chain_clocks] {}]
+foreach clock {core_clk ring_clk} {
+  set indices [lsearch -all -exact $chain_clocks $clock]
+  if { [llength $indices] == 0 } {
+    utl::error FLW 949 "The chain table gives $clock no chain."
+  }
+  set items [lsort -command { apply {{a b} { expr { [item_x $a] - [item_x $b] } }} } \
+    [chain_items [dict get $domain_flops $clock]]]
+  foreach chain $indices strip [split_strips $items [llength $indices]] {
+    lset chains $chain $strip
+  }
+}
 
 # PORT BUFFERS
 # Placement buffered the ports before the chains were joined to them, so the

@@ -96,6 +96,17 @@ for stage in 3_place 4_cts 5_route_routed 5_route 6_final; do
   add_row slice_$stage $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 done
 
+# SPARE CELLS
+for stage in 3_place 4_cts 5_route_routed 5_route 6_final; do
+  run spares_$stage $make -f flow/flow.mk spare_report CHECK_STAGE=$stage
+  status=$?
+  report=$reports/spares_$stage.rpt
+  figure=$(awk '/^spare cells / { cells = $3; area = $5; sub(/,$/, "", cells) } /^pass worst distance |^FAIL worst distance / { distance = $4 }
+    END { if (cells != "" && distance != "") printf "%s cells, %s um2, worst %s um", cells, area, distance }' \
+    "$report" 2> /dev/null)
+  add_row spares_$stage $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
+done
+
 # FLOORPLAN AND SCAN TARGETS
 run floorplan_3_place $make -f flow/flow.mk check_floorplan CHECK_STAGE=3_place
 status=$?
