@@ -17,8 +17,21 @@ name = "shift"
 sdc = ["constraints/potoroo_dnr_shift.sdc"]
 
 # PORTS OUTSIDE THE LOCKED LIST
-# The ring-domain chain's ends are timed against ring_clk in func, at the
-# ring ports' budget.
+# The ends of the ring_clk chains (14 and 15 in constraints/scan_chains.tsv)
+# are timed against ring_clk in func, at the ring ports' budget.
+# scripts/chain_table_check.py holds these entries to the table.
+[[timing.port]]
+name = "scan_in[14]"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[14]"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+load_ff = 5
+
 [[timing.port]]
 name = "scan_in[15]"
 modes = ["func"]
@@ -188,6 +201,22 @@ build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/6_final.odb ope
 command = "make slvt-share"
 says = "of the cells are SLVT, above"
 needs = ["build/flow/results/asap7/potoroo_dnr/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "spare_master_swapped"
+build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/6_final.odb openroad -no_init -no_splash -threads 1 -exit tests/faults/spare_master_swapped.tcl"
+command = "make -f flow/flow.mk spare_report CHECK_STAGE=6_final"
+says = "master NAND2x1_ASAP7_75t_SL, listed NAND2x1_ASAP7_75t_L"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "spare_group_moved"
+build = "env FAULT_ODB=build/flow/results/asap7/potoroo_dnr/base/3_place.odb openroad -no_init -no_splash -threads 1 -exit tests/faults/spare_group_moved.tcl"
+command = "make -f flow/flow.mk spare_report CHECK_STAGE=3_place"
+says = "moved 2.000 um from its listed place"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/3_place.odb"]
 release = true
 
 [[fault]]
