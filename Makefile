@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/potoroo_dnr.toml
 
-.PHONY: all test ci bench-ci flow-ci early-ci units units-full units-mutants model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report stage-report fourstate scan-shift slvt-share cell-kinds breakdown hold-compare ir-map bench signoff clean
+.PHONY: all test ci chain-table-check bench-ci flow-ci early-ci units units-full units-mutants model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report stage-report fourstate scan-shift slvt-share cell-kinds breakdown hold-compare ir-map bench signoff clean
 
 all: test
 
@@ -17,7 +17,11 @@ test: ci
 FLOW = $(MAKE) -f flow/flow.mk NUM_CORES=8
 PLACED = build/flow/results/asap7/potoroo_dnr/base/3_place.odb
 
-ci: model-test cases-check units bench-ci flow-ci early-ci
+ci: model-test cases-check chain-table-check units bench-ci flow-ci early-ci
+
+# The sign-off configuration's scan port entries against the chain table.
+chain-table-check:
+	$(PYTHON) scripts/chain_table_check.py
 
 bench-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci

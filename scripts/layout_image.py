@@ -15,6 +15,7 @@ UNITS = [
 ]
 OTHER = (200, 200, 200)
 MACRO = (60, 60, 60)
+SPARE = (0, 0, 0)
 SKIPPED = ("TAPCELL", "FILL", "DECAP")
 
 
@@ -47,19 +48,22 @@ def main():
     height = int((y_max - y_min) * scale)
     image = np.full((height, args.width, 3), 255, dtype=np.uint8)
 
-    # Macros first, then cells on top
-    for want_macro in (True, False):
+    # Macros first, then cells, then the spares three pixels tall on top
+    for layer in ("macro", "cell", "spare"):
         for name, x0, y0, x1, y1, master in rows:
             if name == "die" or master.startswith(SKIPPED):
                 continue
-            macro = master.startswith("fakeram")
-            if macro != want_macro:
+            kind = "macro" if master.startswith("fakeram") else "spare" if name.startswith("spare") else "cell"
+            if kind != layer:
                 continue
-            colour = MACRO if macro else next((c for unit, c in UNITS if name.startswith(unit)), OTHER)
+            if kind == "cell":
+                colour = next((c for unit, c in UNITS if name.startswith(unit)), OTHER)
+            else:
+                colour = MACRO if kind == "macro" else SPARE
             left = int((int(x0) - x_min) * scale)
             right = max(left + 1, int((int(x1) - x_min) * scale))
             top = height - max(1, int((int(y1) - y_min) * scale))
-            bottom = max(top + 1, height - int((int(y0) - y_min) * scale))
+            bottom = max(top + (3 if kind == "spare" else 1), height - int((int(y0) - y_min) * scale))
             image[top:bottom, left:right] = colour
 
     image[0, :] = image[-1, :] = 0

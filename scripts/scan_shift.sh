@@ -8,9 +8,11 @@ fail() {
 }
 
 # ODB=... selects another database, and BREAK=N moves one SI pin of chain N
-# in the scratch netlist, which must then fail.
+# in the scratch netlist, which must then fail. SCAN_CHAIN_TABLE=... gives
+# the chain clocks of a database stitched to another map.
 odb=${ODB:-build/flow/results/asap7/potoroo_dnr/base/6_final.odb}
 chains=${CHAINS:-$(dirname "$odb")/scan_chains.txt}
+table=${SCAN_CHAIN_TABLE:-constraints/scan_chains.tsv}
 break_chain=${BREAK:-}
 if [ -n "$break_chain" ]; then
   out=${OUT:-build/scan/broken_$break_chain}
@@ -25,30 +27,44 @@ for tool in openroad yosys verilator make awk; do
 done
 [ -s "$odb" ] || fail "no database $odb"
 [ -s "$chains" ] || fail "no chain listing $chains"
+[ -s "$table" ] || fail "no chain table $table"
 rm -rf "$out"
 mkdir -p "$out"
 start=$SECONDS
 
 # CHAIN LENGTHS
 mapfile -t lengths < <(awk '{ count[$1]++ } END { for (chain in count) print chain, count[chain] }' "$chains" | sort -n)
-[ ${#lengths[@]} -eq 16 ] || fail "$chains lists ${#lengths[@]} chains, expected 16"
 plusargs=()
 for entry in "${lengths[@]}"; do
   read -r chain count <<< "$entry"
   plusargs+=("+length_$chain=$count")
 done
-for chain in $(seq 0 15); do
-  [[ " ${plusargs[*]} " == *" +length_$chain="* ]] || fail "chain $chain is missing from $chains"
-done
 
 # NETLIST
-if ! SCAN_ODB=$odb SCAN_CHAINS=$chains SCAN_OUT=$out SCAN_BREAK=$break_chain \
+if ! SCAN_ODB=$odb SCAN_CHAINS=$chains SCAN_TABLE=$table SCAN_OUT=$out SCAN_BREAK=$break_chain \
     openroad -no_init -no_splash -threads 1 -exit scripts/scan_shift_netlist.tcl > "$out/openroad.log" 2>&1 \
     || grep -q '^\[ERROR' "$out/openroad.log"; then
   tail -n 20 "$out/openroad.log"
   fail "OpenROAD could not write the netlist"
 fi
-grep -h 'FLW-096[3-7]' "$out/openroad.log"
+grep -h 'FLW-096[3-7]\|FLW-0982' "$out/openroad.log"
+
+# CHAIN MAP
+# The netlist step has checked the table against the listing and the block,
+# so every chain of the table has a length here.
+mapfile -t map < "$out/chain_clocks.txt"
+[ ${#map[@]} -gt 0 ] || fail "no chain clocks from $table"
+ring_chains=0
+for entry in "${map[@]}"; do
+  read -r chain clock <<< "$entry"
+  [[ " ${plusargs[*]} " == *" +length_$chain="* ]] || fail "chain $chain is missing from $chains"
+  case $clock in
+    ring_clk) ring_chains=$((ring_chains | 1 << chain)) ;;
+    core_clk) ;;
+    *) fail "chain $chain has clock '$clock' in $out/chain_clocks.txt" ;;
+  esac
+done
+[ ${#lengths[@]} -eq ${#map[@]} ] || fail "$chains lists ${#lengths[@]} chains, the table ${#map[@]}"
 
 # CELL MODELS
 # read_liberty builds every standard cell of the three Vt flavors from the
@@ -86,6 +102,7 @@ done < "$out/masters.txt"
 # The C++ is compiled without optimization: that saves half a minute of the
 # build, and the shift itself takes well under a second.
 if ! verilator --binary --timing -j 4 --top-module scan_shift_tb --Mdir "$out/obj" -o scan_shift \
+    -GTABLE_CHAINS=${#map[@]} -GRING_CHAINS=$ring_chains \
     --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     tb/scan_shift_tb.sv "${models[@]}" "$out/netlist.v" > "$out/build.log" 2>&1; then
@@ -102,5 +119,5 @@ status=$?
 grep '^chain\|passed,' "$out/run.log"
 echo "netlist and build $((built - start)) s, shift $((SECONDS - built)) s"
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log")
-[ $status -eq 0 ] && [ "$summary" == "16 passed, 0 failed" ] || fail "see $out/run.log"
+[ $status -eq 0 ] && [ "$summary" == "${#map[@]} passed, 0 failed" ] || fail "see $out/run.log"
 echo "SCAN SHIFT PASS"

@@ -28,6 +28,33 @@ if { $listed != $scan_flops } {
   utl::error FLW 962 "The chains list $listed flops, the database holds $scan_flops scan flops."
 }
 
+# CHAIN TABLE
+# The bench takes each chain's clock from here, and the table, the listing
+# and the block must agree on the number of chains.
+source [file dirname [file dirname [file normalize [info script]]]]/constraints/scan_chains.tcl
+if { [catch { scan_chain_clocks $::env(SCAN_TABLE) } chain_clocks] } {
+  utl::error FLW 980 "Cannot read the chain table: $chain_clocks"
+}
+set scan_ports 0
+while { [$block findBTerm "scan_in\[$scan_ports\]"] != "NULL" } {
+  incr scan_ports
+}
+if { [llength $chain_clocks] != $scan_ports || [dict size $chains] != $scan_ports } {
+  utl::error FLW 981 "The chain table gives [llength $chain_clocks] chains, the listing [dict size $chains],\
+    the block has $scan_ports scan_in ports."
+}
+set map [open $out/chain_clocks.txt w]
+set chain 0
+foreach clock $chain_clocks {
+  if { ![dict exists $chains $chain] } {
+    utl::error FLW 981 "Chain $chain of the table is missing from the listing."
+  }
+  puts $map "$chain $clock"
+  incr chain
+}
+close $map
+utl::info FLW 982 "Chain clocks from $::env(SCAN_TABLE): $chain_clocks"
+
 # BROKEN CHAIN
 # The flop in the middle of the chain takes its SI from the net that feeds
 # the flop before it, so one flop drops out of the chain.

@@ -220,6 +220,13 @@ needs = ["build/flow/results/asap7/potoroo_dnr/base/3_place.odb"]
 release = true
 
 [[fault]]
+name = "chain_table_ring_moved"
+build = "sed -i 's/^13\tcore_clk/13\tring_clk/' constraints/scan_chains.tsv"
+command = "make chain-table-check"
+says = "FAIL scan_in[13] ring_clk"
+release = true
+
+[[fault]]
 name = "skid_count_no_reset"
 patch = "tests/faults/skid_count_no_reset.patch"
 command = "make fourstate"

@@ -1,10 +1,13 @@
 `timescale 1ns / 1ps
 
-module scan_shift_tb;
+module scan_shift_tb #(
+  parameter int TABLE_CHAINS = 0,  // rows of the chain table
+  parameter int RING_CHAINS = 0    // bit N set when the table puts chain N on ring_clk
+);
 
   localparam int CHAINS = 16;
-  localparam logic [CHAINS-1:0] RING_CHAINS = 16'h8000;
-  localparam realtime PERIOD = 10.0;  // 100 MHz shift clock in both domains
+  localparam realtime PERIOD = 10.0;  // core_clk
+  localparam realtime RING_PERIOD = 12.0;
   localparam int MAX_LENGTH = 4096;
   localparam int PATTERN_CYCLES = 320;
   localparam int RUN = 32;
@@ -51,8 +54,24 @@ module scan_shift_tb;
   // CLOCKS
   // Both clocks start high, so the first edge is a falling one and the
   // stimulus for the first rising edge is set up half a period ahead.
+  // ring_clk runs at 12 ns here rather than the 10 ns of shift mode. The
+  // netlist has no delays, so only a different period makes a chain that is
+  // shifted by the wrong clock drop or repeat bits.
   always #(PERIOD / 2) core_clk = ~core_clk;
-  always #(PERIOD / 2) ring_clk = ~ring_clk;
+  always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+
+  // CHAIN MAP
+  logic [CHAINS-1:0] ring_chains;
+
+  initial begin
+    if (TABLE_CHAINS != CHAINS) begin
+      $fatal(1, "the chain table gives %0d chains, the block has %0d", TABLE_CHAINS, CHAINS);
+    end
+    if (RING_CHAINS < 0 || RING_CHAINS >= 1 << CHAINS) begin
+      $fatal(1, "ring chain mask %0h names chains the block does not have", RING_CHAINS);
+    end
+  end
+  assign ring_chains = RING_CHAINS[CHAINS-1:0];
 
   // CHAIN LENGTHS
   int length [CHAINS];
@@ -98,7 +117,7 @@ module scan_shift_tb;
   int core_cycle = 0;
   int ring_cycle = 0;
 
-  assign scan_in = (core_in & ~RING_CHAINS) | (ring_in & RING_CHAINS);
+  assign scan_in = (core_in & ~ring_chains) | (ring_in & ring_chains);
 
   always @(negedge core_clk) begin
     if (core_cycle < cycles) begin
@@ -117,7 +136,7 @@ module scan_shift_tb;
   end
 
   function automatic logic seen(int chain, int cycle);
-    return RING_CHAINS[chain] ? ring_seen[cycle][chain] : core_seen[cycle][chain];
+    return ring_chains[chain] ? ring_seen[cycle][chain] : core_seen[cycle][chain];
   endfunction
 
   // Bits that differ from the pattern delayed by the given cycles and inverted if asked.
@@ -147,7 +166,7 @@ module scan_shift_tb;
     #(PERIOD);
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      clock = RING_CHAINS[chain] ? "ring_clk" : "core_clk";
+      clock = ring_chains[chain] ? "ring_clk" : "core_clk";
       if (!listed[chain] || length[chain] <= 0 || length[chain] > MAX_LENGTH) begin
         $display("chain %2d  %s  FAIL  no usable length given", chain, clock);
         failed++;

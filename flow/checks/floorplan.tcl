@@ -267,21 +267,59 @@ proc next_link { net } {
   return {}
 }
 
+# Clock of every scan flop
 set all_flops 0
+set flop_clocks [dict create]
+set clock_flops [dict create]
+set spares [dict create]
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     incr all_flops
+    set clock [clock_port [$inst findITerm CLK]]
+    dict set flop_clocks [$inst getName] $clock
+    dict incr clock_flops $clock
+    if { [string match spare* [$inst getName]] } {
+      dict incr spares $clock
+    }
   }
 }
+
+# CHAIN TABLE
+# SCAN_CHAIN_TABLE names another table, for a database stitched to an older map.
+source $::env(PROJECT_DIR)/constraints/scan_chains.tcl
+set table [expr { [info exists ::env(SCAN_CHAIN_TABLE)] ? $::env(SCAN_CHAIN_TABLE) : "" }]
+set table_name [expr { $table == "" ? "constraints/scan_chains.tsv" : $table }]
+set chain_clocks {}
+if { [catch { scan_chain_clocks $table } message] } {
+  verdict $report 0 "chain table unreadable: $message"
+} else {
+  set chain_clocks $message
+}
+set scan_ports 0
+while { [$block findBTerm "scan_in\[$scan_ports\]"] != "NULL" } {
+  incr scan_ports
+}
+verdict $report [expr { [llength $chain_clocks] == $scan_ports && $scan_ports > 0 }] \
+  "chain table $table_name: [llength $chain_clocks] chains for $scan_ports scan_in ports"
+
+set unclocked 0
+dict for {clock count} $clock_flops {
+  if { $clock ni {core_clk ring_clk} } {
+    incr unclocked $count
+  }
+}
+verdict $report [expr { $unclocked == 0 }] "$unclocked scan flops clocked from neither core_clk nor ring_clk"
+
 set first_in [$block findBTerm "scan_in\[0\]"]
-set stitched [expr { [$first_in getNet] != "NULL" && [llength [[$first_in getNet] getITerms]] > 0 }]
+set stitched [expr { $first_in != "NULL" && [$first_in getNet] != "NULL" && [llength [[$first_in getNet] getITerms]] > 0 }]
 if { !$stitched } {
   puts $report "note: chains not stitched yet in this database"
-} else {
-  set lengths {}
-  set chained 0
-  for { set chain 0 } { $chain < 16 } { incr chain } {
-    set want [expr { $chain < 15 ? "core_clk" : "ring_clk" }]
+} elseif { [llength $chain_clocks] == $scan_ports } {
+  set lengths [dict create core_clk {} ring_clk {}]
+  set members [dict create core_clk {} ring_clk {}]
+  set seen [dict create]
+  for { set chain 0 } { $chain < [llength $chain_clocks] } { incr chain } {
+    set want [lindex $chain_clocks $chain]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set last ""
@@ -289,33 +327,60 @@ if { !$stitched } {
     set crossed 0
     while { 1 } {
       set link [next_link $net]
-      if { [lindex $link 0] == "flop" } {
-        set flop [lindex $link 1]
-        incr length
-        set last [$flop getName]
-        if { [clock_port [$flop findITerm CLK]] != $want } {
-          incr crossed
-        }
-        set net [[$flop findITerm QN] getNet]
-        if { $length > $all_flops } {
-          break
-        }
-      } else {
+      if { [lindex $link 0] != "flop" } {
         set end [lindex $link 1]
         break
       }
+      set flop [lindex $link 1]
+      set last [$flop getName]
+      if { [dict exists $seen $last] && [dict get $seen $last] == $chain } {
+        break
+      }
+      dict set seen $last $chain
+      incr length
+      if { ![dict exists $flop_clocks $last] } {
+        dict set flop_clocks $last [clock_port [$flop findITerm CLK]]
+      }
+      if { [dict get $flop_clocks $last] != $want } {
+        incr crossed
+      }
+      set net [[$flop findITerm QN] getNet]
     }
     verdict $report [expr { $end == "scan_out\[$chain\]" }] "chain $chain: $length flops, ends at '$end'"
     verdict $report [expr { $crossed == 0 }] "chain $chain: $crossed flops outside $want"
-    verdict $report [expr { [string first first_stage $last] < 0 }] "chain $chain: last flop $last"
-    if { $chain < 15 } {
-      lappend lengths $length
-    }
-    incr chained $length
+    verdict $report [expr { $last != "" && [string first first_stage $last] < 0 }] "chain $chain: last flop $last"
+    dict lappend lengths $want $length
+    dict lappend members $want $chain
   }
-  set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
-  verdict $report [expr { $spread <= 2 }] "core chains balanced within $spread flops"
-  verdict $report [expr { $chained == $all_flops }] "$chained of $all_flops scan flops on chains"
+
+  # BALANCE
+  # The core chains are cut into strips of equal count, and the ring chains
+  # into two halves by location.
+  set core_flops [expr { [dict exists $clock_flops core_clk] ? [dict get $clock_flops core_clk] : 0 }]
+  set core_spares [expr { [dict exists $spares core_clk] ? [dict get $spares core_clk] : 0 }]
+  set core_lengths [dict get $lengths core_clk]
+  set core_chains [llength $core_lengths]
+  if { $core_chains == 0 } {
+    verdict $report [expr { $core_flops == 0 }] "no core_clk chains for $core_flops core_clk flops"
+  } else {
+    set limit [expr { ($core_flops + $core_chains - 1) / $core_chains }]
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    verdict $report [expr { $longest <= $limit }] \
+      "core_clk chains [dict get $members core_clk]: longest $longest flops (at most $limit, $core_flops flops with $core_spares spares on $core_chains chains)"
+  }
+
+  set ring_flops [expr { [dict exists $clock_flops ring_clk] ? [dict get $clock_flops ring_clk] : 0 }]
+  set ring_spares [expr { [dict exists $spares ring_clk] ? [dict get $spares ring_clk] : 0 }]
+  set ring_lengths [dict get $lengths ring_clk]
+  if { [llength $ring_lengths] == 0 } {
+    verdict $report [expr { $ring_flops == 0 }] "no ring_clk chains for $ring_flops ring_clk flops"
+  } else {
+    set spread [expr { [tcl::mathfunc::max {*}$ring_lengths] - [tcl::mathfunc::min {*}$ring_lengths] }]
+    verdict $report [expr { $spread <= 1 }] \
+      "ring_clk chains [dict get $members ring_clk]: [join $ring_lengths { and }] flops, $spread apart (at most 1, $ring_flops flops with $ring_spares spares)"
+  }
+
+  verdict $report [expr { [dict size $seen] == $all_flops }] "[dict size $seen] of $all_flops scan flops on chains"
 }
 
 close $report

@@ -12,6 +12,21 @@ while { [gets $listing line] >= 0 } {
 }
 close $listing
 
+# CHAIN CLOCKS
+# Both chains must be on one clock, so that the fault shows as a crossed
+# link and not as a clock crossing. SCAN_CHAIN_TABLE names another table.
+source [file dirname [file dirname [file dirname [file normalize [info script]]]]]/constraints/scan_chains.tcl
+set chain_clocks [scan_chain_clocks [expr { [info exists ::env(SCAN_CHAIN_TABLE)] ? $::env(SCAN_CHAIN_TABLE) : "" }]]
+foreach chain [list $first $second] {
+  if { ![string is integer -strict $chain] || $chain < 0 || $chain >= [llength $chain_clocks] } {
+    error "Chain $chain is not in the chain table."
+  }
+}
+if { [lindex $chain_clocks $first] != [lindex $chain_clocks $second] } {
+  error "Chain $first is on [lindex $chain_clocks $first] and chain $second on [lindex $chain_clocks $second]."
+}
+puts "chains $first and $second on [lindex $chain_clocks $first]"
+
 # CROSSED LINK
 # Deliberate test bug: the middle flops of the two chains trade their scan
 # inputs, so each chain runs on into the tail of the other.
