@@ -222,8 +222,10 @@ Scan
 Item                Value
 =================== ==============================================================
 Chains              16; ``scan_in[i]`` to ``scan_out[i]``
-Clock               chains 0 to 14 on ``core_clk``, chain 15 on ``ring_clk``
-Length              350 or 351 flip-flops (chains 0 to 14), 668 (chain 15)
+Clock               chains 0 to 13 on ``core_clk``, 14 and 15 on ``ring_clk``
+                    (``constraints/scan_chains.tsv``)
+Length              378 or 379 flip-flops (chains 0 to 13), 336 (14 and 15)
+Shift cycles        379 a load, against 668 in releases 1.0 and 1.1
 Polarity            every link inverts (``SDFHx1`` has only ``QN``): a chain of
                     even length returns its input, an odd one its complement
 Shift               10 ns period on both clocks, ``scan_en`` high
@@ -232,8 +234,41 @@ Shift               10 ns period on both clocks, ``scan_en`` high
 Clock gates         open while ``scan_en`` is high
 =================== ==============================================================
 
+The chains changed in release 1.2. Chain 14 moved from ``core_clk`` to
+``ring_clk``, and the 668 ``ring_clk`` flip-flops, which all sat on chain
+15, are split between chains 14 and 15. The spare flip-flops (48, four of
+them on ``ring_clk``) are on the chains of their clock, so the ``core_clk``
+chains grew by 28 flip-flops each. A test program written for 1.1 must take
+the new lengths, the new polarity of chains with an odd count, and the
+clock of pair 14:
+
+===== =========== =========== =========== ===========
+Chain 1.1 clock   1.1 length  1.2 clock   1.2 length
+===== =========== =========== =========== ===========
+0     core_clk    351         core_clk    378
+1     core_clk    350         core_clk    379
+2     core_clk    351         core_clk    379
+3     core_clk    350         core_clk    379
+4     core_clk    351         core_clk    378
+5     core_clk    351         core_clk    379
+6     core_clk    350         core_clk    379
+7     core_clk    351         core_clk    379
+8     core_clk    350         core_clk    379
+9     core_clk    351         core_clk    378
+10    core_clk    351         core_clk    379
+11    core_clk    350         core_clk    379
+12    core_clk    351         core_clk    379
+13    core_clk    350         core_clk    379
+14    core_clk    351         ring_clk    336
+15    ring_clk    668         ring_clk    336
+===== =========== =========== =========== ===========
+
+The longest chain sets the shift of a load: 379 cycles, or 3.79 us at the
+10 ns shift period, against 668 cycles (6.68 us) before.
+
 ``make scan-shift`` shifts a pattern through every chain of the routed
-netlist in simulation. No test patterns are delivered with the block.
+netlist in simulation, each chain on the clock that the table gives it. No
+test patterns are delivered with the block.
 
 Hand-off views
 ==============

@@ -271,21 +271,19 @@ set_hold_classes $::env(HOLD_SLACK_MARGIN)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The tree is held as built. Left free, setup repair once sized a trunk
+# buffer up and put a BUFx2 into the trunk, which made two gated branches
+# 25 ps late and the skew 93 ps.
+source $::env(POTOROO_FLOW_DIR)/clock_hold.tcl
+set held [hold_clock_network]
 repair_timing_helper
+release_clock_network $held
 
 # POWER RECOVERY
 # Cells with setup slack to spare are sized down here, before routing,
 # because the ECO stage reroutes only the nets of the cells that it adds.
 # The clock tree's buffers, gates and dummy loads are held as built.
-set held {}
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if { [string match ICG* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]
-       || ($output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK") } {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
+set held [hold_clock_network]
 
 # The cells between the data ports and the first or last register, and
 # those registers, are held too: recovery would swap the port buffers to
@@ -336,10 +334,8 @@ dict for {name inst} $port_cells {
   }
 }
 repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN_PS)
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-utl::info FLW 957 "Power recovery held [llength $held] clock and port cells."
+release_clock_network $held
+utl::info FLW 957 "Power recovery held [llength $held] clock and port cells and clock nets."
 detailed_placement
 check_placement -verbose
 global_connect

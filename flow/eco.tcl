@@ -67,8 +67,11 @@ if { $::env(ECO_CLOCK_PAD) != "" } {
 
 source $::env(RESULTS_DIR)/5_eco_find_patch.tcl
 if { $::eco_repair_timing } {
+  source $::env(POTOROO_FLOW_DIR)/clock_hold.tcl
+  set held [hold_clock_network]
   repair_timing -setup -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+  release_clock_network $held
 }
 
 # insert_buffer leaves some new cells unplaced, which legalization would skip.

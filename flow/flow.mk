@@ -71,15 +71,16 @@ $(STAMPS)/place.hash: FORCE
 	  $(call config_section,PLACEMENT))
 
 $(STAMPS)/cts.hash: FORCE
-	$(call digest,cat $(addprefix $(FLOW_DIR)/,cts_setup.tcl cts_repair.tcl hold_margin.tcl \
-	  scan_reorder.tcl); \
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,cts_setup.tcl cts_repair.tcl clock_hold.tcl \
+	  hold_margin.tcl scan_reorder.tcl); \
 	  $(call config_section,CLOCK TREE))
 
 $(STAMPS)/route.hash: FORCE
 	$(call digest,cat $(FLOW_DIR)/layer_rc.tcl; $(call config_section,ROUTING))
 
 $(STAMPS)/eco.hash: FORCE
-	$(call digest,cat $(FLOW_DIR)/eco_find.tcl $(FLOW_DIR)/eco.tcl; $(call config_section,ECO))
+	$(call digest,cat $(FLOW_DIR)/eco_find.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_hold.tcl; \
+	  $(call config_section,ECO))
 
 # STAGES
 $(STAMPS)/yosys.done: $(STAMPS)/yosys.hash

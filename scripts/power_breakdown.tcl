@@ -211,6 +211,8 @@ foreach inst [sta::network_leaf_instances] {
   set master [get_property $inst ref_name]
   if { [dict exists $clock_cells $name] } {
     set group [expr { [dict get $clock_cells $name] == "gate" ? "clock_gates" : "clock_buffers" }]
+  } elseif { [string match spare* $name] } {
+    set group spares
   } elseif { $cell != "NULL" && [get_property $cell is_memory] } {
     set group macros
   } elseif { [dict exists $registers $name] } {
@@ -228,7 +230,7 @@ foreach inst [sta::network_leaf_instances] {
     }
   }
   dict set group_of $name [list $group $master]
-  if { $group in {flops macros} } {
+  if { $group in {flops macros} || ($group == "spares" && [dict exists $registers $name]) } {
     dict set clocked $name $inst
   }
   set power [sta::instance_power $inst $scene]
@@ -238,7 +240,7 @@ foreach inst [sta::network_leaf_instances] {
 
 # CLOCK PINS OF REGISTERS AND MACROS
 # The internal power of a flop or macro is computed again with every pin
-# but the clock pin at zero activity, and the difference is the clock pin's
+# but the clock pin at zero activity, and what is left is the clock pin's
 # share. Each pin keeps its duty, because the clock pin's tables depend on
 # the state of D, SE, SI and QN through their when conditions.
 
@@ -258,8 +260,7 @@ foreach {pin duty} $quiet {
 }
 set clock_pin [dict create]
 dict for {name inst} $clocked {
-  set internal [lindex [sta::instance_power $inst $scene] 0]
-  dict set clock_pin $name [expr { [dict get $own_power $name] - $internal }]
+  dict set clock_pin $name [lindex [sta::instance_power $inst $scene] 0]
 }
 
 # SUMS
@@ -277,6 +278,8 @@ set rows {
   port "port buffers"
   repair "other repair buffers"
   physical "taps and fill"
+  spares "spare cells without clock pins"
+  spare_clock "spare flip-flop clock pins"
 }
 foreach {row label} $rows {
   foreach column {cells area internal switching leakage fixed} {
@@ -301,9 +304,9 @@ dict for {name entry} $group_of {
   add $group cells 1
   add $group area [dict get $master_area $master]
   add $group leakage [expr { 1e3 * $leakage }]
-  if { $group in {flops macros} } {
+  if { [dict exists $clocked $name] } {
     set pin_part [expr { 1e3 * [dict get $clock_pin $name] }]
-    add [expr { $group == "flops" ? "flop_clock" : "macro_clock" }] internal $pin_part
+    add [dict get {flops flop_clock macros macro_clock spares spare_clock} $group] internal $pin_part
     add $group internal [expr { 1e3 * $internal - $pin_part }]
   } else {
     add $group internal [expr { 1e3 * $internal }]
@@ -357,7 +360,7 @@ foreach {row label} $rows {
     [format %.3f $sum($row,leakage)]]
   if { $row == "macro_fixed" } {
     set parts {"" "" ""}
-  } elseif { $row ni {flop_clock macro_clock clock_wires} } {
+  } elseif { $row ni {flop_clock macro_clock clock_wires spare_clock} } {
     set cells [format %d [expr { int($sum($row,cells)) }]]
     set area [format %.1f $sum($row,area)]
     incr cell_sum [expr { int($sum($row,cells)) }]
@@ -376,12 +379,12 @@ say [format "%-31s %7d %10.1f %9.3f %9.3f %9.3f %9.3f %6.2f" total $cell_sum $ar
   $column_sum(switching) $column_sum(leakage) $total 100.0]
 
 set clock_mw 0.0
-foreach row {clock_buffers clock_gates flop_clock macro_clock clock_wires} {
+foreach row {clock_buffers clock_gates flop_clock macro_clock spare_clock clock_wires} {
   set clock_mw [expr { $clock_mw + $sum($row,total) }]
 }
 say ""
-say "clock pins: internal power of the flops and macros less their internal power"
-say "  with every other pin at zero activity, each pin keeping its duty"
+say "clock pins: internal power of the flops and macros with every other pin at"
+say "  zero activity, each pin keeping its duty; the rest stays with the cell"
 say "clock wires: switching power of the clock nets times the wire share of each"
 say "  net's capacitance; the pin share stays with the driving buffer or gate, and"
 say "  the clock ports' own nets have no driving cell, so no power in any total"
@@ -394,6 +397,34 @@ say [format "macros with their clock pins and fixed power: %.3f mW" \
   [expr { $sum(macros,total) + $sum(macro_clock,total) + $sum(macro_fixed,total) }]]
 say "the sign-off's own groups, mW: [join $signoff_groups {, }]"
 say "clock ports [join $clock_ports {, }], [llength $clock_nets] clock nets below them"
+
+# Leaves of the spare flip-flops, with whatever else they clock
+set spare_flops 0
+set spare_leaves [dict create]
+dict for {name inst} $clocked {
+  if { [lindex [dict get $group_of $name] 0] != "spares" } {
+    continue
+  }
+  incr spare_flops
+  foreach pin [get_pins -of_objects $inst] {
+    if { ![$pin is_pwr_gnd] && [get_property [$pin liberty_port] is_clock] && [$pin net] != "NULL" } {
+      foreach driver [get_pins -of_objects [$pin net] -filter "direction == output"] {
+        dict set spare_leaves [plain [$driver instance]] [$pin net]
+      }
+    }
+  }
+}
+set leaf_mw 0.0
+set leaf_sinks 0
+dict for {driver net} $spare_leaves {
+  if { [dict exists $listed $driver] } {
+    lassign [dict get $listed $driver] internal switching leakage
+    set leaf_mw [expr { $leaf_mw + 1e3 * ($internal + $switching + $leakage) }]
+  }
+  incr leaf_sinks [expr { [llength [get_pins -of_objects $net -filter "direction == input"]] }]
+}
+say [format "spare flip-flops: %d clock pins, %.3f mW; their %d leaf drivers %.3f mW with wires, shared by %d sinks" \
+  $spare_flops $sum(spare_clock,total) [dict size $spare_leaves] $leaf_mw $leaf_sinks]
 
 set fixed_mw $sum(macro_fixed,total)
 set difference [expr { 100.0 * ($total - $signoff_mw) / $signoff_mw }]
