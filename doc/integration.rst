@@ -325,19 +325,20 @@ setup and hold arcs to both clocks. The models are written from an SDC
 without ``set_driving_cell`` or ``set_load``, so that no driver or load is
 counted into the arcs.
 
-The Liberty models carry no on-chip-variation derate: ``write_timing_model``
-leaves the derates out. A top level's own derate scales the models' delay
-arcs, but not their setup and hold arcs, so a path that ends inside the
-block reads better through the model than in the block's own derated
-timing. On the ``func`` budgets, a port group's worst setup slack reads up
-to 65 ps better through the model at SS (``m_axis_tready``: +82.3 ps at the
-model's pin, +16.9 ps in the block) and its worst hold slack up to 40 ps
-better (``scan_in``, SS); in ``shift``, ``scan_en`` reads 185 ps more setup
-slack at SS, with 2.4 ns to spare (run 13). The hand-off check prints both
-figures; the block's derated ones are the signed-off ones, and a top level
-that times the block through its models should keep that margin. The
-resets are timed in the models against their clock's period, and in the
-block against their crossing bound of one ``core_clk`` period.
+The setup and hold arcs of the Liberty models carry the block's
+on-chip-variation derate, as the sign-off SDC sets it (0.95 early and 1.05
+late, 0.90 and 1.10 on the SRAM macros). ``write_timing_model`` leaves
+derates out, so ``make handoff`` measures each setup and hold value again on
+the derated block, in a session of its own for each corner and mode
+(``flow/handoff/constraint_arcs.tcl``), and writes it into both models. The
+values are tables over the transition at the data pin (0 to 320 ps) and at
+the clock pin (0 to 160 ps). The clock-to-output and clock-tree arcs stay
+underated, because a parent derates those itself, and derating them here
+would count the derate twice. Each reset's setup arc carries its crossing
+bound of one ``core_clk`` period. The early models give each input its net's
+smallest capacitance. In releases 1.0 and 1.1 the models carried no derate
+and read a port's input setup up to 65 ps better, and its hold up to 40 ps
+better, than the block's own derated timing.
 
 Neither reset has a recovery or removal arc. Both pins are sampled as data
 by the first stage of a two-flop synchronizer, and no flip-flop in the block
@@ -362,22 +363,23 @@ The hand-off check runs these comparisons:
   (``flow/handoff/budget_check.tcl``). In a bare ``sta`` session the block is
   one cell of its late and early model under a top with the block's port
   names, and the kit's Liberty of the corner gives the driving cells. The
-  plain SDC of the mode is read with each port delay counted from the
-  corner's mean clock arrival, as a number, in place of its reference
-  register; the commands that name a pin inside the block (the crossing
-  bounds and the synchronizers' hold false paths) cannot stand there and are
-  left out and counted. Every port with a budget must be timed on setup and
-  on hold (the resets' hold is a false path), and no slack may be negative,
-  at SS, TT and FF in ``func`` and ``shift``. The report gives the worst
-  slack of each port group beside the block's own, derated slack on the
-  same budgets.
-* The views against a table of release 1.0's views, so that a later release
-  stays a drop-in. Pins and supply straps must be equal exactly, each scan
-  chain must have the same length, and the mean ``core_clk`` arrival must
-  lie within 10 ps at SS, TT and FF. The port arcs of the ``func`` models
-  are compared table by table and reported, not judged: the change list
-  below is written from them. The table is
-  ``flow/handoff/reference_1_0.tsv``, written by ``make handoff-reference``.
+  plain SDC of the mode is read with each port delay counted from the late
+  or early clock arrival of its reference register in the block's own
+  derated timing, as a number; the commands that name a pin inside the
+  block (the crossing bounds and the synchronizers' hold false paths) cannot
+  stand there and are left out and counted. The part times the block itself
+  on the same budgets. Every port is judged on setup and hold at SS, TT and
+  FF in ``func`` and ``shift``: no slack may be negative, and no slack at the
+  model's pins may exceed the block's own by more than 1 ps. Ports are
+  grouped by kind and clock, and a scan port belongs to the group of its
+  chain's clock.
+* The views against a table of release 1.1's views
+  (``flow/handoff/reference_1_1.tsv``, written by ``make handoff-reference``),
+  so that the release stays a drop-in. The die, pins and supply straps must
+  be equal exactly, and the mean ``core_clk`` arrival and the models'
+  clock-tree arcs must lie within 10 ps at SS, TT and FF. Chain lengths and
+  clocks, and the port arcs of the ``func`` models, are reported, not
+  judged: the change list is written from them.
 
 What rests on estimates
 =======================

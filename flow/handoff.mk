@@ -72,16 +72,22 @@ $(HANDOFF_DIR)/spef/potoroo_dnr.spef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/spef.tcl
 # LIBERTY
 # One session a corner and mode, with only that corner's libraries loaded.
 # The shift models add the scan_en arcs, which scan_en = 0 removes in func.
+# The setup and hold values are measured with the block's derates first, in
+# a session of their own, and liberty.tcl puts them into the written model.
 HANDOFF_LIB_INPUTS = $(HANDOFF_DIR)/spef/potoroo_dnr.spef $(HANDOFF_SCRIPTS)/liberty.tcl \
-  $(HANDOFF_PROJECT)/constraints/potoroo_dnr_views.sdc $(HANDOFF_SDC_SOURCES)
+  $(HANDOFF_SCRIPTS)/constraint_arcs.tcl $(HANDOFF_PROJECT)/constraints/potoroo_dnr_views.sdc $(HANDOFF_SDC_SOURCES)
 
 $(HANDOFF_FUNC_LIBS): $(HANDOFF_DIR)/lib/potoroo_dnr_%.lib: $(HANDOFF_LIB_INPUTS)
 	mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/constraint_arcs.tcl > $(@D)/constraints_$*.log 2>&1 || { tail $(@D)/constraints_$*.log; exit 1; }
 	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/liberty.tcl > $(@D)/liberty_$*.log 2>&1 || { tail $(@D)/liberty_$*.log; exit 1; }
 
 $(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/lib/potoroo_dnr_shift_%.lib: $(HANDOFF_LIB_INPUTS)
 	mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/constraint_arcs.tcl > $(@D)/constraints_shift_$*.log 2>&1 || { tail $(@D)/constraints_shift_$*.log; exit 1; }
 	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/liberty.tcl > $(@D)/liberty_shift_$*.log 2>&1 || { tail $(@D)/liberty_shift_$*.log; exit 1; }
 
@@ -106,8 +112,8 @@ $(HANDOFF_PLAIN_SDC): $(HANDOFF_DIR)/sdc/potoroo_dnr_%.sdc: $(HANDOFF_ARRIVALS) 
 	$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_CORNER=ss HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_LIB_FILES="$(HANDOFF_LIBS_ss)" \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail $(@D)/sdc_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/sdc/budgets.rst: $(HANDOFF_ARRIVALS) $(HANDOFF_SCRIPTS)/budget_table.tcl
-	tclsh $(HANDOFF_SCRIPTS)/budget_table.tcl $(@D)
+$(HANDOFF_DIR)/sdc/budgets.rst: $(HANDOFF_ARRIVALS) $(HANDOFF_SCRIPTS)/budget_table.tcl $(HANDOFF_SDC_SOURCES)
+	PROJECT_DIR=$(HANDOFF_PROJECT) tclsh $(HANDOFF_SCRIPTS)/budget_table.tcl $(@D)
 
 # SLICE PLACEMENT
 $(HANDOFF_DIR)/slice/slice.tcl: $(HANDOFF_PROJECT)/flow/slice.tcl $(HANDOFF_RESULTS)/slice_sites.txt \
@@ -126,7 +132,7 @@ $(HANDOFF_DIR)/doc/pin_table.rst: $(HANDOFF_ODB) $(HANDOFF_PROJECT)/scripts/pin_
 # The check judges the views in HANDOFF_DIR as they stand and builds none.
 # The reference table holds what the block must keep to stay a drop-in for
 # the released views.
-HANDOFF_REFERENCE ?= $(HANDOFF_SCRIPTS)/reference_1_0.tsv
+HANDOFF_REFERENCE ?= $(HANDOFF_SCRIPTS)/reference_1_1.tsv
 
 HANDOFF_CHECK_PARTS ?=
 handoff-check:
@@ -139,7 +145,7 @@ handoff-check:
 
 # REFERENCE
 # Written once from a release's views, and committed:
-#   make handoff-reference HANDOFF_RELEASE_VIEWS=<release build/handoff> HANDOFF_RELEASE="release 1.0, commit 81897ba"
+#   make handoff-reference HANDOFF_RELEASE_VIEWS=<release build/handoff> HANDOFF_RELEASE="release 1.1, commit 501ded5"
 handoff-reference:
 	test -n "$(HANDOFF_RELEASE_VIEWS)" && test -n "$(HANDOFF_RELEASE)"
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/reference.py write $(HANDOFF_RELEASE_VIEWS) \

@@ -56,10 +56,13 @@ fi
 
 # LIBERTY AGAINST THE BLOCK
 # func models on the functional and reset ports, shift models on the scan ports.
+# Setup and hold are compared with the derated block, clock to output with
+# the underated one, as the models carry them.
 if part_on liberty; then
 {
   echo
-  echo "Liberty models against the routed block, ps (limit: 1% or 1 ps)"
+  echo "Liberty models against the routed block at ideal port edges, ps (limit: 1% or 1 ps);"
+  echo "setup and hold against the derated block, clock to output against the underated block"
   printf "%-4s %-5s %-18s %-15s %9s %9s %7s %5s  %s\n" corner mode port arc block model diff limit result
 } >> "$report"
 for mode in func shift; do
@@ -114,26 +117,31 @@ fi
 # PORT BUDGETS AT THE MODELS' PINS
 # Each Liberty model is read in a bare sta session as one cell under a top,
 # with the plain SDC's budgets counted from the corner's mean clock arrival.
-# The block's own slacks are shown beside the model's where the sdc part
-# ran before.
+# Every port is judged against the block's own slack on the same budgets,
+# which the sdc part writes when it runs first and this part writes if not.
 if part_on budget; then
 {
   echo
-  echo "Port budgets at the Liberty models' pins, worst slack by port group, ps (no slack may be negative)"
-  printf "%-4s %-5s %-15s %4s %9s %9s %-18s %9s %9s %-18s  %s\n" corner mode group ports setup block port hold block port result
+  echo "Port budgets at the Liberty models' pins against the block's own slack, ps"
+  echo "(every port: no negative slack, and the model at most 1 ps above the block)"
+  printf "%-4s %-5s %-15s %-8s %4s %-5s %9s %-18s %7s %-18s\n" corner mode group clock ports check worst port over port
 } >> "$report"
 for mode in $HANDOFF_MODES; do
   for corner in $HANDOFF_CORNERS; do
     libs_name=HANDOFF_LIBS_$corner
     log=$check_dir/budget_${mode}_$corner
-    if HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIB_FILES="${!libs_name}" \
+    block_log=$check_dir/sdc_${mode}_$corner.block.log
+    if { [ -f "$check_dir/sdc_block_${mode}_$corner.tsv" ] \
+        || HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIB_FILES="${!libs_name}" \
+          $openroad_cmd "$scripts/sdc_block.tcl" > "$block_log" 2>&1; } \
+      && HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIB_FILES="${!libs_name}" \
         $sta_cmd "$scripts/budget_check.tcl" > "$log.log" 2>&1 \
       && [ -f "$log.txt" ]; then
       cat "$log.txt" >> "$report"
-      grep -q "^${corner^^} $mode: [1-9][0-9]* ports, 0 misses$" "$log.txt" || failures=$((failures + 1))
+      grep -q "^${corner^^} $mode: [1-9][0-9]* ports, [1-9][0-9]* slacks, 0 misses$" "$log.txt" || failures=$((failures + 1))
     else
-      echo "FAIL: the $mode $corner budget session stopped, see $log.log" >> "$report"
-      grep -v '^Warning 1212' "$log.log" | tail -n 5 >> "$report"
+      echo "FAIL: the $mode $corner budget sessions stopped, see $block_log and $log.log" >> "$report"
+      grep -hv '^Warning 1212\|STA-1212' "$block_log" "$log.log" 2>/dev/null | tail -n 5 >> "$report"
       failures=$((failures + 1))
     fi
   done
@@ -152,7 +160,8 @@ fi
 if part_on reference; then
 {
   echo
-  echo "Drop-in: pins, straps and scan chains exactly, mean core_clk arrival within 10 ps; port arcs reported"
+  echo "Drop-in: die, pins and straps exactly, mean core_clk arrival and clock-tree arcs within 10 ps;"
+  echo "scan chains and port arcs reported"
 } >> "$report"
 if $HANDOFF_PYTHON "$scripts/reference.py" compare "$HANDOFF_REFERENCE" "$HANDOFF_DIR" \
     > "$check_dir/reference.txt" 2> "$check_dir/reference.log" \

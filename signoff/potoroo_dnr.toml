@@ -249,7 +249,7 @@ release = true
 
 [[fault]]
 name = "handoff_liberty_arc_edited"
-build = '''perl -0pi -e 's/(pin\("s_axis_tdata\[0\]"\).*?setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)(.*?fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)/sprintf("%s%.5f%s%.5f", $1, $2 + 5, $3, $4 + 5)/se' build/handoff/lib/potoroo_dnr_tt.lib'''
+build = "bash tests/faults/handoff_liberty_arc_edited.sh"
 command = "make handoff-check HANDOFF_CHECK_PARTS=liberty"
 says = "MISS"
 needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
@@ -269,6 +269,14 @@ name = "handoff_budget_tightened"
 build = "bash tests/faults/handoff_budget_tightened.sh"
 command = "make handoff-check HANDOFF_CHECK_PARTS=budget"
 says = "MISS: negative budget slack on m_axis_tready in func at SS"
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+release = true
+
+[[fault]]
+name = "handoff_model_optimistic"
+build = "bash tests/faults/handoff_model_optimistic.sh"
+command = "make handoff-check HANDOFF_CHECK_PARTS=budget"
+says = "MISS: optimistic model on s_axis_tdata[5] in func at SS"
 needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
 release = true
 

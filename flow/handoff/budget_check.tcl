@@ -2,11 +2,10 @@
 # The block as the top-level owner reads it: one cell of its Liberty model
 # (late and early) under a top whose ports carry the block's port names, in
 # a bare sta session with the kit's Liberty of the corner for the driving
-# cells. The plain SDC of the mode is read with its port budgets moved from
-# the reference register to the corner's mean clock arrival, as a number
-# (sdc/arrival_<corner>.tsv), so that each budget stands at the block's pin
-# where the integration notes give it. Every port that has a budget must be
-# timed on setup and on hold, and no slack may be negative.
+# cells. The plain SDC of the mode is read with its port budgets counted from
+# the times at which the block's own timing starts and ends them, as numbers.
+# Every port that has a budget must be timed on setup and on hold. No slack
+# may be negative, nor more than 1 ps above the block's own slack.
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_CHECK_DIR)
@@ -51,31 +50,55 @@ close $wrapper
 read_verilog $out/budget_wrapper.v
 link_design budget_top
 
-# MEAN ARRIVAL
-set means [dict create]
-set file [open $views/sdc/arrival_$corner.tsv]
+# BLOCK SLACKS
+# The block's own slack on the same budgets, with the project SDC and its
+# derates on the routed block (sdc_block.tcl, run by the check before this
+# session), and the late and early clock arrival of the reference register
+# that each clock's port delays count from there.
+set block_table $out/sdc_block_${mode}_$corner.tsv
+if { ![file exists $block_table] } {
+  error "$block_table is missing: the block's own slacks are needed"
+}
+set block [dict create]
+set references [dict create]
+set file [open $block_table]
 foreach line [split [string trim [read $file]] \n] {
-  lassign [split $line \t] kind clock row_corner value
-  if { $kind == "arrival" } {
-    if { $row_corner != $corner || ![string is double -strict $value] } {
-      error "arrival_$corner.tsv: unreadable line: $line"
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    port {
+      lassign $fields - port side value
+      if { $value != "none" && ![string is double -strict $value] } {
+        error "$block_table: unreadable line: $line"
+      }
+      dict set block $port,$side $value
     }
-    dict set means $clock $value
+    reference {
+      lassign $fields - clock pin late early
+      if { ![string is double -strict $late] || ![string is double -strict $early] } {
+        error "$block_table: unreadable line: $line"
+      }
+      dict set references $clock [list $late $early]
+    }
   }
 }
 close $file
 foreach clock { core_clk ring_clk } {
-  if { ![dict exists $means $clock] } {
-    error "arrival_$corner.tsv has no mean $clock arrival"
+  if { ![dict exists $references $clock] } {
+    error "$block_table has no reference register of $clock"
   }
 }
 
 # PLAIN SDC AT THE PINS
-# Port delays lose their -reference_pin and are counted from the mean
-# arrival of their clock instead, as a number. Commands that name a pin inside the block cannot stand at the top
-# and are left out and counted: the crossing bounds and hold false paths to
-# the synchronizers, whose ports the model already times as the views' SDC
-# left them. The ports named by a hold false path keep no hold check.
+# Port delays lose their -reference_pin and are counted, as numbers, from
+# the reference register's arrival in the block's own timing: a maximum
+# input delay from the late arrival and a minimum one from the early, and
+# the other way round for an output's capture edge. The budgets then stand
+# where the block's sign-off puts them, with its on-chip variation of the
+# reference clock, and the comparison below sees the model alone. Commands
+# that name a pin inside the block cannot stand at the top and are left out
+# and counted: the crossing bounds and hold false paths to the
+# synchronizers, whose ports the model already times. The ports named by a
+# hold false path keep no hold check.
 set sdc $views/sdc/potoroo_dnr_$mode.sdc
 source $::env(PROJECT_DIR)/flow/handoff/sdc_commands.tcl
 set kept {}
@@ -83,6 +106,7 @@ set moved 0
 set left_out [dict create]
 set hold_free {}
 set budgeted [dict create]
+set port_clocks [dict create]
 foreach words [sdc_commands $sdc] {
   regexp {^(\S+)} $words -> first
   if { $first in {set_input_delay set_output_delay} } {
@@ -90,11 +114,25 @@ foreach words [sdc_commands $sdc] {
       $words -> first value clock flags port] } {
       error "$sdc: port delay not in the written form: $words"
     }
-    # An input's data leaves the mean arrival later by its budget; an
-    # output's budget is counted back from the capture edge at the mean.
-    set value [expr { $first == "set_input_delay" ? $value + [dict get $means $clock] : $value - [dict get $means $clock] }]
-    lappend kept "$first [format %.4f $value] -clock \[get_clocks {$clock}\]$flags \[get_ports {$port}\]"
+    set sides [regexp -all -inline -- {-max|-min} $flags]
+    if { ![llength $sides] } {
+      set sides {-max -min}
+    }
+    set flags [string trim [regsub -all -- {\s*-(max|min)\M} $flags {}]]
+    lassign [dict get $references $clock] late early
+    foreach side $sides {
+      if { $first == "set_input_delay" } {
+        set shifted [expr { $value + ($side == "-max" ? $late : $early) }]
+      } else {
+        set shifted [expr { $value - ($side == "-max" ? $early : $late) }]
+      }
+      lappend kept "$first [format %.4f $shifted] -clock \[get_clocks {$clock}\] $side $flags \[get_ports {$port}\]"
+    }
     dict set budgeted $port [expr { $first == "set_input_delay" ? "input" : "output" }]
+    if { [dict exists $port_clocks $port] && [dict get $port_clocks $port] != $clock } {
+      error "$sdc: $port has delays of [dict get $port_clocks $port] and $clock"
+    }
+    dict set port_clocks $port $clock
     incr moved
     continue
   }
@@ -115,10 +153,13 @@ foreach words [sdc_commands $sdc] {
 if { $moved == 0 } {
   error "$sdc has no port delay"
 }
+set arrivals [join [lmap clock { core_clk ring_clk } {
+  string cat "$clock " [join [lmap time [dict get $references $clock] { format %.1f $time }] /] " ps"
+}] ", "]
 set moved_sdc $out/budget_${mode}_$corner.sdc
 set file [open $moved_sdc w]
-puts $file "# Written by flow/handoff/budget_check.tcl from $sdc: port budgets from the mean"
-puts $file "# clock arrival at [string toupper $corner] (core_clk [dict get $means core_clk] ps, ring_clk [dict get $means ring_clk] ps)."
+puts $file "# Written by flow/handoff/budget_check.tcl from $sdc: port budgets from the reference"
+puts $file "# registers' late and early clock arrival at [string toupper $corner] in the block's own timing ($arrivals)."
 puts $file [join $kept \n]
 close $file
 
@@ -135,8 +176,10 @@ if { [llength $message_lines] } {
 }
 
 # PORT GROUPS
-# Checked in this order; the first pattern that matches a port names its group.
-set groups {
+# A group is a kind of port on one clock. The first pattern that matches a
+# port names its kind. A scan port's clock is that of its chain in the chain
+# table, and the plain SDC must time it on that clock.
+set kinds {
   {s_axis inputs}      {^s_axis_t(data|valid|user|last)(\[\d+\])?$}
   {s_axis_tready}      {^s_axis_tready$}
   {m_axis_tready}      {^m_axis_tready$}
@@ -145,19 +188,42 @@ set groups {
   {ring_out}           {^ring_out_(data\[\d+\]|valid)$}
   {core_rst_n}         {^core_rst_n$}
   {ring_rst_n}         {^ring_rst_n$}
-  {scan_in 0-14}       {^scan_in\[([0-9]|1[0-4])\]$}
-  {scan_in 15}         {^scan_in\[15\]$}
-  {scan_out 0-14}      {^scan_out\[([0-9]|1[0-4])\]$}
-  {scan_out 15}        {^scan_out\[15\]$}
+  {scan_in}            {^scan_in\[\d+\]$}
+  {scan_out}           {^scan_out\[\d+\]$}
   {scan_en}            {^scan_en$}
 }
-proc group_of { port } {
-  foreach {group pattern} $::groups {
+source $::env(PROJECT_DIR)/constraints/scan_chains.tcl
+set chain_clocks [scan_chain_clocks]
+
+set misses 0
+set miss_lines {}
+proc miss { text } {
+  incr ::misses
+  lappend ::miss_lines "  MISS: $text"
+}
+
+proc kind_of { port } {
+  foreach {kind pattern} $::kinds {
     if { [regexp $pattern $port] } {
-      return $group
+      return $kind
     }
   }
-  error "port $port is in no group"
+  error "port $port is of no known kind"
+}
+
+set group_of [dict create]
+dict for {port clock} $port_clocks {
+  if { [regexp {^scan_(in|out)\[(\d+)\]$} $port -> - chain] } {
+    if { $chain >= [llength $chain_clocks] } {
+      error "$port has no chain in the chain table"
+    }
+    set chain_clock [lindex $chain_clocks $chain]
+    if { $chain_clock != $clock } {
+      miss "$port is on $chain_clock in the chain table, on $clock in the plain SDC"
+      set clock $chain_clock
+    }
+  }
+  dict set group_of $port [list [kind_of $port] $clock]
 }
 
 proc worst_slack { side args } {
@@ -169,90 +235,81 @@ proc worst_slack { side args } {
 }
 
 # SLACKS
-set rows [dict create]
-set members [dict create]
-set misses 0
-set untimed {}
+# Every port is judged on its own: its slack at the model's pins may not be
+# negative, nor more than 1 ps above the block's own slack.
+set limit 1.0
+set rows {}
 dict for {port direction} $budgeted {
-  set group [group_of $port]
-  foreach {kind side} { setup max hold min } {
-    if { $kind == "hold" && $port in $hold_free } {
+  foreach {side path} { setup max hold min } {
+    set model [worst_slack $path {*}[expr { $direction == "input" ? "-from" : "-to" }] [get_ports $port]]
+    set own [expr { [dict exists $block $port,$side] ? [dict get $block $port,$side] : "missing" }]
+    if { $model == "none" && $own == "none" && $side == "hold" && $port in $hold_free } {
       continue
     }
-    set slack [worst_slack $side {*}[expr { $direction == "input" ? "-from" : "-to" }] [get_ports $port]]
-    if { $slack == "none" } {
-      lappend untimed "$port $kind"
+    if { $model == "none" } {
+      miss "$port $side not timed in $mode at [string toupper $corner]"
       continue
     }
-    set key [list $group $kind]
-    if { ![dict exists $rows $key] || $slack < [lindex [dict get $rows $key] 0] } {
-      dict set rows $key [list $slack $port]
+    if { ![string is double -strict $own] } {
+      miss "$port $side has no block slack in $mode at [string toupper $corner] (block table: $own)"
+      continue
     }
+    set difference [expr { $model - $own }]
+    if { $model < 0 } {
+      miss "negative budget slack on $port in $mode at [string toupper $corner] ($side [format %.1f $model] ps)"
+    }
+    if { $difference > $limit } {
+      miss "optimistic model on $port in $mode at [string toupper $corner] ($side: model [format %.1f $model] ps,\
+        block [format %.1f $own] ps, [format %+.1f $difference] ps, limit [format %.0f $limit] ps)"
+    }
+    lappend rows [list $port $side $model $own $difference]
   }
-  dict lappend members $group $port
 }
 
-# The block's own slack on the same budgets, with the project SDC and its
-# derates on the routed block, where the sdc part has written it in this
-# check: shown beside the model's, not judged here.
-set block [dict create]
-set block_table $out/sdc_block_${mode}_$corner.tsv
-if { [file exists $block_table] } {
-  set file [open $block_table]
-  foreach line [split [string trim [read $file]] \n] {
-    lassign [split $line \t] kind port side value
-    if { $kind == "port" && [string is double -strict $value] && [dict exists $budgeted $port] } {
-      set key [list [group_of $port] $side]
-      if { ![dict exists $block $key] || $value < [dict get $block $key] } {
-        dict set block $key $value
-      }
-    }
-  }
-  close $file
-}
-
+# REPORT
 set report [open $out/budget_${mode}_$corner.txt w]
 set table [open $out/budget_${mode}_$corner.tsv w]
-puts $report "$label: budgets from the mean arrival, core_clk [dict get $means core_clk] ps, ring_clk [dict get $means ring_clk] ps;\
+puts $report "$label: budgets from the reference registers' late/early arrival, $arrivals;\
   $moved port delays moved, [join [lmap {command count} $left_out { string cat "$count $command" }] {, }] left out"
-if { ![dict size $block] } {
-  puts $report "  no block slacks in this check (the sdc part writes them): the block column shows -"
-}
-foreach {group pattern} $groups {
-  if { ![dict exists $members $group] } {
-    continue
-  }
-  set cells {}
-  set verdict ok
-  foreach kind { setup hold } {
-    set block_slack [expr { [dict exists $block [list $group $kind]] ? [format %.1f [dict get $block [list $group $kind]]] : "-" }]
-    if { [dict exists $rows [list $group $kind]] } {
-      lassign [dict get $rows [list $group $kind]] slack port
-      lappend cells [format "%9.1f %9s %-18s" $slack $block_slack $port]
-      puts $table [join [list $corner $mode $group [llength [dict get $members $group]] $kind \
-        [format %.1f $slack] $block_slack $port] \t]
-      if { $slack < 0 } {
-        set verdict MISS
+foreach {kind pattern} $kinds {
+  foreach clock [lsort -unique [lmap group [dict values $group_of] { lindex $group 1 }]] {
+    set members {}
+    dict for {port group} $group_of {
+      if { $group == [list $kind $clock] } {
+        lappend members $port
       }
-    } else {
-      lappend cells [format "%9s %9s %-18s" - $block_slack "not timed"]
-      puts $table [join [list $corner $mode $group [llength [dict get $members $group]] $kind - $block_slack -] \t]
+    }
+    if { ![llength $members] } {
+      continue
+    }
+    foreach side { setup hold } {
+      set group_rows {}
+      foreach row $rows {
+        if { [lindex $row 1] == $side && [lindex $row 0] in $members } {
+          lappend group_rows $row
+        }
+      }
+      if { ![llength $group_rows] } {
+        puts $report [format "%-4s %-5s %-15s %-8s %4d %-5s %9s %-18s %7s %-18s" [string toupper $corner] $mode \
+          $kind $clock [llength $members] $side - "not timed" - -]
+        puts $table [join [list $corner $mode $kind $clock [llength $members] $side - - - - -] \t]
+        continue
+      }
+      lassign [lindex [lsort -real -index 2 $group_rows] 0] worst_port - worst_slack worst_own
+      lassign [lindex [lsort -real -decreasing -index 4 $group_rows] 0] over_port - - - over
+      puts $report [format "%-4s %-5s %-15s %-8s %4d %-5s %9.1f %-18s %+7.1f %-18s" [string toupper $corner] $mode \
+        $kind $clock [llength $members] $side $worst_slack $worst_port $over $over_port]
+      puts $table [join [list $corner $mode $kind $clock [llength $members] $side [format %.1f $worst_slack] \
+        $worst_port [format %.1f $worst_own] [format %.1f $over] $over_port] \t]
     }
   }
-  puts $report [format "%-4s %-5s %-15s %4d %s %s  %s" [string toupper $corner] $mode $group \
-    [llength [dict get $members $group]] {*}$cells $verdict]
-  if { $verdict != "ok" } {
-    incr misses
-    puts $report "  MISS: negative budget slack on $group in $mode at [string toupper $corner]"
-  }
 }
-foreach item $untimed {
-  incr misses
-  puts $report "  MISS: $item not timed in $mode at [string toupper $corner]"
+foreach line $miss_lines {
+  puts $report $line
 }
 if { [llength $hold_free] } {
   puts $report "  no hold check, by the SDC's hold false path: [join [lsort $hold_free] {, }]"
 }
-puts $report "$label: [dict size $budgeted] ports, $misses misses"
+puts $report "$label: [dict size $budgeted] ports, [llength $rows] slacks, $misses misses"
 close $report
 close $table

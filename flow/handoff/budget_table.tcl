@@ -49,12 +49,31 @@ set out [open $folder/budgets.rst w]
 puts $out "Port budgets in func mode, in ps outside the block, counted from the"
 puts $out "clock's mean arrival at its registers."
 puts $out ""
-set groups {
-  core_input {s_axis_tvalid, s_axis_tdata, s_axis_tuser, s_axis_tlast, m_axis_tready, scan_in[0:14]} core_clk
-  core_output {s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast, scan_out[0:14]} core_clk
-  ring_input {ring_in_valid, ring_in_data, scan_in[15]} ring_clk
-  ring_output {ring_out_valid, ring_out_data, scan_out[15]} ring_clk
+# The scan ports of each clock come from the chain table, as runs of chains.
+source $::env(PROJECT_DIR)/constraints/scan_chains.tcl
+proc scan_ports { direction clock } {
+  set runs {}
+  set chain 0
+  foreach chain_clock [scan_chain_clocks] {
+    if { $chain_clock == $clock } {
+      if { [llength $runs] && [lindex $runs end 1] == $chain - 1 } {
+        lset runs end 1 $chain
+      } else {
+        lappend runs [list $chain $chain]
+      }
+    }
+    incr chain
+  }
+  return [join [lmap run $runs {
+    lassign $run first last
+    expr { $first == $last ? "scan_${direction}\[$first\]" : "scan_${direction}\[$first:$last\]" }
+  }] ", "]
 }
+set groups [list \
+  core_input "s_axis_tvalid, s_axis_tdata, s_axis_tuser, s_axis_tlast, m_axis_tready, [scan_ports in core_clk]" core_clk \
+  core_output "s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast, [scan_ports out core_clk]" core_clk \
+  ring_input "ring_in_valid, ring_in_data, [scan_ports in ring_clk]" ring_clk \
+  ring_output "ring_out_valid, ring_out_data, [scan_ports out ring_clk]" ring_clk]
 set rows [list {ports clock max min}]
 foreach {group ports clock} $groups {
   lappend rows [list $ports $clock {*}$budget($group)]

@@ -8,18 +8,24 @@ foreach lib $::env(HANDOFF_LIB_FILES) {
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
-# Clocks and case analysis as the views were written. Uncertainty and
-# derates are taken out, since write_timing_model leaves both out of the
-# model.
+# Clocks, case analysis, derates and the crossing bounds as the views were
+# written, without uncertainty, which the model leaves out. The setup and
+# hold arcs are taken with the derates, which the models carry, and the clock
+# to output arcs without them, since the parent derates those.
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/clocks.tcl
+source $::env(PROJECT_DIR)/constraints/crossings.tcl
 set_clock_uncertainty 0 [all_clocks]
-unset_timing_derate
 source $::env(PROJECT_DIR)/flow/handoff/check_ports.tcl
 
+set derated [port_arcs $check_ports]
+unset_timing_derate
 set table [open $out/block_${sdc_mode}_$corner.tsv w]
-foreach arc [port_arcs $check_ports] {
-  puts $table [join $arc \t]
+foreach arc $derated underated_arc [port_arcs $check_ports] {
+  if { [lrange $arc 0 1] != [lrange $underated_arc 0 1] } {
+    error "arcs out of step: $arc, $underated_arc"
+  }
+  puts $table [join [expr { [lindex $arc 1] in {setup hold} ? $arc : $underated_arc }] \t]
 }
 close $table
 

@@ -9,7 +9,8 @@ read_verilog $out/wrapper.v
 link_design handoff_top
 
 # Same clocks as the block, ideal at the ports and propagated through the
-# model's clock tree arcs. Neither side is derated.
+# model's clock tree arcs. The session adds no derate: the model's setup and
+# hold arcs carry the block's own.
 if { $sdc_mode == "shift" } {
   create_clock -name core_clk -period 10000 [get_ports core_clk]
   create_clock -name ring_clk -period 10000 [get_ports ring_clk]

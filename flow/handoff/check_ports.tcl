@@ -2,13 +2,19 @@
 # Each checked port starts or ends at the clock edge on its clock port, with
 # no driver and the loads of the sign-off SDC, so that the block and its
 # model see the same boundary. The scan ports are checked in shift, where
-# scan_en is free and their arcs are written.
+# scan_en is free and their arcs are written: the first and last chain of
+# each clock in the chain table.
 if { $sdc_mode == "shift" } {
-  set check_ports {
-    core_clk input  {scan_in[0] scan_in[14] scan_en}
-    core_clk output {scan_out[0] scan_out[14]}
-    ring_clk input  {scan_in[15]}
-    ring_clk output {scan_out[15]}
+  source $::env(PROJECT_DIR)/constraints/scan_chains.tcl
+  set check_ports {}
+  foreach clock { core_clk ring_clk } {
+    set chains [lsearch -all -exact [scan_chain_clocks] $clock]
+    set chains [lsort -unique -integer [list [lindex $chains 0] [lindex $chains end]]]
+    set inputs [lmap chain $chains { string cat "scan_in\[$chain\]" }]
+    if { $clock == "core_clk" } {
+      lappend inputs scan_en
+    }
+    lappend check_ports $clock input $inputs $clock output [lmap chain $chains { string cat "scan_out\[$chain\]" }]
   }
 } else {
   set check_ports {

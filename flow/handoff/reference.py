@@ -57,7 +57,7 @@ def lef_rows(path):
             pin = None
     if width is None:
         sys.exit(f"{path}: no SIZE")
-    return rows
+    return [["die", f"{width:.3f}", f"{height:.3f}"]] + rows
 
 
 # SCAN CHAINS
@@ -87,12 +87,15 @@ def read_netlist(path):
 
     instances = {}
     aliases = defaultdict(list)
+    inputs = set()
     statement = []
     for token in tokens:
         if token != ";":
             statement.append(token)
             continue
         words, statement = statement, []
+        if words and words[0] == "input":
+            inputs.update(word.lstrip("\\") for word in words[1:] if re.match(r"[A-Za-z_\\]", word))
         if not words or words[0] in ("module", "endmodule", "input", "output", "inout", "wire"):
             continue
         if words[0] == "endmodule":
@@ -130,7 +133,7 @@ def read_netlist(path):
         for pin, net in pins.items():
             if net is not None:
                 sinks[net].append((instance, pin))
-    return instances, sinks, aliases
+    return instances, sinks, aliases, inputs
 
 
 def next_stops(net, instances, sinks, aliases):
@@ -154,12 +157,44 @@ def next_stops(net, instances, sinks, aliases):
     return stops
 
 
+# Each scan flip-flop's clock is traced back from its CLK pin through the
+# tree's buffers, inverters and clock gates to a clock port.
+CLOCK_PASS = {"BUF": ("A", "Y"), "HB": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A", "Y"), "ICG": ("CLK", "GCLK")}
+
+
+def clock_tracer(instances, aliases, inputs):
+    drivers = {}
+    for instance, (cell, pins) in instances.items():
+        for prefix, (source, output) in CLOCK_PASS.items():
+            if cell.startswith(prefix) and pins.get(output):
+                drivers[pins[output]] = pins.get(source)
+    sources = {target: source for source, targets in aliases.items() for target in targets}
+    found = {}
+
+    def clock_of(net):
+        seen = [net]
+        while net not in found:
+            if net in inputs:
+                found[net] = net
+                break
+            following = drivers.get(net) or sources.get(net)
+            if following is None or following in seen:
+                sys.exit(f"the clock net {seen[0]} does not lead back to a clock port (stops at {net})")
+            net = following
+            seen.append(net)
+        for passed in seen:
+            found[passed] = found[net]
+        return found[net]
+    return clock_of
+
+
 def chain_rows(path):
-    instances, sinks, aliases = read_netlist(path)
+    instances, sinks, aliases, inputs = read_netlist(path)
+    clock_of = clock_tracer(instances, aliases, inputs)
     rows = []
     chain = 0
     while f"scan_in[{chain}]" in sinks or f"scan_in[{chain}]" in aliases:
-        net, length, visited = f"scan_in[{chain}]", 0, set()
+        net, length, visited, clocks = f"scan_in[{chain}]", 0, set(), set()
         while True:
             stops = next_stops(net, instances, sinks, aliases)
             if len(stops) != 1:
@@ -174,8 +209,11 @@ def chain_rows(path):
             visited.add(name)
             length += 1
             pins = instances[name][1]
+            if not pins.get("CLK"):
+                sys.exit(f"{path}: chain {chain}: {name} has no clock net")
+            clocks.add(clock_of(pins["CLK"]))
             net = pins.get("QN") or pins.get("Q")
-        rows.append(["chain", str(chain), str(length)])
+        rows.append(["chain", str(chain), str(length), "+".join(sorted(clocks)) or "-"])
         chain += 1
     if not rows:
         sys.exit(f"{path}: no scan_in[0]")
@@ -216,10 +254,12 @@ def arc_rows(folder):
                     table, index = match[1], "-"
                 elif match := re.search(r'index_1\("([^"]*)"\)', line):
                     index = ",".join(f"{float(value):.5f}" for value in match[1].split(","))
-                elif match := re.search(r'values\("([^"]*)"\)', line):
+                elif match := re.search(r'index_2\("([^"]*)"\)', line):
+                    index += ";" + ",".join(f"{float(value):.5f}" for value in match[1].split(","))
+                elif match := re.search(r'values\((.*)\)', line):
                     if not (pin and kind and table):
                         sys.exit(f"{path}: values outside a timing table: {line.strip()}")
-                    values = ",".join(f"{float(value):.5f}" for value in match[1].split(","))
+                    values = ",".join(f"{float(value):.5f}" for value in re.findall(r"[-+\d.eE]+", match[1]))
                     rows.append(["arc", corner, model, pin, related, kind, table, index, values])
     return rows
 
@@ -230,6 +270,7 @@ def view_rows(views):
 
 
 # ARC CHANGES
+CLOCK_TREE_TYPES = ("max_clock_tree_path", "min_clock_tree_path")
 ARC_KINDS = {
     "setup_rising": "setup", "hold_rising": "hold",
     "max_clock_tree_path": "clock tree", "min_clock_tree_path": "clock tree",
@@ -260,10 +301,20 @@ def arcs_of(rows):
     return found
 
 
+# A table's value for ideal edges and no load, where its index starts at 0
+# or it has none.
+def ideal_value(table):
+    index, values = table
+    starts = [axis.split(",")[0] for axis in index.split(";")]
+    return values[0] if all(start in ("-", "0.00000") for start in starts) else None
+
+
 # One entry a table: its key (corner, model, pin, related pin, timing type,
 # table), the largest difference of its values, and whether it is within
-# ARC_LIMIT_PS. A table with no counterpart, or with another index, has no
-# difference.
+# ARC_LIMIT_PS. Tables with other indexes are compared at ideal edges where
+# both have that point (a scalar table of release 1.1 against a table over
+# the input transitions); otherwise they, and a table with no counterpart,
+# have no difference.
 def arc_changes(reference, current):
     before, after = arcs_of(reference), arcs_of(current)
     changes = []
@@ -274,7 +325,12 @@ def arc_changes(reference, current):
         elif key not in after:
             change["status"] = "gone"
         elif before[key][0] != after[key][0]:
-            change["status"] = "index"
+            ideal_before, ideal_after = ideal_value(before[key]), ideal_value(after[key])
+            if ideal_before is None or ideal_after is None:
+                change["status"] = "index"
+            else:
+                change["difference"] = ideal_after - ideal_before
+                change["status"] = "ok" if abs(change["difference"]) <= ARC_LIMIT_PS else "over"
         else:
             values_before, values_after = before[key][1], after[key][1]
             change["difference"] = max((value_after - value_before for value_before, value_after
@@ -331,6 +387,16 @@ def write_changes(reference_path, views, out):
             else:
                 arrivals.append([clock, corner.upper(), f"{before.get(key, '-')}", f"{after.get(key, '-')}", "-"])
 
+    before = {row[1]: row[2:] for row in reference if row[0] == "chain"}
+    after = {row[1]: row[2:] for row in current if row[0] == "chain"}
+    chains = []
+    for name in sorted(before.keys() | after.keys(), key=int):
+        length_before, clock_before = (before[name] + ["-"])[:2] if name in before else ("-", "-")
+        length_after, clock_after = (after[name] + ["-"])[:2] if name in after else ("-", "-")
+        changed = [item for item, old, new in (("clock", clock_before, clock_after),
+                                               ("length", length_before, length_after)) if old != new]
+        chains.append([name, clock_before, clock_after, length_before, length_after, ", ".join(changed)])
+
     text = [f".. Generated by flow/handoff/reference.py changes from the hand-off views and the",
             f"   reference table of {release}. Do not edit.",
             "",
@@ -346,11 +412,20 @@ def write_changes(reference_path, views, out):
             "Mean clock arrival at the registers, ps:",
             "",
             *rst_table(["Clock", "Corner", "Reference", "Now", "Change"], arrivals),
+            "",
+            "Scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, with the clock of its",
+            "flip-flops and their number:",
+            "",
+            *rst_table(["Chain", "Clock, reference", "Clock, now", "Length, reference", "Length, now", "Changed"],
+                       chains),
             ""]
     out.write_text("\n".join(text))
 
 
 # COMPARISON
+# Die, pins, straps, the mean core_clk arrival and the clock-tree arcs are
+# judged. Chains and the other port arcs are reported: they may change, and
+# the change list tells the top-level owner what to re-time.
 def compare(reference_path, views, out):
     lines = reference_path.read_text().splitlines()
     release = re.search(r"release [^,]+, commit \w+", lines[0])
@@ -361,6 +436,15 @@ def compare(reference_path, views, out):
 
     def by_kind(rows, kind):
         return [row for row in rows if row[0] == kind]
+
+    # Die.
+    before, after = by_kind(reference, "die"), by_kind(current, "die")
+    if not before or before != after:
+        misses += 1
+        report.append(f"MISS: die release {' x '.join(before[0][1:]) if before else 'not in the table'}"
+                      f" now {' x '.join(after[0][1:]) if after else 'none'} um")
+    else:
+        report.append(f"die: {' x '.join(after[0][1:])} um ok")
 
     # Pins and straps, each as its set of rectangles.
     for kind in ("pin", "strap"):
@@ -378,16 +462,6 @@ def compare(reference_path, views, out):
                       f" {len(differing)} of {len(before.keys() | after.keys())} names differ {'MISS' if differing else 'ok'}")
         for name in differing[:SHOWN]:
             report.append(f"  MISS: {kind} {name} release {before.get(name, 'none')} now {after.get(name, 'none')}")
-
-    # Scan chains.
-    before = {row[1]: row[2] for row in by_kind(reference, "chain")}
-    after = {row[1]: row[2] for row in by_kind(current, "chain")}
-    differing = sorted((name for name in before.keys() | after.keys() if before.get(name) != after.get(name)), key=int)
-    misses += len(differing)
-    report.append(f"scan chains: {len(before)} in the reference, {len(after)} now, {len(differing)} differ"
-                  f" {'MISS' if differing else 'ok'}")
-    for name in differing[:SHOWN]:
-        report.append(f"  MISS: chain {name} release {before.get(name, 'none')} now {after.get(name, 'none')} flip-flops")
 
     # Mean clock arrival. core_clk is judged, since the port budgets count
     # from it; ring_clk is shown.
@@ -410,14 +484,45 @@ def compare(reference_path, views, out):
             report.append(f"mean {clock} arrival at {corner.upper()}: {after[key]:.1f} ps, release {before[key]:.1f} ps,"
                           f" {difference:+.1f} ps {verdict}")
 
-    # Port arcs, value by value: reported, not judged. The block's contract
-    # with its neighbours is the port budgets, which the budget part judges
-    # at the models' pins; this list tells the top-level owner what to re-time.
+    # Clock-tree arcs, judged value by value, since a parent's tree builder
+    # reads the latency from them.
     changes = arc_changes(reference, current)
-    over = [change for change in changes if change["status"] != "ok"]
-    report.append(f"port arcs (reported, not judged): {len(changes)} tables, {len(over)} differ by more than"
+    tree = [change for change in changes if change["key"][4] in CLOCK_TREE_TYPES]
+    if not tree:
+        misses += 1
+        report.append("MISS: no clock-tree arc in the reference or the views")
+    def tree_name(change):
+        corner, model, pin, related, timing_type, table = change["key"]
+        return f"{pin} {timing_type} {table} at {corner.upper()}, {model} model"
+    tree_over = [change for change in tree if change["status"] != "ok"]
+    misses += len(tree_over)
+    largest = max((change for change in tree if change["difference"] is not None),
+                  key=lambda change: abs(change["difference"]), default=None)
+    report.append(f"clock-tree arcs: {len(tree)} tables, {len(tree_over)} over {ARC_LIMIT_PS:.0f} ps or without"
+                  f" counterpart {'MISS' if tree_over else 'ok'}"
+                  + (f", largest {largest['difference']:+.1f} ps ({tree_name(largest)})" if largest else ""))
+    for change in tree_over:
+        moved = change["status"] if change["difference"] is None else f"moved {change['difference']:+.1f} ps"
+        report.append(f"  MISS: clock-tree arc {tree_name(change)} {moved} (limit {ARC_LIMIT_PS:.0f} ps)")
+
+    # Scan chains: reported, not judged.
+    before = {row[1]: row[2:] for row in by_kind(reference, "chain")}
+    after = {row[1]: row[2:] for row in by_kind(current, "chain")}
+    differing = sorted((name for name in before.keys() | after.keys() if before.get(name) != after.get(name)), key=int)
+    report.append(f"scan chains (reported, not judged): {len(before)} in the reference, {len(after)} now,"
+                  f" {len(differing)} differ in length or clock")
+    for name in differing:
+        report.append(f"  shown: chain {name} release {' '.join(before.get(name, ['none']))}"
+                      f" now {' '.join(after.get(name, ['none']))}")
+
+    # Other port arcs, value by value: reported, not judged. The block's
+    # contract with its neighbours is the port budgets, which the budget part
+    # judges at the models' pins.
+    others = [change for change in changes if change["key"][4] not in CLOCK_TREE_TYPES]
+    over = [change for change in others if change["status"] != "ok"]
+    report.append(f"port arcs (reported, not judged): {len(others)} tables, {len(over)} differ by more than"
                   f" {ARC_LIMIT_PS:.0f} ps or have no counterpart")
-    largest = max((change for change in changes if change["difference"] is not None),
+    largest = max((change for change in others if change["difference"] is not None),
                   key=lambda change: abs(change["difference"]), default=None)
     if largest:
         report.append(f"  largest difference {largest['difference']:+.2f} ps: {' '.join(largest['key'])}")
