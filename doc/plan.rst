@@ -1136,6 +1136,26 @@ it to release 1.0's figures:
   Release 1.0's tree had a gap of 23.5 ps, so its own estimate (296 ps) is
   no target for the new tree. A pad moves every register and SRAM alike, so
   the repaired timing inside the block is unchanged.
+* The tree stage's estimate cannot aim closely enough, so the ECO stage puts
+  one more buffer (``ECO_CLOCK_PAD``) between the ``core_clk`` port and the
+  tree on the routed block. Its size is chosen by swapping candidates on the
+  routed block and reading the mean arrival at each corner. Release 1.1 used
+  a ``BUFx4`` (LVT). On release 1.2's first routed block with the tree held
+  during repair (run 15), that pad left the mean 9.5, 4.2 and 0.8 ps later
+  than release 1.1's at SS, TT and FF, against a bound of 10 ps:
+
+  ============== ======== ======== ========
+  Pad            SS       TT       FF
+  ============== ======== ======== ========
+  ``BUFx4`` L    +9.5 ps  +4.2 ps  +0.8 ps
+  ``BUFx4`` SL   +5.4 ps  +1.8 ps  -0.3 ps
+  ``BUFx3`` L    +2.9 ps  -0.9 ps  -3.3 ps
+  ``BUFx6f`` L   +1.8 ps  -1.7 ps  -3.8 ps
+  ``BUFx6f`` SL  -1.1 ps  -3.4 ps  -4.7 ps
+  ============== ======== ======== ========
+
+  Release 1.2 takes the ``BUFx3`` (LVT), which comes nearest at every corner
+  together (3.3 ps at most).
 
 Hold margins
 ------------

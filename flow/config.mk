@@ -130,6 +130,6 @@ export ECO_HOLD_MARGIN_PS    = 10
 export ECO_SLEW_MARGIN_PCT   = 10
 export ECO_SLEW_BUFFER       = BUFx8_ASAP7_75t_R
 # Pad between the core_clk port and the tree, chosen on the routed block to
-# bring the mean arrival to release 1.0's at SS, TT and FF (plan, Clock tree
-# sizes). Empty for none.
-export ECO_CLOCK_PAD         = BUFx4_ASAP7_75t_L
+# bring the mean arrival to the earlier release's at SS, TT and FF (plan,
+# Clock tree sizes). Empty for none.
+export ECO_CLOCK_PAD         = BUFx3_ASAP7_75t_L
