@@ -958,8 +958,8 @@ Ports                               Clock    Input        Output       Load   In
 ``m_axis_*`` outputs                core_clk              500 / 0 ps   10 fF  470 ps
 ``ring_in_*``                       ring_clk 10 / 0 ns                        9.4 ns
 ``ring_out_*``                      ring_clk              10 / 0 ns    10 fF  9.4 ns
-``scan_in``, ``scan_out`` 0 to 14   core_clk 400 / 0 ps   500 / 0 ps   5 fF
-``scan_in``, ``scan_out`` 15        ring_clk 10 / 0 ns    10 / 0 ns    5 fF
+``scan_in``, ``scan_out`` 0 to 13   core_clk 400 / 0 ps   500 / 0 ps   5 fF
+``scan_in``, ``scan_out`` 14, 15    ring_clk 10 / 0 ns    10 / 0 ns    5 fF
 every port in shift                 own      4 / 0 ns     5 / 0 ns     5 fF   5.7 ns
 =================================== ======== ============ ============ ====== ========
 
