@@ -3,16 +3,16 @@ potoroo_dnr,bench_latency_cycles,24
 potoroo_dnr,bench_line_pixels_per_cycle,1
 potoroo_dnr,bench_stream_from_ns,7654.5
 potoroo_dnr,bench_stream_to_ns,13309.5
-potoroo_dnr,cell_area_um2,6620.37
+potoroo_dnr,cell_area_um2,6699.25
 potoroo_dnr,core_area_um2,17729.3
 potoroo_dnr,die_area_um2,18923.7
 potoroo_dnr,excepted_endpoints,1284
 potoroo_dnr,exceptions,15
-potoroo_dnr,hold_slack_ns,0.009795
+potoroo_dnr,hold_slack_ns,0.008407
 potoroo_dnr,max_delays_ns,1
 potoroo_dnr,period_ns,1
-potoroo_dnr,power_mw,60.137
-potoroo_dnr,setup_slack_ns,0.008521
+potoroo_dnr,power_mw,60.3095
+potoroo_dnr,setup_slack_ns,0.013192
 potoroo_dnr,synth_cells,46099
-potoroo_dnr,timed_endpoints,31344
-potoroo_dnr,wire_length_um,226128
+potoroo_dnr,timed_endpoints,31488
+potoroo_dnr,wire_length_um,228388
