@@ -3,12 +3,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Deliberate test bug: every second RVT logic cell is swapped to its SLVT
-# twin, well over the share allowed.
+# twin, well over the share allowed. The spares' tie cells are dont_touch,
+# which odb would refuse to swap, and are passed over.
 set seen 0
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if { ![string match *_ASAP7_75t_R $name] } {
+  if { ![string match *_ASAP7_75t_R $name] || [$inst isDoNotTouch] } {
     continue
   }
   set signals 0
