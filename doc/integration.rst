@@ -56,8 +56,8 @@ M9 straps       1.6 um wide, vertical, from y = 2.15 to 110.17 um; one VDD
 VSS strap x     6.16 + 21.6 k um (k = 0 to 7), centres
 VDD strap x     16.96 + 21.6 k um (k = 0 to 6), centres
 Supply points   (x, 3.00), (x, 56.16) and (x, 109.30) um on every strap
-Block's drop    VSS 1.72% (12.0 mV), VDD 1.70% (11.9 mV) of 0.7 V, static,
-                on the workload, from those points (run 13)
+Block's drop    VSS 1.72% (12.0 mV), VDD 1.72% (12.0 mV) of 0.7 V, static,
+                on the workload, from those points (run 16)
 =============== =============================================================
 
 Below M9 the block carries its own mesh (M8 every 10.8 um, M7 every 10.8 um,
@@ -80,11 +80,11 @@ both, shift     10 ns        scan shift, ``scan_en`` high
 
 The mean clock arrival at the block's registers, from the clock port, is
 given for each corner with the port budgets below (``make handoff``
-measures it on the extracted layout with the sign-off SDC): 273 ps for
-``core_clk`` at SS, 212 ps at TT and 179 ps at FF (release 1.0: 272, 213
-and 181 ps). The registers on port paths lie within 24 ps of that mean at
-SS (sign-off allows 50 ps), and the clock-pin slew is at most 43 ps at TT
-(run 13).
+measures it on the extracted layout with the sign-off SDC): 276 ps for
+``core_clk`` at SS, 211 ps at TT and 175 ps at FF (release 1.1: 273, 212
+and 179 ps). The registers on port paths lie within 30 ps of that mean at
+SS (sign-off allows 50 ps), and the clock-pin slew is at most 45 ps at TT
+(run 16).
 
 Port budgets
 ============
@@ -114,31 +114,62 @@ switching port meets one buffer inside the block.
 
 .. include:: generated/budgets.rst
 
-Changes from release 1.0
+Changes from release 1.1
 ========================
 
-Release 1.1 keeps release 1.0's die, pins (name, layer, side and
-position), M9 supply straps and scan chain lengths, and its mean
-``core_clk`` arrival within 2 ps at SS, TT and FF; the hand-off check
-judges each of them against a table of 1.0's views. Its clock tree is new
-and reaches each register at another point than 1.0's tree did, so the
-Liberty models' port arcs are not 1.0's. The block's contract with its
-neighbours is the port budgets above, counted from the mean arrival, and
-the hand-off check judges them at the models' pins: no slack is negative
-at any corner, in ``func`` or ``shift`` (run 13, the release run; the
-tables below are its copies).
+Release 1.2 keeps release 1.1's die, pins (name, layer, side and
+position) and M9 supply straps, and its mean ``core_clk`` arrival within
+3.3 ps at SS, TT and FF; the hand-off check judges each of them against a
+table of 1.1's views, with the models' clock-tree arcs. What changed for
+the top level:
+
+* The scan chains (see Scan): chain 14 is now a ``ring_clk`` chain, and
+  every chain has a new length.
+* The spare cells: 48 groups of 12 cells in the base layers, named
+  ``spare_g<NN>_<cell>``, for a later change in the metal layers. Their
+  inputs are tied low and their outputs open; the spare flip-flops are on
+  the chains and clocked from their domain's ungated clock.
+* The Liberty models' setup and hold arcs carry the block's derate (see
+  Hand-off views), so they read a port as the block's own timing does.
+
+The port budgets hold at the models' pins at every corner, in ``func`` and
+``shift``, and no port reads more than 1 ps better through the models than
+in the block (run 16, the release run; the tables below are its copies):
 
 .. include:: generated/budget_slack.rst
 
-A parent that was timed with release 1.0's models must be timed again with
-1.1's. The change list gives, by port group and arc, the tables that moved
+A parent timed with release 1.1's models must be timed again with 1.2's.
+The change list gives, by port group and arc, the tables that moved by more
+than 10 ps against 1.1's, the largest move and where it is, and then the
+chains:
+
+.. include:: generated/changes_1_1.rst
+
+Most of the moved tables are setup and hold arcs, which now carry the
+derate, and the resets' setup arcs, which now carry their crossing bound
+of one ``core_clk`` period.
+
+Changes from release 1.0
+========================
+
+Release 1.1 kept release 1.0's die, pins (name, layer, side and
+position), M9 supply straps and scan chain lengths, and its mean
+``core_clk`` arrival within 2 ps at SS, TT and FF; the hand-off check
+judged each of them against a table of 1.0's views. Its clock tree was new
+and reached each register at another point than 1.0's tree did, so the
+Liberty models' port arcs were not 1.0's. The port budgets held at the
+models' pins: no slack was negative at any corner, in ``func`` or
+``shift`` (run 13, release 1.1's release run).
+
+A parent that was timed with release 1.0's models had to be timed again
+with 1.1's. The change list gives, by port group and arc, the tables that moved
 by more than 10 ps against 1.0's, the largest move and where it is:
 
 .. include:: generated/changes_1_0.rst
 
 The ``ring_clk`` clock-tree arcs (the latency that a parent's tree builder
 reads from the model) moved by more than the mean arrival did: at SS the
-model's ``ring_clk`` latency to its registers now runs from 142.8 to
+1.1 model's ``ring_clk`` latency to its registers ran from 142.8 to
 167.1 ps for a rising edge, against 126.4 to 144.0 ps in 1.0, while the mean
 arrival at the registers moved by -2.1 ps. A parent whose tree balanced
 ``ring_clk`` to 1.0's model must check its ring crossings again; the ring

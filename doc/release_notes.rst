@@ -2,6 +2,283 @@
 potoroo-dnr release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 of ``potoroo_dnr`` is a revision of the base layers. It
+carries spare cells for a later metal-only change, scan chains balanced by
+clock, and Liberty models whose setup and hold arcs carry the block's
+derate. The RTL, function, die, pins, supply straps and functional bench
+are release 1.1's (RTL commit b5bff90, ``TAPS = 5``).
+
+Released commit
+---------------
+
+The release is commit f86c20b. The release run (run 16) used a clean clone
+of the repository beside the locked limits, with an empty ``HOME`` and
+``build/`` linked to an empty folder under the cache, every flow step at 8
+threads:
+
+#. ``make final`` at commit 0aa7c0a (synthesis to GDS, 56 minutes beside
+   other runs). Its final DEF equals run 15's byte for byte.
+#. Commit 8cbe1f5 changed only the ECO stage's clock pad (``ECO_CLOCK_PAD``,
+   see below), so ``make final`` redid the ECO stage and the finish.
+#. ``SIGNOFF_ARGS=--record make signoff`` at 8cbe1f5: the sign-off command
+   and every own check, 17 of 17 rows passing. It wrote runs/signoff.csv,
+   committed as b17d19c.
+#. At commit b17d19c, ``make handoff handoff-check``, then ``signoff run
+   signoff/potoroo_dnr.toml --release``. It ended SIGNOFF FAIL on one
+   check: the build of the planted fault ``slvt_overuse`` stopped, because
+   odb refuses to swap the master of a dont_touch instance (ODB-0368,
+   ``spare_g01_tie``). Every other check, the other 19 faults and the record
+   passed.
+#. Commit f86c20b changes only that fault, which now passes over dont_touch
+   cells. At that commit ``signoff run signoff/potoroo_dnr.toml --release``
+   ran again from the start.
+
+Later commits change only documents.
+
+What changed and why
+--------------------
+
+* **Scan chains by clock.** Chains 0 to 13 hold the ``core_clk`` flip-flops
+  and chains 14 and 15 the ``ring_clk`` ones, in strips of equal count. In
+  release 1.1 chain 15 held all 668 ``ring_clk`` flip-flops and set the
+  shift time. One table, ``constraints/scan_chains.tsv``, gives each chain's
+  clock to the stitch, the constraints, the floorplan check, the scan-shift
+  bench, the hand-off check and (through ``make chain-table-check``) the
+  sign-off configuration's port entries.
+* **Spare cells.** 48 groups stand on a grid of 8 x 6 cells over the core,
+  placed and fixed right after global placement by ``flow/spares.tcl``
+  (plan, Spare cells), so that a later change of function can be made from
+  spares in the metal layers alone. Each spare flip-flop is clocked from its
+  domain's ungated clock net and sits on a chain of that clock.
+* **The clock tree is held during timing repair.** Run 14 showed setup
+  repair after the tree sizing a trunk buffer up and putting a ``BUFx2``
+  into the ``core_clk`` trunk, which made two gated branches 25 ps late
+  (skew 92.9 ps). The tree's cells and nets are now dont_touch during that
+  repair and in the ECO stage.
+* **The ECO clock pad** is a ``BUFx3`` (LVT) instead of a ``BUFx4``, chosen
+  on the routed block to bring the mean ``core_clk`` arrival back to
+  release 1.1's at all three corners (plan, Clock tree sizes).
+* **Hand-off models with the block's derate.** The setup and hold arcs of
+  the Liberty models are measured again on the derated block and carry its
+  derate; clock-to-output and clock-tree arcs stay underated. The hand-off
+  check judges every port's budget at the models' pins against the block's
+  own slack, and the drop-in against release 1.1's views.
+* **Own checks.** A spare check at every stage from placement to final
+  (``make -f flow/flow.mk spare_report``), and the chain checks and the
+  scan-shift bench reading the chain table. The power breakdown's clock-pin
+  rows are corrected: releases 1.0 and 1.1 gave the flip-flops' and
+  macros' clock pins what was left after the clock pin's own share, so
+  those rows and the cells' own rows were swapped in their tables.
+
+Scan chains
+-----------
+
+===== =========== =========== =========== ===========
+Chain 1.1 clock   1.1 length  1.2 clock   1.2 length
+===== =========== =========== =========== ===========
+0     core_clk    351         core_clk    378
+1     core_clk    350         core_clk    379
+2     core_clk    351         core_clk    379
+3     core_clk    350         core_clk    379
+4     core_clk    351         core_clk    378
+5     core_clk    351         core_clk    379
+6     core_clk    350         core_clk    379
+7     core_clk    351         core_clk    379
+8     core_clk    350         core_clk    379
+9     core_clk    351         core_clk    378
+10    core_clk    351         core_clk    379
+11    core_clk    350         core_clk    379
+12    core_clk    351         core_clk    379
+13    core_clk    350         core_clk    379
+14    core_clk    351         ring_clk    336
+15    ring_clk    668         ring_clk    336
+===== =========== =========== =========== ===========
+
+A load takes 379 shift cycles, against 668 before (3.79 us against 6.68 us
+at the 10 ns shift period). The ``core_clk`` count is 5,303 flip-flops with
+44 spares, so the longest chain is 5,303 / 14 rounded up; the two
+``ring_clk`` chains hold 336 each (672 with 4 spares). Pair 14 keeps its pin
+and is now timed to ``ring_clk``, at the ring ports' budget in ``func``.
+
+Spare cells
+-----------
+
+====================================== ==========================================
+Item                                   Release 1.2 (run 16)
+====================================== ==========================================
+Grid                                   8 columns x 6 rows of 20.52 x 18 um over
+                                       the core; centres on a macro or its halo
+                                       move to the nearest free run
+Groups                                 48, 4 of them with a ``ring_clk``
+                                       flip-flop (north-east)
+Cells a group                          ``TIELOx1`` R, ``SDFHx1`` R, 2 ``INVx1``,
+                                       2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``,
+                                       ``OAI22x1``, ``XOR2x1``, ``BUFx4`` (all L)
+Spare cells, area                      576, 67.88 um2, 1.02% of the logic
+                                       cells' 6,631 um2
+Worst distance from a logic cell       11.64 um (limit 15), centre to the
+                                       nearest spare's outline
+Placed cells                           48,719 with the spares (48,143 logic)
+====================================== ==========================================
+
+The plan gives the reason for the mix: one or two neighbouring groups build
+a 2:1 mux bit, a four-input AND-OR term, an XOR, a register with an enable
+made in data, and a buffer for a 50 um net. The spare check compares every
+spare's name, master, location and orientation with the list written at
+placement, at placement, after the tree, after routing, after the ECO stage
+and at the finish, and checks their ties, clocks and chains.
+
+Power
+-----
+
+Power on sign-off's workload at TT (``make breakdown``, the corrected
+script on both runs):
+
+=================================== ============ ============
+Group                               1.1 (run 13) 1.2 (run 16)
+=================================== ============ ============
+Total                               60.137 mW    60.309 mW
+Macros, with fixed and clock power  33.081 mW    33.081 mW
+Clock buffers and inverters         5.902 mW     5.953 mW
+Clock gates                         0.665 mW     0.663 mW
+Flip-flop clock pins                5.464 mW     5.463 mW
+Clock wires                         1.018 mW     1.075 mW
+Flip-flops without clock pins       3.102 mW     3.104 mW
+Combinational logic                 9.678 mW     9.688 mW
+Hold buffers                        0.094 mW     0.100 mW
+Port and other repair buffers       1.134 mW     1.129 mW
+Spare flip-flop clock pins          -            0.053 mW
+Spare cells, the rest               -            under 0.001 mW
+Leakage (in the rows above)         0.825 mW     0.826 mW
+=================================== ============ ============
+
+The 48 spare flip-flops are free-running clock load: their clock pins take
+0.053 mW, and the 10 leaf buffers that drive them take 0.100 mW with their
+wires, shared with 30 other sinks. These and the 26 free-running flip-flops
+of the RTL are the block's only ungated flip-flops. The total rose by 0.17
+mW (0.3%), within the release's bound of 60.8 mW.
+
+Sign-off
+--------
+
+``signoff run signoff/potoroo_dnr.toml --release`` ended **SIGNOFF PASS**:
+30 checks pass, and frozen, antenna, rebuilt and levels have nothing to
+judge. Lock was judged and passed (0 of 24 locked files missing or
+changed, 0 pending rows off the locked list). Faults: 20 of 20 planted
+faults caught, the new ones included (``spare_master_swapped``,
+``spare_group_moved``, ``chain_table_ring_moved``,
+``handoff_model_optimistic``). Record: 19 of 19 figures within their
+bounds of runs/signoff.csv.
+
+``make signoff`` (with ``--record``) passed all 17 rows: the sign-off
+command (SIGNOFF PASS, 29 pass, 5 n/a, lock judged and passing), four-state
+run, scan shift (16 of 16), SLVT share, clock report, slice registers and
+the spare check at five stages each, floorplan and scan targets, and the
+bench vectors. ``make handoff-check`` passed every part: LEF against DEF,
+the Liberty models against the routed block (30 ``func`` and 18 ``shift``
+arcs a corner), the plain SDC in a bare ``sta`` session, every port budget
+at the models' pins against the block's own slack, and the drop-in table
+of release 1.1.
+
+Figures against the targets
+---------------------------
+
+=================================== ============================= ================= =================
+Target                              Specification                 1.1 (run 13)      1.2 (run 16)
+=================================== ============================= ================= =================
+Core clock at SS                    1.0 ns                        setup +8.5 ps     setup +13.2 ps
+                                                                  (func), +633 ps   (func), +626 ps
+                                                                  (shift)           (shift)
+Hold, every corner                  met                           +9.8 ps (FF)      +8.4 ps (FF)
+Throughput within lines             1 pixel/cycle                 1.000             1.000
+Latency                             24 cycles                     24                24
+Size                                about 50,000 cells            48,065 placed     48,719 placed
+                                                                                    (576 spares)
+Cell area                           (figure)                      6,620 um2         6,699 um2 (spares
+                                                                                    67.9 um2)
+Spare area                          0.5% to 1.5% of the logic     -                 1.02%
+Spare distance                      every logic cell within 15 um -                 11.64 um worst
+Outline                             18,923 to 18,924 um2, 3:2     168.48 x 112.32   the same
+Utilization after scan swap         54% (52% to 56%)              54.78%            54.78%
+Clock insertion, skew at SS         350 ps, 80 ps                 323 ps, 68 ps     327 ps, 70 ps
+Clock-pin slew at TT                60 ps                         43.1 ps           44.7 ps
+SLVT share                          at most 25%                   4.02%             3.97%
+Static IR drop                      3% a rail                     VSS 1.72%,        VSS 1.72%,
+                                                                  VDD 1.70%         VDD 1.72%
+Power on the workload               1.2: at most 60.8 mW          60.14 mW          60.31 mW
+Port buffers, slew, cap             every port; limits            pass              pass
+DRC, LVS                            clean                         pass              pass
+Coverage                            90%                           lines 99.7%,      lines 99.7%,
+                                                                  branches 98.1%    branches 98.1%
+Mutants                             85%, 70% in control           28 of 30, 18/20   28 of 30, 18/20
+Scan chains                         16; by clock, balanced        16 of 16 shift    16 of 16 shift,
+                                                                                    longest 379
+Slice registers                     within 1 um                   0.000 um          0.000 um
+=================================== ============================= ================= =================
+
+Drop-in for release 1.1
+-----------------------
+
+Judged by ``make handoff-check`` against flow/handoff/reference_1_1.tsv
+(written from release 1.1's views, commit 501ded5):
+
+* Die, the 191 pin shapes (name, layer, side, position) and the 15 M9
+  supply straps equal 1.1's.
+* Mean ``core_clk`` arrival 276.1, 211.2 and 175.3 ps at SS, TT and FF,
+  against 1.1's 273.2, 212.1 and 178.6 (limit 10 ps). The models'
+  clock-tree arcs lie within 8.5 ps of 1.1's (limit 10 ps), the largest
+  being ``core_clk``'s early arc at FF.
+* Port budgets at the Liberty models' pins: no slack negative at SS, TT or
+  FF, in ``func`` or ``shift``, and no port's model slack more than 1 ps
+  above the block's own (largest +0.5 ps, ``m_axis_tready`` setup at SS).
+  Worst ``func`` setup slack +13.7 ps (``m_axis_tready``, SS), worst hold
+  slack +16.9 ps (``scan_in``, FF); the tables by port group and clock are
+  in the integration notes.
+
+Reported, not judged, in the change list (integration notes, Changes from
+release 1.1): the chain lengths and the clock of pair 14, as above, and
+1,864 port-arc tables of the ``func`` models that moved by more than 10 ps.
+Most are setup and hold tables, which now carry the derate: ``s_axis_tdata``
+(396 setup and 618 hold of 768, up to +46.7 ps), ``ring_in_data`` (142 and
+116 of 192, up to +40.8 ps) and ``scan_in`` (up to +64.7 ps). The resets'
+setup arcs carry their crossing bound (``ring_rst_n`` +19.16 ns, since 1.1
+gave it a setup against the 20 ns period). The clock-to-output tables moved
+by 32.7 ps at most (``s_axis_tready``, SS), and the ``ring_clk`` clock-tree
+arcs by 2.1 ps.
+
+Delivered
+---------
+
+Built by ``make handoff`` into ``build/handoff/`` from the final database,
+as in release 1.1, with these changes:
+
+* The Liberty models' setup and hold arcs carry the block's derate, as
+  tables over data and clock transition, and the resets' setup arcs carry
+  their crossing bound.
+* The plain SDC files time scan pair 14 to ``ring_clk``.
+* The integration notes give the 1.2 chain table against 1.1's, the budget
+  slack and its difference from the block by port group and clock, and the
+  change list against release 1.1.
+
+Known limits and estimates
+--------------------------
+
+* As before, the SRAM macros have a typical Liberty view only: their paths,
+  the power (33.1 mW of the 60.3 mW in the macros) and the block's Liberty
+  models are estimates.
+* Through the models, outputs read 13 to 45 ps worse than in the block,
+  because the block's clock reconvergence credit cannot be carried into a
+  model, and the resets read 28 and 597 ps worse. The hand-off check
+  measures the models' setup and hold values the way the writer does, so it
+  shows that the tables were written, not that the method is right.
+* The spare flip-flops share leaf buffers with the other ungated registers,
+  some up to 46 um away.
+* The resets have no recovery or removal arc: both are sampled as data by a
+  synchronizer's first stage.
+
 Release 1.1
 ===========
 

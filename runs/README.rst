@@ -25,6 +25,7 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 13  release 1.1, clean clone    b5bff90      +8.5    0      +9.8  0        0     6,620      48,065  run13_release11.rst
 14  GDS, whole sign-off, spares b5bff90      +11.5   0      +6.2  0        0     6,714      48,915  run14_spares_chains.rst
 15  GDS, whole sign-off         b5bff90      +13.0   0      +8.4  0        0     6,699      48,719  run15_tree_held.rst
+16  release 1.2, clean clone    b5bff90      +13.2   0      +8.4  0        0     6,699      48,719  run16_release12.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -47,4 +48,6 @@ checkout, with the release bars; it repeats run 12 exactly.
 Run 14 is the first run of release 1.2's base layers (48 spare groups,
 chains balanced by the chain table); it signed off but failed the own
 clock report (skew 92.9 ps). Run 15 holds the tree during repair and
-passes it; its mean ``core_clk`` arrival led to a new ECO pad.
+passes it; its mean ``core_clk`` arrival led to a new ECO pad. Run 16 is
+release 1.2's release run from a clean checkout, with the new ECO pad and
+the release bars.

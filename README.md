@@ -10,62 +10,59 @@ when the stream's line markers disagree with the programmed geometry. It is
 hardened as one flat ASAP7 block, `potoroo_dnr`, for 1.0 GHz at SS, 0.63 V,
 100 C.
 
-**Status: signed off, release 1.1.** The release run from a clean checkout
-beside the locked limits (run 13: `make signoff`, `make handoff
+**Status: signed off, release 1.2.** The release run from a clean checkout
+beside the locked limits (run 16: `make signoff`, `make handoff
 handoff-check`, then `signoff run signoff/potoroo_dnr.toml --release`)
-ended SIGNOFF PASS, with lock judged and passing and all 16 planted
-faults caught; released as commit 501ded5
-(doc/release_notes.rst). Release 1.1 keeps release 1.0's RTL (commit
-b5bff90), function, die, pins, supply straps, chain lengths and mean
-`core_clk` arrival, with a smaller clock tree, a scan reorder after the
-tree, hold margins by class, an earlier SRAM clock, power recovery before
-routing and a clock pad: power on the workload is 60.1 mW against 65.6 mW,
-the logic 27.1 mW against 32.5 mW (16.8% lower). Its Liberty models' port
-arcs differ from 1.0's, since the new tree clocks each port register at
-another point; the port budgets hold at the models' pins at every corner,
-and doc/integration.rst lists the changed arcs for the top level.
-Release 1.0 (run 08, commit 81897ba) can still be rebuilt from its commit.
-signoff/pending is empty.
+ended SIGNOFF PASS, with lock judged and passing and every planted fault
+caught; released as commit f86c20b (doc/release_notes.rst). Release 1.2
+keeps release 1.1's RTL (commit b5bff90), function, die, pins and supply
+straps, and revises the base layers: 48 spare groups (576 cells, 1.02% of
+the logic area) for a later metal-only change, scan chains balanced by
+clock (379 shift cycles a load instead of 668), and Liberty models whose
+setup and hold arcs carry the block's derate. Power on the workload is
+60.31 mW against 1.1's 60.14 mW. Releases 1.0 (commit 81897ba) and 1.1
+(commit 501ded5) can still be rebuilt from their commits. signoff/pending
+is empty.
 
-![Routed block: SRAM macros dark, registers coloured by unit, logic grey](runs/run12_routed.png)
+![Routed block: SRAM macros dark, registers coloured by unit, spare groups black, logic grey](runs/run16_routed.png)
 
-Routed database of run 12, which run 13 repeated exactly. Registers are
-coloured by unit: blue the frequency 0 slice, purple the frequency 1 slice,
-red the phase unit, olive the line buffer, yellow the configuration
-registers. Grey cells are logic, dark blocks the SRAM macros.
+Routed database of run 16. Registers are coloured by unit: blue the
+frequency 0 slice, purple the frequency 1 slice, red the phase unit, olive
+the line buffer, yellow the configuration registers. The short black bars
+are the 48 spare groups, grey cells are logic, dark blocks the SRAM macros.
 
 ## Targets and measured results
 
-Sign-off figures come from the release run, run 13 (RTL of commit b5bff90,
-flow of commit e9f3b4c, from a clean checkout), whose layout equals run
-12's byte for byte; own checks come from the same database. Release 1.0's
-figure follows where it differs (run 07). TAPS 9 placement figures come
-from run 02.
+Sign-off figures come from the release run, run 16 (RTL of commit b5bff90,
+flow of commit 8cbe1f5, from a clean checkout); own checks come from the
+same database. Release 1.1's figure follows where it differs (run 13).
+TAPS 9 placement figures come from run 02.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup met, worst slack +8.5 ps (func, SS; 1.0: +16.8); shift +633 ps | run 13, signoff slack |
-| Hold | met at every corner | worst +9.8 ps (FF; 1.0: +13.7), TNS 0 everywhere | run 13, signoff slack |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup met, worst slack +13.2 ps (func, SS; 1.1: +8.5); shift +626 ps | run 16, signoff slack |
+| Hold | met at every corner | worst +8.4 ps (FF; 1.1: +9.8), TNS 0 everywhere | run 16, signoff slack |
 | Sustained throughput within lines | 1 pixel/cycle | 1.000 | bench, workload run |
 | Latency, interior windows, on the pins | 24 cycles | 24 in every run | bench |
-| Size | about 50,000 cells; TAPS 5 to 9 nearest | 44,299 logic cells at TAPS = 5 (57,409 placed at 9); 48,065 placed in sign-off (1.0: 50,284) | runs 02, 13 |
-| Outline | 3:2, fixed at freeze; 18,923 to 18,924 um2 | 168.48 x 112.32 um, 18,923.7 um2 | run 13, signoff goals |
-| Utilization after the scan swap | 54% (band 52% to 56%) | 54.78% (floorplan, unchanged) | run 13, floorplan check |
-| Clock insertion / skew at SS | 350 ps / 80 ps | 323 ps / 68 ps (make clock_report); sign-off skew 63 ps | run 13 |
-| Clock-pin slew at TT | 60 ps | 43.1 ps (1.0: 36.7) | run 13, signoff clocks |
-| SLVT share | at most 25% | 4.02% of cells | run 13, make slvt-share |
-| Static IR drop | 3% per rail | 1.72% (12.0 mV) worst rail | run 13, signoff ir |
-| Power on the workload | 1.1: at most 62.3 mW, logic 10% below 1.0 | 60.1 mW at TT, logic 27.1 mW (1.0: 65.6 and 32.5), macros 33.1 mW (estimate) | run 13, signoff power; make breakdown on run 12 |
-| Slew, capacitance | Liberty's limits | 0 pins over; worst slew 287 ps against 320 | run 13, signoff electrical |
-| Port buffers | every switching port | 0 ports without one | run 13, signoff electrical |
-| Routing layers | signals M1-M7, power M8-M9 | pass | run 13, signoff routing |
-| DRC, LVS, antennas | clean | pass (ASAP7 has no antenna rules) | run 13 |
-| Bench coverage | 90% lines and branches | lines 99.7%, branches 98.1% | run 13, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | run 13, signoff mutants |
-| Scan chains | 16, shift through, 1.0's lengths | 16 of 16 on the routed netlist; lengths equal 1.0's | run 13, make scan-shift, handoff-check |
-| Slice registers | within 1 um of their sites | worst 0.000 um at every stage | run 13, slice_report |
-| Four-state run | no control output unknown after reset | clean | run 13, make fourstate |
-| Drop-in for 1.0 | same die, pins, straps, chain lengths; mean core_clk arrival within 10 ps; port budgets met at the Liberty models' pins | die, pins, straps, chains equal; mean +0.9/-0.8/-2.0 ps at SS/TT/FF; budgets: worst setup +65.7 ps, hold +34.7 ps at the models' pins; 1,359 of 4,536 port-arc tables moved over 10 ps (listed, not judged) | run 13, make handoff-check |
+| Size | about 50,000 cells; TAPS 5 to 9 nearest | 44,299 logic cells at TAPS = 5 (57,409 placed at 9); 48,719 placed in sign-off, of which 576 spares and 48,143 logic (1.1: 48,065) | runs 02, 16 |
+| Spare cells | grid within 15 um of every logic cell; 0.5% to 1.5% of the logic area; none SLVT | 48 groups, 576 cells, 67.9 um2 (1.02%); worst distance 11.64 um; 0 SLVT; list equal at every stage | run 16, spare check |
+| Outline | 3:2, fixed at freeze; 18,923 to 18,924 um2 | 168.48 x 112.32 um, 18,923.7 um2 | run 16, signoff goals |
+| Utilization after the scan swap | 54% (band 52% to 56%) | 54.78% (floorplan, unchanged) | run 16, floorplan check |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 327 ps / 70 ps (make clock_report); sign-off skew 64 ps | run 16 |
+| Clock-pin slew at TT | 60 ps | 44.7 ps (1.1: 43.1) | run 16, signoff clocks |
+| SLVT share | at most 25% | 3.97% of cells | run 16, make slvt-share |
+| Static IR drop | 3% per rail | 1.72% (12.0 mV) worst rail | run 16, signoff ir |
+| Power on the workload | 1.2: at most 60.8 mW | 60.31 mW at TT (1.1: 60.14), macros 33.1 mW (estimate); spares 0.05 mW | run 16, signoff power; make breakdown |
+| Slew, capacitance | Liberty's limits | 0 pins over; worst slew 287 ps against 320 | run 16, signoff electrical |
+| Port buffers | every switching port | 0 ports without one | run 16, signoff electrical |
+| Routing layers | signals M1-M7, power M8-M9 | pass | run 16, signoff routing |
+| DRC, LVS, antennas | clean | pass (ASAP7 has no antenna rules) | run 16 |
+| Bench coverage | 90% lines and branches | lines 99.7%, branches 98.1% | run 16, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | run 16, signoff mutants |
+| Scan chains | 16, by clock, longest at most ceil(core_clk flops / 14), ring chains within one | 0-13: 378 or 379 (limit 379), 14 and 15: 336; 16 of 16 shift through | run 16, floorplan check, make scan-shift |
+| Slice registers | within 1 um of their sites | worst 0.000 um at every stage | run 16, slice_report |
+| Four-state run | no control output unknown after reset | clean | run 16, make fourstate |
+| Drop-in for 1.1 | same die, pins, straps; mean core_clk arrival and clock-tree arcs within 10 ps; every port budget met at the Liberty models' pins, model within 1 ps of the block | die, pins, straps equal; mean +2.9/-0.9/-3.3 ps at SS/TT/FF; clock-tree arcs within 8.5 ps; budgets: worst setup +13.7 ps, hold +16.9 ps at the models' pins, 0 of 188 ports more than 1 ps above the block (largest +0.5 ps); 1,864 port-arc tables moved over 10 ps against 1.1 (listed, not judged) | run 16, make handoff-check |
 
 The flat timing of the one level is the level's own: there is no hierarchy.
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
@@ -106,22 +103,50 @@ Closed:
   that tightens one), and a reference table of release 1.0's views that
   `make handoff-check` compares against; the port-arc changes against 1.0
   are listed in doc/integration.rst for the top level.
+- Release 1.2 (runs 14 to 16): 48 spare groups placed and fixed after
+  global placement (flow/spares.tcl), with a spare check at every stage and
+  two planted faults; scan chains by clock from one table
+  (constraints/scan_chains.tsv) read by the stitch, the constraints, the
+  floorplan check, the scan-shift bench, the hand-off check and `make
+  chain-table-check`; the clock tree held during timing repair; Liberty
+  models whose setup and hold arcs carry the block's derate, every port
+  judged against the block's own slack, and the drop-in judged against
+  release 1.1's views. Sign-off's equiv, rtl, gatesim and crossings checks
+  passed on the placed netlist with the spares before the first route
+  (run 14). Run 16, the release run from a clean checkout, ended SIGNOFF
+  PASS with the release bars.
 
 Open:
 
-- Release 1.1's Liberty models differ from 1.0's in 1,359 of 4,536
-  port-arc tables by more than 10 ps (largest +40 ps, `ring_out_data`
-  clock to output at SS). This is listed, not judged: the port budgets,
-  counted from the mean arrival that is held, are met at the models' pins.
-  A top level timed with 1.0's models must be timed again with 1.1's.
-- The Liberty models carry no on-chip-variation derate: a parent's derate
-  does not reach their setup and hold arcs, so they read a port group's
-  worst input setup up to 65 ps better (`m_axis_tready`, SS) and hold up
-  to 40 ps better than the block's own derated timing (run 13). The
-  hand-off check prints both figures.
-- Chain 15 (the `ring_clk` flip-flops) holds 668 flip-flops against 350 or
-  351 in the others, so it sets the shift time: 668 shift cycles a load
-  where 351 would do, 317 more (3.2 us at the 100 MHz shift clock).
+- Release 1.2's Liberty models differ from 1.1's in 1,864 port-arc tables
+  by more than 10 ps. Most are setup and hold arcs, which now carry the
+  derate, and the resets' setup arcs, which now carry the 1 ns crossing
+  bound; the clock-to-output tables moved by 32.7 ps at most
+  (`s_axis_tready`, SS). This is listed, not judged. A top level timed with
+  1.1's models must be timed again with 1.2's.
+- Through the models, outputs read 13 to 45 ps worse than in the block's
+  own timing (the block's clock reconvergence credit against the reference
+  register, which a model cannot carry), and the resets read 28 ps
+  (`core_rst_n`) and 597 ps (`ring_rst_n`) worse. Pessimistic, so the
+  budget part passes them; listed so that the top level knows the margin.
+- The hand-off check measures the models' setup and hold values the way the
+  writer does, so their agreement shows the tables were written and
+  interpolate, not that the method is right. The method was checked once:
+  without the derate it matched `write_timing_model` within 0.001 ps. The
+  clock-transition dimension of the setup and hold tables assumes that data
+  and clock slew add; the measured residual was at most 0.5 ps.
+- The budget part counts each port delay from the reference register's
+  derated late or early arrival, as the block's own sign-off does, not from
+  the mean arrival that the plain SDC states; counted from the mean, every
+  input would read 14 to 21 ps better through the models than in the
+  block.
+- The spare flip-flops share leaf buffers with the block's other ungated
+  registers, some up to 46 um away, so their leaf wires are long (0.10 mW
+  for the 10 leaf drivers with their wires). Their skew is inside the
+  clock report's bound.
+- The scan-shift bench runs `ring_clk` at 12 ns, not the 10 ns of shift
+  mode, so that a chain shifted by the wrong clock drops or repeats bits in
+  a netlist without delays.
 - The resets have no recovery or removal arc to compare: both are sampled
   as data by a synchronizer's first stage, so the hand-off check compares
   their setup arc. The `ring_clk` mean arrival is reported, not judged.
@@ -144,9 +169,11 @@ Open:
 - The hand-off check measures the Liberty models' clock-to-output tables
   the way it reads the block, so their agreement shows the tables were
   written and interpolate, not an independent characterisation; the clock
-  latency arcs are compared only against release 1.0's. The plain SDC holds
-  one reference register a clock for every corner, within 1 ps of each
-  corner's pick on run 13.
+  latency arcs are compared against release 1.1's. The plain SDC holds one
+  reference register a clock for every corner.
+- `make handoff` takes about 26 minutes with `make -j2` (about 50 serial),
+  since each model's setup and hold values are measured in a session of
+  their own.
 - DRC runs on 41 of the die's 204 windows (sign-off's sample); 22,459
   markers lie in rules that stock blocks break too and are not judged.
 - The SRAM macros have typical-only timing views: their paths, the power and
@@ -170,9 +197,10 @@ every own check, with one summary table at the end (hours):
     make signoff
 
 The hand-off views for the chip top level, into `build/handoff/`, and the
-check that reads them back:
+check that reads them back (`-j2` halves the views' time):
 
-    make handoff handoff-check
+    make -j2 handoff
+    make handoff-check
 
 Other targets:
 
@@ -189,6 +217,9 @@ Other targets:
 | `make fourstate` | four-state Icarus run of the elaborated RTL |
 | `make stage-report` | worst slack of every pipeline stage after synthesis |
 | `make clock_report`, `scan-shift`, `slvt-share`, `slice_report` | own checks on a database |
+| `make -f flow/flow.mk spare_report CHECK_STAGE=6_final` | the spare check on a stage's database |
+| `make chain-table-check` | the sign-off configuration's scan port entries against the chain table |
+| `make breakdown` | power by group and hold and clock buffers by class, from a sign-off run |
 | `make cell-kinds`, `ir-map` | cells by kind and flavor; drop maps of the last sign-off run |
 
 `build/` is a scratch folder. Every result can be rebuilt from the committed
