@@ -10,6 +10,10 @@ all: test
 # Hand-off views from the final database: make handoff, make handoff-check.
 include flow/handoff.mk
 
+# Metal revision 1 sources and bench.
+include eco/eco.mk
+include eco/bench.mk
+
 test: ci
 
 # CI
@@ -17,7 +21,7 @@ test: ci
 FLOW = $(MAKE) -f flow/flow.mk NUM_CORES=8
 PLACED = build/flow/results/asap7/potoroo_dnr/base/3_place.odb
 
-ci: model-test cases-check chain-table-check units bench-ci flow-ci early-ci
+ci: model-test cases-check chain-table-check units bench-ci eco-bench-ci flow-ci early-ci
 
 # The sign-off configuration's scan port entries against the chain table.
 chain-table-check:
@@ -109,10 +113,10 @@ ir-map:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
-# From a clean checkout to GDS, then the sign-off command and every own check
-# that it does not make. A miss does not stop the later checks, and the
-# summary fails unless all pass.
-signoff: final
+# From a clean checkout to GDS for release 1.2 and its metal revision, then
+# the sign-off command and every own check that it does not make, on both.
+# A miss does not stop the later checks, and the summary fails unless all pass.
+signoff: final final-m1
 	SIGNOFF="$(SIGNOFF)" CONFIG=$(CONFIG) MAKE="$(MAKE)" bash scripts/signoff_summary.sh
 
 clean:

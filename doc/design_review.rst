@@ -7,8 +7,10 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Findings R1 to R9 came from the first review, C1 to C3 from a
 second reading of the plan against the requirements, D1 and D2 from a
-reading of the design as first routed, and S1 to S5 from the review of the
-release 1.2 plan (balanced chains, spare cells, derated models). Each row gives the
+reading of the design as first routed, S1 to S5 from the review of the
+release 1.2 plan (balanced chains, spare cells, derated models), and E1 to
+E4 from the review of the release 1.2.1 plan (the access-error status and
+metal revision, made as a metal-only ECO). Each row gives the
 failing case, the fix now in the specification, and the test or run that
 covers it. "Open" in the last column means that the test or run does not
 exist yet or has not passed.
@@ -220,3 +222,44 @@ Findings
        every stage with the list written at placement. Spare flip-flops stay
        free of dont_touch.
      - The faults ``spare_master_swapped`` and ``spare_group_moved``.
+   * - E1
+     - Every run of the locked bench fails on the revision's RTL. The reset
+       map sweep reads 0x03 (and 0x25 to 0x28 at ``TAPS = 5``), the
+       configuration run writes ``ID`` and unmapped addresses, and the
+       framing vectors expect ``STATUS`` = 0x0000, so bit 5 sets and the next
+       ``STATUS`` read returns 0x0020.
+     - medium
+     - The patched bench (``eco/tb.patch``) mirrors the access-error rule,
+       compares bit 5 with its mirror and bits 4 to 0 with the vectors, and
+       clears bit 5 after checking it where a locked sequence leaves it set.
+     - Every existing run passes on the patched RTL (sign-off's bench check
+       of ``signoff/potoroo_dnr_m1.toml``, and ``make eco-sim`` in CI).
+   * - E2
+     - The spares cannot be rewired as built, and release 1.2's spare check
+       fails the revision. The combinational spares, tie cells and tie nets
+       are dont_touch, which OpenROAD refuses to connect or disconnect
+       (ODB-0368), and once cleared every used spare breaks 1.2's rules.
+     - medium
+     - The ECO clears dont_touch only on the spares that it uses and on the
+       nets whose pins change, and sets it again. On the revision the spare
+       check reads the committed list of used spares (``eco/used_spares.tsv``)
+       and holds every other spare to 1.2's rules.
+     - The revision's spare check, and the fault ``spare_input_untied`` (an
+       unused spare's input moved off its tie net), with
+       ``used_spare_list_edited``.
+   * - E3
+     - ``TAPS = 9`` cannot run on the revision's netlist, which is built at
+       ``TAPS = 5`` and reads 0xD515, so a bench built for 9 stops in
+       ``read_taps``.
+     - low
+     - The patched bench runs at 5 on the patched RTL and the netlist, and
+       at 9 on the patched RTL only.
+     - ``make eco-sim`` (both) and ``make eco-sim-netlist``.
+   * - E4
+     - The revision's configuration has no record rows, so sign-off's
+       record check fails it.
+     - low
+     - ``SIGNOFF_ARGS=--record make signoff`` writes rows for both
+       configurations, and runs/signoff.csv is committed before the release
+       runs.
+     - The release run's record check on both configurations.

@@ -133,7 +133,8 @@ addressed to this node. Two packets are changed in flight:
 
 Packets for other nodes, read responses and op 3 are forwarded unchanged. A
 read of an address that is not in the map returns 0, and a write to it, or to
-a read-only field, has no effect.
+a read-only field, has no effect. From metal revision 1 such an access is
+also recorded in ``STATUS`` (see Access-error status).
 
 Registers
 =========
@@ -147,15 +148,17 @@ core's working registers.
 ========= =============== ====== ============ ==================================
 Address   Name            Access Reset        Fields
 ========= =============== ====== ============ ==================================
-0x00      ``ID``          RO     0xD500+TAPS  block code 0xD5 in 15:8, ``TAPS``
-                                              in 3:0
+0x00      ``ID``          RO     see below    block code 0xD5 in 15:8, metal
+                                              revision in 7:4, ``TAPS`` in 3:0
 0x01      ``CONTROL``     WO     0            bit 0 ``commit``: writing 1
                                               commits the shadow set
 0x02      ``STATUS``      RO/W1C 0            bit 0 ``pending`` (RO), bit 1
                                               ``commit_error``, bit 2
                                               ``eol_early``, bit 3
                                               ``eol_missing``, bit 4
-                                              ``sof_mid`` (bits 1 to 4:
+                                              ``sof_mid``, bit 5
+                                              ``access_error`` from metal
+                                              revision 1 (bits 1 to 5:
                                               write 1 to clear)
 0x04      ``WIDTH``       RW     511          8:0 ``W - 1``
 0x05      ``HEIGHT``      RW     959          9:0 ``H - 1``
@@ -174,6 +177,15 @@ Address   Name            Access Reset        Fields
 Spatial weights reset to 16, 32, 16, 32, 63, 32, 16, 32, 16 with
 ``TAPS = 9``, and to 32, 32, 63, 32, 32 with ``TAPS = 5`` (tap order as in
 the specification).
+
+``ID`` tells software which revision it talks to:
+
+================== ============== ========== ==========
+Release            Metal revision TAPS = 5   TAPS = 9
+================== ============== ========== ==========
+1.0, 1.1 and 1.2   0              0xD505     0xD509
+1.2.1              1              0xD515     0xD519
+================== ============== ========== ==========
 
 ``W - 1`` below 2 is outside the specified range (``W`` is 3 to 512); the
 block then runs without hanging but its results are not specified.
@@ -221,6 +233,33 @@ Bit             Bit Set by a pixel taken inside a stripe   Data path
   its bit after the reset ends (with both clocks running and the core out of
   reset). Core reset ends crossings in flight without setting a bit if the
   ring has not yet seen them.
+
+Access-error status
+===================
+
+Metal revision 1 (release 1.2.1) adds ``STATUS`` bit 5, ``access_error``.
+Revision 0 reads it as 0 and has no such bit. It is set by a read request or
+a write for node 13 whose address is outside the register map, and by a
+write to ``ID``. The access itself behaves as in revision 0: a read returns
+0, and a write has no effect.
+
+========== ======================================================
+``TAPS``   Addresses outside the map
+========== ======================================================
+5          0x03, 0x0B to 0x0F, 0x25 to 0x3F, 0x60 to 0xFF
+9          0x03, 0x0B to 0x0F, 0x29 to 0x3F, 0x60 to 0xFF
+========== ======================================================
+
+* The bit is set from the node's own registers in the cycle after the
+  packet's data flit, so it reads set from the second ``ring_clk`` edge after
+  that flit. A ``STATUS`` read in the very next packet sees it.
+* Writing 1 to bit 5 clears it, and writing 0 leaves it. The clear takes
+  effect at the same edge as a set would, and a packet can do only one of
+  the two.
+* Ring reset clears the bit. Its register is reset synchronously from the
+  node's synchronized ring reset, so ``ring_clk`` must run during the reset,
+  as it must for the rest of the node. Core reset leaves it.
+* Software that finds metal revision 0 in ``ID`` must not rely on the bit.
 
 Requests that meet
 ==================

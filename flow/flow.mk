@@ -22,11 +22,12 @@ ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory 
   -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco final checks check_floorplan check_sdc \
+.PHONY: yosys patch metal_eco synth floorplan place cts route eco final checks check_floorplan check_sdc \
   check_layout slice_report spare_report place_report cts_report unit_report clock_report hold_compare \
   clean FORCE
 
 # A stage's stamp is touched only after the stage and its checks pass.
+yosys:     $(STAMPS)/yosys.done
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
@@ -151,6 +152,67 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report spare_report CHECK_STAGE=6_final
 	touch $@
 
+# METAL REVISION
+# FLOW_VARIANT=m1: release 1.2's final database, rewired from its spare cells
+# by flow/metal_eco.tcl. The patch is eco/patch.v mapped by Yosys onto the
+# spare masters only.
+BASE_RESULTS  = $(WORK_HOME)/results/asap7/potoroo_dnr/base
+SPARE_MASTERS = INVx1_ASAP7_75t_L,NAND2x1_ASAP7_75t_L,NOR2x1_ASAP7_75t_L,AOI22x1_ASAP7_75t_L,\
+  OAI22x1_ASAP7_75t_L,XOR2x1_ASAP7_75t_L,BUFx4_ASAP7_75t_L
+SPARE_LIBS    = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,INVBUF_LVT_SS_nldm_220122.lib.gz \
+  SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz)
+ECO_LIST     ?= check
+
+patch:     $(STAMPS)/patch.done
+rewired:   $(STAMPS)/rewired.done
+metal_eco: $(STAMPS)/metal_eco.done
+
+$(STAMPS)/patch.hash: FORCE
+	$(call digest,cat $(addprefix $(PROJECT_DIR)/eco/,patch.v patch.tcl spare_lib.py patch_table.py); \
+	  echo '$(SPARE_MASTERS)')
+
+$(STAMPS)/patch.done: $(STAMPS)/patch.hash
+	mkdir -p $(RESULTS) $(WORK_HOME)/tmp
+	python3 $(PROJECT_DIR)/eco/spare_lib.py $(RESULTS)/spare_cells.lib '$(SPARE_MASTERS)' $(SPARE_LIBS)
+	cd $(RESULTS) && PATCH_RTL=$(PROJECT_DIR)/eco/patch.v TMPDIR=$(WORK_HOME)/tmp \
+	  yosys -q -l eco_patch.log -c $(PROJECT_DIR)/eco/patch.tcl
+	python3 $(PROJECT_DIR)/eco/patch_table.py $(RESULTS)/eco_patch.json access_error_patch > $(RESULTS)/eco_patch.tsv
+	touch $@
+
+# Release 1.2's final DEF stands for its database in the digest, since the
+# DEF repeats byte for byte from a clean build.
+$(STAMPS)/metal_eco.hash: FORCE
+	$(call digest,cat $(FLOW_DIR)/metal_eco.tcl $(PROJECT_DIR)/scripts/eco_net_compare.py \
+	  $(BASE_RESULTS)/6_final.def)
+
+# The first run stops once the spares are rewired, and writes 6_0_rewired.odb
+# for the checks of function. The second makes the same edits and routes.
+ECO_RUN_M1 = $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(FLOW_DIR)/metal_eco.tcl \
+  ECO_PATCH=$(RESULTS)/eco_patch.tsv
+
+$(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/6_0_base.odb
+	cp $(addprefix $(BASE_RESULTS)/,slice_sites.txt spare_cells.txt scan_chains.txt) $(RESULTS)/
+	for stage in 6_0_base 6_1_fill 5_route; do cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/$$stage.sdc; done
+	rm -f $(RESULTS)/6_0_rewired.odb
+	$(ECO_RUN_M1) RUN_LOG_NAME_STEM=6_0_rewire ECO_STOP=rewired > /dev/null
+	if [ "$(ECO_LIST)" = update ]; then cp $(RESULTS)/used_spares.tsv $(PROJECT_DIR)/eco/used_spares.tsv; fi
+	diff $(PROJECT_DIR)/eco/used_spares.tsv $(RESULTS)/used_spares.tsv
+	touch $@
+
+$(STAMPS)/metal_eco.done: $(STAMPS)/rewired.done
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb
+	$(ECO_RUN_M1) RUN_LOG_NAME_STEM=6_0_metal_eco > /dev/null
+	diff $(PROJECT_DIR)/eco/used_spares.tsv $(RESULTS)/used_spares.tsv
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-6_final.sdc do-6_report do-gds
+	python3 $(PROJECT_DIR)/scripts/eco_net_compare.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def \
+	  $(REPORTS)/6_0_eco_nets.txt $(REPORTS)/6_0_eco_stripped_nets.txt > $(REPORTS)/6_eco_nets.rpt
+	cat $(REPORTS)/6_eco_nets.rpt
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report spare_report CHECK_STAGE=6_final \
+	  SPARE_LIST=$(BASE_RESULTS)/spare_cells.txt SPARE_USED=$(PROJECT_DIR)/eco/used_spares.tsv
+	touch $@
+
 # CHECKS
 # Each check writes a report whose last line must read CHECK PASS. A check
 # that stops early leaves no such line, so it fails too.
@@ -177,7 +239,7 @@ check_layout:
 
 # Spares against the list that spares.tcl wrote at global placement.
 spare_report:
-	@$(call run_check,spares_$(CHECK_STAGE),spares)
+	@$(call run_check,spares_$(CHECK_STAGE),spares,$(if $(SPARE_USED),SPARE_USED=$(abspath $(SPARE_USED))))
 
 check_sdc:
 	@$(call run_check,check_sdc_func_$(CHECK_STAGE),sdc,CHECK_MODE=func)

@@ -2,17 +2,38 @@ HANDOFF_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_SCRIPTS := $(HANDOFF_PROJECT)/flow/handoff
 
 FLOW_HOME       ?= /opt/orfs/flow
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_RESULTS ?= build/flow/results/asap7/potoroo_dnr/base
-HANDOFF_REPORTS ?= build/flow/reports/asap7/potoroo_dnr/base
+
+# VARIANTS
+# base is release 1.2, judged as a drop-in for release 1.1. m1 is metal
+# revision 1 (release 1.2.1), made in the metal layers on release 1.2's
+# routed database and judged as a drop-in for release 1.2.
+HANDOFF_VARIANT ?= base
+ifeq ($(HANDOFF_VARIANT),base)
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_REFERENCE ?= $(HANDOFF_SCRIPTS)/reference_1_1.tsv
+HANDOFF_CHANGES   ?= $(HANDOFF_PROJECT)/doc/generated/changes_1_1.rst
+else ifeq ($(HANDOFF_VARIANT),m1)
+HANDOFF_DIR       ?= build/handoff_m1
+HANDOFF_REFERENCE ?= $(HANDOFF_SCRIPTS)/reference_1_2.tsv
+HANDOFF_CHANGES   ?= $(HANDOFF_PROJECT)/doc/generated/changes_1_2.rst
+# The revision moves no cell, so its slice view is release 1.2's placement.
+HANDOFF_SLICE_SITES  ?= build/flow/results/asap7/potoroo_dnr/base/slice_sites.txt
+HANDOFF_SLICE_REPORT ?= build/flow/reports/asap7/potoroo_dnr/base/3_slice_distance.rpt
+else
+$(error HANDOFF_VARIANT is base or m1, not '$(HANDOFF_VARIANT)')
+endif
+
+HANDOFF_RESULTS ?= build/flow/results/asap7/potoroo_dnr/$(HANDOFF_VARIANT)
+HANDOFF_REPORTS ?= build/flow/reports/asap7/potoroo_dnr/$(HANDOFF_VARIANT)
 HANDOFF_ODB     ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF     ?= $(HANDOFF_ODB:.odb=.def)
 HANDOFF_GDS     ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SLICE_SITES  ?= $(HANDOFF_RESULTS)/slice_sites.txt
 HANDOFF_SLICE_REPORT ?= $(HANDOFF_REPORTS)/3_slice_distance.rpt
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_CORNERS  = ss tt ff
 
-.PHONY: handoff handoff-check handoff-reference
+.PHONY: handoff handoff-check handoff-reference handoff-changes handoff-m1 handoff-check-m1 handoff-changes-m1
 
 # PLATFORM FILES
 # Library lists are asked of ORFS with the flow's own configuration, so that
@@ -116,10 +137,10 @@ $(HANDOFF_DIR)/sdc/budgets.rst: $(HANDOFF_ARRIVALS) $(HANDOFF_SCRIPTS)/budget_ta
 	PROJECT_DIR=$(HANDOFF_PROJECT) tclsh $(HANDOFF_SCRIPTS)/budget_table.tcl $(@D)
 
 # SLICE PLACEMENT
-$(HANDOFF_DIR)/slice/slice.tcl: $(HANDOFF_PROJECT)/flow/slice.tcl $(HANDOFF_RESULTS)/slice_sites.txt \
+$(HANDOFF_DIR)/slice/slice.tcl: $(HANDOFF_PROJECT)/flow/slice.tcl $(HANDOFF_SLICE_SITES) \
   $(HANDOFF_SLICE_REPORT)
 	mkdir -p $(@D)
-	cp $(HANDOFF_RESULTS)/slice_sites.txt $(HANDOFF_SLICE_REPORT) $(@D)
+	cp $(HANDOFF_SLICE_SITES) $(HANDOFF_SLICE_REPORT) $(@D)
 	cp $(HANDOFF_PROJECT)/flow/slice.tcl $@
 
 # PIN MAP
@@ -132,8 +153,6 @@ $(HANDOFF_DIR)/doc/pin_table.rst: $(HANDOFF_ODB) $(HANDOFF_PROJECT)/scripts/pin_
 # The check judges the views in HANDOFF_DIR as they stand and builds none.
 # The reference table holds what the block must keep to stay a drop-in for
 # the released views.
-HANDOFF_REFERENCE ?= $(HANDOFF_SCRIPTS)/reference_1_1.tsv
-
 HANDOFF_CHECK_PARTS ?=
 handoff-check:
 	HANDOFF_CHECK_PARTS="$(HANDOFF_CHECK_PARTS)" \
@@ -144,9 +163,22 @@ handoff-check:
 	  $(HANDOFF_ENV) bash $(HANDOFF_PROJECT)/scripts/handoff_check.sh
 
 # REFERENCE
-# Written once from a release's views, and committed:
-#   make handoff-reference HANDOFF_RELEASE_VIEWS=<release build/handoff> HANDOFF_RELEASE="release 1.1, commit 501ded5"
+# Written once from a release's views, and committed. The variant picks the
+# table, so release 1.2's is written with HANDOFF_VARIANT=m1:
+#   make handoff-reference HANDOFF_VARIANT=m1 HANDOFF_RELEASE_VIEWS=build/handoff HANDOFF_RELEASE="release 1.2, commit f86c20b"
 handoff-reference:
 	test -n "$(HANDOFF_RELEASE_VIEWS)" && test -n "$(HANDOFF_RELEASE)"
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/reference.py write $(HANDOFF_RELEASE_VIEWS) \
 	  --release "$(HANDOFF_RELEASE)" --out $(HANDOFF_REFERENCE)
+
+# CHANGE LIST
+# The port arcs that moved against the reference, for the integration notes.
+# It is read from the variant's own views, which are brought up to date first.
+handoff-changes: $(HANDOFF_DIR)/lef/potoroo_dnr.lef $(HANDOFF_DIR)/verilog/potoroo_dnr.v \
+  $(HANDOFF_ARRIVALS) $(HANDOFF_FUNC_LIBS)
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/reference.py changes $(HANDOFF_REFERENCE) $(HANDOFF_DIR) \
+	  --out $(HANDOFF_CHANGES)
+
+# METAL REVISION 1
+handoff-m1 handoff-check-m1 handoff-changes-m1:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(@:-m1=) HANDOFF_VARIANT=m1

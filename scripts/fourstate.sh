@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# DESIGN="files" replaces the RTL of design.json, for example with a netlist, and MODELS="files"
+# DESIGN_JSON names another design file. DESIGN="files" replaces its RTL, for example with a netlist, and MODELS="files"
 # replaces the macro and clock-gate models (a netlist adds the kit's cell models here).
 out=${OBJ:-build/fourstate}
 mkdir -p "$out"
@@ -12,7 +12,8 @@ mkdir -p "$out"
 if [ -n "${DESIGN:-}" ]; then
   read -r -a design <<< "$DESIGN"
 else
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    "${DESIGN_JSON:-design.json}")
   rm -f "$out/rtl_elaborated.v"
   if ! yosys -q -l "$out/yosys.log" -p "read_verilog -lib sim/models/*.v; \
       read_slang --ignore-assertions ${rtl[*]} --top potoroo_dnr; hierarchy -top potoroo_dnr; \

@@ -16,6 +16,7 @@ UNITS = [
 OTHER = (200, 200, 200)
 MACRO = (60, 60, 60)
 SPARE = (0, 0, 0)
+USED = (255, 0, 0)
 SKIPPED = ("TAPCELL", "FILL", "DECAP")
 
 
@@ -39,7 +40,11 @@ def main():
     parser.add_argument("tsv")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--used", help="list of used spares, drawn in red (eco/used_spares.tsv)")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        used = {line.split("\t")[0] for line in open(args.used) if not line.startswith("#")}
 
     rows = [line.rstrip("\n").split("\t") for line in open(args.tsv)]
     die = next(row for row in rows if row[0] == "die")
@@ -49,21 +54,25 @@ def main():
     image = np.full((height, args.width, 3), 255, dtype=np.uint8)
 
     # Macros first, then cells, then the spares three pixels tall on top
-    for layer in ("macro", "cell", "spare"):
+    for layer in ("macro", "cell", "spare", "used"):
         for name, x0, y0, x1, y1, master in rows:
             if name == "die" or master.startswith(SKIPPED):
                 continue
             kind = "macro" if master.startswith("fakeram") else "spare" if name.startswith("spare") else "cell"
+            if name in used:
+                kind = "used"
             if kind != layer:
                 continue
             if kind == "cell":
                 colour = next((c for unit, c in UNITS if name.startswith(unit)), OTHER)
             else:
-                colour = MACRO if kind == "macro" else SPARE
+                colour = {"macro": MACRO, "spare": SPARE, "used": USED}[kind]
             left = int((int(x0) - x_min) * scale)
             right = max(left + 1, int((int(x1) - x_min) * scale))
             top = height - max(1, int((int(y1) - y_min) * scale))
-            bottom = max(top + (3 if kind == "spare" else 1), height - int((int(y0) - y_min) * scale))
+            if kind == "used":
+                left, right, top = left - 2, right + 2, top - 2
+            bottom = max(top + (3 if kind == "spare" else 5 if kind == "used" else 1), height - int((int(y0) - y_min) * scale))
             image[top:bottom, left:right] = colour
 
     image[0, :] = image[-1, :] = 0

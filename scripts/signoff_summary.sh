@@ -7,7 +7,6 @@ config=${CONFIG:-signoff/potoroo_dnr.toml}
 signoff_out=${SIGNOFF_OUT:-build/signoff/potoroo_dnr}
 make="${MAKE:-make} --no-print-directory"
 logs=build/signoff_summary
-reports=build/flow/reports/asap7/potoroo_dnr/base
 rm -rf "$logs"
 mkdir -p "$logs"
 rows=()
@@ -37,86 +36,117 @@ add_row() {
   echo "$name: $verdict, $figure"
 }
 
+signoff_rows() {
+local prefix=$1 config=$2 signoff_out=$3 variant=$4
+local results=build/flow/results/asap7/potoroo_dnr/$variant
+local reports=build/flow/reports/asap7/potoroo_dnr/$variant
+local odb=$results/6_final.odb
+local flow="$make -f flow/flow.mk FLOW_VARIANT=$variant"
+local spare_args=()
+local stages=(3_place 4_cts 5_route_routed 5_route 6_final)
+if [ "$variant" != base ]; then
+  stages=(6_final)
+  spare_args=(SPARE_LIST=build/flow/results/asap7/potoroo_dnr/base/spare_cells.txt SPARE_USED=eco/used_spares.tsv)
+fi
+local status last figure report stage
 # SIGN-OFF COMMAND
 # shellcheck disable=SC2086
-run signoff "$signoff" run "$config" ${SIGNOFF_ARGS:-} --out "$signoff_out"
+run ${prefix}signoff "$signoff" run "$config" ${SIGNOFF_ARGS:-} --out "$signoff_out"
 status=$?
-last=$(tail -n 1 "$logs/signoff.log")
+last=$(tail -n 1 "$logs/${prefix}signoff.log")
 figure=$(python3 -c 'import collections, json, sys
 checks = json.load(open(sys.argv[1]))["checks"]
 count = collections.Counter(check["status"] for check in checks.values())
 print(", ".join(f"{count[status]} {status}" for status in ("pass", "n/a", "open", "fail") if count[status]))' \
   "$signoff_out/report.json" 2> /dev/null)
-add_row signoff $status "$(cut -d' ' -f1-2 <<< "$last")" "SIGNOFF PASS" \
+add_row ${prefix}signoff $status "$(cut -d' ' -f1-2 <<< "$last")" "SIGNOFF PASS" \
   "$(cut -d' ' -f1-2 <<< "$last")${figure:+, $figure}" "$signoff_out/report.json"
 
 # FOUR-STATE RUN
-report=build/fourstate/run.log
+report=build/fourstate$prefix/run.log
 rm -f "$report"
-run fourstate $make fourstate
+run ${prefix}fourstate env OBJ=build/fourstate$prefix DESIGN_JSON=$design_json $make fourstate
 status=$?
 last=$(grep -v '^\$finish\|finish called' "$report" 2> /dev/null | tail -n 1)
 figure=$(sed -nE 's/^fourstate: ([0-9]+) core and ([0-9]+) ring cycles judged.*/\1 core and \2 ring cycles judged/p' \
   "$report" 2> /dev/null)
-add_row fourstate $status "$last" "FOURSTATE PASS" "$figure" "$report"
+add_row ${prefix}fourstate $status "$last" "FOURSTATE PASS" "$figure" "$report"
 
 # SCAN SHIFT
-report=build/scan/shift/run.log
+report=build/scan/shift$prefix/run.log
 rm -f "$report"
-run scan-shift $make scan-shift
+run ${prefix}scan-shift $make scan-shift ODB=$odb OUT=build/scan/shift$prefix
 status=$?
 figure=$(sed -nE 's/^([0-9]+) passed, ([0-9]+) failed$/\1 passed, \2 failed/p' "$report" 2> /dev/null)
-add_row scan-shift $status "$(tail -n 1 "$logs/scan-shift.log")" "SCAN SHIFT PASS" "$figure" "$report"
+add_row ${prefix}scan-shift $status "$(tail -n 1 "$logs/${prefix}scan-shift.log")" "SCAN SHIFT PASS" "$figure" "$report"
 
 # SLVT SHARE
 # The check writes no report, so its console output stands in.
-run slvt-share $make slvt-share
+run ${prefix}slvt-share $make slvt-share ODB=$odb
 status=$?
-report=$logs/slvt-share.log
+report=$logs/${prefix}slvt-share.log
 figure=$(sed -nE 's/^SLVT SHARE (PASS|FAIL): ([0-9.]+)% of the cells are SLVT.*/\2% of the cells/p' "$report")
-add_row slvt-share $status "$(tail -n 1 "$report" | cut -d: -f1)" "SLVT SHARE PASS" "$figure" "$report"
+add_row ${prefix}slvt-share $status "$(tail -n 1 "$report" | cut -d: -f1)" "SLVT SHARE PASS" "$figure" "$report"
 
 # CLOCK TREE
-run clock_6_final $make clock_report CLOCK_STAGE=6_final
+run ${prefix}clock_6_final $flow clock_report CLOCK_STAGE=6_final
 status=$?
 report=$reports/clock_6_final.rpt
 figure=$(awk '/^(pass|FAIL) insertion / { insertion = $3 } /^(pass|FAIL) skew / { skew = $3 }
   /^(pass|FAIL) clock pin slew / { slew = $5 }
   END { if (insertion != "" && skew != "" && slew != "")
     printf "insertion %s, skew %s, slew %s ps", insertion, skew, slew }' "$report" 2> /dev/null)
-add_row clock_6_final $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
+add_row ${prefix}clock_6_final $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 
 # SLICE REGISTERS
-for stage in 3_place 4_cts 5_route_routed 5_route 6_final; do
-  run slice_$stage $make -f flow/flow.mk slice_report CHECK_STAGE=$stage
+for stage in "${stages[@]}"; do
+  run ${prefix}slice_$stage $flow slice_report CHECK_STAGE=$stage
   status=$?
   report=$reports/slice_$stage.rpt
   figure=$(sed -nE 's/^registers ([0-9]+), worst ([0-9.]+) um, over ([0-9.]+) um: ([0-9]+)$/worst \2 um, \4 of \1 over \3 um/p' \
     "$report" 2> /dev/null)
-  add_row slice_$stage $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
+  add_row ${prefix}slice_$stage $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 done
 
 # SPARE CELLS
-for stage in 3_place 4_cts 5_route_routed 5_route 6_final; do
-  run spares_$stage $make -f flow/flow.mk spare_report CHECK_STAGE=$stage
+for stage in "${stages[@]}"; do
+  run ${prefix}spares_$stage $flow spare_report CHECK_STAGE=$stage "${spare_args[@]}"
   status=$?
   report=$reports/spares_$stage.rpt
   figure=$(awk '/^spare cells / { cells = $3; area = $5; sub(/,$/, "", cells) } /^pass worst distance |^FAIL worst distance / { distance = $4 }
     END { if (cells != "" && distance != "") printf "%s cells, %s um2, worst %s um", cells, area, distance }' \
     "$report" 2> /dev/null)
-  add_row spares_$stage $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
+  add_row ${prefix}spares_$stage $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 done
 
 # FLOORPLAN AND SCAN TARGETS
-run floorplan_3_place $make -f flow/flow.mk check_floorplan CHECK_STAGE=3_place
-status=$?
-report=$reports/check_floorplan_3_place.rpt
-chained=$(sed -nE 's/^(pass|FAIL) ([0-9]+ of [0-9]+) scan flops on chains$/\2 flops chained/p' "$report" 2> /dev/null)
-figure=""
-if [ -n "$chained" ]; then
-  figure="$(grep -c '^FAIL' "$report") items fail, $chained"
+# The revision keeps release 1.2's floorplan, which [frozen] holds.
+if [ "$variant" = base ]; then
+  run floorplan_3_place $flow check_floorplan CHECK_STAGE=3_place
+  status=$?
+  report=$reports/check_floorplan_3_place.rpt
+  chained=$(sed -nE 's/^(pass|FAIL) ([0-9]+ of [0-9]+) scan flops on chains$/\2 flops chained/p' "$report" 2> /dev/null)
+  figure=""
+  if [ -n "$chained" ]; then
+    figure="$(grep -c '^FAIL' "$report") items fail, $chained"
+  fi
+  add_row floorplan_3_place $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 fi
-add_row floorplan_3_place $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
+
+# NETS OF THE REVISION
+if [ "$variant" != base ]; then
+  report=$reports/6_eco_nets.rpt
+  figure=$(sed -nE 's/^nets whose wiring changed ([0-9]+): ([0-9]+) touched, ([0-9]+) others, of them ([0-9]+) clock nets$/\1 rerouted: \2 touched, \3 others (\4 clock)/p' \
+    "$report" 2> /dev/null)
+  add_row ${prefix}eco_nets 0 "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
+fi
+}
+
+# RELEASE 1.2 AND ITS METAL REVISION
+design_json=design.json
+signoff_rows "" "$config" "$signoff_out" base
+design_json=eco/design_m1.json
+signoff_rows m1/ "${CONFIG_M1:-signoff/potoroo_dnr_m1.toml}" "${SIGNOFF_OUT_M1:-build/signoff/potoroo_dnr_m1}" m1
 
 # BENCH VECTORS
 # diff prints nothing when the trees are equal, so only its per-file lines

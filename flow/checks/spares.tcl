@@ -1,5 +1,6 @@
 set db_file [expr { [info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb" }]
 set list_file [expr { [info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "$::env(RESULTS_DIR)/spare_cells.txt" }]
+set used_file [expr { [info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : "" }]
 read_db $db_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,6 +21,9 @@ proc um { value } {
 
 puts $report "database $db_file"
 puts $report "spare list $list_file"
+if { $used_file != "" } {
+  puts $report "used spare list $used_file"
+}
 
 # GROUP CONTENTS
 # Role of each spare in its group, taken from the name, and its master.
@@ -67,6 +71,54 @@ if { ![file readable $list_file] } {
   close $handle
   verdict $report [expr { $unread == 0 && [dict size $listed] > 0 }] \
     "spare list: [dict size $listed] spares read, $unread lines not read"
+}
+
+# USED SPARE LIST
+# Written by a metal revision's ECO, one rewired spare a line, tab-separated:
+# instance master group function connections. The connections give every
+# signal pin as PIN=NET, with - for an open pin. The first line must be the
+# comment that names the generator.
+set used [dict create]
+if { $used_file != "" } {
+  if { ![file readable $used_file] } {
+    verdict $report 0 "used spare list $used_file not found"
+  } else {
+    set handle [open $used_file r]
+    set number 0
+    set unread 0
+    while { [gets $handle line] >= 0 } {
+      incr number
+      if { $number == 1 && [string index $line 0] != "#" } {
+        puts $report "FAIL used spare list line 1 does not name its generator: $line"
+        incr unread
+        continue
+      }
+      if { [string trim $line] == "" || [string index $line 0] == "#" } {
+        continue
+      }
+      set fields [split $line "\t"]
+      lassign $fields name master group function connections
+      set pins [dict create]
+      set good [expr { [llength $fields] == 5 && [regexp {^\S+$} $name] && [regexp {^\S+$} $master]
+        && [regexp {^g\d+$} $group] && [string trim $function] != "" && ![dict exists $used $name] }]
+      foreach token [regexp -all -inline {\S+} $connections] {
+        if { ![regexp {^([^=]+)=(.+)$} $token -> pin net] || [dict exists $pins $pin] } {
+          set good 0
+          break
+        }
+        dict set pins $pin $net
+      }
+      if { !$good || [dict size $pins] == 0 } {
+        puts $report "FAIL used spare list line $number not read: $line"
+        incr unread
+        continue
+      }
+      dict set used $name [list $master $group [string trim $function] $pins]
+    }
+    close $handle
+    verdict $report [expr { $unread == 0 && [dict size $used] > 0 }] \
+      "used spare list: [dict size $used] spares read, $unread lines not read"
+  }
 }
 
 # ONE PASS OVER THE INSTANCES
@@ -165,6 +217,71 @@ verdict $report [expr { $extra == 0 }] "$extra spare instances not listed"
 verdict $report [expr { $changed == 0 }] "$changed spares with another master or group than listed"
 verdict $report [expr { $moved == 0 }] "$moved spares moved or turned"
 verdict $report [expr { $loose == 0 }] "$loose spares not FIXED"
+
+# USED SPARES AGAINST DATABASE
+# A used spare must have exactly its listed master and pins. The group and
+# position rules above still hold for it, the rules below for tied inputs
+# and open outputs do not.
+if { $used_file != "" } {
+  set used_missing 0
+  set used_foreign 0
+  set used_changed 0
+  set used_pins 0
+  dict for {name entry} $used {
+    lassign $entry master group function pins
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      puts $report "FAIL used spare $name missing from the database"
+      incr used_missing
+      continue
+    }
+    if { ![dict exists $spares $name] || ![dict exists $listed $name] } {
+      puts $report "FAIL used spare $name ([[$inst getMaster] getName]) is not a spare"
+      incr used_foreign
+      continue
+    }
+    set actual [[$inst getMaster] getName]
+    if { $actual ne $master } {
+      puts $report "FAIL used spare $name master $actual, used list says $master"
+      incr used_changed
+    }
+    if { ![regexp {^spare_(g\d\d)_} $name -> named_group] || [string trimleft $group g0] ne [string trimleft $named_group g0] } {
+      puts $report "FAIL used spare $name listed in group $group"
+      incr used_changed
+    }
+    set seen {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set pin [$mterm getName]
+      if { [$mterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      lappend seen $pin
+      set net [$iterm getNet]
+      set net_name [expr { $net == "NULL" ? "-" : [$net getName] }]
+      if { ![dict exists $pins $pin] } {
+        puts $report "FAIL used spare $name/$pin on $net_name, not in the used list"
+        incr used_pins
+      } elseif { [dict get $pins $pin] ne $net_name } {
+        puts $report "FAIL used spare $name/$pin on $net_name, used list says [dict get $pins $pin]"
+        incr used_pins
+      } elseif { ![$iterm isInputSignal] && ![string match *_tie $name] && [string match spare_g*_tie_lo $net_name] } {
+        puts $report "FAIL used spare $name/$pin drives the tie net $net_name"
+        incr used_pins
+      }
+    }
+    foreach pin [dict keys $pins] {
+      if { $pin ni $seen } {
+        puts $report "FAIL used spare $name has no signal pin $pin"
+        incr used_pins
+      }
+    }
+  }
+  verdict $report [expr { $used_missing == 0 }] "$used_missing used spares missing"
+  verdict $report [expr { $used_foreign == 0 }] "$used_foreign used spares that are not spares"
+  verdict $report [expr { $used_changed == 0 }] "$used_changed used spares with another master or group than listed"
+  verdict $report [expr { $used_pins == 0 }] "$used_pins used spare pins off their listed nets"
+}
 
 # TRACING THROUGH BUFFERS
 # Walks back from an input pin through buffers and inverters, and through
@@ -311,6 +428,8 @@ dict for {group members} $groups {
   dict for {role inst} $members {
     set name [$inst getName]
     set hold [$inst isDoNotTouch]
+    set in_use [dict exists $used $name]
+    # The flip-flops stay free of dont_touch, used or not, as in release 1.2.
     if { $hold != ($role != "flop") } {
       puts $report "FAIL $name dont_touch is $hold"
       incr bad_holds
@@ -318,24 +437,26 @@ dict for {group members} $groups {
     if { $role == "tie" } {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      set pin [$mterm getName]
-      if { [$mterm getSigType] in {POWER GROUND} } {
-        continue
-      }
-      set net [$iterm getNet]
-      if { $role == "flop" && $pin ni {D} } {
-        continue
-      }
-      if { [$iterm isInputSignal] } {
-        if { $tie_net == "NULL" || $net != $tie_net } {
-          puts $report "FAIL $name/$pin on [expr { $net == "NULL" ? "no net" : [$net getName] }], not spare_${group}_tie_lo"
-          incr bad_inputs
+    if { !$in_use } {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set pin [$mterm getName]
+        if { [$mterm getSigType] in {POWER GROUND} } {
+          continue
         }
-      } elseif { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-        puts $report "FAIL $name/$pin drives [$net getName]"
-        incr bad_outputs
+        set net [$iterm getNet]
+        if { $role == "flop" && $pin ni {D} } {
+          continue
+        }
+        if { [$iterm isInputSignal] } {
+          if { $tie_net == "NULL" || $net != $tie_net } {
+            puts $report "FAIL $name/$pin on [expr { $net == "NULL" ? "no net" : [$net getName] }], not spare_${group}_tie_lo"
+            incr bad_inputs
+          }
+        } elseif { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+          puts $report "FAIL $name/$pin drives [$net getName]"
+          incr bad_outputs
+        }
       }
     }
     if { $role != "flop" || [$inst findITerm QN] == "NULL" } {
@@ -536,6 +657,34 @@ set share [expr { $logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0 }]
 puts $report "spare groups [dict size $groups], with a ring_clk flip-flop $ring_groups"
 puts $report [format "spare cells %d, area %.2f um2, logic cells %d, area %.2f um2 (spares not included)" \
   [dict size $spares] $spare_um2 $logic_count $logic_um2]
+
+# Used spares by function, then what is left.
+set free_by_master $by_master
+if { $used_file != "" } {
+  set used_by_master [dict create]
+  set rows {}
+  dict for {name entry} $used {
+    lassign $entry master group function
+    lappend rows [list $function $name $master]
+    if { [dict exists $spares $name] } {
+      set actual [[[dict get $spares $name] getMaster] getName]
+      dict incr used_by_master $actual
+      dict incr free_by_master $actual -1
+    }
+  }
+  foreach row [lsort -index 0 [lsort -index 1 $rows]] {
+    lassign $row function name master
+    puts $report [format "used %-18s %-22s %s" $name $master $function]
+  }
+  foreach master [lsort [dict keys $used_by_master]] {
+    puts $report [format "used %-22s %4d" $master [dict get $used_by_master $master]]
+  }
+  foreach master [lsort [dict keys $free_by_master]] {
+    puts $report [format "free %-22s %4d" $master [dict get $free_by_master $master]]
+  }
+}
+set free_count [tcl::mathop::+ 0 {*}[dict values $free_by_master]]
+puts $report "free spares $free_count of [dict size $spares]"
 lassign $share_band low high
 verdict $report [expr { $share >= $low && $share <= $high }] \
   [format "spare area %.2f%% of the logic area (band %.1f%% to %.1f%%)" $share $low $high]

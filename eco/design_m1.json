@@ -1,0 +1,103 @@
+{
+  "top": "potoroo_dnr",
+  "files": [
+    "build/eco/src/rtl/dnr_clock_gate.sv",
+    "build/eco/src/rtl/dnr_pipe_reg.sv",
+    "build/eco/src/rtl/dnr_sync.sv",
+    "build/eco/src/rtl/dnr_event_sync.sv",
+    "build/eco/src/rtl/dnr_reset_sync.sv",
+    "build/eco/src/rtl/dnr_sram_256x64.sv",
+    "build/eco/src/rtl/dnr_sram_256x32.sv",
+    "build/eco/src/rtl/dnr_ring_node.sv",
+    "build/eco/src/rtl/dnr_config.sv",
+    "build/eco/src/rtl/dnr_stream_in.sv",
+    "build/eco/src/rtl/dnr_pipe_control.sv",
+    "build/eco/src/rtl/dnr_cordic.sv",
+    "build/eco/src/rtl/dnr_phase.sv",
+    "build/eco/src/rtl/dnr_unwrap.sv",
+    "build/eco/src/rtl/dnr_line_buffer.sv",
+    "build/eco/src/rtl/dnr_window.sv",
+    "build/eco/src/rtl/dnr_slice_window.sv",
+    "build/eco/src/rtl/dnr_weight.sv",
+    "build/eco/src/rtl/dnr_weight_sum.sv",
+    "build/eco/src/rtl/dnr_accumulate.sv",
+    "build/eco/src/rtl/dnr_reciprocal.sv",
+    "build/eco/src/rtl/dnr_normalize.sv",
+    "build/eco/src/rtl/dnr_stream_out.sv",
+    "build/eco/src/rtl/potoroo_dnr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "potoroo_dnr_tb",
+    "files": [
+      "build/eco/src/tb/potoroo_dnr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=widths",
+      "+test=backtoback",
+      "+test=config +access",
+      "+test=reset",
+      "+test=framing",
+      "+test=stalls +seed=3 +vec=workload",
+      "+test=stalls +seed=4 +vec=framing",
+      "+test=skid",
+      "+test=fullsize"
+    ],
+    "defines": [
+      "DNR_MACRO_PINS"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/model/dnr_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/potoroo_dnr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,553 @@
+# RELEASE 1.2 DATABASE
+# The revision changes wires only. Every cell keeps its master and place, the
+# fill stays, and the new logic is made of release 1.2's spare cells.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_base.odb 6_0_base.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc signal_iterms { net direction } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ($direction == "input" && [$iterm isInputSignal]) ||
+         ($direction == "output" && [$iterm isOutputSignal]) } {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# REGISTERS BY RTL NAME
+# Flip-flop names carry Yosys's cell suffix ($_DFFE_PP_ and the like) and
+# escaped brackets, which are dropped here.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst findITerm QN] == "NULL" } {
+    continue
+  }
+  set name [string map [list "\\" ""] [$inst getName]]
+  regsub {\$_[A-Z0-9_]+$} $name {} name
+  dict set registers $name $inst
+}
+
+proc register { name } {
+  if { ![dict exists $::registers $name] } {
+    utl::error FLW 980 "No flip-flop for register $name."
+  }
+  return [dict get $::registers $name]
+}
+
+# PATCH NETLIST
+# One pin a line: cell master pin direction net (eco/patch_table.py).
+set gates [dict create]
+set gate_pins [dict create]
+set handle [open $::env(ECO_PATCH) r]
+while { [gets $handle line] >= 0 } {
+  if { [string index $line 0] == "#" || [string trim $line] == "" } {
+    continue
+  }
+  set fields [split $line "\t"]
+  if { [llength $fields] != 5 } {
+    utl::error FLW 981 "Unreadable patch line: $line"
+  }
+  lassign $fields gate master pin direction net
+  dict set gates $gate master $master
+  dict lappend gate_pins $gate [list $pin $direction $net]
+}
+close $handle
+utl::info FLW 982 "[dict size $gates] gates in the patch"
+
+# SPARE FLIP-FLOP
+# The access_error register is the ring_clk spare flip-flop nearest to the
+# ring node's registers. Its clock and scan pins stay, so it stays on its
+# chain; only D is rewired.
+set node_x 0.0
+set node_y 0.0
+set node_count 0
+dict for {name inst} $registers {
+  if { [string match u_ring_node.* $name] } {
+    lassign [center $inst] x y
+    set node_x [expr { $node_x + $x }]
+    set node_y [expr { $node_y + $y }]
+    incr node_count
+  }
+}
+set node_x [expr { $node_x / $node_count }]
+set node_y [expr { $node_y / $node_count }]
+
+set flop NULL
+set best 0
+foreach inst [$block getInsts] {
+  if { ![string match spare_g*_flop [$inst getName]] } {
+    continue
+  }
+  if { ![string match *ring_clk* [[[$inst findITerm CLK] getNet] getName]] } {
+    continue
+  }
+  lassign [center $inst] x y
+  set distance [expr { abs($x - $node_x) + abs($y - $node_y) }]
+  if { $flop == "NULL" || $distance < $best } {
+    set flop $inst
+    set best $distance
+  }
+}
+if { $flop == "NULL" } {
+  utl::error FLW 983 "No ring_clk spare flip-flop."
+}
+utl::info FLW 984 "access_error register: [$flop getName]"
+
+# PATCH PORTS
+# Inputs are the QN nets of the node's registers, the buffered ring_in_valid
+# net and the old next state of ring_out_data bits 4 and 5. The outputs are
+# new nets into D of the spare flip-flop and of those two bits.
+set port_nets [dict create]
+for { set bit 0 } { $bit < 8 } { incr bit } {
+  dict set port_nets "reg_address_qn\[$bit\]" [[[register "u_ring_node.reg_address\[$bit\]"] findITerm QN] getNet]
+}
+foreach {port name} {
+  read_packet_qn     u_ring_node.read_packet
+  write_packet_qn    u_ring_node.write_packet
+  ring_out_valid_qn  u_ring_node.ring_out_valid
+  expect_data_qn     u_ring_node.expect_data
+  ring_out_data_5_qn u_ring_node.ring_out_data[5]
+  ring_reset_qn      u_ring_reset_sync.reset
+} {
+  dict set port_nets $port [[[register $name] findITerm QN] getNet]
+}
+dict set port_nets access_error_qn [[$flop findITerm QN] getNet]
+
+# The port's net runs through single buffers (input and hold) to the net
+# that feeds the node's logic, which the patch joins.
+set net [[$block findBTerm ring_in_valid] getNet]
+while { [llength [signal_iterms $net input]] == 1 } {
+  set buffer [[lindex [signal_iterms $net input] 0] getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    break
+  }
+  set net [[$buffer findITerm Y] getNet]
+}
+dict set port_nets ring_in_valid $net
+
+set cut_pins [dict create \
+  data_4_d [[register "u_ring_node.ring_out_data\[4\]"] findITerm D] \
+  data_5_d [[register "u_ring_node.ring_out_data\[5\]"] findITerm D] \
+  access_error_d [$flop findITerm D]]
+dict set port_nets next_data_4 [[dict get $cut_pins data_4_d] getNet]
+dict set port_nets next_data_5 [[dict get $cut_pins data_5_d] getNet]
+
+# ANCHORS
+# Each port net is placed at the cell that the patch meets there.
+set anchors [dict create]
+dict for {port net} $port_nets {
+  if { $port == "ring_in_valid" } {
+    set points [lmap iterm [signal_iterms $net input] { center [$iterm getInst] }]
+  } elseif { [string match next_data_* $port] } {
+    set points [list [center [[dict get $cut_pins data_[string index $port end]_d] getInst]]]
+  } else {
+    set points [list [center [[lindex [signal_iterms $net output] 0] getInst]]]
+  }
+  set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
+  set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
+  dict set anchors $port [list $x $y]
+}
+dict for {port pin} $cut_pins {
+  dict set anchors $port [center [$pin getInst]]
+}
+
+# TARGET PLACES
+# Each gate is drawn to the mean of the pins that it shares a net with,
+# fixed ones at their anchors, until the places settle.
+set net_gates [dict create]
+dict for {gate info} $gates {
+  foreach pin [dict get $gate_pins $gate] {
+    dict lappend net_gates [lindex $pin 2] $gate
+  }
+}
+set place [dict create]
+set mean_x [expr { [tcl::mathop::+ {*}[lmap {port point} $anchors { lindex $point 0 }]] / [dict size $anchors] }]
+set mean_y [expr { [tcl::mathop::+ {*}[lmap {port point} $anchors { lindex $point 1 }]] / [dict size $anchors] }]
+dict for {gate info} $gates {
+  dict set place $gate [list $mean_x $mean_y]
+}
+
+proc net_points { net skip } {
+  set points {}
+  if { [dict exists $::anchors $net] } {
+    lappend points [dict get $::anchors $net]
+  }
+  foreach other [dict get $::net_gates $net] {
+    if { $other != $skip } {
+      lappend points [dict get $::place $other]
+    }
+  }
+  return $points
+}
+
+for { set round 0 } { $round < 50 } { incr round } {
+  dict for {gate info} $gates {
+    set points {}
+    foreach pin [dict get $gate_pins $gate] {
+      lappend points {*}[net_points [lindex $pin 2] $gate]
+    }
+    set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
+    dict set place $gate [list $x $y]
+  }
+}
+
+# SPARE ASSIGNMENT
+# Nearest free spare of the gate's master, then moves and swaps while they
+# shorten the patch's wiring (half perimeter of each net's box).
+set free [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_g\d+_(inv|nand|nor|aoi22|oai22|xor|buf)\d?$} [$inst getName]] } {
+    dict lappend free [[$inst getMaster] getName] $inst
+  }
+}
+
+proc net_length { net } {
+  set xs {}
+  set ys {}
+  if { [dict exists $::anchors $net] } {
+    lassign [dict get $::anchors $net] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach gate [dict get $::net_gates $net] {
+    lassign [dict get $::place $gate] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+proc gate_length { gate } {
+  set total 0.0
+  foreach pin [dict get $::gate_pins $gate] {
+    set total [expr { $total + [net_length [lindex $pin 2]] }]
+  }
+  return $total
+}
+
+set spare_of [dict create]
+set taken [dict create]
+dict for {gate info} $gates {
+  set master [dict get $info master]
+  lassign [dict get $place $gate] x y
+  set choice NULL
+  foreach inst [dict get $free $master] {
+    if { [dict exists $taken [$inst getName]] } {
+      continue
+    }
+    lassign [center $inst] sx sy
+    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+    if { $choice == "NULL" || $distance < $best } {
+      set choice $inst
+      set best $distance
+    }
+  }
+  if { $choice == "NULL" } {
+    utl::error FLW 985 "No free spare of $master for gate $gate."
+  }
+  dict set spare_of $gate $choice
+  dict set taken [$choice getName] $gate
+}
+dict for {gate inst} $spare_of {
+  dict set place $gate [center $inst]
+}
+
+for { set round 0 } { $round < 20 } { incr round } {
+  set improved 0
+  dict for {gate info} $gates {
+    set master [dict get $info master]
+    foreach inst [dict get $free $master] {
+      set current [dict get $spare_of $gate]
+      if { $inst == $current } {
+        continue
+      }
+      set other [expr { [dict exists $taken [$inst getName]] ? [dict get $taken [$inst getName]] : "" }]
+      set before [expr { [gate_length $gate] + ($other != "" ? [gate_length $other] : 0) }]
+      dict set place $gate [center $inst]
+      if { $other != "" } {
+        dict set place $other [center $current]
+      }
+      set after [expr { [gate_length $gate] + ($other != "" ? [gate_length $other] : 0) }]
+      if { $after < $before - 1 } {
+        dict set spare_of $gate $inst
+        dict unset taken [$current getName]
+        dict set taken [$inst getName] $gate
+        if { $other != "" } {
+          dict set spare_of $other $current
+          dict set taken [$current getName] $other
+        }
+        set improved 1
+      } else {
+        dict set place $gate [center $current]
+        if { $other != "" } {
+          dict set place $other [center $inst]
+        }
+      }
+    }
+  }
+  if { !$improved } {
+    break
+  }
+}
+set total 0.0
+foreach net [dict keys $net_gates] {
+  set total [expr { $total + [net_length $net] }]
+}
+utl::info FLW 986 [format "patch wiring estimate %.1f um" [expr { $total / $dbu }]]
+
+# REWIRING
+# dont_touch is cleared only on the spares used and the nets whose pins
+# change, and set again afterwards (ODB-0368 refuses both otherwise).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set touched [dict create]
+set held_nets {}
+proc touch { net } {
+  if { $net == "NULL" } {
+    return
+  }
+  dict set ::touched [$net getName] $net
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+    lappend ::held_nets $net
+  }
+}
+
+proc patch_net { name } {
+  if { [dict exists $::port_nets $name] } {
+    return [dict get $::port_nets $name]
+  }
+  set db_name "m1_$name"
+  set net [$::block findNet $db_name]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $::block $db_name]
+    dict set ::port_nets $name $net
+  }
+  return $net
+}
+
+proc rewire { iterm net } {
+  touch [$iterm getNet]
+  touch $net
+  if { [$iterm getNet] != "NULL" } {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+dict for {port pin} $cut_pins {
+  set net [odb::dbNet_create $block "m1_$port"]
+  dict set port_nets $port $net
+  rewire $pin $net
+}
+
+dict for {gate info} $gates {
+  set inst [dict get $spare_of $gate]
+  $inst setDoNotTouch 0
+  foreach pin [dict get $gate_pins $gate] {
+    lassign $pin name direction net
+    set iterm [$inst findITerm $name]
+    if { $iterm == "NULL" } {
+      utl::error FLW 987 "[$inst getName] has no pin $name."
+    }
+    rewire $iterm [patch_net $net]
+  }
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+
+# CONNECTIONS
+# Every net that the patch touched has one driver, and every new net a load.
+dict for {name net} $touched {
+  set drivers [llength [signal_iterms $net output]]
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      incr drivers
+    }
+  }
+  if { $drivers != 1 } {
+    utl::error FLW 988 "$name has $drivers drivers."
+  }
+  if { [llength [signal_iterms $net input]] == 0 && [llength [$net getBTerms]] == 0
+       && ![string match spare_g*_tie_lo $name] } {
+    utl::error FLW 988 "$name has no load."
+  }
+}
+
+# USED SPARES
+# Function of each gate: the patch outputs that it feeds.
+set feeds [dict create]
+foreach {output label} {access_error_d access_error data_4_d "read data bit 4" data_5_d "read data bit 5"} {
+  set front [list $output]
+  set seen [dict create]
+  while { [llength $front] > 0 } {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach gate [dict get $net_gates $net] {
+      set driven 0
+      foreach pin [dict get $gate_pins $gate] {
+        if { [lindex $pin 1] == "output" && [lindex $pin 2] == $net } {
+          set driven 1
+        }
+      }
+      if { !$driven || [dict exists $seen $gate] } {
+        continue
+      }
+      dict set seen $gate 1
+      dict lappend feeds $gate $label
+      foreach pin [dict get $gate_pins $gate] {
+        if { [lindex $pin 1] == "input" && [dict exists $net_gates [lindex $pin 2]] } {
+          lappend front [lindex $pin 2]
+        }
+      }
+    }
+  }
+}
+
+proc pin_list { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins "[[$iterm getMTerm] getName]=[expr { $net == "NULL" ? "-" : [$net getName] }]"
+  }
+  return [join $pins " "]
+}
+
+set listing [open $::env(RESULTS_DIR)/used_spares.tsv w]
+puts $listing "# instance, master, group, function, connections; written by flow/metal_eco.tcl"
+regexp {^(spare_g\d+)_} [$flop getName] -> group
+puts $listing [join [list [$flop getName] [[$flop getMaster] getName] [string range $group 6 end] \
+  "access_error register" [pin_list $flop]] "\t"]
+foreach gate [lsort [dict keys $spare_of]] {
+  set inst [dict get $spare_of $gate]
+  regexp {^spare_(g\d+)_} [$inst getName] -> group
+  set function "[string map {_ASAP7_75t_L {}} [dict get $gates $gate master]] for [join [lsort -unique [dict get $feeds $gate]] {, }]"
+  puts $listing [join [list [$inst getName] [[$inst getMaster] getName] $group $function [pin_list $inst]] "\t"]
+}
+close $listing
+
+set touched_list [open $::env(REPORTS_DIR)/6_0_eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $touched_list $name
+}
+close $touched_list
+utl::info FLW 989 "[dict size $spare_of] spare gates and [$flop getName] used, [dict size $touched] nets touched"
+
+# The rewired database, before any routing, serves the checks of function.
+if { [env_var_equals ECO_STOP rewired] } {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_rewired.odb
+  exit
+}
+
+# NEW PATHS
+# Placement estimates only, before routing: sign-off judges the result.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay min_max -through [get_nets m1_*] \
+    -group_path_count 3 -format end
+}
+
+# ROUTING
+# Only the nets whose pins changed lose their wires and are routed again.
+# The router may still move neighbouring wires, which the net comparison
+# after the finish reports.
+dict for {name net} $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# The router can stop on a pin of an untouched net that has no access point
+# beside the old wires (DRT-1231), and it keeps the old wires of untouched
+# nets, so it can end with shorts where they cross a spare's pins. Such a
+# net loses its wires too, and the route is run again, at most eight times.
+# Every such net is listed with its reason; clock and supply nets are never
+# stripped, so the new nets are routed around them.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set stripped [dict create]
+
+proc strip { net reason } {
+  if { [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $::stripped [$net getName]] } {
+    return 0
+  }
+  if { ![dict exists $::touched [$net getName]] } {
+    dict set ::stripped [$net getName] $reason
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return 1
+}
+
+for { set round 1 } { 1 } { incr round } {
+  if { $round > 8 } {
+    utl::error FLW 991 "The route of the revision did not end clean in 8 rounds."
+  }
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$route_args } message]
+  set output [utl::teeStringEnd]
+  if { $failed } {
+    if { ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
+    utl::warn FLW 990 "No access point at $pin_name (DRT-1231): [$net getName] is routed again."
+    strip $net "no access point at $pin_name"
+    continue
+  }
+
+  # Nets of the markers that are left
+  set markers 0
+  set handle [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt r]
+  set again 0
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {violation type: (\S+)} $line -> kind] } {
+      incr markers
+    }
+    if { [regexp {srcs:(.*)$} $line -> sources] } {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if { $net != "NULL" } {
+          incr again [strip $net "$kind marker beside the patch, round $round"]
+        }
+      }
+    }
+  }
+  close $handle
+  utl::info FLW 992 "Route round $round ends with $markers markers."
+  if { $markers == 0 } {
+    break
+  }
+  if { $again == 0 } {
+    utl::error FLW 993 "$markers markers are left, on nets that cannot be routed again."
+  }
+}
+
+set stripped_list [open $::env(REPORTS_DIR)/6_0_eco_stripped_nets.txt w]
+dict for {name reason} $stripped {
+  puts $stripped_list "$name\t$reason"
+}
+close $stripped_list
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
