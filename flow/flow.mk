@@ -183,12 +183,15 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.hash
 # DEF repeats byte for byte from a clean build.
 $(STAMPS)/metal_eco.hash: FORCE
 	$(call digest,cat $(FLOW_DIR)/metal_eco.tcl $(PROJECT_DIR)/scripts/eco_net_compare.py \
+	  $(PROJECT_DIR)/eco/spares_excluded.tsv \
 	  $(BASE_RESULTS)/6_final.def)
 
 # The first run stops once the spares are rewired, and writes 6_0_rewired.odb
-# for the checks of function. The second makes the same edits and routes.
+# for the checks of function. The second makes the same edits and routes;
+# a spare that the router cannot reach cleanly is swapped for a free one
+# there, so the committed list of used spares is compared after the route.
 ECO_RUN_M1 = $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(FLOW_DIR)/metal_eco.tcl \
-  ECO_PATCH=$(RESULTS)/eco_patch.tsv
+  ECO_PATCH=$(RESULTS)/eco_patch.tsv ECO_SPARE_EXCLUDE=$(PROJECT_DIR)/eco/spares_excluded.tsv
 
 $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 	mkdir -p $(RESULTS)
@@ -197,13 +200,13 @@ $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 	for stage in 6_0_base 6_1_fill 5_route; do cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/$$stage.sdc; done
 	rm -f $(RESULTS)/6_0_rewired.odb
 	$(ECO_RUN_M1) RUN_LOG_NAME_STEM=6_0_rewire ECO_STOP=rewired > /dev/null
-	if [ "$(ECO_LIST)" = update ]; then cp $(RESULTS)/used_spares.tsv $(PROJECT_DIR)/eco/used_spares.tsv; fi
-	diff $(PROJECT_DIR)/eco/used_spares.tsv $(RESULTS)/used_spares.tsv
 	touch $@
 
 $(STAMPS)/metal_eco.done: $(STAMPS)/rewired.done
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb
 	$(ECO_RUN_M1) RUN_LOG_NAME_STEM=6_0_metal_eco > /dev/null
+	cat $(REPORTS)/6_0_eco_swaps.txt
+	if [ "$(ECO_LIST)" = update ]; then cp $(RESULTS)/used_spares.tsv $(PROJECT_DIR)/eco/used_spares.tsv; fi
 	diff $(PROJECT_DIR)/eco/used_spares.tsv $(RESULTS)/used_spares.tsv
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-6_final.sdc do-6_report do-gds
 	python3 $(PROJECT_DIR)/scripts/eco_net_compare.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def \

@@ -203,9 +203,22 @@ for { set round 0 } { $round < 50 } { incr round } {
 # SPARE ASSIGNMENT
 # Nearest free spare of the gate's master, then moves and swaps while they
 # shorten the patch's wiring (half perimeter of each net's box).
+# Spares in eco/spares_excluded.tsv are not used: the router could not
+# reach their pins cleanly in this routed block.
+set excluded [dict create]
+if { [info exists ::env(ECO_SPARE_EXCLUDE)] } {
+  set handle [open $::env(ECO_SPARE_EXCLUDE) r]
+  while { [gets $handle line] >= 0 } {
+    if { [string index $line 0] != "#" && [string trim $line] != "" } {
+      dict set excluded [lindex [split $line "\t"] 0] 1
+    }
+  }
+  close $handle
+}
 set free [dict create]
 foreach inst [$block getInsts] {
-  if { [regexp {^spare_g\d+_(inv|nand|nor|aoi22|oai22|xor|buf)\d?$} [$inst getName]] } {
+  if { [regexp {^spare_g\d+_(inv|nand|nor|aoi22|oai22|xor|buf)\d?$} [$inst getName]]
+       && ![dict exists $excluded [$inst getName]] } {
     dict lappend free [[$inst getMaster] getName] $inst
   }
 }
@@ -429,24 +442,28 @@ proc pin_list { inst } {
   return [join $pins " "]
 }
 
-set listing [open $::env(RESULTS_DIR)/used_spares.tsv w]
-puts $listing "# instance, master, group, function, connections; written by flow/metal_eco.tcl"
-regexp {^(spare_g\d+)_} [$flop getName] -> group
-puts $listing [join [list [$flop getName] [[$flop getMaster] getName] [string range $group 6 end] \
-  "access_error register" [pin_list $flop]] "\t"]
-foreach gate [lsort [dict keys $spare_of]] {
-  set inst [dict get $spare_of $gate]
-  regexp {^spare_(g\d+)_} [$inst getName] -> group
-  set function "[string map {_ASAP7_75t_L {}} [dict get $gates $gate master]] for [join [lsort -unique [dict get $feeds $gate]] {, }]"
-  puts $listing [join [list [$inst getName] [[$inst getMaster] getName] $group $function [pin_list $inst]] "\t"]
-}
-close $listing
+proc write_lists {} {
+  global flop spare_of gates feeds touched
+  set listing [open $::env(RESULTS_DIR)/used_spares.tsv w]
+  puts $listing "# instance, master, group, function, connections; written by flow/metal_eco.tcl"
+  regexp {^(spare_g\d+)_} [$flop getName] -> group
+  puts $listing [join [list [$flop getName] [[$flop getMaster] getName] [string range $group 6 end] \
+    "access_error register" [pin_list $flop]] "\t"]
+  foreach gate [lsort [dict keys $spare_of]] {
+    set inst [dict get $spare_of $gate]
+    regexp {^spare_(g\d+)_} [$inst getName] -> group
+    set function "[string map {_ASAP7_75t_L {}} [dict get $gates $gate master]] for [join [lsort -unique [dict get $feeds $gate]] {, }]"
+    puts $listing [join [list [$inst getName] [[$inst getMaster] getName] $group $function [pin_list $inst]] "\t"]
+  }
+  close $listing
 
-set touched_list [open $::env(REPORTS_DIR)/6_0_eco_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-  puts $touched_list $name
+  set touched_list [open $::env(REPORTS_DIR)/6_0_eco_nets.txt w]
+  foreach name [lsort [dict keys $touched]] {
+    puts $touched_list $name
+  }
+  close $touched_list
 }
-close $touched_list
+write_lists
 utl::info FLW 989 "[dict size $spare_of] spare gates and [$flop getName] used, [dict size $touched] nets touched"
 
 # The rewired database, before any routing, serves the checks of function.
@@ -472,21 +489,11 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-
-# The router can stop on a pin of an untouched net that has no access point
-# beside the old wires (DRT-1231), and it keeps the old wires of untouched
-# nets, so it can end with shorts where they cross a spare's pins. Such a
-# net loses its wires too, and the route is run again, at most eight times.
-# Every such net is listed with its reason; clock and supply nets are never
-# stripped, so the new nets are routed around them.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set stripped [dict create]
 
 proc strip { net reason } {
-  if { [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $::stripped [$net getName]] } {
+  if { [$net getSigType] in {POWER GROUND CLOCK} || [string match *_clk* [$net getName]]
+       || [dict exists $::stripped [$net getName]] } {
     return 0
   }
   if { ![dict exists $::touched [$net getName]] } {
@@ -498,6 +505,96 @@ proc strip { net reason } {
   return 1
 }
 
+global_route -end_incremental
+
+# The router can stop on a pin of an untouched net that has no access point
+# beside the old wires (DRT-1231), and it keeps the old wires of untouched
+# nets, which can leave shorts where they cross a used spare's pins. After a
+# first route of the touched nets alone, either case strips every signal net
+# but the clock nets, which are then routed again from their global routes.
+# Later markers strip their own nets, for at most eight rounds. Every
+# stripped net is listed with its reason; clock and supply nets keep their
+# wires, so the tree's delays stay as built.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set all_stripped 0
+
+proc strip_all { reason } {
+  set count 0
+  foreach net [$::block getNets] {
+    incr count [strip $net $reason]
+  }
+  utl::info FLW 995 "$count signal nets stripped: $reason"
+  set ::all_stripped 1
+}
+
+proc nearest_free { master point } {
+  lassign $point x y
+  set choice NULL
+  set best 0
+  foreach inst [dict get $::free $master] {
+    if { [dict exists $::taken [$inst getName]] || [dict exists $::excluded [$inst getName]] } {
+      continue
+    }
+    lassign [center $inst] sx sy
+    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+    if { $choice == "NULL" || $distance < $best } {
+      set choice $inst
+      set best $distance
+    }
+  }
+  if { $choice == "NULL" } {
+    utl::error FLW 996 "No free spare of $master left."
+  }
+  return $choice
+}
+
+proc drop_wire { net } {
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+proc release_spare { inst } {
+  regexp {^(spare_g\d+)_} [$inst getName] -> prefix
+  set tie [$::block findNet ${prefix}_tie_lo]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    touch $net
+    drop_wire $net
+    $iterm disconnect
+    if { [$iterm isInputSignal] } {
+      touch $tie
+      $iterm connect $tie
+    }
+  }
+  drop_wire $tie
+  $inst setDoNotTouch 1
+  dict unset ::taken [$inst getName]
+}
+
+proc occupy_spare { gate inst } {
+  $inst setDoNotTouch 0
+  foreach pin [dict get $::gate_pins $gate] {
+    lassign $pin name direction net
+    set iterm [$inst findITerm $name]
+    set old [$iterm getNet]
+    set new [patch_net $net]
+    rewire $iterm $new
+    drop_wire $new
+    drop_wire $old
+  }
+  $inst setDoNotTouch 1
+  dict set ::spare_of $gate $inst
+  dict set ::taken [$inst getName] $gate
+}
+
+set swaps [open $::env(REPORTS_DIR)/6_0_eco_swaps.txt w]
 for { set round 1 } { 1 } { incr round } {
   if { $round > 8 } {
     utl::error FLW 991 "The route of the revision did not end clean in 8 rounds."
@@ -509,40 +606,97 @@ for { set round 1 } { 1 } { incr round } {
     if { ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
       error $message
     }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-    set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
-    utl::warn FLW 990 "No access point at $pin_name (DRT-1231): [$net getName] is routed again."
-    strip $net "no access point at $pin_name"
+    utl::warn FLW 990 "No access point at $pin_name (DRT-1231) in round $round."
+    if { !$all_stripped } {
+      strip_all "routed again after DRT-1231 at $pin_name in round $round"
+    } else {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+      strip [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet] \
+        "no access point at $pin_name in round $round"
+    }
     continue
   }
 
   # Nets of the markers that are left
   set markers 0
+  set marked {}
   set handle [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt r]
-  set again 0
   while { [gets $handle line] >= 0 } {
     if { [regexp {violation type: (\S+)} $line -> kind] } {
       incr markers
     }
     if { [regexp {srcs:(.*)$} $line -> sources] } {
       foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-        set net [$block findNet $name]
-        if { $net != "NULL" } {
-          incr again [strip $net "$kind marker beside the patch, round $round"]
-        }
+        lappend marked [list $name $kind]
       }
     }
   }
   close $handle
   utl::info FLW 992 "Route round $round ends with $markers markers."
+
+  # Used spares under a marker
+  set bad {}
+  set handle [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt r]
+  while { [gets $handle line] >= 0 } {
+    if { ![regexp {bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] } {
+      continue
+    }
+    set x [expr { round(($x0 + $x1) / 2.0 * $dbu) }]
+    set y [expr { round(($y0 + $y1) / 2.0 * $dbu) }]
+    dict for {gate inst} $spare_of {
+      set box [$inst getBBox]
+      if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]
+           && [lsearch $bad $gate] < 0 } {
+        lappend bad $gate
+        puts $swaps "round $round: [$inst getName] under a marker on $layer at [format {%.3f %.3f} [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]"
+      }
+    }
+  }
+  close $handle
   if { $markers == 0 } {
     break
+  }
+  if { !$all_stripped } {
+    strip_all "routed again after $markers markers in round $round"
+    continue
+  }
+  # A used spare under a marker gives its gate to the nearest free spare of
+  # its master, and goes back to its tie net.
+  if { [llength $bad] > 0 } {
+    global_route -start_incremental
+    foreach gate $bad {
+      set old_inst [dict get $spare_of $gate]
+      dict set excluded [$old_inst getName] 1
+      set choice [nearest_free [dict get $gates $gate master] [center $old_inst]]
+      release_spare $old_inst
+      occupy_spare $gate $choice
+      puts $swaps "round $round: gate $gate moves from [$old_inst getName] to [$choice getName]"
+    }
+    foreach net $held_nets {
+      $net setDoNotTouch 1
+    }
+    global_route -end_incremental
+    continue
+  }
+  set again 0
+  foreach entry $marked {
+    lassign $entry name kind
+    set net [$block findNet $name]
+    if { $net != "NULL" } {
+      if { [dict exists $stripped $name] } {
+        dict unset stripped $name
+      }
+      incr again [strip $net "$kind marker in round $round"]
+    }
   }
   if { $again == 0 } {
     utl::error FLW 993 "$markers markers are left, on nets that cannot be routed again."
   }
 }
+
+close $swaps
+write_lists
 
 set stripped_list [open $::env(REPORTS_DIR)/6_0_eco_stripped_nets.txt w]
 dict for {name reason} $stripped {

@@ -8,7 +8,7 @@ signoff_out=${SIGNOFF_OUT:-build/signoff/potoroo_dnr}
 make="${MAKE:-make} --no-print-directory"
 logs=build/signoff_summary
 rm -rf "$logs"
-mkdir -p "$logs"
+mkdir -p "$logs/m1"
 rows=()
 failed=0
 
@@ -49,23 +49,11 @@ if [ "$variant" != base ]; then
   spare_args=(SPARE_LIST=build/flow/results/asap7/potoroo_dnr/base/spare_cells.txt SPARE_USED=eco/used_spares.tsv)
 fi
 local status last figure report stage
-# SIGN-OFF COMMAND
-# shellcheck disable=SC2086
-run ${prefix}signoff "$signoff" run "$config" ${SIGNOFF_ARGS:-} --out "$signoff_out"
-status=$?
-last=$(tail -n 1 "$logs/${prefix}signoff.log")
-figure=$(python3 -c 'import collections, json, sys
-checks = json.load(open(sys.argv[1]))["checks"]
-count = collections.Counter(check["status"] for check in checks.values())
-print(", ".join(f"{count[status]} {status}" for status in ("pass", "n/a", "open", "fail") if count[status]))' \
-  "$signoff_out/report.json" 2> /dev/null)
-add_row ${prefix}signoff $status "$(cut -d' ' -f1-2 <<< "$last")" "SIGNOFF PASS" \
-  "$(cut -d' ' -f1-2 <<< "$last")${figure:+, $figure}" "$signoff_out/report.json"
-
+local tag=${prefix%/}
 # FOUR-STATE RUN
-report=build/fourstate$prefix/run.log
+report=build/fourstate${tag:+_$tag}/run.log
 rm -f "$report"
-run ${prefix}fourstate env OBJ=build/fourstate$prefix DESIGN_JSON=$design_json $make fourstate
+run ${prefix}fourstate env OBJ=build/fourstate${tag:+_$tag} DESIGN_JSON=$design_json $make fourstate
 status=$?
 last=$(grep -v '^\$finish\|finish called' "$report" 2> /dev/null | tail -n 1)
 figure=$(sed -nE 's/^fourstate: ([0-9]+) core and ([0-9]+) ring cycles judged.*/\1 core and \2 ring cycles judged/p' \
@@ -73,9 +61,9 @@ figure=$(sed -nE 's/^fourstate: ([0-9]+) core and ([0-9]+) ring cycles judged.*/
 add_row ${prefix}fourstate $status "$last" "FOURSTATE PASS" "$figure" "$report"
 
 # SCAN SHIFT
-report=build/scan/shift$prefix/run.log
+report=build/scan/shift${tag:+_$tag}/run.log
 rm -f "$report"
-run ${prefix}scan-shift $make scan-shift ODB=$odb OUT=build/scan/shift$prefix
+run ${prefix}scan-shift $make scan-shift ODB=$odb OUT=build/scan/shift${tag:+_$tag}
 status=$?
 figure=$(sed -nE 's/^([0-9]+) passed, ([0-9]+) failed$/\1 passed, \2 failed/p' "$report" 2> /dev/null)
 add_row ${prefix}scan-shift $status "$(tail -n 1 "$logs/${prefix}scan-shift.log")" "SCAN SHIFT PASS" "$figure" "$report"
@@ -140,13 +128,49 @@ if [ "$variant" != base ]; then
     "$report" 2> /dev/null)
   add_row ${prefix}eco_nets 0 "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 fi
+
+# SIGN-OFF COMMAND
+# Started by signoff_start, and judged here once it ends.
+wait "${signoff_pids[$variant]}" 2> /dev/null
+status=$(cat "$logs/${prefix}signoff.status" 2> /dev/null || echo 1)
+last=$(tail -n 1 "$logs/${prefix}signoff.log")
+figure=$(python3 -c 'import collections, json, sys
+checks = json.load(open(sys.argv[1]))["checks"]
+count = collections.Counter(check["status"] for check in checks.values())
+print(", ".join(f"{count[status]} {status}" for status in ("pass", "n/a", "open", "fail") if count[status]))' \
+  "$signoff_out/report.json" 2> /dev/null)
+add_row ${prefix}signoff $status "$(cut -d' ' -f1-2 <<< "$last")" "SIGNOFF PASS" \
+  "$(cut -d' ' -f1-2 <<< "$last")${figure:+, $figure}" "$signoff_out/report.json"
+}
+
+# SIGN-OFF RUNS
+# Both configurations run side by side with the own checks, except when
+# they record: runs/signoff.csv then takes one configuration at a time.
+declare -A signoff_pids
+config_m1=${CONFIG_M1:-signoff/potoroo_dnr_m1.toml}
+signoff_out_m1=${SIGNOFF_OUT_M1:-build/signoff/potoroo_dnr_m1}
+
+signoff_start() {
+  local prefix=$1 config=$2 signoff_out=$3 variant=$4
+  # shellcheck disable=SC2086
+  { run ${prefix}signoff "$signoff" run "$config" ${SIGNOFF_ARGS:-} --out "$signoff_out"
+    echo $? > "$logs/${prefix}signoff.status"; } &
+  signoff_pids[$variant]=$!
 }
 
 # RELEASE 1.2 AND ITS METAL REVISION
+if [[ "${SIGNOFF_ARGS:-}" == *--record* ]]; then
+  signoff_start "" "$config" "$signoff_out" base
+  wait "${signoff_pids[base]}"
+  signoff_start m1/ "$config_m1" "$signoff_out_m1" m1
+else
+  signoff_start "" "$config" "$signoff_out" base
+  signoff_start m1/ "$config_m1" "$signoff_out_m1" m1
+fi
 design_json=design.json
 signoff_rows "" "$config" "$signoff_out" base
 design_json=eco/design_m1.json
-signoff_rows m1/ "${CONFIG_M1:-signoff/potoroo_dnr_m1.toml}" "${SIGNOFF_OUT_M1:-build/signoff/potoroo_dnr_m1}" m1
+signoff_rows m1/ "$config_m1" "$signoff_out_m1" m1
 
 # BENCH VECTORS
 # diff prints nothing when the trees are equal, so only its per-file lines

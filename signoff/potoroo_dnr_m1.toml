@@ -163,3 +163,35 @@ command = "make -f flow/flow.mk spare_report CHECK_STAGE=6_final FLOW_VARIANT=m1
 says = "used list says"
 needs = ["build/flow/results/asap7/potoroo_dnr/m1/6_final.odb"]
 release = true
+
+[[fault]]
+name = "eco_clear_without_data"
+build = "sed -i 's/ \\&\\& ring_out_data\\[5\\];$/;/' eco/rtl.patch"
+command = "make eco-sources eco-sim"
+says = "access_error 1 expected"
+release = true
+
+# Hand-off views of the revision: all need make handoff-m1 first.
+[[fault]]
+name = "handoff_m1_lef_pin_shifted"
+build = "bash tests/faults/handoff_m1_lef_pin_shifted.sh"
+command = "make handoff-check-m1 HANDOFF_CHECK_PARTS=reference"
+says = "MISS: pin scan_out[3]"
+needs = ["build/handoff_m1/spef/potoroo_dnr.spef", "build/handoff_m1/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/m1/6_final.odb", "build/flow/results/asap7/potoroo_dnr/m1/6_final.def"]
+release = true
+
+[[fault]]
+name = "handoff_m1_arrival_shifted"
+build = "bash tests/faults/handoff_m1_arrival_shifted.sh"
+command = "make handoff-check-m1 HANDOFF_CHECK_PARTS=reference"
+says = "MISS: mean core_clk arrival at SS"
+needs = ["build/handoff_m1/spef/potoroo_dnr.spef", "build/handoff_m1/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/m1/6_final.odb", "build/flow/results/asap7/potoroo_dnr/m1/6_final.def"]
+release = true
+
+[[fault]]
+name = "handoff_m1_clock_tree_shifted"
+build = "bash tests/faults/handoff_m1_clock_tree_shifted.sh"
+command = "make handoff-check-m1 HANDOFF_CHECK_PARTS=reference"
+says = "MISS: clock-tree arc ring_clk"
+needs = ["build/handoff_m1/spef/potoroo_dnr.spef", "build/handoff_m1/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/m1/6_final.odb", "build/flow/results/asap7/potoroo_dnr/m1/6_final.def"]
+release = true

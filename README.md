@@ -221,6 +221,10 @@ Other targets:
 | `make chain-table-check` | the sign-off configuration's scan port entries against the chain table |
 | `make breakdown` | power by group and hold and clock buffers by class, from a sign-off run |
 | `make cell-kinds`, `ir-map` | cells by kind and flavor; drop maps of the last sign-off run |
+| `make eco-sources` | applies the patches in eco/ to copies of rtl/, tb/ and model/ under build/eco/src |
+| `make eco-sim`, `eco-sim-netlist` | the patched bench on the patched RTL at both tap counts; its access test on a netlist (`ECO_NETLIST`) |
+| `make synth-m1`, `rewired-m1`, `final-m1` | the patched RTL's synthesis; the metal revision rewired, and routed to GDS (build/flow/.../m1) |
+| `make -j2 handoff-m1`, `handoff-check-m1` | the metal revision's hand-off views, judged as a drop-in for release 1.2 |
 
 `build/` is a scratch folder. Every result can be rebuilt from the committed
 files with `make`.
@@ -228,7 +232,7 @@ files with `make`.
 ## Documents
 
 - doc/plan.rst: the specification, pipeline, floorplan, supply grid and clocking.
-- doc/interface.rst: ports, ring packets, registers, the framing-error status.
+- doc/interface.rst: ports, ring packets, registers, the framing-error and access-error status.
 - doc/design_review.rst: the review findings and the test that covers each.
 - doc/integration.rst: notes for the owner of the chip top level.
 - doc/release_notes.rst: the release record.
