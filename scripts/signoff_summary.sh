@@ -121,6 +121,17 @@ if [ "$variant" = base ]; then
   add_row floorplan_3_place $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 fi
 
+# ACCESS TEST ON THE REVISION'S NETLIST
+if [ "$variant" != base ]; then
+  run ${prefix}access-netlist $make eco-sources eco-sim-netlist ECO_NETLIST=$results/6_final.v \
+    "ECO_RUNS=+test=access;+test=config +access"
+  status=$?
+  report=$logs/${prefix}access-netlist.log
+  passed=$(grep -cE '^test=[a-z,]+ +pass ' "$report")
+  figure="$passed of 2 runs pass at TAPS = 5"
+  add_row ${prefix}access-netlist $status "$passed" 2 "$figure" "$report"
+fi
+
 # NETS OF THE REVISION
 if [ "$variant" != base ]; then
   report=$reports/6_eco_nets.rpt
