@@ -183,15 +183,20 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.hash
 # DEF repeats byte for byte from a clean build.
 $(STAMPS)/metal_eco.hash: FORCE
 	$(call digest,cat $(FLOW_DIR)/metal_eco.tcl $(PROJECT_DIR)/scripts/eco_net_compare.py \
-	  $(PROJECT_DIR)/eco/spares_excluded.tsv \
-	  $(BASE_RESULTS)/6_final.def)
+	  $(PROJECT_DIR)/eco/spares_excluded.tsv $(BASE_RESULTS)/6_final.def; \
+	  echo 'ECO_ROUTE_ALL=$(ECO_ROUTE_ALL)')
 
 # The first run stops once the spares are rewired, and writes 6_0_rewired.odb
 # for the checks of function. The second makes the same edits and routes;
 # a spare that the router cannot reach cleanly is swapped for a free one
 # there, so the committed list of used spares is compared after the route.
+# On this block a route of the touched nets alone stops on a pin without an
+# access point beside a used spare (DRT-1231, run 17), so every signal net
+# but the clock nets is routed again from the start.
+ECO_ROUTE_ALL ?= 1
 ECO_RUN_M1 = $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(FLOW_DIR)/metal_eco.tcl \
-  ECO_PATCH=$(RESULTS)/eco_patch.tsv ECO_SPARE_EXCLUDE=$(PROJECT_DIR)/eco/spares_excluded.tsv
+  ECO_PATCH=$(RESULTS)/eco_patch.tsv ECO_SPARE_EXCLUDE=$(PROJECT_DIR)/eco/spares_excluded.tsv \
+  ECO_ROUTE_ALL=$(ECO_ROUTE_ALL)
 
 $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 	mkdir -p $(RESULTS)

@@ -519,6 +519,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set all_stripped 0
+set last_rechecks {}
 
 proc strip_all { reason } {
   set count 0
@@ -595,6 +596,9 @@ proc occupy_spare { gate inst } {
 }
 
 set swaps [open $::env(REPORTS_DIR)/6_0_eco_swaps.txt w]
+if { [env_var_equals ECO_ROUTE_ALL 1] } {
+  strip_all "ECO_ROUTE_ALL: every signal net is routed again"
+}
 for { set round 1 } { 1 } { incr round } {
   if { $round > 8 } {
     utl::error FLW 991 "The route of the revision did not end clean in 8 rounds."
@@ -620,11 +624,16 @@ for { set round 1 } { 1 } { incr round } {
 
   # Nets of the markers that are left
   set markers 0
+  set kind ""
   set marked {}
+  set rechecks {}
   set handle [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt r]
   while { [gets $handle line] >= 0 } {
     if { [regexp {violation type: (\S+)} $line -> kind] } {
       incr markers
+    }
+    if { $kind == "Recheck" && [regexp {bbox = (.*)$} $line -> where] } {
+      lappend rechecks $where
     }
     if { [regexp {srcs:(.*)$} $line -> sources] } {
       foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
@@ -657,6 +666,15 @@ for { set round 1 } { 1 } { incr round } {
   if { $markers == 0 } {
     break
   }
+
+  # The router's own Recheck markers, left at the same places after their
+  # nets were routed again, end the rounds: sign-off's routing check judges
+  # the wires there.
+  if { [llength $rechecks] == $markers && [lsort $rechecks] == [lsort $last_rechecks] } {
+    utl::warn FLW 997 "$markers Recheck markers are left at the same places as in the last round."
+    break
+  }
+  set last_rechecks $rechecks
   if { !$all_stripped } {
     strip_all "routed again after $markers markers in round $round"
     continue
