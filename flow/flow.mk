@@ -184,7 +184,7 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.hash
 $(STAMPS)/metal_eco.hash: FORCE
 	$(call digest,cat $(FLOW_DIR)/metal_eco.tcl $(PROJECT_DIR)/scripts/eco_net_compare.py \
 	  $(PROJECT_DIR)/eco/spares_excluded.tsv $(BASE_RESULTS)/6_final.def; \
-	  echo 'ECO_ROUTE_ALL=$(ECO_ROUTE_ALL)')
+	  echo 'ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) ECO_SLEW_PS=$(ECO_SLEW_PS)')
 
 # The first run stops once the spares are rewired, and writes 6_0_rewired.odb
 # for the checks of function. The second makes the same edits and routes;
@@ -194,9 +194,12 @@ $(STAMPS)/metal_eco.hash: FORCE
 # access point beside a used spare (DRT-1231, run 17), so every signal net
 # but the clock nets is routed again from the start.
 ECO_ROUTE_ALL ?= 1
+# Placement estimate above which a patch net's loads go behind a spare
+# buffer: 90% of the Liberty slew limit at SS (320 ps).
+ECO_SLEW_PS ?= 288
 ECO_RUN_M1 = $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(FLOW_DIR)/metal_eco.tcl \
   ECO_PATCH=$(RESULTS)/eco_patch.tsv ECO_SPARE_EXCLUDE=$(PROJECT_DIR)/eco/spares_excluded.tsv \
-  ECO_ROUTE_ALL=$(ECO_ROUTE_ALL)
+  ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) ECO_SLEW_PS=$(ECO_SLEW_PS)
 
 $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 	mkdir -p $(RESULTS)

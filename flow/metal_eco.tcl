@@ -382,6 +382,151 @@ foreach net $held_nets {
   $net setDoNotTouch 1
 }
 
+proc nearest_free { master point } {
+  lassign $point x y
+  set choice NULL
+  set best 0
+  foreach inst [dict get $::free $master] {
+    if { [dict exists $::taken [$inst getName]] || [dict exists $::excluded [$inst getName]] } {
+      continue
+    }
+    lassign [center $inst] sx sy
+    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+    if { $choice == "NULL" || $distance < $best } {
+      set choice $inst
+      set best $distance
+    }
+  }
+  if { $choice == "NULL" } {
+    utl::error FLW 996 "No free spare of $master left."
+  }
+  return $choice
+}
+
+proc drop_wire { net } {
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+proc release_spare { inst } {
+  regexp {^(spare_g\d+)_} [$inst getName] -> prefix
+  set tie [$::block findNet ${prefix}_tie_lo]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    touch $net
+    drop_wire $net
+    $iterm disconnect
+    if { [$iterm isInputSignal] } {
+      touch $tie
+      $iterm connect $tie
+    }
+  }
+  drop_wire $tie
+  $inst setDoNotTouch 1
+  dict unset ::taken [$inst getName]
+}
+
+proc occupy_spare { gate inst } {
+  $inst setDoNotTouch 0
+  foreach pin [dict get $::gate_pins $gate] {
+    lassign $pin name direction net
+    set iterm [$inst findITerm $name]
+    set old [$iterm getNet]
+    set new [patch_net $net]
+    rewire $iterm $new
+    drop_wire $new
+    drop_wire $old
+  }
+  $inst setDoNotTouch 1
+  dict set ::spare_of $gate $inst
+  dict set ::taken [$inst getName] $gate
+}
+
+# SLEW
+# An old driver keeps its own loads beside it, and a spare gate is an x1
+# cell, so a patch net that runs far can break the slew limit at SS (run 18:
+# expect_data's QN at 375 ps against 320). Where the placement estimate
+# gives a pin of a patch net more than ECO_SLEW_PS, the patch's loads on
+# that net move behind a free spare BUFx4 next to its driver.
+estimate_parasitics -placement
+set slew_limit [expr { $::env(ECO_SLEW_PS) }]
+
+proc worst_slew { net } {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin == "" } {
+      continue
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr { max($worst, [get_property $pin $property]) }]
+    }
+  }
+  return $worst
+}
+
+set buffer_loads [dict create]
+foreach port [lsort [dict keys $port_nets]] {
+  set net [dict get $port_nets $port]
+  set slew [worst_slew $net]
+  if { $slew <= $slew_limit || [llength [signal_iterms $net output]] != 1 } {
+    continue
+  }
+  set loads {}
+  dict for {gate pins} $gate_pins {
+    foreach pin $pins {
+      if { [lindex $pin 1] == "input" && [lindex $pin 2] == $port } {
+        lappend loads [list $gate [lindex $pin 0]]
+      }
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set driver [[lindex [signal_iterms $net output] 0] getInst]
+  set label "buffer_[string map {[ _ ] {}} $port]"
+  set buffered "${label}_out"
+  dict set gates $label master BUFx4_ASAP7_75t_L
+  dict set gate_pins $label [list [list A input $port] [list Y output $buffered]]
+  foreach load $loads {
+    lassign $load gate name
+    set updated {}
+    foreach pin [dict get $gate_pins $gate] {
+      if { [lindex $pin 0] == $name } {
+        set pin [list $name input $buffered]
+      }
+      lappend updated $pin
+    }
+    dict set gate_pins $gate $updated
+  }
+  set buffer [nearest_free BUFx4_ASAP7_75t_L [center $driver]]
+  occupy_spare $label $buffer
+  foreach load $loads {
+    lassign $load gate name
+    set inst [dict get $spare_of $gate]
+    $inst setDoNotTouch 0
+    rewire [$inst findITerm $name] [patch_net $buffered]
+    $inst setDoNotTouch 1
+  }
+  dict set buffer_loads $label [lsort -unique [lmap load $loads { lindex $load 0 }]]
+  utl::info FLW 998 [format "%s: %.0f ps at SS, %d patch loads behind %s" [$net getName] $slew \
+    [llength $loads] [$buffer getName]]
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+estimate_parasitics -placement
+set worst 0
+dict for {name net} $touched {
+  set worst [expr { max($worst, [worst_slew $net]) }]
+}
+utl::info FLW 999 [format "worst slew on the touched nets %.0f ps at SS (placement estimate)" $worst]
+
 # CONNECTIONS
 # Every net that the patch touched has one driver, and every new net a load.
 dict for {name net} $touched {
@@ -428,6 +573,10 @@ foreach {output label} {access_error_d access_error data_4_d "read data bit 4" d
       }
     }
   }
+}
+
+dict for {label loads} $buffer_loads {
+  dict set feeds $label [lsort -unique [concat {*}[lmap gate $loads { dict get $feeds $gate }]]]
 }
 
 proc pin_list { inst } {
@@ -528,71 +677,6 @@ proc strip_all { reason } {
   }
   utl::info FLW 995 "$count signal nets stripped: $reason"
   set ::all_stripped 1
-}
-
-proc nearest_free { master point } {
-  lassign $point x y
-  set choice NULL
-  set best 0
-  foreach inst [dict get $::free $master] {
-    if { [dict exists $::taken [$inst getName]] || [dict exists $::excluded [$inst getName]] } {
-      continue
-    }
-    lassign [center $inst] sx sy
-    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
-    if { $choice == "NULL" || $distance < $best } {
-      set choice $inst
-      set best $distance
-    }
-  }
-  if { $choice == "NULL" } {
-    utl::error FLW 996 "No free spare of $master left."
-  }
-  return $choice
-}
-
-proc drop_wire { net } {
-  if { $net != "NULL" && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-proc release_spare { inst } {
-  regexp {^(spare_g\d+)_} [$inst getName] -> prefix
-  set tie [$::block findNet ${prefix}_tie_lo]
-  $inst setDoNotTouch 0
-  foreach iterm [$inst getITerms] {
-    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set net [$iterm getNet]
-    touch $net
-    drop_wire $net
-    $iterm disconnect
-    if { [$iterm isInputSignal] } {
-      touch $tie
-      $iterm connect $tie
-    }
-  }
-  drop_wire $tie
-  $inst setDoNotTouch 1
-  dict unset ::taken [$inst getName]
-}
-
-proc occupy_spare { gate inst } {
-  $inst setDoNotTouch 0
-  foreach pin [dict get $::gate_pins $gate] {
-    lassign $pin name direction net
-    set iterm [$inst findITerm $name]
-    set old [$iterm getNet]
-    set new [patch_net $net]
-    rewire $iterm $new
-    drop_wire $new
-    drop_wire $old
-  }
-  $inst setDoNotTouch 1
-  dict set ::spare_of $gate $inst
-  dict set ::taken [$inst getName] $gate
 }
 
 set swaps [open $::env(REPORTS_DIR)/6_0_eco_swaps.txt w]
