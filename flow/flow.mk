@@ -250,7 +250,8 @@ check_layout:
 
 # Spares against the list that spares.tcl wrote at global placement.
 spare_report:
-	@$(call run_check,spares_$(CHECK_STAGE),spares,$(if $(SPARE_USED),SPARE_USED=$(abspath $(SPARE_USED))))
+	@$(call run_check,spares_$(CHECK_STAGE),spares,$(if $(SPARE_USED),SPARE_USED=$(abspath $(SPARE_USED))) \
+	  $(if $(SPARE_LIST),SPARE_LIST=$(abspath $(SPARE_LIST))))
 
 check_sdc:
 	@$(call run_check,check_sdc_func_$(CHECK_STAGE),sdc,CHECK_MODE=func)
