@@ -16,3 +16,20 @@ potoroo_dnr,setup_slack_ns,0.013192
 potoroo_dnr,synth_cells,46099
 potoroo_dnr,timed_endpoints,31488
 potoroo_dnr,wire_length_um,228388
+potoroo_dnr_m1,bench_latency_cycles,24
+potoroo_dnr_m1,bench_line_pixels_per_cycle,1
+potoroo_dnr_m1,bench_stream_from_ns,7854.5
+potoroo_dnr_m1,bench_stream_to_ns,13509.5
+potoroo_dnr_m1,cell_area_um2,6699.25
+potoroo_dnr_m1,core_area_um2,17729.3
+potoroo_dnr_m1,die_area_um2,18923.7
+potoroo_dnr_m1,excepted_endpoints,1284
+potoroo_dnr_m1,exceptions,15
+potoroo_dnr_m1,hold_slack_ns,0.007224
+potoroo_dnr_m1,max_delays_ns,1
+potoroo_dnr_m1,period_ns,1
+potoroo_dnr_m1,power_mw,60.3243
+potoroo_dnr_m1,setup_slack_ns,0.0112
+potoroo_dnr_m1,synth_cells,46153
+potoroo_dnr_m1,timed_endpoints,31490
+potoroo_dnr_m1,wire_length_um,229285
