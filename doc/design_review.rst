@@ -233,7 +233,8 @@ Findings
        compares bit 5 with its mirror and bits 4 to 0 with the vectors, and
        clears bit 5 after checking it where a locked sequence leaves it set.
      - Every existing run passes on the patched RTL (sign-off's bench check
-       of ``signoff/potoroo_dnr_m1.toml``, and ``make eco-sim`` in CI).
+       of ``signoff/potoroo_dnr_m1.toml`` in run 18, and ``make eco-sim`` in
+       CI).
    * - E2
      - The spares cannot be rewired as built, and release 1.2's spare check
        fails the revision. The combinational spares, tie cells and tie nets
@@ -244,9 +245,9 @@ Findings
        nets whose pins change, and sets it again. On the revision the spare
        check reads the committed list of used spares (``eco/used_spares.tsv``)
        and holds every other spare to 1.2's rules.
-     - The revision's spare check, and the fault ``spare_input_untied`` (an
-       unused spare's input moved off its tie net), with
-       ``used_spare_list_edited``.
+     - The revision's spare check (run 18: 54 used spares held to their
+       listed nets, 522 free), the fault ``spare_input_untied`` (an unused
+       spare's input moved off its tie net) and ``used_spare_list_edited``.
    * - E3
      - ``TAPS = 9`` cannot run on the revision's netlist, which is built at
        ``TAPS = 5`` and reads 0xD515, so a bench built for 9 stops in
@@ -254,7 +255,8 @@ Findings
      - low
      - The patched bench runs at 5 on the patched RTL and the netlist, and
        at 9 on the patched RTL only.
-     - ``make eco-sim`` (both) and ``make eco-sim-netlist``.
+     - ``make eco-sim`` at both tap counts (CI), and the access test on the
+       revision's routed netlist at 5 (``m1/access-netlist`` in run 18).
    * - E4
      - The revision's configuration has no record rows, so sign-off's
        record check fails it.
@@ -262,4 +264,5 @@ Findings
      - ``SIGNOFF_ARGS=--record make signoff`` writes rows for both
        configurations, and runs/signoff.csv is committed before the release
        runs.
-     - The release run's record check on both configurations.
+     - runs/signoff.csv holds 17 rows of each configuration (run 18); the
+       record check of both release runs.

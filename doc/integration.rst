@@ -114,6 +114,38 @@ switching port meets one buffer inside the block.
 
 .. include:: generated/budgets.rst
 
+Changes from release 1.2 (metal revision 1)
+===========================================
+
+Release 1.2.1 changes the metal layers of release 1.2 only: the die, the
+pins (193, name, layer, side and position), the M9 straps, the cells and
+their places, and the 16 scan chains with their lengths and clocks are
+release 1.2's. ``STATUS`` gains the access-error bit and ``ID`` reads
+metal revision 1 (interface document, Access-error status); software must
+read ``ID`` before it relies on the bit.
+
+The revision is not released. Its views were made and judged as a
+drop-in for release 1.2's (run 18, ``make handoff-check-m1``): the LEF, the
+Liberty models, the plain SDC and every port budget at the models' pins
+passed, with no model more than 1 ps above the block. The reference part
+missed on the clock:
+
+* mean ``core_clk`` arrival 286.6 ps at SS against 276.1 ps (+10.5 ps,
+  limit 10), +7.7 ps at TT and +6.2 ps at FF; ``ring_clk`` unchanged;
+* four ``core_clk`` clock-tree tables at SS moved by up to +11.5 ps.
+
+The metal ECO routed every signal net again, and the new wires beside the
+unchanged clock wires add extracted capacitance to the ``core_clk`` tree.
+A parent balanced to release 1.2's ``core_clk`` latency sees the
+revision's registers about 10 ps later at SS. The change list against
+release 1.2's models (tables more than 10 ps apart) follows. The largest
+moves are on the ring ports, whose registers now also drive the patch's
+long nets (``ring_out_valid`` clock to output +66.6 ps, ``ring_in_data``
+and ``ring_in_valid`` setup up to +133.2 ps at SS); every one of them is
+inside its budget of half the 20 ns ``ring_clk`` period.
+
+.. include:: generated/changes_1_2.rst
+
 Changes from release 1.1
 ========================
 

@@ -2,6 +2,182 @@
 potoroo-dnr release notes
 =========================
 
+Release 1.2.1
+=============
+
+Release 1.2.1 of ``potoroo_dnr`` is metal revision 1 of release 1.2. It
+adds a sticky access-error bit to ``STATUS`` and a metal revision field to
+``ID``, and it is made in the metal layers alone from release 1.2's spare
+cells, on release 1.2's routed database. The die, pins, supply straps, base
+layers and clock tree are release 1.2's. Release 1.2 stays buildable from
+the same commit: its RTL, bench, model and flow are unchanged, and the
+revision's changes are patches in ``eco/``.
+
+Release run
+-----------
+
+Release 1.2.1 is not released. Its release run (run 18) used a clean
+clone of the repository beside the locked limits, with an empty ``HOME``
+and ``build/`` linked to an empty folder under the cache, flow steps at 8
+threads:
+
+#. ``make final`` at commit 61f41e8 rebuilt release 1.2; its final DEF
+   equals run 16's byte for byte.
+#. ``make final-m1 ECO_LIST=update`` at commit 98bd734 made the revision
+   (the earlier attempts at 3ae3c66 and f01ae4a are in run 17). The list of
+   used spares that it wrote is commit 10bb028.
+#. ``SIGNOFF_ARGS=--record make signoff`` at 10bb028: both sign-off runs
+   ended SIGNOFF PASS (29 pass, 5 n/a each), and every own row passed but
+   the revision's spare check, which failed on a relative path to release
+   1.2's spare list. Commit e3e505d fixed the path, and the check then
+   passed on the same database. runs/signoff.csv, with 17 rows of each
+   configuration, is commit f01a0ad.
+#. ``make -j2 handoff``, ``make -j2 handoff-m1``, then at f01a0ad ``make
+   handoff handoff-check`` (CHECK PASS) and ``make handoff-check-m1``
+   (CHECK FAIL: the drop-in misses below).
+#. ``signoff run signoff/potoroo_dnr.toml --release`` at f01a0ad: SIGNOFF
+   PASS (30 pass, 4 n/a; lock passed; faults 20 of 20; record 19 of 19), so
+   release 1.2 signs off again from this commit.
+#. ``signoff run signoff/potoroo_dnr_m1.toml --release`` at df5dbba, with
+   the drop-in miss in signoff/pending: SIGNOFF FAIL. 30 checks passed,
+   lock and record (19 of 19) among them. The faults check caught 3 of 6
+   faults (``spare_input_untied``, ``used_spare_list_edited``,
+   ``eco_clear_without_data``); the three drop-in faults failed without
+   their fault, on the same miss.
+
+Release 1.2 remains the released block (commit f86c20b).
+
+What changed and why
+--------------------
+
+* **Access-error status.** A read of an address outside the register map
+  returned 0, and a write to one, or to ``ID``, was dropped with nothing to
+  show it. A driver that wrote ``RANGE[i]`` at 0x30 instead of 0x10 left
+  the range table at its reset values. ``STATUS`` bit 5, ``access_error``,
+  now records such accesses (doc/interface.rst, Access-error status). It is
+  set from the ring node's registers in the cycle after the data flit, is
+  cleared by a write of 1 and by ring reset, and is kept through core reset.
+* **Metal revision in ``ID``.** Bits 7:4 read 1, so ``ID`` reads 0xD515 at
+  ``TAPS = 5`` (0xD519 at 9), and software can tell whether the bit exists.
+* **Patches, not edits.** ``eco/rtl.patch``, ``eco/tb.patch`` and
+  ``eco/model.patch`` are applied by ``make eco-sources`` to copies under
+  ``build/eco/src``. The patched bench mirrors the access-error rule,
+  compares bit 5 with its mirror and bits 4 to 0 with the locked vectors,
+  and clears the bit where a locked sequence leaves it set (review finding
+  E1). Its access test (``+test=access``) covers every boundary of the
+  ranges outside the map by read and by write, a write to ``ID``, every
+  mapped address, clearing writes of 1 and 0, idle ring data with bit 5 set
+  after a ``STATUS`` write, and ring and core reset in mid-traffic.
+* **The metal-only ECO.** ``eco/patch.v`` states the new terms at the ring
+  node's register boundary. Yosys maps it onto the spare masters alone
+  (``make -f flow/flow.mk patch FLOW_VARIANT=m1``), giving 51 gates, and
+  ``flow/metal_eco.tcl`` gives each gate to a free spare near its loads,
+  connects it to nets found from register and port names, and rewires
+  ``D`` of one ``ring_clk`` spare flip-flop as the new register. Only the
+  spares used, and the nets whose pins change, lose dont_touch for the
+  rewiring, and get it back (E2). No cell is added, removed, moved, resized
+  or swapped, and the fill stays. A patch net whose slew estimate at SS
+  exceeds 288 ps after the rewiring hands its patch loads to a spare
+  ``BUFx4`` beside its driver.
+* **The route.** The plan was to route again only the 84 nets whose pins
+  changed. On this block such a route always stopped on a pin of an
+  untouched net beside a used spare that had no access point (DRT-1231), and
+  the fixes tried in run 17 (stripping those nets, or the nets of the
+  markers) ended with the same M2 shorts at nine spares, which are now left
+  out. The release therefore routes every signal net but the clock nets
+  again from its global route: 34,374 nets came out with other wires, one
+  of them a clock net. This is a miss against the plan, and it moved the
+  mean ``core_clk`` arrival by +10.5 ps at SS (see below).
+
+Spares used and left
+--------------------
+
+The revision uses 54 of the 576 spares: 51 gates of the patch, two
+``BUFx4`` that take the patch's loads off the long nets of two registers
+(``expect_data`` and ``reg_address[7]``, whose estimated slew at SS was
+414 and 288 ps), and one flip-flop, in 13 of the 48 groups.
+eco/used_spares.tsv, written by ``flow/metal_eco.tcl``, lists each with its
+function and connections.
+
+========= ==================================================== ==========
+Group     Spares used                                          Feeds
+========= ==================================================== ==========
+g46       ``SDFHx1`` (the ``access_error`` register), BUFx4,   register,
+          2 INV, 2 NAND2, 2 NOR2                               bits 4, 5
+g47       2 INV, 1 NAND2, 1 NOR2                               bits 4, 5
+g44, g45  BUFx4, 3 INV, 2 NAND2, 3 NOR2                        all three
+g36 - g39 AOI22, 4 INV, 8 NAND2, 7 NOR2                        all three
+g29, g30  2 INV, 4 NAND2, 2 NOR2                               all three
+g43       2 NAND2, 1 NOR2                                      all three
+g21, g22  2 NAND2                                              all three
+========= ==================================================== ==========
+
+By function, 27 gates serve only the ``access_error`` register, 13 only the
+read data of bits 4 and 5, and 13 both (the address decode and the two
+buffers). 522 spares stay free: 83 ``INVx1``, 75 ``NAND2x1``, 80
+``NOR2x1``, 47 ``AOI22x1``, 46 ``BUFx4``, 48 each of ``OAI22x1``,
+``XOR2x1`` and the tie cells, and 47 flip-flops (3 on ``ring_clk``). Nine
+of the free ``NAND2x1`` and ``NOR2x1`` (eco/spares_excluded.tsv) had an M2
+short at their pins in every route of run 17, and are best left out of a
+later revision too. No spare was swapped during the release run's route.
+
+Figures against the targets
+---------------------------
+
+The revision's figures come from the sign-off run and the own checks of
+run 18 (``make signoff`` at commit 10bb028), beside release 1.2's from run
+16, whose database the revision starts from.
+
+=============================== ============== ============== ==============
+Target                          Limit          Release 1.2    Release 1.2.1
+=============================== ============== ============== ==============
+Setup, func, SS                 >= 0           +13.2 ps       +11.2 ps
+Hold, func, FF (worst corner)   >= 0           +8.4 ps        +7.2 ps
+Setup, shift, SS                >= 0           +626 ps        +617 ps
+Insertion at SS (own report)    350 ps         327.0 ps       339.1 ps
+Skew at SS (own report)         80 ps          69.5 ps        71.9 ps
+Clock-pin slew, TT              60 ps          44.7 ps        46.7 ps
+Worst slew, SS                  320 ps         286.5 ps       284.7 ps
+SLVT share                      25%            3.97%          3.97%
+Static IR drop                  3%             1.72%          1.72%
+Power on the workload, TT       60.8 mW        60.31 mW       60.32 mW
+Utilization                     unchanged      58.16%         58.16%
+Slice registers                 1 um           0.000 um       0.000 um
+Scan shift, 16 chains           16 pass        16 pass        16 pass
+Four-state run                  clean          clean          clean
+Bench coverage, lines/branches  90%            99.7%/98.1%    100%/98.8%
+Mutants, all/control            85%/70%        28/30, 18/20   28/30, 18/20
+=============================== ============== ============== ==============
+
+Sign-off's frozen check found 0 changes to the base layers, pins, pin
+order, outline and clock tree, and to M8 and M9, against release 1.2's
+final database. It counts 0 cells added, removed, resized or moved.
+
+Drop-in for release 1.2
+-----------------------
+
+Judged by ``make handoff-check-m1`` against a reference table of release
+1.2's views (run 18):
+
+============================= ===============================================
+Item                          Result
+============================= ===============================================
+Die, 193 pins, 15 straps, LEF equal
+Liberty models, plain SDC     0 misses (30 func and 18 shift arcs a corner)
+Port budgets at the models'   0 misses in func and shift at SS, TT and FF;
+pins                          no model more than 1 ps above the block
+Mean ``core_clk`` arrival     **+10.5 ps at SS (limit 10)**, +7.7 at TT,
+                              +6.2 at FF
+Clock-tree arcs               **4 of 48 tables over 10 ps**, largest +11.5 ps
+                              (``core_clk`` at SS); ``ring_clk`` within 0.3
+Scan chains                   16, lengths and clocks unchanged
+============================= ===============================================
+
+The change list against release 1.2's models is in the integration notes,
+"Changes from release 1.2". The clock moved because every signal net was
+routed again (see The route); the drop-in is therefore not met, and the
+revision is not released.
+
 Release 1.2
 ===========
 

@@ -26,6 +26,8 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 14  GDS, whole sign-off, spares b5bff90      +11.5   0      +6.2  0        0     6,714      48,915  run14_spares_chains.rst
 15  GDS, whole sign-off         b5bff90      +13.0   0      +8.4  0        0     6,699      48,719  run15_tree_held.rst
 16  release 1.2, clean clone    b5bff90      +13.2   0      +8.4  0        0     6,699      48,719  run16_release12.rst
+17  metal ECO, route attempts   eco patch    n/a     n/a    n/a   0        0-38  6,699      48,719  run17_metal_revision.rst
+18  release 1.2.1, clean clone  eco patch    +11.2   0      +7.2  0        0     6,699      48,719  run18_release121.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -51,3 +53,9 @@ clock report (skew 92.9 ps). Run 15 holds the tree during repair and
 passes it; its mean ``core_clk`` arrival led to a new ECO pad. Run 16 is
 release 1.2's release run from a clean checkout, with the new ECO pad and
 the release bars.
+Runs 17 and 18 are metal revision 1 (release 1.2.1) on run 16's database,
+with the RTL of b5bff90 patched by eco/rtl.patch. Run 17's DRC column is
+the router's markers left in its attempts (0 in the last, at commit
+f01ae4a, which passed sign-off's slack check and failed its slew limit;
+its slack figures were not kept). Run 18
+is the release run from a clean checkout, with the slew buffers.

@@ -10,59 +10,72 @@ when the stream's line markers disagree with the programmed geometry. It is
 hardened as one flat ASAP7 block, `potoroo_dnr`, for 1.0 GHz at SS, 0.63 V,
 100 C.
 
-**Status: signed off, release 1.2.** The release run from a clean checkout
-beside the locked limits (run 16: `make signoff`, `make handoff
-handoff-check`, then `signoff run signoff/potoroo_dnr.toml --release`)
-ended SIGNOFF PASS, with lock judged and passing and every planted fault
-caught; released as commit f86c20b (doc/release_notes.rst). Release 1.2
-keeps release 1.1's RTL (commit b5bff90), function, die, pins and supply
-straps, and revises the base layers: 48 spare groups (576 cells, 1.02% of
-the logic area) for a later metal-only change, scan chains balanced by
-clock (379 shift cycles a load instead of 668), and Liberty models whose
-setup and hold arcs carry the block's derate. Power on the workload is
-60.31 mW against 1.1's 60.14 mW. Releases 1.0 (commit 81897ba) and 1.1
-(commit 501ded5) can still be rebuilt from their commits. signoff/pending
-is empty.
+**Status: release 1.2 signed off; release 1.2.1 (metal revision 1) built
+and signed off in sign-off's normal run, but not released.** Release 1.2.1
+adds a sticky access-error bit to `STATUS` and a metal revision field to
+`ID` (doc/interface.rst), made from release 1.2's spare cells in the metal
+layers alone: 54 spares used, no cell added, moved or resized, and
+sign-off's frozen check finds the base layers, pins, outline, clock tree and
+M8 and M9 unchanged. In its release run from a clean checkout (run 18),
+both sign-off runs of `make signoff` ended SIGNOFF PASS (commit 10bb028;
+runs/signoff.csv recorded from it; one own row failed on a path, fixed in
+e3e505d and passed on the same database), but the revision misses one drop-in bar
+against release 1.2: its mean `core_clk` arrival at SS moved by +10.5 ps
+(limit 10 ps), and four `core_clk` clock-tree arcs by up to +11.5 ps,
+because the metal ECO had to route every signal net again (run 17). That
+miss and the three drop-in faults that wait on it stand in
+signoff/pending, and `signoff run signoff/potoroo_dnr_m1.toml --release`
+ended SIGNOFF FAIL on them alone (30 checks passed, 3 of 6 faults caught,
+the other 3 waiting on the miss). The same run re-signed release 1.2 with
+the release bars from this tree (SIGNOFF PASS, commit f01a0ad). Release
+1.2 stays released as commit f86c20b,
+and still builds from this commit: its RTL, bench, model and flow are
+unchanged, and the revision's changes are patches in eco/ and a flow
+variant (`make final-m1`). Releases 1.0 (commit 81897ba) and 1.1 (commit
+501ded5) can still be rebuilt from their commits.
 
-![Routed block: SRAM macros dark, registers coloured by unit, spare groups black, logic grey](runs/run16_routed.png)
+![Routed revision: SRAM macros dark, registers coloured by unit, used spares red, other spare groups black, logic grey](runs/run18_routed.png)
 
-Routed database of run 16. Registers are coloured by unit: blue the
-frequency 0 slice, purple the frequency 1 slice, red the phase unit, olive
-the line buffer, yellow the configuration registers. The short black bars
-are the 48 spare groups, grey cells are logic, dark blocks the SRAM macros.
+Routed database of release 1.2.1 (run 18). Registers are coloured by unit:
+blue the frequency 0 slice, purple the frequency 1 slice, red the phase
+unit, olive the line buffer, yellow the configuration registers. The short
+black bars are the 48 spare groups, with the 54 spares that the revision
+uses in red; grey cells are logic, dark blocks the SRAM macros.
 
 ## Targets and measured results
 
-Sign-off figures come from the release run, run 16 (RTL of commit b5bff90,
-flow of commit 8cbe1f5, from a clean checkout); own checks come from the
-same database. Release 1.1's figure follows where it differs (run 13).
-TAPS 9 placement figures come from run 02.
+Figures of release 1.2.1 come from its release run, run 18 (`make signoff`
+at commit 10bb028, from a clean checkout); release 1.2's follow in
+brackets where they differ (run 16, whose database the revision starts
+from). TAPS 9 placement figures come from run 02.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup met, worst slack +13.2 ps (func, SS; 1.1: +8.5); shift +626 ps | run 16, signoff slack |
-| Hold | met at every corner | worst +8.4 ps (FF; 1.1: +9.8), TNS 0 everywhere | run 16, signoff slack |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup met, worst slack +11.2 ps (func, SS; 1.2: +13.2); shift +617 ps | run 18, signoff slack |
+| Hold | met at every corner | worst +7.2 ps (FF; 1.2: +8.4), TNS 0 everywhere | run 18, signoff slack |
 | Sustained throughput within lines | 1 pixel/cycle | 1.000 | bench, workload run |
 | Latency, interior windows, on the pins | 24 cycles | 24 in every run | bench |
-| Size | about 50,000 cells; TAPS 5 to 9 nearest | 44,299 logic cells at TAPS = 5 (57,409 placed at 9); 48,719 placed in sign-off, of which 576 spares and 48,143 logic (1.1: 48,065) | runs 02, 16 |
-| Spare cells | grid within 15 um of every logic cell; 0.5% to 1.5% of the logic area; none SLVT | 48 groups, 576 cells, 67.9 um2 (1.02%); worst distance 11.64 um; 0 SLVT; list equal at every stage | run 16, spare check |
-| Outline | 3:2, fixed at freeze; 18,923 to 18,924 um2 | 168.48 x 112.32 um, 18,923.7 um2 | run 16, signoff goals |
-| Utilization after the scan swap | 54% (band 52% to 56%) | 54.78% (floorplan, unchanged) | run 16, floorplan check |
-| Clock insertion / skew at SS | 350 ps / 80 ps | 327 ps / 70 ps (make clock_report); sign-off skew 64 ps | run 16 |
-| Clock-pin slew at TT | 60 ps | 44.7 ps (1.1: 43.1) | run 16, signoff clocks |
-| SLVT share | at most 25% | 3.97% of cells | run 16, make slvt-share |
-| Static IR drop | 3% per rail | 1.72% (12.0 mV) worst rail | run 16, signoff ir |
-| Power on the workload | 1.2: at most 60.8 mW | 60.31 mW at TT (1.1: 60.14), macros 33.1 mW (estimate); spares 0.05 mW | run 16, signoff power; make breakdown |
-| Slew, capacitance | Liberty's limits | 0 pins over; worst slew 287 ps against 320 | run 16, signoff electrical |
-| Port buffers | every switching port | 0 ports without one | run 16, signoff electrical |
-| Routing layers | signals M1-M7, power M8-M9 | pass | run 16, signoff routing |
-| DRC, LVS, antennas | clean | pass (ASAP7 has no antenna rules) | run 16 |
-| Bench coverage | 90% lines and branches | lines 99.7%, branches 98.1% | run 16, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | run 16, signoff mutants |
-| Scan chains | 16, by clock, longest at most ceil(core_clk flops / 14), ring chains within one | 0-13: 378 or 379 (limit 379), 14 and 15: 336; 16 of 16 shift through | run 16, floorplan check, make scan-shift |
-| Slice registers | within 1 um of their sites | worst 0.000 um at every stage | run 16, slice_report |
-| Four-state run | no control output unknown after reset | clean | run 16, make fourstate |
-| Drop-in for 1.1 | same die, pins, straps; mean core_clk arrival and clock-tree arcs within 10 ps; every port budget met at the Liberty models' pins, model within 1 ps of the block | die, pins, straps equal; mean +2.9/-0.9/-3.3 ps at SS/TT/FF; clock-tree arcs within 8.5 ps; budgets: worst setup +13.7 ps, hold +16.9 ps at the models' pins, 0 of 188 ports more than 1 ps above the block (largest +0.5 ps); 1,864 port-arc tables moved over 10 ps against 1.1 (listed, not judged) | run 16, make handoff-check |
+| Size | about 50,000 cells; TAPS 5 to 9 nearest | 44,299 logic cells at TAPS = 5 (57,409 placed at 9); 48,719 placed in sign-off, of which 576 spares and 48,143 logic | runs 02, 18 |
+| Spare cells | grid within 15 um of every logic cell; 0.5% to 1.5% of the logic area; none SLVT | 48 groups, 576 cells, 67.9 um2 (1.02%); worst distance 11.64 um; 0 SLVT; 54 used by revision 1, 522 free | run 18, spare check |
+| Metal revision | no cell added, removed, moved or resized; base layers, pins, outline, clock tree, M8 and M9 unchanged | 0 cells added, removed, resized or moved; frozen: 0 changes | run 18, signoff frozen |
+| Outline | 3:2, fixed at freeze; 18,923 to 18,924 um2 | 168.48 x 112.32 um, 18,923.7 um2 | run 18, signoff goals |
+| Utilization after the scan swap | 54% (band 52% to 56%) | 54.78% (floorplan, unchanged) | runs 16, 18 |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 339.1 ps / 71.9 ps (make clock_report; 1.2: 327.0 / 69.5); sign-off skew 66.4 ps | run 18 |
+| Clock-pin slew at TT | 60 ps | 46.7 ps (1.2: 44.7) | run 18, signoff clocks |
+| SLVT share | at most 25% | 3.97% of cells | run 18, make slvt-share |
+| Static IR drop | 3% per rail | 1.72% (12.0 mV) worst rail | run 18, signoff ir |
+| Power on the workload | 1.2: at most 60.8 mW | 60.32 mW at TT (1.2: 60.31), macros 33.1 mW (estimate) | run 18, signoff power |
+| Slew, capacitance | Liberty's limits | 0 pins over; worst slew 284.7 ps against 320 | run 18, signoff electrical |
+| Port buffers | every switching port | 0 ports without one | run 18, signoff electrical |
+| Routing layers | signals M1-M7, power M8-M9 | pass | run 18, signoff routing |
+| DRC, LVS, antennas | clean | pass (ASAP7 has no antenna rules) | run 18 |
+| Bench coverage | 90% lines and branches | revision: lines 100%, branches 98.8% (1.2: 99.7%, 98.1%) | run 18, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (both configurations) | run 18, signoff mutants |
+| Scan chains | 16, by clock, longest at most ceil(core_clk flops / 14), ring chains within one | 0-13: 378 or 379 (limit 379), 14 and 15: 336; 16 of 16 shift through the revision | runs 16, 18, make scan-shift |
+| Slice registers | within 1 um of their sites | worst 0.000 um at every stage, and in the revision | run 18, slice_report |
+| Four-state run | no control output unknown after reset | clean, RTL of both revisions | run 18, make fourstate |
+| Drop-in of 1.2 for 1.1 | same die, pins, straps; mean core_clk arrival and clock-tree arcs within 10 ps; every port budget met at the Liberty models' pins, model within 1 ps of the block | met (run 16); repeated in run 18: CHECK PASS | runs 16, 18, make handoff-check |
+| Drop-in of 1.2.1 for 1.2 | the same against release 1.2's views | die, pins, straps, LEF, models, plain SDC and port budgets pass; missed: mean core_clk arrival +10.5 ps at SS (+7.7 TT, +6.2 FF), 4 of 48 clock-tree tables over 10 ps (largest +11.5 ps); 790 port-arc tables moved over 10 ps (listed) | run 18, make handoff-check-m1 |
 
 The flat timing of the one level is the level's own: there is no hierarchy.
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
@@ -115,8 +128,47 @@ Closed:
   passed on the placed netlist with the spares before the first route
   (run 14). Run 16, the release run from a clean checkout, ended SIGNOFF
   PASS with the release bars.
+- Release 1.2.1, metal revision 1 (runs 17 and 18): the access-error status
+  and the `ID` revision as patches in eco/ (RTL, bench, model), the patched
+  bench with its mirror of the access-error rule and an access test, the
+  patch mapped onto the spare masters by Yosys, and a scripted metal-only
+  ECO (`flow/metal_eco.tcl`) that rewires release 1.2's spares, buffers
+  patch nets over the slew limit with spare `BUFx4`, and routes; the spare
+  check holds the used spares to eco/used_spares.tsv; the revision's own
+  sign-off configuration with a [frozen] table; `make signoff` over both
+  configurations; hand-off views judged against a reference table of
+  release 1.2's. Sign-off's equiv, rtl, structure, crossings, frozen and
+  gatesim checks passed on the rewired netlist before its route.
 
 Open:
+
+- Release 1.2.1 is not released. Its mean `core_clk` arrival at SS is
+  286.6 ps against release 1.2's 276.1 ps (+10.5 ps, limit 10; TT +7.7,
+  FF +6.2), so `make handoff-check-m1` misses on the reference part, and
+  the three drop-in faults of the revision's configuration cannot be judged
+  (signoff/pending). Cause: the metal ECO routes every signal net but the
+  clock nets again (34,374 nets came out with other wires, one clock net
+  among them), and the new wires beside the clock wires add extracted
+  capacitance. A route of the touched nets alone, as planned, always
+  stopped on a pin without an access point (DRT-1231) beside a used spare
+  (run 17). A route of the touched nets and of the nets near the used
+  spares was tried once at 1 um and stopped on a pin 1.08 um away; a wider
+  reach is the next step.
+- Nine spares (eco/spares_excluded.tsv) showed an M2 short at their pins
+  in every route of run 17, whatever was routed again; the cause was not
+  found. The flow leaves them out and swaps any other spare under a marker.
+- The revision's `make signoff` summary failed one row, the spare check,
+  on a relative path to release 1.2's spare list; after the fix (commit
+  e3e505d) the same check passed on the same database, but the summary
+  was not run again as a whole.
+- The patch is written by hand at the ring node's register boundary
+  (eco/patch.v) from the patched RTL's new terms, not cut from the patched
+  RTL's synthesis; sign-off's equiv proves the result against that
+  synthesis.
+- Two mutants of the new logic survive the access test (the clear's
+  ``~expect_data`` term, and set and clear swapped in priority); an
+  induction proof in a scratch session showed both equivalent under the
+  ring protocol, and it is not part of the project.
 
 - Release 1.2's Liberty models differ from 1.1's in 1,864 port-arc tables
   by more than 10 ps. Most are setup and hold arcs, which now carry the
