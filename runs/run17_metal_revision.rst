@@ -13,8 +13,10 @@ Checks of function before any route
 ===================================
 
 Sign-off's checks of function ran on the rewired database, before its
-route, with ``-D stage=6_0_rewired`` and an ``--out`` of their own. Both
-spare assignments that were routed passed:
+route, with ``-D stage=6_0_rewired`` and an ``--out`` of their own, for the first
+two assignments below and for the final one with the slew buffers (run
+18's). The assignment with nine spares left out and no buffers, routed at
+commit f01ae4a, was not checked before its route. All that ran passed:
 
 =========== ======================== ========================
 Check       First assignment         Assignment with 7 spares
