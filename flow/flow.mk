@@ -182,47 +182,80 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.hash
 # Release 1.2's final DEF stands for its database in the digest, since the
 # DEF repeats byte for byte from a clean build.
 $(STAMPS)/metal_eco.hash: FORCE
-	$(call digest,cat $(FLOW_DIR)/metal_eco.tcl $(PROJECT_DIR)/scripts/eco_net_compare.py \
-	  $(PROJECT_DIR)/eco/spares_excluded.tsv $(BASE_RESULTS)/6_final.def; \
-	  echo 'ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) ECO_SLEW_PS=$(ECO_SLEW_PS)')
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,metal_eco.tcl eco_held_route.tcl eco_splice.tcl) \
+	  $(PROJECT_DIR)/scripts/eco_net_compare.py $(PROJECT_DIR)/eco/spares_excluded.tsv $(BASE_RESULTS)/6_final.def; \
+	  echo 'ECO_SLEW_PS=$(ECO_SLEW_PS) ECO_SCREEN_ROUNDS=$(ECO_SCREEN_ROUNDS)')
 
-# The first run stops once the spares are rewired, and writes 6_0_rewired.odb
-# for the checks of function. The second makes the same edits and routes;
-# a spare that the router cannot reach cleanly is swapped for a free one
-# there, so the committed list of used spares is compared after the route.
-# On this block a route of the touched nets alone stops on a pin without an
-# access point beside a used spare (DRT-1231, run 17), so every signal net
-# but the clock nets is routed again from the start.
-ECO_ROUTE_ALL ?= 1
 # Placement estimate above which a patch net's loads go behind a spare
 # buffer: 90% of the Liberty slew limit at SS (320 ps).
 ECO_SLEW_PS ?= 288
+# Rounds of spare assignment and pin access screen before the route.
+ECO_SCREEN_ROUNDS ?= 4
+ECO_EXCLUDE = $(RESULTS)/spares_excluded.tsv
 ECO_RUN_M1 = $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(FLOW_DIR)/metal_eco.tcl \
-  ECO_PATCH=$(RESULTS)/eco_patch.tsv ECO_SPARE_EXCLUDE=$(PROJECT_DIR)/eco/spares_excluded.tsv \
-  ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) ECO_SLEW_PS=$(ECO_SLEW_PS)
+  ECO_PATCH=$(RESULTS)/eco_patch.tsv ECO_SPARE_EXCLUDE=$(ECO_EXCLUDE) ECO_SLEW_PS=$(ECO_SLEW_PS)
+ECO_HELD = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_held_route.tcl \
+  ECO_PATCHED_DEF=$(RESULTS)/6_0_patched.def ECO_ROUTED_NETS=$(RESULTS)/6_0_routed_nets.tsv \
+  ECO_USED_SPARES=$(RESULTS)/used_spares.tsv ECO_SPARE_EXCLUDE=$(ECO_EXCLUDE) \
+  ECO_SCREEN=$(REPORTS)/6_0_eco_screen.tsv ECO_WIRES=$(RESULTS)/6_0_held_wires.txt \
+  ECO_DRC=$(REPORTS)/6_0_eco_drc.rpt ECO_ROUTE_SUMMARY=$(REPORTS)/6_0_eco_route.txt
 
+# The held route. metal_eco.tcl rewires the spares (6_0_rewired.odb, for the
+# checks of function) and removes the touched nets' wires (6_0_patched.odb
+# and its DEF). eco_held_route.tcl screens the used spares' pins against the
+# held wires: a spare with a pin that cannot be reached joins the list of
+# excluded spares, with the screen's reason, and the assignment is made
+# again, for at most ECO_SCREEN_ROUNDS rounds. The list that the last round
+# used is compared with eco/spares_excluded.tsv (ECO_LIST=update rewrites it).
 $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
-	mkdir -p $(RESULTS)
+	mkdir -p $(RESULTS) $(REPORTS)
 	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/6_0_base.odb
 	cp $(addprefix $(BASE_RESULTS)/,slice_sites.txt spare_cells.txt scan_chains.txt) $(RESULTS)/
 	for stage in 6_0_base 6_1_fill 5_route; do cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/$$stage.sdc; done
-	rm -f $(RESULTS)/6_0_rewired.odb
-	$(ECO_RUN_M1) RUN_LOG_NAME_STEM=6_0_rewire ECO_STOP=rewired > /dev/null
+	rm -f $(RESULTS)/6_0_rewired.odb $(RESULTS)/6_0_patched.* $(REPORTS)/6_0_eco_screen*.tsv
+	awk '!/^#/' $(PROJECT_DIR)/eco/spares_excluded.tsv > $(ECO_EXCLUDE).rows
+	{ head -n 1 $(PROJECT_DIR)/eco/spares_excluded.tsv; cat $(ECO_EXCLUDE).rows; } > $(ECO_EXCLUDE)
+	for round in $$(seq 1 $(ECO_SCREEN_ROUNDS)); do \
+	  $(ECO_RUN_M1) RUN_LOG_NAME_STEM=6_0_rewire_$$round ECO_STOP=patched > /dev/null || exit 1; \
+	  rm -f $(REPORTS)/6_0_eco_screen.tsv; \
+	  $(ECO_HELD) RUN_LOG_NAME_STEM=6_0_screen_$$round ECO_HELD_STOP=screen > /dev/null; \
+	  cp $(REPORTS)/6_0_eco_screen.tsv $(REPORTS)/6_0_eco_screen_$$round.tsv; \
+	  awk -F '\t' -v round=$$round '$$2 == "used" && $$4 ~ /^unreachable/ { \
+	    print $$1 "\t" "screen round " round ": " $$4 }' $(REPORTS)/6_0_eco_screen.tsv > $(ECO_EXCLUDE).new; \
+	  if [ ! -s $(ECO_EXCLUDE).new ]; then \
+	    grep -q 'FLW-1006' $(LOGS)/6_0_screen_$$round.log || exit 1; \
+	    cat $(REPORTS)/6_0_eco_screen.tsv; exit 0; fi; \
+	  cat $(ECO_EXCLUDE).new >> $(ECO_EXCLUDE); \
+	done; \
+	echo "Used spares still unreachable after $(ECO_SCREEN_ROUNDS) rounds"; exit 1
 	touch $@
 
+# The route of the touched nets with every other wire held, then the splice
+# of their wiring into 6_0_patched.odb (6_1_fill.odb), and the finish.
 $(STAMPS)/metal_eco.done: $(STAMPS)/rewired.done
-	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb
-	$(ECO_RUN_M1) RUN_LOG_NAME_STEM=6_0_metal_eco > /dev/null
-	cat $(REPORTS)/6_0_eco_swaps.txt
-	if [ "$(ECO_LIST)" = update ]; then cp $(RESULTS)/used_spares.tsv $(PROJECT_DIR)/eco/used_spares.tsv; fi
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_held_wires.txt
+	$(ECO_HELD) RUN_LOG_NAME_STEM=6_0_held_route > /dev/null
+	cat $(REPORTS)/6_0_eco_route.txt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_splice \
+	  ECO_ROUTED_NETS=$(RESULTS)/6_0_routed_nets.tsv ECO_WIRES=$(RESULTS)/6_0_held_wires.txt > /dev/null
+	if [ "$(ECO_LIST)" = update ]; then cp $(RESULTS)/used_spares.tsv $(PROJECT_DIR)/eco/used_spares.tsv; \
+	  cp $(ECO_EXCLUDE) $(PROJECT_DIR)/eco/spares_excluded.tsv; fi
 	diff $(PROJECT_DIR)/eco/used_spares.tsv $(RESULTS)/used_spares.tsv
+	diff $(PROJECT_DIR)/eco/spares_excluded.tsv $(ECO_EXCLUDE)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-6_final.sdc do-6_report do-gds
-	python3 $(PROJECT_DIR)/scripts/eco_net_compare.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def \
-	  $(REPORTS)/6_0_eco_nets.txt $(REPORTS)/6_0_eco_stripped_nets.txt > $(REPORTS)/6_eco_nets.rpt
-	cat $(REPORTS)/6_eco_nets.rpt
+	awk -F '\t' '!/^#/ && $$2 != "pins changed by the revision"' $(RESULTS)/6_0_routed_nets.tsv \
+	  > $(REPORTS)/6_0_eco_released_nets.tsv
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk eco_nets > $(REPORTS)/6_eco_nets.rpt; status=$$?; \
+	  cat $(REPORTS)/6_eco_nets.rpt; exit $$status
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report spare_report CHECK_STAGE=6_final \
 	  SPARE_LIST=$(BASE_RESULTS)/spare_cells.txt SPARE_USED=$(PROJECT_DIR)/eco/used_spares.tsv
 	touch $@
+
+# The revision's nets against release 1.2's final DEF: only the touched
+# nets and the held nets released for a spare's access may have new wiring.
+eco_nets:
+	@python3 $(PROJECT_DIR)/scripts/eco_net_compare.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def \
+	  $(REPORTS)/6_0_eco_nets.txt $(REPORTS)/6_0_eco_released_nets.tsv
 
 # CHECKS
 # Each check writes a report whose last line must read CHECK PASS. A check

@@ -321,9 +321,6 @@ utl::info FLW 986 [format "patch wiring estimate %.1f um" [expr { $total / $dbu 
 # REWIRING
 # dont_touch is cleared only on the spares used and the nets whose pins
 # change, and set again afterwards (ODB-0368 refuses both otherwise).
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 set touched [dict create]
 set held_nets {}
 proc touch { net } {
@@ -407,28 +404,6 @@ proc drop_wire { net } {
   if { $net != "NULL" && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
-}
-
-proc release_spare { inst } {
-  regexp {^(spare_g\d+)_} [$inst getName] -> prefix
-  set tie [$::block findNet ${prefix}_tie_lo]
-  $inst setDoNotTouch 0
-  foreach iterm [$inst getITerms] {
-    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set net [$iterm getNet]
-    touch $net
-    drop_wire $net
-    $iterm disconnect
-    if { [$iterm isInputSignal] } {
-      touch $tie
-      $iterm connect $tie
-    }
-  }
-  drop_wire $tie
-  $inst setDoNotTouch 1
-  dict unset ::taken [$inst getName]
 }
 
 proc occupy_spare { gate inst } {
@@ -616,8 +591,8 @@ write_lists
 utl::info FLW 989 "[dict size $spare_of] spare gates and [$flop getName] used, [dict size $touched] nets touched"
 
 # The rewired database, before any routing, serves the checks of function.
+orfs_write_db $::env(RESULTS_DIR)/6_0_rewired.odb
 if { [env_var_equals ECO_STOP rewired] } {
-  orfs_write_db $::env(RESULTS_DIR)/6_0_rewired.odb
   exit
 }
 
@@ -629,181 +604,17 @@ foreach corner {slow fast} {
     -group_path_count 3 -format end
 }
 
-# ROUTING
-# Only the nets whose pins changed lose their wires and are routed again.
-# The router may still move neighbouring wires, which the net comparison
-# after the finish reports.
-dict for {name net} $touched {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
+# PATCHED DATABASE
+# The nets whose pins changed lose their wires; every other net keeps
+# release 1.2's. flow/eco_held_route.tcl routes the touched nets from the
+# DEF with every other wire held, and flow/eco_splice.tcl puts their wiring
+# into this database.
+set routed_list [open $::env(RESULTS_DIR)/6_0_routed_nets.tsv w]
+puts $routed_list "# net, reason; written by flow/metal_eco.tcl"
+foreach name [lsort [dict keys $touched]] {
+  drop_wire [dict get $touched $name]
+  puts $routed_list "$name\tpins changed by the revision"
 }
-set stripped [dict create]
-
-proc strip { net reason } {
-  if { [$net getSigType] in {POWER GROUND CLOCK} || [string match *_clk* [$net getName]]
-       || [dict exists $::stripped [$net getName]] } {
-    return 0
-  }
-  if { ![dict exists $::touched [$net getName]] } {
-    dict set ::stripped [$net getName] $reason
-  }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  return 1
-}
-
-global_route -end_incremental
-
-# The router can stop on a pin of an untouched net that has no access point
-# beside the old wires (DRT-1231), and it keeps the old wires of untouched
-# nets, which can leave shorts where they cross a used spare's pins. After a
-# first route of the touched nets alone, either case strips every signal net
-# but the clock nets, which are then routed again from their global routes.
-# Later markers strip their own nets, for at most eight rounds. Every
-# stripped net is listed with its reason; clock and supply nets keep their
-# wires, so the tree's delays stay as built.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-set all_stripped 0
-set last_rechecks {}
-
-proc strip_all { reason } {
-  set count 0
-  foreach net [$::block getNets] {
-    incr count [strip $net $reason]
-  }
-  utl::info FLW 995 "$count signal nets stripped: $reason"
-  set ::all_stripped 1
-}
-
-set swaps [open $::env(REPORTS_DIR)/6_0_eco_swaps.txt w]
-if { [env_var_equals ECO_ROUTE_ALL 1] } {
-  strip_all "ECO_ROUTE_ALL: every signal net is routed again"
-}
-for { set round 1 } { 1 } { incr round } {
-  if { $round > 8 } {
-    utl::error FLW 991 "The route of the revision did not end clean in 8 rounds."
-  }
-  utl::teeStringBegin
-  set failed [catch { detailed_route {*}$route_args } message]
-  set output [utl::teeStringEnd]
-  if { $failed } {
-    if { ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
-      error $message
-    }
-    utl::warn FLW 990 "No access point at $pin_name (DRT-1231) in round $round."
-    if { !$all_stripped } {
-      strip_all "routed again after DRT-1231 at $pin_name in round $round"
-    } else {
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-      strip [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet] \
-        "no access point at $pin_name in round $round"
-    }
-    continue
-  }
-
-  # Nets of the markers that are left
-  set markers 0
-  set kind ""
-  set marked {}
-  set rechecks {}
-  set handle [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt r]
-  while { [gets $handle line] >= 0 } {
-    if { [regexp {violation type: (\S+)} $line -> kind] } {
-      incr markers
-    }
-    if { $kind == "Recheck" && [regexp {bbox = (.*)$} $line -> where] } {
-      lappend rechecks $where
-    }
-    if { [regexp {srcs:(.*)$} $line -> sources] } {
-      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-        lappend marked [list $name $kind]
-      }
-    }
-  }
-  close $handle
-  utl::info FLW 992 "Route round $round ends with $markers markers."
-
-  # Used spares under a marker
-  set bad {}
-  set handle [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt r]
-  while { [gets $handle line] >= 0 } {
-    if { ![regexp {bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] } {
-      continue
-    }
-    set x [expr { round(($x0 + $x1) / 2.0 * $dbu) }]
-    set y [expr { round(($y0 + $y1) / 2.0 * $dbu) }]
-    dict for {gate inst} $spare_of {
-      set box [$inst getBBox]
-      if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]
-           && [lsearch $bad $gate] < 0 } {
-        lappend bad $gate
-        puts $swaps "round $round: [$inst getName] under a marker on $layer at [format {%.3f %.3f} [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]"
-      }
-    }
-  }
-  close $handle
-  if { $markers == 0 } {
-    break
-  }
-
-  # The router's own Recheck markers, left at the same places after their
-  # nets were routed again, end the rounds: sign-off's routing check judges
-  # the wires there.
-  if { [llength $rechecks] == $markers && [lsort $rechecks] == [lsort $last_rechecks] } {
-    utl::warn FLW 997 "$markers Recheck markers are left at the same places as in the last round."
-    break
-  }
-  set last_rechecks $rechecks
-  if { !$all_stripped } {
-    strip_all "routed again after $markers markers in round $round"
-    continue
-  }
-  # A used spare under a marker gives its gate to the nearest free spare of
-  # its master, and goes back to its tie net.
-  if { [llength $bad] > 0 } {
-    global_route -start_incremental
-    foreach gate $bad {
-      set old_inst [dict get $spare_of $gate]
-      dict set excluded [$old_inst getName] 1
-      set choice [nearest_free [dict get $gates $gate master] [center $old_inst]]
-      release_spare $old_inst
-      occupy_spare $gate $choice
-      puts $swaps "round $round: gate $gate moves from [$old_inst getName] to [$choice getName]"
-    }
-    foreach net $held_nets {
-      $net setDoNotTouch 1
-    }
-    global_route -end_incremental
-    continue
-  }
-  set again 0
-  foreach entry $marked {
-    lassign $entry name kind
-    set net [$block findNet $name]
-    if { $net != "NULL" } {
-      if { [dict exists $stripped $name] } {
-        dict unset stripped $name
-      }
-      incr again [strip $net "$kind marker in round $round"]
-    }
-  }
-  if { $again == 0 } {
-    utl::error FLW 993 "$markers markers are left, on nets that cannot be routed again."
-  }
-}
-
-close $swaps
-write_lists
-
-set stripped_list [open $::env(REPORTS_DIR)/6_0_eco_stripped_nets.txt w]
-dict for {name reason} $stripped {
-  puts $stripped_list "$name\t$reason"
-}
-close $stripped_list
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+close $routed_list
+orfs_write_db $::env(RESULTS_DIR)/6_0_patched.odb
+write_def $::env(RESULTS_DIR)/6_0_patched.def

@@ -135,7 +135,7 @@ fi
 # NETS OF THE REVISION
 if [ "$variant" != base ]; then
   report=$reports/6_eco_nets.rpt
-  figure=$(sed -nE 's/^nets whose wiring changed ([0-9]+): ([0-9]+) touched, ([0-9]+) others, of them ([0-9]+) clock nets$/\1 rerouted: \2 touched, \3 others (\4 clock)/p' \
+  figure=$(sed -nE 's/^nets whose wiring changed ([0-9]+): ([0-9]+) touched, ([0-9]+) released, ([0-9]+) others, ([0-9]+) clock nets$/\1 rerouted: \2 touched, \3 released, \4 others, \5 clock/p' \
     "$report" 2> /dev/null)
   add_row ${prefix}eco_nets 0 "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 fi

@@ -165,6 +165,14 @@ needs = ["build/flow/results/asap7/potoroo_dnr/m1/6_final.odb"]
 release = true
 
 [[fault]]
+name = "held_net_rerouted"
+build = "python3 tests/faults/held_net_rerouted.py"
+command = "make -f flow/flow.mk eco_nets FLOW_VARIANT=m1"
+says = "FAIL held net rerouted"
+needs = ["build/flow/results/asap7/potoroo_dnr/m1/6_final.def", "build/flow/results/asap7/potoroo_dnr/base/6_final.def", "build/flow/reports/asap7/potoroo_dnr/m1/6_0_eco_nets.txt", "build/flow/reports/asap7/potoroo_dnr/m1/6_0_eco_released_nets.tsv"]
+release = true
+
+[[fault]]
 name = "eco_clear_without_data"
 build = "sed -i 's/ \\&\\& ring_out_data\\[5\\];$/;/' eco/rtl.patch"
 command = "make eco-sources eco-sim"

@@ -1,0 +1,153 @@
+# SPLICE OF THE HELD ROUTE
+# Puts the wiring that flow/eco_held_route.tcl routed into the patched
+# database (6_0_patched.odb: the rewired release 1.2 database without the
+# wires of the routed nets), opcode by opcode through the wire encoder.
+# Every other net keeps the wiring that it has in release 1.2. The result is
+# the revision's 6_1_fill.odb: no cell is added, moved or removed, and the
+# fill stays.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_patched.odb 6_0_base.sdc
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+set routed [dict create]
+set handle [open $::env(ECO_ROUTED_NETS) r]
+while { [gets $handle line] >= 0 } {
+  if { [string index $line 0] != "#" && [string trim $line] != "" } {
+    dict set routed [lindex [split $line "\t"] 0] 1
+  }
+}
+close $handle
+
+proc layer { name } {
+  set layer [$::tech findLayer $name]
+  if { $layer == "NULL" } {
+    utl::error FLW 1020 "No layer $name."
+  }
+  return $layer
+}
+
+proc new_path { encoder layer type rule } {
+  if { $rule == "-" } {
+    $encoder newPath $layer $type
+  } else {
+    set ndr [$::block findNonDefaultRule $rule]
+    if { $ndr == "NULL" } {
+      set ndr [$::tech findNonDefaultRule $rule]
+    }
+    if { $ndr == "NULL" } {
+      utl::error FLW 1021 "No non-default rule $rule."
+    }
+    $encoder newPath $layer $type [$ndr getLayerRule $layer]
+  }
+}
+
+set encoder [odb::dbWireEncoder]
+set spliced [dict create]
+set net NULL
+set handle [open $::env(ECO_WIRES) r]
+while { [gets $handle line] >= 0 } {
+  set fields [split $line "\t"]
+  set op [lindex $fields 0]
+  if { $op != "net" && $net == "NULL" } {
+    utl::error FLW 1022 "Wire line outside a net: $line"
+  }
+  switch -- $op {
+    net {
+      set name [lindex $fields 1]
+      set net [$block findNet $name]
+      if { $net == "NULL" || ![dict exists $routed $name] } {
+        utl::error FLW 1023 "Net $name is not a routed net of the patched database."
+      }
+      if { [$net getWire] != "NULL" || [dict exists $spliced $name] } {
+        utl::error FLW 1024 "Net $name has wires already."
+      }
+      $encoder begin [odb::dbWire_create $net]
+      set junctions [dict create]
+    }
+    path {
+      lassign $fields - layer type rule
+      new_path $encoder [layer $layer] $type $rule
+    }
+    junction {
+      lassign $fields - old type rule
+      if { ![dict exists $junctions $old] } {
+        utl::error FLW 1025 "Junction $old of [$net getName] is not yet written."
+      }
+      if { $rule != "-" } {
+        utl::error FLW 1026 "Junction with a rule on [$net getName] is not written."
+      }
+      $encoder newPath [dict get $junctions $old] $type
+    }
+    point {
+      lassign $fields - old x y
+      dict set junctions $old [$encoder addPoint $x $y]
+    }
+    point_ext {
+      lassign $fields - old x y ext
+      dict set junctions $old [$encoder addPoint $x $y $ext]
+    }
+    tech_via {
+      lassign $fields - old via_name
+      set via [$tech findVia $via_name]
+      if { $via == "NULL" } {
+        utl::error FLW 1027 "No technology via $via_name."
+      }
+      dict set junctions $old [$encoder addTechVia $via]
+    }
+    via {
+      lassign $fields - old via_name
+      set via [$block findVia $via_name]
+      if { $via == "NULL" } {
+        utl::error FLW 1028 "No block via $via_name in the patched database."
+      }
+      dict set junctions $old [$encoder addVia $via]
+    }
+    rect {
+      lassign $fields - old dx0 dy0 dx1 dy1
+      $encoder addRect $dx0 $dy0 $dx1 $dy1
+    }
+    iterm {
+      lassign $fields - inst_name pin
+      set inst [$block findInst $inst_name]
+      set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm $pin] }]
+      if { $iterm == "NULL" || [$iterm getNet] != $net } {
+        utl::error FLW 1029 "$inst_name/$pin is not a pin of [$net getName]."
+      }
+      $encoder addITerm $iterm
+    }
+    bterm {
+      set bterm [$block findBTerm [lindex $fields 1]]
+      if { $bterm == "NULL" || [$bterm getNet] != $net } {
+        utl::error FLW 1030 "Port [lindex $fields 1] is not on [$net getName]."
+      }
+      $encoder addBTerm $bterm
+    }
+    end {
+      $encoder end
+      dict set spliced [$net getName] 1
+      set net NULL
+    }
+    default {
+      utl::error FLW 1031 "Unreadable wire line: $line"
+    }
+  }
+}
+close $handle
+if { $net != "NULL" } {
+  utl::error FLW 1032 "The wire file ends inside [$net getName]."
+}
+
+# Every routed net with two or more pins has wiring now.
+set missing {}
+dict for {name -} $routed {
+  set net [$block findNet $name]
+  if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend missing $name
+  }
+}
+if { [llength $missing] > 0 } {
+  utl::error FLW 1033 "Routed nets without wiring after the splice: [join $missing { }]"
+}
+utl::info FLW 1034 "[dict size $spliced] nets spliced into the patched database"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
