@@ -24,7 +24,7 @@ ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory 
 
 .PHONY: yosys patch metal_eco synth floorplan place cts route eco final checks check_floorplan check_sdc \
   check_layout slice_report spare_report place_report cts_report unit_report clock_report hold_compare \
-  clean FORCE
+  eco_nets eco_screen clean FORCE
 
 # A stage's stamp is touched only after the stage and its checks pass.
 yosys:     $(STAMPS)/yosys.done
@@ -250,6 +250,11 @@ $(STAMPS)/metal_eco.done: $(STAMPS)/rewired.done
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report spare_report CHECK_STAGE=6_final \
 	  SPARE_LIST=$(BASE_RESULTS)/spare_cells.txt SPARE_USED=$(PROJECT_DIR)/eco/used_spares.tsv
 	touch $@
+
+# The pin access screen alone, on the patched DEF of the last assignment.
+eco_screen:
+	@$(ECO_HELD) RUN_LOG_NAME_STEM=6_0_screen_check ECO_HELD_STOP=screen > /dev/null; status=$$?; \
+	  cat $(REPORTS)/6_0_eco_screen.tsv; grep -h 'FLW-100[67]' $(LOGS)/6_0_screen_check.log; exit $$status
 
 # The revision's nets against release 1.2's final DEF: only the touched
 # nets and the held nets released for a spare's access may have new wiring.

@@ -35,12 +35,30 @@ def write_png(path, image):
         png.write(chunk(b"IEND", b""))
 
 
+def wire_segments(path):
+    """Segments between the consecutive points of each path in a wire file."""
+    segments = []
+    last = None
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] in ("net", "path", "junction", "short", "end"):
+            last = None
+        elif fields[0] in ("point", "point_ext"):
+            point = (int(fields[2]), int(fields[3]))
+            if last is not None and last != point:
+                segments.append((last, point))
+            last = point
+    return segments
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tsv")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--used", help="list of used spares, drawn in red (eco/used_spares.tsv)")
+    parser.add_argument("--wires", help="wiring of the held route's routed nets (6_0_held_wires.txt), "
+                        "drawn in black over the cells, two pixels wide")
     args = parser.parse_args()
     used = set()
     if args.used:
@@ -74,6 +92,14 @@ def main():
                 left, right, top = left - 2, right + 2, top - 2
             bottom = max(top + (3 if kind == "spare" else 5 if kind == "used" else 1), height - int((int(y0) - y_min) * scale))
             image[top:bottom, left:right] = colour
+
+    if args.wires:
+        for (ax, ay), (bx, by) in wire_segments(args.wires):
+            left = int((min(ax, bx) - x_min) * scale)
+            right = int((max(ax, bx) - x_min) * scale) + 2
+            top = height - int((max(ay, by) - y_min) * scale) - 1
+            bottom = height - int((min(ay, by) - y_min) * scale) + 1
+            image[max(top, 0):bottom, max(left, 0):right] = 0
 
     image[0, :] = image[-1, :] = 0
     image[:, 0] = image[:, -1] = 0

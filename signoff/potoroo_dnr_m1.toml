@@ -173,6 +173,14 @@ needs = ["build/flow/results/asap7/potoroo_dnr/m1/6_final.def", "build/flow/resu
 release = true
 
 [[fault]]
+name = "spare_pin_covered"
+build = "python3 tests/faults/spare_pin_covered.py"
+command = "make -f flow/flow.mk eco_screen FLOW_VARIANT=m1"
+says = "used spares have a pin without a clear via place"
+needs = ["build/flow/results/asap7/potoroo_dnr/m1/6_0_patched.def", "build/flow/results/asap7/potoroo_dnr/m1/used_spares.tsv", "build/flow/results/asap7/potoroo_dnr/m1/6_0_routed_nets.tsv", "build/flow/results/asap7/potoroo_dnr/m1/spares_excluded.tsv"]
+release = true
+
+[[fault]]
 name = "eco_clear_without_data"
 build = "sed -i 's/ \\&\\& ring_out_data\\[5\\];$/;/' eco/rtl.patch"
 command = "make eco-sources eco-sim"
