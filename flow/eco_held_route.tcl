@@ -53,6 +53,23 @@ foreach row [read_table $::env(ECO_ROUTED_NETS)] {
   dict set routed $name $reason
 }
 
+# ROUTING BLOCKAGES
+# The router does not judge the corner spacing of its wires against the
+# held (special) shapes, which the check after the splice does with every
+# net regular. Each marker of that check on a routed net becomes a routing
+# blockage on the marker's box and layer for the next round (ECO_BLOCKAGES:
+# layer, box in database units, reason), so that the new wire keeps its
+# spacing from the held corner.
+set blockages 0
+if { [env_var_exists_and_non_empty ECO_BLOCKAGES] && [file exists $::env(ECO_BLOCKAGES)] } {
+  foreach row [read_table $::env(ECO_BLOCKAGES)] {
+    lassign $row layer x0 y0 x1 y1
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    incr blockages
+  }
+}
+utl::info FLW 1014 "$blockages routing blockages from the checks of earlier rounds"
+
 set used_spares [lmap row [read_table $::env(ECO_USED_SPARES)] { lindex $row 0 }]
 set excluded_spares [lmap row [read_table $::env(ECO_SPARE_EXCLUDE)] { lindex $row 0 }]
 

@@ -151,3 +151,63 @@ if { [llength $missing] > 0 } {
 }
 utl::info FLW 1034 "[dict size $spliced] nets spliced into the patched database"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# CHECK
+# The router's own check (drt::check_drc), with every net regular, over the
+# box of the routed nets' wiring. Markers on a routed net are written to
+# ECO_CHECK_MARKERS (layer, box, type, nets) for the next round's blockages;
+# markers between held nets alone were in release 1.2 already and are only
+# counted. The check runs after the database is written, so that its
+# markers stay out of it.
+set box_x0 ""
+set handle [open $::env(ECO_WIRES) r]
+while { [gets $handle line] >= 0 } {
+  set fields [split $line "\t"]
+  if { [lindex $fields 0] in {point point_ext} } {
+    lassign [lrange $fields 2 3] x y
+    if { $box_x0 == "" } {
+      lassign [list $x $y $x $y] box_x0 box_y0 box_x1 box_y1
+    }
+    set box_x0 [expr { min($box_x0, $x) }]
+    set box_y0 [expr { min($box_y0, $y) }]
+    set box_x1 [expr { max($box_x1, $x) }]
+    set box_y1 [expr { max($box_y1, $y) }]
+  }
+}
+close $handle
+if { $box_x0 == "" } {
+  utl::error FLW 1035 "No routed wiring to check."
+}
+drt::check_drc -box [list $box_x0 $box_y0 $box_x1 $box_y1] -output_file $::env(ECO_CHECK) -marker_name eco_check
+set dbu [$block getDbUnitsPerMicron]
+set markers [open $::env(ECO_CHECK_MARKERS) w]
+puts $markers "# layer, box (database units), marker type, nets; written by flow/eco_splice.tcl"
+set on_routed 0
+set others 0
+set kind ""
+set nets {}
+set handle [open $::env(ECO_CHECK) r]
+while { [gets $handle line] >= 0 } {
+  if { [regexp {violation type: (.*)$} $line -> kind] } {
+    set nets {}
+  } elseif { [regexp {srcs:(.*)$} $line -> sources] } {
+    set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
+  } elseif { [regexp {bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] } {
+    set on_routed_net 0
+    foreach name $nets {
+      if { [dict exists $routed $name] } {
+        set on_routed_net 1
+      }
+    }
+    if { $on_routed_net } {
+      incr on_routed
+      puts $markers [join [list $layer [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+        [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] $kind [join $nets " "]] "\t"]
+    } else {
+      incr others
+    }
+  }
+}
+close $handle
+close $markers
+utl::info FLW 1036 "check after the splice: $on_routed markers on routed nets, $others between held nets alone"

@@ -184,7 +184,7 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.hash
 $(STAMPS)/metal_eco.hash: FORCE
 	$(call digest,cat $(addprefix $(FLOW_DIR)/,metal_eco.tcl eco_held_route.tcl eco_splice.tcl) \
 	  $(PROJECT_DIR)/scripts/eco_net_compare.py $(PROJECT_DIR)/eco/spares_excluded.tsv $(BASE_RESULTS)/6_final.def; \
-	  echo 'ECO_SLEW_PS=$(ECO_SLEW_PS) ECO_SCREEN_ROUNDS=$(ECO_SCREEN_ROUNDS)')
+	  echo 'ECO_SLEW_PS=$(ECO_SLEW_PS) ECO_SCREEN_ROUNDS=$(ECO_SCREEN_ROUNDS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)')
 
 # Placement estimate above which a patch net's loads go behind a spare
 # buffer: 90% of the Liberty slew limit at SS (320 ps).
@@ -231,13 +231,29 @@ $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 	touch $@
 
 # The route of the touched nets with every other wire held, then the splice
-# of their wiring into 6_0_patched.odb (6_1_fill.odb), and the finish.
+# of their wiring into 6_0_patched.odb (6_1_fill.odb) and the router's check
+# with every net regular. Markers on routed nets become routing blockages of
+# the next round, for at most ECO_ROUTE_ROUNDS rounds; then the finish.
+ECO_ROUTE_ROUNDS ?= 4
 $(STAMPS)/metal_eco.done: $(STAMPS)/rewired.done
-	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_held_wires.txt
-	$(ECO_HELD) RUN_LOG_NAME_STEM=6_0_held_route > /dev/null
-	cat $(REPORTS)/6_0_eco_route.txt
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_splice \
-	  ECO_ROUTED_NETS=$(RESULTS)/6_0_routed_nets.tsv ECO_WIRES=$(RESULTS)/6_0_held_wires.txt > /dev/null
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_held_wires.txt $(REPORTS)/6_0_eco_check*
+	printf '# layer, box (database units), reason; written by flow/flow.mk from the checks after the splice\n' \
+	  > $(RESULTS)/6_0_eco_blockages.tsv
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  $(ECO_HELD) ECO_BLOCKAGES=$(RESULTS)/6_0_eco_blockages.tsv RUN_LOG_NAME_STEM=6_0_held_route_$$round \
+	    > /dev/null || exit 1; \
+	  cat $(REPORTS)/6_0_eco_route.txt; \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_splice_$$round \
+	    ECO_ROUTED_NETS=$(RESULTS)/6_0_routed_nets.tsv ECO_WIRES=$(RESULTS)/6_0_held_wires.txt \
+	    ECO_CHECK=$(REPORTS)/6_0_eco_check_$$round.rpt ECO_CHECK_MARKERS=$(REPORTS)/6_0_eco_check_markers_$$round.tsv \
+	    > /dev/null || exit 1; \
+	  grep -h 'FLW-1036' $(LOGS)/6_0_splice_$$round.log || exit 1; \
+	  awk -F '\t' -v round=$$round '!/^#/ { print $$1 "\t" $$2 "\t" $$3 "\t" $$4 "\t" $$5 "\t" \
+	    "round " round ": " $$6 ", " $$7 }' $(REPORTS)/6_0_eco_check_markers_$$round.tsv > $(RESULTS)/6_0_eco_blockages.new; \
+	  if [ ! -s $(RESULTS)/6_0_eco_blockages.new ]; then break; fi; \
+	  if [ $$round = $(ECO_ROUTE_ROUNDS) ]; then echo "Markers on routed nets after $$round rounds"; exit 1; fi; \
+	  cat $(RESULTS)/6_0_eco_blockages.new >> $(RESULTS)/6_0_eco_blockages.tsv; \
+	done
 	if [ "$(ECO_LIST)" = update ]; then cp $(RESULTS)/used_spares.tsv $(PROJECT_DIR)/eco/used_spares.tsv; \
 	  cp $(ECO_EXCLUDE) $(PROJECT_DIR)/eco/spares_excluded.tsv; fi
 	diff $(PROJECT_DIR)/eco/used_spares.tsv $(RESULTS)/used_spares.tsv
