@@ -8,7 +8,9 @@
 # written out opcode by opcode for flow/eco_splice.tcl, which puts it into
 # the patched database. Nothing of this session is kept but its reports.
 #
-# Inputs (environment): ECO_PATCHED_DEF, ECO_ROUTED_NETS (net, tab, reason),
+# Inputs (environment): ECO_PATCHED_DEF, ECO_ROUTED_NETS (net, tab, reason:
+# the touched nets, and the held nets released by the check after an
+# earlier round's splice),
 # ECO_USED_SPARES (eco/used_spares.tsv's form), ECO_SPARE_EXCLUDE;
 # ECO_HELD_STOP=screen ends the session after the screen. Outputs: ECO_SCREEN (one
 # line a used spare), ECO_WIRES, ECO_DRC and ECO_ROUTE_SUMMARY.
@@ -48,7 +50,11 @@ foreach row [read_table $::env(ECO_ROUTED_NETS)] {
     utl::error FLW 1002 "Net $name is a clock or supply net, which the revision never routes."
   }
   if { [$net getWire] != "NULL" } {
-    utl::error FLW 1003 "Net $name to be routed still has wires in the patched DEF."
+    if { $reason == "pins changed by the revision" } {
+      utl::error FLW 1003 "Net $name to be routed still has wires in the patched DEF."
+    }
+    # A held net released by the check of an earlier round.
+    odb::dbWire_destroy [$net getWire]
   }
   dict set routed $name $reason
 }
@@ -108,77 +114,20 @@ proc keep_near { layer net x0 y0 x1 y1 } {
 # Each net that is not routed becomes special, with its wiring copied shape
 # by shape into special wires: segments and patches as rectangles, vias at
 # their points. Supply nets are special already. The shapes are read first
-# and written after: creating special boxes while a wire's path iterator is
-# open corrupted memory on this machine.
-set decoder [odb::dbWireDecoder]
-
-# The path iterator leaves out the rectangles (patches) of a wire, and the
-# decoder's rectangle has no Tcl binding: a RECT opcode holds its four
-# offsets from the last point as data at its index and the three after it.
-proc wire_rects { wire } {
-  set rects {}
-  set layer NULL
-  set x 0
-  set y 0
-  $::decoder begin $wire
-  while { 1 } {
-    set op [$::decoder next]
-    if { $op == $::odb::dbWireDecoder_END_DECODE } {
-      break
-    }
-    if { $op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT] } {
-      set layer [$::decoder getLayer]
-    } elseif { $op == $::odb::dbWireDecoder_POINT } {
-      lassign [$::decoder getPoint] x y
-    } elseif { $op == $::odb::dbWireDecoder_POINT_EXT } {
-      lassign [$::decoder getPoint_ext] x y
-    } elseif { $op in [list $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA] } {
-      set via [expr { $op == $::odb::dbWireDecoder_TECH_VIA ? [$::decoder getTechVia] : [$::decoder getVia] }]
-      set layer [expr { [[$via getBottomLayer] getName] == [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer] }]
-    } elseif { $op == $::odb::dbWireDecoder_RECT } {
-      set id [$::decoder getJunctionId]
-      lassign [lmap i {0 1 2 3} { $wire getData [expr { $id + $i }] }] dx0 dy0 dx1 dy1
-      lappend rects [list box $layer [expr { $x + $dx0 }] [expr { $y + $dy0 }] [expr { $x + $dx1 }] [expr { $y + $dy1 }]]
-    }
-  }
-  return $rects
-}
+# and written after (flow/eco_wires.tcl).
+source [file join [file dirname [info script]] eco_wires.tcl]
 
 set held 0
 set held_clock 0
 set shape_count 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set iterator [odb::dbWirePathItr]
 set copies {}
 foreach net [$block getNets] {
   set name [$net getName]
   if { [dict exists $routed $name] || [$net isSpecial] } {
     continue
   }
-  set shapes {}
   set wire [$net getWire]
-  if { $wire != "NULL" } {
-    $iterator begin $wire
-    while { [$iterator getNextPath $path] } {
-      while { [$iterator getNextShape $path_shape] } {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if { [$shape isVia] } {
-          set via [$shape getTechVia]
-          if { $via == "NULL" } {
-            set via [$shape getVia]
-          }
-          set point [odb::dbWirePathShape_point_get $path_shape]
-          lappend shapes [list via $via [$point getX] [$point getY]]
-        } else {
-          lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-  }
-  if { $wire != "NULL" } {
-    lappend shapes {*}[wire_rects $wire]
-  }
+  set shapes [expr { $wire == "NULL" ? {} : [eco_wire_shapes $wire] }]
   lappend copies $net $wire $shapes
 }
 foreach {net wire shapes} $copies {
@@ -375,6 +324,7 @@ close $handle
 # via, rect, iterm, bterm, rule. Junction numbers are the decoder's, which
 # eco_splice.tcl maps to its own.
 set wires [open $::env(ECO_WIRES) w]
+set decoder $::eco_decoder
 set unrouted {}
 dict for {name reason} $routed {
   set net [$block findNet $name]

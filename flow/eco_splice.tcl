@@ -6,6 +6,7 @@
 # the revision's 6_1_fill.odb: no cell is added, moved or removed, and the
 # fill stays.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_wires.tcl]
 load_design 6_0_patched.odb 6_0_base.sdc
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -14,7 +15,7 @@ set routed [dict create]
 set handle [open $::env(ECO_ROUTED_NETS) r]
 while { [gets $handle line] >= 0 } {
   if { [string index $line 0] != "#" && [string trim $line] != "" } {
-    dict set routed [lindex [split $line "\t"] 0] 1
+    dict set routed {*}[lrange [split $line "\t"] 0 1]
   }
 }
 close $handle
@@ -59,8 +60,15 @@ while { [gets $handle line] >= 0 } {
       if { $net == "NULL" || ![dict exists $routed $name] } {
         utl::error FLW 1023 "Net $name is not a routed net of the patched database."
       }
-      if { [$net getWire] != "NULL" || [dict exists $spliced $name] } {
-        utl::error FLW 1024 "Net $name has wires already."
+      if { [dict exists $spliced $name] } {
+        utl::error FLW 1024 "Net $name has two wirings in the wire file."
+      }
+      if { [$net getWire] != "NULL" } {
+        if { [dict get $routed $name] == "pins changed by the revision" } {
+          utl::error FLW 1024 "Touched net $name has wires in the patched database."
+        }
+        # A released held net: its release 1.2 wiring gives way to the new.
+        odb::dbWire_destroy [$net getWire]
       }
       $encoder begin [odb::dbWire_create $net]
       set junctions [dict create]
@@ -154,11 +162,18 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # CHECK
 # The router's own check (drt::check_drc), with every net regular, over the
-# box of the routed nets' wiring. Markers on a routed net are written to
-# ECO_CHECK_MARKERS (layer, box, type, nets) for the next round's blockages;
-# markers between held nets alone were in release 1.2 already and are only
-# counted. The check runs after the database is written, so that its
-# markers stay out of it.
+# box of the routed nets' wiring. Markers between held nets alone were in
+# release 1.2 already and are only counted. A marker between a routed net
+# and a held signal net releases that held net: ECO_CHECK_RELEASE gets it
+# with the marker as its reason, and the next round routes it again with
+# the touched nets. A clock or supply net is never released: a marker
+# against one gives a routing blockage in ECO_CHECK_BLOCKAGES instead.
+# Where a corner of the marker's box is a corner of the held net's shape
+# (corner spacing), the blockage is a 3 nm square just outside that corner,
+# so that the router, which keeps its minimum spacing (18 nm) from a
+# blockage, keeps the corner spacing (20 nm) from the held corner; otherwise
+# it is the marker's box. The check runs after the database is written, so
+# that its markers stay out of it.
 set box_x0 ""
 set handle [open $::env(ECO_WIRES) r]
 while { [gets $handle line] >= 0 } {
@@ -180,8 +195,41 @@ if { $box_x0 == "" } {
 }
 drt::check_drc -box [list $box_x0 $box_y0 $box_x1 $box_y1] -output_file $::env(ECO_CHECK) -marker_name eco_check
 set dbu [$block getDbUnitsPerMicron]
-set markers [open $::env(ECO_CHECK_MARKERS) w]
-puts $markers "# layer, box (database units), marker type, nets; written by flow/eco_splice.tcl"
+
+proc blockage { layer x0 y0 x1 y1 nets } {
+  foreach name $nets {
+    if { [dict exists $::routed $name] } {
+      continue
+    }
+    set net [$::block findNet $name]
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      continue
+    }
+    foreach box [eco_wire_boxes [$net getWire] $layer] {
+      lassign $box bx0 by0 bx1 by1
+      foreach {cx cy} [list $x0 $y0 $x1 $y0 $x0 $y1 $x1 $y1] {
+        if { ($cx == $bx0 || $cx == $bx1) && ($cy == $by0 || $cy == $by1) } {
+          set sx [expr { $cx == $bx1 ? 1 : -1 }]
+          set sy [expr { $cy == $by1 ? 1 : -1 }]
+          return [list [expr { min($cx, $cx + 3 * $sx) }] [expr { min($cy, $cy + 3 * $sy) }] \
+            [expr { max($cx, $cx + 3 * $sx) }] [expr { max($cy, $cy + 3 * $sy) }] "corner of $name"]
+        }
+      }
+    }
+  }
+  return [list $x0 $y0 $x1 $y1 "marker box"]
+}
+
+proc clock_or_supply { net } {
+  return [expr { [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]
+                 || [string match *_clk* [$net getName]] }]
+}
+
+set blockages [open $::env(ECO_CHECK_BLOCKAGES) w]
+puts $blockages "# layer, blockage box (database units), marker type, nets, blockage; written by flow/eco_splice.tcl"
+set releases [open $::env(ECO_CHECK_RELEASE) w]
+puts $releases "# held net released, reason; written by flow/eco_splice.tcl"
+set released [dict create]
 set on_routed 0
 set others 0
 set kind ""
@@ -193,21 +241,37 @@ while { [gets $handle line] >= 0 } {
   } elseif { [regexp {srcs:(.*)$} $line -> sources] } {
     set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
   } elseif { [regexp {bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] } {
-    set on_routed_net 0
+    set routed_nets {}
+    set held_nets {}
     foreach name $nets {
       if { [dict exists $routed $name] } {
-        set on_routed_net 1
+        lappend routed_nets $name
+      } elseif { [$block findNet $name] != "NULL" } {
+        lappend held_nets $name
       }
     }
-    if { $on_routed_net } {
-      incr on_routed
-      puts $markers [join [list $layer [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
-        [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] $kind [join $nets " "]] "\t"]
-    } else {
+    if { [llength $routed_nets] == 0 } {
       incr others
+      continue
+    }
+    incr on_routed
+    set blocked 0
+    foreach name $held_nets {
+      if { [clock_or_supply [$block findNet $name]] } {
+        set blocked 1
+      } elseif { ![dict exists $released $name] } {
+        dict set released $name 1
+        puts $releases "$name\t$kind with [join $routed_nets { }] on $layer at ($x0 $y0)"
+      }
+    }
+    if { $blocked || [llength $held_nets] == 0 } {
+      set box [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }]
+      lassign [blockage $layer {*}$box $held_nets] bx0 by0 bx1 by1 where
+      puts $blockages [join [list $layer $bx0 $by0 $bx1 $by1 $kind [join $nets " "] $where] "\t"]
     }
   }
 }
 close $handle
-close $markers
-utl::info FLW 1036 "check after the splice: $on_routed markers on routed nets, $others between held nets alone"
+close $blockages
+close $releases
+utl::info FLW 1036 "check after the splice: $on_routed markers on routed nets ([dict size $released] held nets to release), $others between held nets alone"

@@ -182,7 +182,7 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.hash
 # Release 1.2's final DEF stands for its database in the digest, since the
 # DEF repeats byte for byte from a clean build.
 $(STAMPS)/metal_eco.hash: FORCE
-	$(call digest,cat $(addprefix $(FLOW_DIR)/,metal_eco.tcl eco_held_route.tcl eco_splice.tcl) \
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,metal_eco.tcl eco_held_route.tcl eco_splice.tcl eco_wires.tcl) \
 	  $(PROJECT_DIR)/scripts/eco_net_compare.py $(PROJECT_DIR)/eco/spares_excluded.tsv $(BASE_RESULTS)/6_final.def; \
 	  echo 'ECO_SLEW_PS=$(ECO_SLEW_PS) ECO_SCREEN_ROUNDS=$(ECO_SCREEN_ROUNDS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)')
 
@@ -232,35 +232,44 @@ $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 
 # The route of the touched nets with every other wire held, then the splice
 # of their wiring into 6_0_patched.odb (6_1_fill.odb) and the router's check
-# with every net regular. Markers on routed nets become routing blockages of
-# the next round, for at most ECO_ROUTE_ROUNDS rounds; then the finish.
+# with every net regular. A marker between a routed net and a held signal
+# net releases that net, which the next round routes again with the touched
+# nets; one against a clock or supply net, which are never released, gives
+# a routing blockage instead. At most ECO_ROUTE_ROUNDS rounds, then the finish.
 ECO_ROUTE_ROUNDS ?= 4
 $(STAMPS)/metal_eco.done: $(STAMPS)/rewired.done
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_held_wires.txt $(REPORTS)/6_0_eco_check*
 	printf '# layer, box (database units), reason; written by flow/flow.mk from the checks after the splice\n' \
 	  > $(RESULTS)/6_0_eco_blockages.tsv
+	printf '# held net released, reason; written by flow/flow.mk from the checks after the splice\n' \
+	  > $(RESULTS)/6_0_released_nets.tsv
 	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
-	  $(ECO_HELD) ECO_BLOCKAGES=$(RESULTS)/6_0_eco_blockages.tsv RUN_LOG_NAME_STEM=6_0_held_route_$$round \
-	    > /dev/null || exit 1; \
+	  cat $(RESULTS)/6_0_routed_nets.tsv > $(RESULTS)/6_0_route_list.tsv; \
+	  awk '!/^#/' $(RESULTS)/6_0_released_nets.tsv >> $(RESULTS)/6_0_route_list.tsv; \
+	  $(ECO_HELD) ECO_ROUTED_NETS=$(RESULTS)/6_0_route_list.tsv ECO_BLOCKAGES=$(RESULTS)/6_0_eco_blockages.tsv \
+	    RUN_LOG_NAME_STEM=6_0_held_route_$$round > /dev/null || exit 1; \
 	  cat $(REPORTS)/6_0_eco_route.txt; \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_splice_$$round \
-	    ECO_ROUTED_NETS=$(RESULTS)/6_0_routed_nets.tsv ECO_WIRES=$(RESULTS)/6_0_held_wires.txt \
-	    ECO_CHECK=$(REPORTS)/6_0_eco_check_$$round.rpt ECO_CHECK_MARKERS=$(REPORTS)/6_0_eco_check_markers_$$round.tsv \
-	    > /dev/null || exit 1; \
+	    ECO_ROUTED_NETS=$(RESULTS)/6_0_route_list.tsv ECO_WIRES=$(RESULTS)/6_0_held_wires.txt \
+	    ECO_CHECK=$(REPORTS)/6_0_eco_check_$$round.rpt ECO_CHECK_BLOCKAGES=$(REPORTS)/6_0_eco_check_blockages_$$round.tsv \
+	    ECO_CHECK_RELEASE=$(REPORTS)/6_0_eco_check_release_$$round.tsv > /dev/null || exit 1; \
 	  grep -h 'FLW-1036' $(LOGS)/6_0_splice_$$round.log || exit 1; \
 	  awk -F '\t' -v round=$$round '!/^#/ { print $$1 "\t" $$2 "\t" $$3 "\t" $$4 "\t" $$5 "\t" \
-	    "round " round ": " $$6 ", " $$7 }' $(REPORTS)/6_0_eco_check_markers_$$round.tsv > $(RESULTS)/6_0_eco_blockages.new; \
-	  if [ ! -s $(RESULTS)/6_0_eco_blockages.new ]; then break; fi; \
+	    "round " round ": " $$6 ", " $$7 ", " $$8 }' $(REPORTS)/6_0_eco_check_blockages_$$round.tsv \
+	    > $(RESULTS)/6_0_eco_blockages.new; \
+	  awk -F '\t' -v round=$$round '!/^#/ { print $$1 "\t" "round " round ": " $$2 }' \
+	    $(REPORTS)/6_0_eco_check_release_$$round.tsv > $(RESULTS)/6_0_released_nets.new; \
+	  if [ ! -s $(RESULTS)/6_0_eco_blockages.new ] && [ ! -s $(RESULTS)/6_0_released_nets.new ]; then break; fi; \
 	  if [ $$round = $(ECO_ROUTE_ROUNDS) ]; then echo "Markers on routed nets after $$round rounds"; exit 1; fi; \
 	  cat $(RESULTS)/6_0_eco_blockages.new >> $(RESULTS)/6_0_eco_blockages.tsv; \
+	  cat $(RESULTS)/6_0_released_nets.new >> $(RESULTS)/6_0_released_nets.tsv; \
 	done
 	if [ "$(ECO_LIST)" = update ]; then cp $(RESULTS)/used_spares.tsv $(PROJECT_DIR)/eco/used_spares.tsv; \
 	  cp $(ECO_EXCLUDE) $(PROJECT_DIR)/eco/spares_excluded.tsv; fi
 	diff $(PROJECT_DIR)/eco/used_spares.tsv $(RESULTS)/used_spares.tsv
 	diff $(PROJECT_DIR)/eco/spares_excluded.tsv $(ECO_EXCLUDE)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-6_final.sdc do-6_report do-gds
-	awk -F '\t' '!/^#/ && $$2 != "pins changed by the revision"' $(RESULTS)/6_0_routed_nets.tsv \
-	  > $(REPORTS)/6_0_eco_released_nets.tsv
+	awk '!/^#/' $(RESULTS)/6_0_released_nets.tsv > $(REPORTS)/6_0_eco_released_nets.tsv
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk eco_nets > $(REPORTS)/6_eco_nets.rpt; status=$$?; \
 	  cat $(REPORTS)/6_eco_nets.rpt; exit $$status
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check_layout slice_report spare_report CHECK_STAGE=6_final \

@@ -1,15 +1,16 @@
 """Deliberate test bug: one held net of metal revision 1 gets other wiring.
 
 The first routed signal net of the revision's final DEF that the patch did
-not touch has its first routing point moved one M2 pitch (36 nm) east, as if
+not touch and the route did not release has its first routing point moved one M2 pitch (36 nm) east, as if
 the route had moved a neighbour's wire."""
 import re
 import sys
 
 DEF = 'build/flow/results/asap7/potoroo_dnr/m1/6_final.def'
-TOUCHED = 'build/flow/reports/asap7/potoroo_dnr/m1/6_0_eco_nets.txt'
+REPORTS = 'build/flow/reports/asap7/potoroo_dnr/m1'
 
-touched = {line.strip() for line in open(TOUCHED) if line.strip()}
+touched = {line.strip() for line in open(f'{REPORTS}/6_0_eco_nets.txt') if line.strip()}
+touched |= {line.split('\t')[0] for line in open(f'{REPORTS}/6_0_eco_released_nets.tsv') if line.strip()}
 lines = open(DEF).read().split('\n')
 inside = False
 name = None
