@@ -1,10 +1,11 @@
 # HELD ROUTE OF THE METAL REVISION
 # A scratch session from the patched DEF (flow/metal_eco.tcl, ECO_STOP=
 # patched): the rewired release 1.2 database with the wires of the touched
-# nets removed. Every other net keeps its wiring as special wires, so that
-# the router treats them as fixed shapes: it routes only the nets listed in
-# ECO_ROUTED_NETS (the touched nets and any held net released for a spare's
-# pin access), from a global route of those nets alone. Their wiring is
+# nets removed; in a later round, the DEF of the last round's splice. Every
+# net not listed in ECO_ROUTED_NETS keeps its wiring as special wires, so
+# that the router treats them as fixed shapes: it routes only the listed
+# nets (the touched nets; in a later round, the nets of the check's markers
+# and the held nets that they released), from a global route of those alone. Their wiring is
 # written out opcode by opcode for flow/eco_splice.tcl, which puts it into
 # the patched database. Nothing of this session is kept but its reports.
 #
@@ -50,10 +51,8 @@ foreach row [read_table $::env(ECO_ROUTED_NETS)] {
     utl::error FLW 1002 "Net $name is a clock or supply net, which the revision never routes."
   }
   if { [$net getWire] != "NULL" } {
-    if { $reason == "pins changed by the revision" } {
-      utl::error FLW 1003 "Net $name to be routed still has wires in the patched DEF."
-    }
-    # A held net released by the check of an earlier round.
+    # In a later round: a held net released by the check, or a net that the
+    # check found on a marker, routed again.
     odb::dbWire_destroy [$net getWire]
   }
   dict set routed $name $reason

@@ -1,13 +1,14 @@
 # SPLICE OF THE HELD ROUTE
 # Puts the wiring that flow/eco_held_route.tcl routed into the patched
-# database (6_0_patched.odb: the rewired release 1.2 database without the
-# wires of the routed nets), opcode by opcode through the wire encoder.
-# Every other net keeps the wiring that it has in release 1.2. The result is
-# the revision's 6_1_fill.odb: no cell is added, moved or removed, and the
-# fill stays.
+# database (ECO_INPUT_ODB: in the first round 6_0_patched.odb, the rewired
+# release 1.2 database without the touched nets' wires; later, the last
+# round's result), opcode by opcode through the wire encoder. Every other
+# net keeps its wiring. The result is the revision's 6_1_fill.odb, with its
+# DEF for the next round's scratch session (6_0_round_out.def): no cell is
+# added, moved or removed, and the fill stays.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_wires.tcl]
-load_design 6_0_patched.odb 6_0_base.sdc
+load_design $::env(ECO_INPUT_ODB) 6_0_base.sdc
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -64,10 +65,7 @@ while { [gets $handle line] >= 0 } {
         utl::error FLW 1024 "Net $name has two wirings in the wire file."
       }
       if { [$net getWire] != "NULL" } {
-        if { [dict get $routed $name] == "pins changed by the revision" } {
-          utl::error FLW 1024 "Touched net $name has wires in the patched database."
-        }
-        # A released held net: its release 1.2 wiring gives way to the new.
+        # A net routed again in a later round: its last wiring gives way.
         odb::dbWire_destroy [$net getWire]
       }
       $encoder begin [odb::dbWire_create $net]
@@ -159,18 +157,33 @@ if { [llength $missing] > 0 } {
 }
 utl::info FLW 1034 "[dict size $spliced] nets spliced into the patched database"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_def $::env(RESULTS_DIR)/6_0_round_out.def
+
+# Nets with new wiring so far: the touched nets and those released.
+set new_nets [dict create]
+set handle [open $::env(ECO_NEW_NETS) r]
+while { [gets $handle line] >= 0 } {
+  if { [string index $line 0] != "#" && [string trim $line] != "" } {
+    dict set new_nets [lindex [split $line "\t"] 0] 1
+  }
+}
+close $handle
+dict for {name reason} $routed {
+  dict set new_nets $name 1
+}
 
 # CHECK
 # The router's own check (drt::check_drc), with every net regular, over the
-# box of the routed nets' wiring. Markers between held nets alone were in
-# release 1.2 already and are only counted. A marker between a routed net
-# and a held signal net releases that held net: ECO_CHECK_RELEASE gets it
-# with the marker as its reason, and the next round routes it again with
-# the touched nets. A clock or supply net is never released: a marker
-# against one gives a routing blockage in ECO_CHECK_BLOCKAGES instead.
-# Where a corner of the marker's box is a corner of the held net's shape
-# (corner spacing), the blockage is a 3 nm square just outside that corner,
-# so that the router, which keeps its minimum spacing (18 nm) from a
+# box of this round's routed wiring. Markers between held nets alone were
+# in release 1.2 already and are only counted. A marker on a net with new
+# wiring (touched, or released earlier) sends that net to the next round
+# (ECO_CHECK_REROUTE), and releases the held signal net that it meets
+# (ECO_CHECK_RELEASE, with the marker as its reason), so that the router
+# sees both as regular nets. A clock or supply net is never released: a
+# marker against one gives a routing blockage in ECO_CHECK_BLOCKAGES
+# instead. Where a corner of the marker's box is a corner of the held net's
+# shape (corner spacing), the blockage is a 3 nm square just outside that
+# corner, so that the router, which keeps its minimum spacing (18 nm) from a
 # blockage, keeps the corner spacing (20 nm) from the held corner; otherwise
 # it is the marker's box. The check runs after the database is written, so
 # that its markers stay out of it.
@@ -198,7 +211,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc blockage { layer x0 y0 x1 y1 nets } {
   foreach name $nets {
-    if { [dict exists $::routed $name] } {
+    if { [dict exists $::new_nets $name] } {
       continue
     }
     set net [$::block findNet $name]
@@ -229,8 +242,11 @@ set blockages [open $::env(ECO_CHECK_BLOCKAGES) w]
 puts $blockages "# layer, blockage box (database units), marker type, nets, blockage; written by flow/eco_splice.tcl"
 set releases [open $::env(ECO_CHECK_RELEASE) w]
 puts $releases "# held net released, reason; written by flow/eco_splice.tcl"
+set reroutes [open $::env(ECO_CHECK_REROUTE) w]
+puts $reroutes "# net with new wiring routed again, reason; written by flow/eco_splice.tcl"
 set released [dict create]
-set on_routed 0
+set rerouted [dict create]
+set on_new 0
 set others 0
 set kind ""
 set nets {}
@@ -241,30 +257,37 @@ while { [gets $handle line] >= 0 } {
   } elseif { [regexp {srcs:(.*)$} $line -> sources] } {
     set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
   } elseif { [regexp {bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] } {
-    set routed_nets {}
+    set marked_new {}
     set held_nets {}
     foreach name $nets {
-      if { [dict exists $routed $name] } {
-        lappend routed_nets $name
+      if { [dict exists $new_nets $name] } {
+        lappend marked_new $name
       } elseif { [$block findNet $name] != "NULL" } {
         lappend held_nets $name
       }
     }
-    if { [llength $routed_nets] == 0 } {
+    if { [llength $marked_new] == 0 } {
       incr others
       continue
     }
-    incr on_routed
+    incr on_new
+    set reason "$kind with [join $nets { }] on $layer at ($x0 $y0)"
+    foreach name $marked_new {
+      if { ![dict exists $rerouted $name] } {
+        dict set rerouted $name 1
+        puts $reroutes "$name\t$reason"
+      }
+    }
     set blocked 0
     foreach name $held_nets {
       if { [clock_or_supply [$block findNet $name]] } {
         set blocked 1
       } elseif { ![dict exists $released $name] } {
         dict set released $name 1
-        puts $releases "$name\t$kind with [join $routed_nets { }] on $layer at ($x0 $y0)"
+        puts $releases "$name\t$reason"
       }
     }
-    if { $blocked || [llength $held_nets] == 0 } {
+    if { $blocked } {
       set box [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }]
       lassign [blockage $layer {*}$box $held_nets] bx0 by0 bx1 by1 where
       puts $blockages [join [list $layer $bx0 $by0 $bx1 $by1 $kind [join $nets " "] $where] "\t"]
@@ -274,4 +297,5 @@ while { [gets $handle line] >= 0 } {
 close $handle
 close $blockages
 close $releases
-utl::info FLW 1036 "check after the splice: $on_routed markers on routed nets ([dict size $released] held nets to release), $others between held nets alone"
+close $reroutes
+utl::info FLW 1036 "check after the splice: $on_new markers on nets with new wiring ([dict size $rerouted] to route again, [dict size $released] held nets to release), $others between held nets alone"

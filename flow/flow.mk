@@ -232,37 +232,49 @@ $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 
 # The route of the touched nets with every other wire held, then the splice
 # of their wiring into 6_0_patched.odb (6_1_fill.odb) and the router's check
-# with every net regular. A marker between a routed net and a held signal
-# net releases that net, which the next round routes again with the touched
-# nets; one against a clock or supply net, which are never released, gives
-# a routing blockage instead. At most ECO_ROUTE_ROUNDS rounds, then the finish.
-ECO_ROUTE_ROUNDS ?= 4
+# with every net regular. A marker on a net with new wiring sends it to the
+# next round and releases the held signal net that it meets, so that the
+# router sees both as regular nets; one against a clock or supply net, which
+# are never released, gives a routing blockage instead. Each round starts
+# from the last one's splice and routes only the nets of its markers, for
+# at most ECO_ROUTE_ROUNDS rounds; then the finish.
+ECO_ROUTE_ROUNDS ?= 8
 $(STAMPS)/metal_eco.done: $(STAMPS)/rewired.done
-	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_held_wires.txt $(REPORTS)/6_0_eco_check*
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_held_wires*.txt $(REPORTS)/6_0_eco_check*
 	printf '# layer, box (database units), reason; written by flow/flow.mk from the checks after the splice\n' \
 	  > $(RESULTS)/6_0_eco_blockages.tsv
 	printf '# held net released, reason; written by flow/flow.mk from the checks after the splice\n' \
 	  > $(RESULTS)/6_0_released_nets.tsv
+	cp $(RESULTS)/6_0_patched.odb $(RESULTS)/6_0_round.odb
+	cp $(RESULTS)/6_0_patched.def $(RESULTS)/6_0_round.def
+	cp $(RESULTS)/6_0_routed_nets.tsv $(RESULTS)/6_0_route_list.tsv
 	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
-	  cat $(RESULTS)/6_0_routed_nets.tsv > $(RESULTS)/6_0_route_list.tsv; \
-	  awk '!/^#/' $(RESULTS)/6_0_released_nets.tsv >> $(RESULTS)/6_0_route_list.tsv; \
-	  $(ECO_HELD) ECO_ROUTED_NETS=$(RESULTS)/6_0_route_list.tsv ECO_BLOCKAGES=$(RESULTS)/6_0_eco_blockages.tsv \
-	    RUN_LOG_NAME_STEM=6_0_held_route_$$round > /dev/null || exit 1; \
+	  cat $(RESULTS)/6_0_routed_nets.tsv $(RESULTS)/6_0_released_nets.tsv > $(RESULTS)/6_0_new_nets.tsv; \
+	  $(ECO_HELD) ECO_PATCHED_DEF=$(RESULTS)/6_0_round.def ECO_ROUTED_NETS=$(RESULTS)/6_0_route_list.tsv \
+	    ECO_BLOCKAGES=$(RESULTS)/6_0_eco_blockages.tsv RUN_LOG_NAME_STEM=6_0_held_route_$$round > /dev/null || exit 1; \
 	  cat $(REPORTS)/6_0_eco_route.txt; \
+	  cp $(RESULTS)/6_0_held_wires.txt $(RESULTS)/6_0_held_wires_$$round.txt; \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_splice_$$round \
-	    ECO_ROUTED_NETS=$(RESULTS)/6_0_route_list.tsv ECO_WIRES=$(RESULTS)/6_0_held_wires.txt \
+	    ECO_INPUT_ODB=6_0_round.odb ECO_ROUTED_NETS=$(RESULTS)/6_0_route_list.tsv \
+	    ECO_NEW_NETS=$(RESULTS)/6_0_new_nets.tsv ECO_WIRES=$(RESULTS)/6_0_held_wires.txt \
 	    ECO_CHECK=$(REPORTS)/6_0_eco_check_$$round.rpt ECO_CHECK_BLOCKAGES=$(REPORTS)/6_0_eco_check_blockages_$$round.tsv \
-	    ECO_CHECK_RELEASE=$(REPORTS)/6_0_eco_check_release_$$round.tsv > /dev/null || exit 1; \
+	    ECO_CHECK_RELEASE=$(REPORTS)/6_0_eco_check_release_$$round.tsv \
+	    ECO_CHECK_REROUTE=$(REPORTS)/6_0_eco_check_reroute_$$round.tsv > /dev/null || exit 1; \
 	  grep -h 'FLW-1036' $(LOGS)/6_0_splice_$$round.log || exit 1; \
 	  awk -F '\t' -v round=$$round '!/^#/ { print $$1 "\t" $$2 "\t" $$3 "\t" $$4 "\t" $$5 "\t" \
 	    "round " round ": " $$6 ", " $$7 ", " $$8 }' $(REPORTS)/6_0_eco_check_blockages_$$round.tsv \
 	    > $(RESULTS)/6_0_eco_blockages.new; \
 	  awk -F '\t' -v round=$$round '!/^#/ { print $$1 "\t" "round " round ": " $$2 }' \
 	    $(REPORTS)/6_0_eco_check_release_$$round.tsv > $(RESULTS)/6_0_released_nets.new; \
-	  if [ ! -s $(RESULTS)/6_0_eco_blockages.new ] && [ ! -s $(RESULTS)/6_0_released_nets.new ]; then break; fi; \
-	  if [ $$round = $(ECO_ROUTE_ROUNDS) ]; then echo "Markers on routed nets after $$round rounds"; exit 1; fi; \
+	  awk -F '\t' -v round=$$round '!/^#/ { print $$1 "\t" "round " round ": " $$2 }' \
+	    $(REPORTS)/6_0_eco_check_reroute_$$round.tsv > $(RESULTS)/6_0_reroute.new; \
+	  if [ ! -s $(RESULTS)/6_0_reroute.new ]; then break; fi; \
+	  if [ $$round = $(ECO_ROUTE_ROUNDS) ]; then echo "Markers on new wiring after $$round rounds"; exit 1; fi; \
 	  cat $(RESULTS)/6_0_eco_blockages.new >> $(RESULTS)/6_0_eco_blockages.tsv; \
 	  cat $(RESULTS)/6_0_released_nets.new >> $(RESULTS)/6_0_released_nets.tsv; \
+	  cat $(RESULTS)/6_0_reroute.new $(RESULTS)/6_0_released_nets.new > $(RESULTS)/6_0_route_list.tsv; \
+	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_round.odb; \
+	  mv $(RESULTS)/6_0_round_out.def $(RESULTS)/6_0_round.def; \
 	done
 	if [ "$(ECO_LIST)" = update ]; then cp $(RESULTS)/used_spares.tsv $(PROJECT_DIR)/eco/used_spares.tsv; \
 	  cp $(ECO_EXCLUDE) $(PROJECT_DIR)/eco/spares_excluded.tsv; fi
