@@ -156,8 +156,6 @@ if { [llength $missing] > 0 } {
   utl::error FLW 1033 "Routed nets without wiring after the splice: [join $missing { }]"
 }
 utl::info FLW 1034 "[dict size $spliced] nets spliced into the patched database"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_def $::env(RESULTS_DIR)/6_0_round_out.def
 
 # Nets with new wiring so far: the touched nets and those released.
 set new_nets [dict create]
@@ -172,21 +170,7 @@ dict for {name reason} $routed {
   dict set new_nets $name 1
 }
 
-# CHECK
-# The router's own check (drt::check_drc), with every net regular, over the
-# box of this round's routed wiring. Markers between held nets alone were
-# in release 1.2 already and are only counted. A marker on a net with new
-# wiring (touched, or released earlier) sends that net to the next round
-# (ECO_CHECK_REROUTE), and releases the held signal net that it meets
-# (ECO_CHECK_RELEASE, with the marker as its reason), so that the router
-# sees both as regular nets. A clock or supply net is never released: a
-# marker against one gives a routing blockage in ECO_CHECK_BLOCKAGES
-# instead. Where a corner of the marker's box is a corner of the held net's
-# shape (corner spacing), the blockage is a 3 nm square just outside that
-# corner, so that the router, which keeps its minimum spacing (18 nm) from a
-# blockage, keeps the corner spacing (20 nm) from the held corner; otherwise
-# it is the marker's box. The check runs after the database is written, so
-# that its markers stay out of it.
+# Box of this round's routed wiring, which the checks below cover.
 set box_x0 ""
 set handle [open $::env(ECO_WIRES) r]
 while { [gets $handle line] >= 0 } {
@@ -206,96 +190,105 @@ close $handle
 if { $box_x0 == "" } {
   utl::error FLW 1035 "No routed wiring to check."
 }
-drt::check_drc -box [list $box_x0 $box_y0 $box_x1 $box_y1] -output_file $::env(ECO_CHECK) -marker_name eco_check
+set check_box [list $box_x0 $box_y0 $box_x1 $box_y1]
 set dbu [$block getDbUnitsPerMicron]
 
-proc blockage { layer x0 y0 x1 y1 nets } {
-  foreach name $nets {
-    if { [dict exists $::new_nets $name] } {
-      continue
+# Markers of a drt::check_drc report: {type nets layer x0 y0 x1 y1}, box in
+# database units.
+proc read_markers { path } {
+  set found {}
+  set kind ""
+  set nets {}
+  set handle [open $path r]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {violation type: (.*)$} $line -> kind] } {
+      set nets {}
+    } elseif { [regexp {srcs:(.*)$} $line -> sources] } {
+      set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
+    } elseif { [regexp {bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] } {
+      lappend found [list $kind $nets $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $::dbu) } }]]
     }
-    set net [$::block findNet $name]
-    if { $net == "NULL" || [$net getWire] == "NULL" } {
-      continue
-    }
-    foreach box [eco_wire_boxes [$net getWire] $layer] {
-      lassign $box bx0 by0 bx1 by1
-      foreach {cx cy} [list $x0 $y0 $x1 $y0 $x0 $y1 $x1 $y1] {
-        if { ($cx == $bx0 || $cx == $bx1) && ($cy == $by0 || $cy == $by1) } {
-          set sx [expr { $cx == $bx1 ? 1 : -1 }]
-          set sy [expr { $cy == $by1 ? 1 : -1 }]
-          return [list [expr { min($cx, $cx + 3 * $sx) }] [expr { min($cy, $cy + 3 * $sy) }] \
-            [expr { max($cx, $cx + 3 * $sx) }] [expr { max($cy, $cy + 3 * $sy) }] "corner of $name"]
+  }
+  close $handle
+  return $found
+}
+
+# CORNER PATCHES
+# The router does not judge corner spacing against the held special wires,
+# so a new wire can end beside a held wire on the next track with their
+# convex corners closer than the layer's corner spacing (ASAP7 M2 and M3:
+# ends 3 to 8 nm apart on tracks 18 nm apart, against 20 nm). Where a corner
+# of such a marker's box is a corner of a shape of the new net, that shape
+# is extended past the other corner by 1 nm, as a patch (RECT) on the new
+# net's wire: the two wires then run side by side at the layer's minimum
+# spacing, which the corner rule does not judge. Patches are written to
+# ECO_PATCHES. The router's check keeps the design that it read first, so
+# one pass is made here, and flow/eco_check.tcl judges the result in a
+# session of its own.
+proc corner_patch { name layer mx0 my0 mx1 my1 } {
+  set net [$::block findNet $name]
+  if { [$net getWire] == "NULL" } {
+    return ""
+  }
+  set spacing [[$::tech findLayer $layer] getSpacing]
+  foreach box [eco_wire_boxes [$net getWire] $layer] {
+    lassign $box bx0 by0 bx1 by1
+    foreach {cx cy hx hy} [list $mx0 $my0 $mx1 $my1  $mx1 $my0 $mx0 $my1  $mx0 $my1 $mx1 $my0  $mx1 $my1 $mx0 $my0] {
+      if { !(($cx == $bx0 || $cx == $bx1) && ($cy == $by0 || $cy == $by1)) } {
+        continue
+      }
+      set gap_x [expr { abs($hx - $cx) }]
+      set gap_y [expr { abs($hy - $cy) }]
+      if { abs($gap_x - $spacing) >= abs($gap_y - $spacing) } {
+        # Extend along x, over the shape's height, outward from the shape.
+        set reach [expr { $hx > $cx ? $hx + 1 : $hx - 1 }]
+        if { ($reach > $cx) != ($cx == $bx1) } {
+          continue
         }
+        return [list [expr { min($cx, $reach) }] $by0 [expr { max($cx, $reach) }] $by1]
+      } else {
+        set reach [expr { $hy > $cy ? $hy + 1 : $hy - 1 }]
+        if { ($reach > $cy) != ($cy == $by1) } {
+          continue
+        }
+        return [list $bx0 [expr { min($cy, $reach) }] $bx1 [expr { max($cy, $reach) }]]
       }
     }
   }
-  return [list $x0 $y0 $x1 $y1 "marker box"]
+  return ""
 }
 
-proc clock_or_supply { net } {
-  return [expr { [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]
-                 || [string match *_clk* [$net getName]] }]
-}
-
-set blockages [open $::env(ECO_CHECK_BLOCKAGES) w]
-puts $blockages "# layer, blockage box (database units), marker type, nets, blockage; written by flow/eco_splice.tcl"
-set releases [open $::env(ECO_CHECK_RELEASE) w]
-puts $releases "# held net released, reason; written by flow/eco_splice.tcl"
-set reroutes [open $::env(ECO_CHECK_REROUTE) w]
-puts $reroutes "# net with new wiring routed again, reason; written by flow/eco_splice.tcl"
-set released [dict create]
-set rerouted [dict create]
-set on_new 0
-set others 0
-set kind ""
-set nets {}
-set handle [open $::env(ECO_CHECK) r]
-while { [gets $handle line] >= 0 } {
-  if { [regexp {violation type: (.*)$} $line -> kind] } {
-    set nets {}
-  } elseif { [regexp {srcs:(.*)$} $line -> sources] } {
-    set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
-  } elseif { [regexp {bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] } {
-    set marked_new {}
-    set held_nets {}
-    foreach name $nets {
-      if { [dict exists $new_nets $name] } {
-        lappend marked_new $name
-      } elseif { [$block findNet $name] != "NULL" } {
-        lappend held_nets $name
-      }
-    }
-    if { [llength $marked_new] == 0 } {
-      incr others
+set patches [open $::env(ECO_PATCHES) w]
+puts $patches "# net, layer, patch box (database units), marker; written by flow/eco_splice.tcl"
+set patch_count 0
+drt::check_drc -box $check_box -output_file $::env(ECO_PATCHES).rpt -marker_name eco_patch
+odb::dbMarkerCategory_destroy [$block findMarkerCategory eco_patch]
+foreach marker [read_markers $::env(ECO_PATCHES).rpt] {
+  lassign $marker kind nets layer mx0 my0 mx1 my1
+  if { $kind != "Corner Spacing" } {
+    continue
+  }
+  foreach name $nets {
+    if { ![dict exists $new_nets $name] } {
       continue
     }
-    incr on_new
-    set reason "$kind with [join $nets { }] on $layer at ($x0 $y0)"
-    foreach name $marked_new {
-      if { ![dict exists $rerouted $name] } {
-        dict set rerouted $name 1
-        puts $reroutes "$name\t$reason"
-      }
+    set patch [corner_patch $name $layer $mx0 $my0 $mx1 $my1]
+    if { $patch == "" } {
+      continue
     }
-    set blocked 0
-    foreach name $held_nets {
-      if { [clock_or_supply [$block findNet $name]] } {
-        set blocked 1
-      } elseif { ![dict exists $released $name] } {
-        dict set released $name 1
-        puts $releases "$name\t$reason"
-      }
-    }
-    if { $blocked } {
-      set box [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }]
-      lassign [blockage $layer {*}$box $held_nets] bx0 by0 bx1 by1 where
-      puts $blockages [join [list $layer $bx0 $by0 $bx1 $by1 $kind [join $nets " "] $where] "\t"]
-    }
+    lassign $patch px0 py0 px1 py1
+    $encoder append [[$block findNet $name] getWire]
+    $encoder newPath [layer $layer] ROUTED
+    $encoder addPoint $px0 $py0
+    $encoder addRect 0 0 [expr { $px1 - $px0 }] [expr { $py1 - $py0 }]
+    $encoder end
+    puts $patches [join [list $name $layer $px0 $py0 $px1 $py1 "$kind with [join $nets { }]"] "\t"]
+    incr patch_count
+    break
   }
 }
-close $handle
-close $blockages
-close $releases
-close $reroutes
-utl::info FLW 1036 "check after the splice: $on_new markers on nets with new wiring ([dict size $rerouted] to route again, [dict size $released] held nets to release), $others between held nets alone"
+close $patches
+utl::info FLW 1037 "$patch_count corner patches on new wiring"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_def $::env(RESULTS_DIR)/6_0_round_out.def

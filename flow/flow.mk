@@ -182,7 +182,7 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.hash
 # Release 1.2's final DEF stands for its database in the digest, since the
 # DEF repeats byte for byte from a clean build.
 $(STAMPS)/metal_eco.hash: FORCE
-	$(call digest,cat $(addprefix $(FLOW_DIR)/,metal_eco.tcl eco_held_route.tcl eco_splice.tcl eco_wires.tcl) \
+	$(call digest,cat $(addprefix $(FLOW_DIR)/,metal_eco.tcl eco_held_route.tcl eco_splice.tcl eco_check.tcl eco_wires.tcl) \
 	  $(PROJECT_DIR)/scripts/eco_net_compare.py $(PROJECT_DIR)/eco/spares_excluded.tsv $(BASE_RESULTS)/6_final.def; \
 	  echo 'ECO_SLEW_PS=$(ECO_SLEW_PS) ECO_SCREEN_ROUNDS=$(ECO_SCREEN_ROUNDS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)')
 
@@ -231,9 +231,9 @@ $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 	touch $@
 
 # The route of the touched nets with every other wire held, then the splice
-# of their wiring into 6_0_patched.odb (6_1_fill.odb) and the router's check
-# with every net regular. A marker on a net with new wiring sends it to the
-# next round and releases the held signal net that it meets, so that the
+# of their wiring into 6_0_patched.odb (6_1_fill.odb) with corner patches,
+# and the router's check with every net regular (flow/eco_check.tcl). A
+# marker on a net with new wiring sends it to the next round and releases the held signal net that it meets, so that the
 # router sees both as regular nets; one against a clock or supply net, which
 # are never released, gives a routing blockage instead. Each round starts
 # from the last one's splice and routes only the nets of its markers, for
@@ -257,10 +257,15 @@ $(STAMPS)/metal_eco.done: $(STAMPS)/rewired.done
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_splice_$$round \
 	    ECO_INPUT_ODB=6_0_round.odb ECO_ROUTED_NETS=$(RESULTS)/6_0_route_list.tsv \
 	    ECO_NEW_NETS=$(RESULTS)/6_0_new_nets.tsv ECO_WIRES=$(RESULTS)/6_0_held_wires.txt \
-	    ECO_CHECK=$(REPORTS)/6_0_eco_check_$$round.rpt ECO_CHECK_BLOCKAGES=$(REPORTS)/6_0_eco_check_blockages_$$round.tsv \
+	    ECO_PATCHES=$(REPORTS)/6_0_eco_patches_$$round.tsv > /dev/null || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_check.tcl RUN_LOG_NAME_STEM=6_0_check_$$round \
+	    ECO_ROUTED_NETS=$(RESULTS)/6_0_route_list.tsv ECO_NEW_NETS=$(RESULTS)/6_0_new_nets.tsv \
+	    ECO_WIRES=$(RESULTS)/6_0_held_wires.txt ECO_CHECK=$(REPORTS)/6_0_eco_check_$$round.rpt \
+	    ECO_CHECK_BLOCKAGES=$(REPORTS)/6_0_eco_check_blockages_$$round.tsv \
 	    ECO_CHECK_RELEASE=$(REPORTS)/6_0_eco_check_release_$$round.tsv \
 	    ECO_CHECK_REROUTE=$(REPORTS)/6_0_eco_check_reroute_$$round.tsv > /dev/null || exit 1; \
-	  grep -h 'FLW-1036' $(LOGS)/6_0_splice_$$round.log || exit 1; \
+	  grep -h 'FLW-1037' $(LOGS)/6_0_splice_$$round.log || exit 1; \
+	  grep -h 'FLW-1036' $(LOGS)/6_0_check_$$round.log || exit 1; \
 	  awk -F '\t' -v round=$$round '!/^#/ { print $$1 "\t" $$2 "\t" $$3 "\t" $$4 "\t" $$5 "\t" \
 	    "round " round ": " $$6 ", " $$7 ", " $$8 }' $(REPORTS)/6_0_eco_check_blockages_$$round.tsv \
 	    > $(RESULTS)/6_0_eco_blockages.new; \
