@@ -212,7 +212,8 @@ $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/6_0_base.odb
 	cp $(addprefix $(BASE_RESULTS)/,slice_sites.txt spare_cells.txt scan_chains.txt) $(RESULTS)/
 	for stage in 6_0_base 6_1_fill 5_route; do cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/$$stage.sdc; done
-	rm -f $(RESULTS)/6_0_rewired.odb $(RESULTS)/6_0_patched.* $(REPORTS)/6_0_eco_screen*.tsv
+	rm -f $(RESULTS)/6_0_rewired.odb $(RESULTS)/6_0_patched.* $(REPORTS)/6_0_eco_screen*.tsv \
+	  $(LOGS)/6_0_rewire_*.log $(LOGS)/6_0_screen_*.log
 	awk '!/^#/' $(PROJECT_DIR)/eco/spares_excluded.tsv > $(ECO_EXCLUDE).rows
 	{ head -n 1 $(PROJECT_DIR)/eco/spares_excluded.tsv; cat $(ECO_EXCLUDE).rows; } > $(ECO_EXCLUDE)
 	for round in $$(seq 1 $(ECO_SCREEN_ROUNDS)); do \
@@ -240,7 +241,8 @@ $(STAMPS)/rewired.done: $(STAMPS)/patch.done $(STAMPS)/metal_eco.hash
 # at most ECO_ROUTE_ROUNDS rounds; then the finish.
 ECO_ROUTE_ROUNDS ?= 8
 $(STAMPS)/metal_eco.done: $(STAMPS)/rewired.done
-	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_held_wires*.txt $(REPORTS)/6_0_eco_check*
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_held_wires*.txt $(REPORTS)/6_0_eco_check* \
+	  $(REPORTS)/6_0_eco_patches* $(LOGS)/6_0_held_route_*.log $(LOGS)/6_0_splice_*.log $(LOGS)/6_0_check_*.log
 	printf '# layer, box (database units), reason; written by flow/flow.mk from the checks after the splice\n' \
 	  > $(RESULTS)/6_0_eco_blockages.tsv
 	printf '# held net released, reason; written by flow/flow.mk from the checks after the splice\n' \
