@@ -25,11 +25,11 @@ potoroo_dnr_m1,core_area_um2,17729.3
 potoroo_dnr_m1,die_area_um2,18923.7
 potoroo_dnr_m1,excepted_endpoints,1284
 potoroo_dnr_m1,exceptions,15
-potoroo_dnr_m1,hold_slack_ns,0.007224
+potoroo_dnr_m1,hold_slack_ns,0.008407
 potoroo_dnr_m1,max_delays_ns,1
 potoroo_dnr_m1,period_ns,1
-potoroo_dnr_m1,power_mw,60.3243
-potoroo_dnr_m1,setup_slack_ns,0.0112
+potoroo_dnr_m1,power_mw,60.3135
+potoroo_dnr_m1,setup_slack_ns,0.012584
 potoroo_dnr_m1,synth_cells,46153
 potoroo_dnr_m1,timed_endpoints,31490
-potoroo_dnr_m1,wire_length_um,229285
+potoroo_dnr_m1,wire_length_um,230048
