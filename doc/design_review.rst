@@ -8,9 +8,10 @@ across boundaries and corners, the clock and power plans, and the design's
 own hazards. Findings R1 to R9 came from the first review, C1 to C3 from a
 second reading of the plan against the requirements, D1 and D2 from a
 reading of the design as first routed, S1 to S5 from the review of the
-release 1.2 plan (balanced chains, spare cells, derated models), and E1 to
+release 1.2 plan (balanced chains, spare cells, derated models), E1 to
 E4 from the review of the release 1.2.1 plan (the access-error status and
-metal revision, made as a metal-only ECO). Each row gives the
+metal revision, made as a metal-only ECO), and E5 from the runs of its
+route (runs 17 to 19). Each row gives the
 failing case, the fix now in the specification, and the test or run that
 covers it. "Open" in the last column means that the test or run does not
 exist yet or has not passed.
@@ -266,3 +267,24 @@ Findings
        runs.
      - runs/signoff.csv holds 17 rows of each configuration (run 18); the
        record check of both release runs.
+   * - E5
+     - A metal revision must keep release 1.2's wiring outside the nets it
+       changes, but the router moves neighbours and clock trunks of any net
+       it routes (run 17), and a route of every signal net moved the mean
+       ``core_clk`` arrival by +10.5 ps (run 18). With every other net held
+       as special wires, the router no longer judges corner spacing between
+       its new wires and the held ones: the first held route left 22 corner
+       markers that sign-off's routing and DRC checks failed (run 19).
+     - high
+     - The held route (``flow/eco_held_route.tcl``) routes the touched nets
+       only, with every other net held, and a pin access screen before it.
+       After the splice the router's own check runs with every net regular;
+       a corner marker is patched on the new wire (1 nm past the held
+       corner), and a marker that is left sends its new net to another
+       round with the held signal net that it meets released, listed with
+       its reason. Clock and supply nets are never released.
+     - The net comparison with release 1.2's final DEF (run 20: 84 touched
+       nets and 2 released with new wiring, 0 others, 0 clock nets) and its
+       fault ``held_net_rerouted``; the screen's fault
+       ``spare_pin_covered``; sign-off's routing and DRC checks and the
+       drop-in check on the revision (run 20).

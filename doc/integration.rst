@@ -124,25 +124,25 @@ release 1.2's. ``STATUS`` gains the access-error bit and ``ID`` reads
 metal revision 1 (interface document, Access-error status); software must
 read ``ID`` before it relies on the bit.
 
-The revision is not released. Its views were made and judged as a
-drop-in for release 1.2's (run 18, ``make handoff-check-m1``): the LEF, the
-Liberty models, the plain SDC and every port budget at the models' pins
-passed, with no model more than 1 ps above the block. The reference part
-missed on the clock:
+The revision's views were made and judged as a drop-in for release 1.2's
+(run 20, ``make handoff-check-m1``): the die, the
+pins and straps, the LEF, the Liberty models, the plain SDC and every port
+budget at the models' pins passed, with no model more than 1 ps above the
+block, and the mean ``core_clk`` arrival is release 1.2's (276.1 ps at SS,
++0.0 ps; +0.1 ps at TT, +0.0 ps at FF), with no clock-tree table more than
+0.4 ps apart. A parent balanced to release 1.2 takes the revision as it is.
 
-* mean ``core_clk`` arrival 286.6 ps at SS against 276.1 ps (+10.5 ps,
-  limit 10), +7.7 ps at TT and +6.2 ps at FF; ``ring_clk`` unchanged;
-* four ``core_clk`` clock-tree tables at SS moved by up to +11.5 ps.
-
-The metal ECO routed every signal net again, and the new wires beside the
-unchanged clock wires add extracted capacitance to the ``core_clk`` tree.
-A parent balanced to release 1.2's ``core_clk`` latency sees the
-revision's registers about 10 ps later at SS. The change list against
-release 1.2's models (tables more than 10 ps apart) follows. The largest
-moves are on the ring ports, whose registers now also drive the patch's
-long nets (``ring_out_valid`` clock to output +66.6 ps, ``ring_in_data``
-and ``ring_in_valid`` setup up to +133.2 ps at SS); every one of them is
-inside its budget of half the 20 ns ``ring_clk`` period.
+The revision's route holds every wire of release 1.2 but those of the nets
+whose pins changed and of two held nets released for corner spacing, so
+the clock trees and their neighbours keep release 1.2's wiring. The change
+list against release 1.2's models (tables more than 10 ps apart) follows.
+Of 4,488 port-arc tables, 58 are more than 10 ps apart (run 18's route of
+every signal net moved 790), all on the ring ports, whose registers now
+also drive the patch's nets: ``ring_in_data`` and ``ring_in_valid`` setup
+up to +191.8 ps and ``ring_in_valid`` hold -28.0 ps at SS, and
+``ring_out_data`` and ``ring_out_valid`` clock to output up to +65.8 ps.
+Every one of them is inside its budget of half the 20 ns ``ring_clk``
+period (the check's budget part: 0 misses).
 
 .. include:: generated/changes_1_2.rst
 

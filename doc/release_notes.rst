@@ -16,36 +16,34 @@ revision's changes are patches in ``eco/``.
 Release run
 -----------
 
-Release 1.2.1 is not released. Its release run (run 18) used a clean
+Release 1.2.1 is commit 000cd41. Its release run (run 20) used a clean
 clone of the repository beside the locked limits, with an empty ``HOME``
 and ``build/`` linked to an empty folder under the cache, flow steps at 8
 threads:
 
-#. ``make final`` at commit 61f41e8 rebuilt release 1.2; its final DEF
+#. ``make final`` at commit fb6ef6c rebuilt release 1.2; its final DEF
    equals run 16's byte for byte.
-#. ``make final-m1 ECO_LIST=update`` at commit 98bd734 made the revision
-   (the earlier attempts at 3ae3c66 and f01ae4a are in run 17). The list of
-   used spares that it wrote is commit 10bb028.
-#. ``SIGNOFF_ARGS=--record make signoff`` at 10bb028: both sign-off runs
-   ended SIGNOFF PASS (29 pass, 5 n/a each), and every own row passed but
-   the revision's spare check, which failed on a relative path to release
-   1.2's spare list. Commit e3e505d fixed the path, and the check then
-   passed on the same database. runs/signoff.csv, with 17 rows of each
-   configuration, is commit f01a0ad.
-#. ``make -j2 handoff``, ``make -j2 handoff-m1``, then at f01a0ad ``make
-   handoff handoff-check`` (CHECK PASS) and ``make handoff-check-m1``
-   (CHECK FAIL: the drop-in misses below).
-#. ``signoff run signoff/potoroo_dnr.toml --release`` at f01a0ad: SIGNOFF
-   PASS (30 pass, 4 n/a; lock passed; faults 20 of 20; record 19 of 19), so
-   release 1.2 signs off again from this commit.
-#. ``signoff run signoff/potoroo_dnr_m1.toml --release`` at df5dbba, with
-   the drop-in miss in signoff/pending: SIGNOFF FAIL. 30 checks passed,
-   lock and record (19 of 19) among them. The faults check caught 3 of 6
-   faults (``spare_input_untied``, ``used_spare_list_edited``,
-   ``eco_clear_without_data``); the three drop-in faults failed without
-   their fault, on the same miss.
+#. ``make final-m1`` at commits 9e8c6ac to 7340dda: the attempts of run 19,
+   each stopped in or after its route.
+#. ``make final-m1`` at commit 1fb3dfd made the revision with the held
+   route. Release 1.2's stages were up to date by their digests. The list
+   of used spares is run 18's, unchanged.
+#. Sign-off's checks of function on the rewired database before its route
+   (``-D stage=6_0_rewired``): structure, crossings, equiv, frozen, rtl and
+   gatesim passed.
+#. ``SIGNOFF_ARGS=--record make signoff`` at commit 0d3c1d8, as one whole
+   run, with ``make -j2 handoff`` and ``make -j2 handoff-m1`` beside it:
+   SIGN-OFF SUMMARY PASS, 26 of 26 rows; both sign-off runs SIGNOFF PASS
+   (29 pass, 5 n/a each). runs/signoff.csv, as the run wrote it, is commit
+   000cd41.
+#. At commit 000cd41: ``make handoff-check`` (CHECK PASS), ``make
+   handoff-check-m1`` (CHECK PASS), ``signoff run signoff/potoroo_dnr.toml
+   --release`` (SIGNOFF PASS: 30 pass, 4 n/a; lock passed; faults 20 of 20; record 19 of 19) and ``signoff run signoff/potoroo_dnr_m1.toml
+   --release`` (SIGNOFF PASS: 31 pass, 3 n/a; lock passed; faults 8 of 8; record 19 of 19).
 
-Release 1.2 remains the released block (commit f86c20b).
+Commits after 1fb3dfd change the flow's log clean-up, the pending list,
+runs/signoff.csv, the layout picture's script and documents, not the
+revision's stages.
 
 What changed and why
 --------------------
@@ -79,15 +77,23 @@ What changed and why
   or swapped, and the fill stays. A patch net whose slew estimate at SS
   exceeds 288 ps after the rewiring hands its patch loads to a spare
   ``BUFx4`` beside its driver.
-* **The route.** The plan was to route again only the 84 nets whose pins
-  changed. On this block such a route always stopped on a pin of an
-  untouched net beside a used spare that had no access point (DRT-1231), and
-  the fixes tried in run 17 (stripping those nets, or the nets of the
-  markers) ended with the same M2 shorts at nine spares, which are now left
-  out. The release therefore routes every signal net but the clock nets
-  again from its global route: 34,374 nets came out with other wires, one
-  of them a clock net. This is a miss against the plan, and it moved the
-  mean ``core_clk`` arrival by +10.5 ps at SS (see below).
+* **The held route.** Only the 84 nets whose pins changed are routed,
+  with every other net of release 1.2 held. ``flow/metal_eco.tcl`` removes
+  the touched nets' wires; a scratch session from that DEF
+  (``flow/eco_held_route.tcl``) holds every other net as special wires,
+  screens the used spares' pins for a clear via place, and routes the
+  touched nets from a global route of those alone; ``flow/eco_splice.tcl``
+  writes their wiring into the database opcode by opcode. The router does
+  not judge corner spacing against special wires, so the router's own
+  check then runs with every net regular (``flow/eco_check.tcl``). A
+  corner marker is patched on the new wire, 1 nm past the held corner; a
+  marker that is left sends its new net to another round, with the held
+  signal net that it meets released and listed. Clock and supply nets are
+  never released. In the release run: round 1 routed the 84 nets (0 router
+  markers), patched 20 corner markers and left 2; round 2 routed those 2
+  nets again together with the 2 held nets that they met, released
+  (``_23814_`` and ``net2614``), patched 3, and left none. This replaces
+  run 18's route of every signal net (34,374 nets with other wires).
 
 Spares used and left
 --------------------
@@ -119,64 +125,79 @@ buffers). 522 spares stay free: 83 ``INVx1``, 75 ``NAND2x1``, 80
 ``XOR2x1`` and the tie cells, and 47 flip-flops (3 on ``ring_clk``). Nine
 of the free ``NAND2x1`` and ``NOR2x1`` (eco/spares_excluded.tsv) had an M2
 short at their pins in every route of run 17, and are best left out of a
-later revision too. No spare was swapped during the release run's route.
+later revision too. The held route's pin access screen finds a clear via
+place on every pin of the 54 used spares, and of the nine too; with the
+nine free, the held route shorted at two of them again (run 19), so they
+stay out.
 
 Figures against the targets
 ---------------------------
 
 The revision's figures come from the sign-off run and the own checks of
-run 18 (``make signoff`` at commit 10bb028), beside release 1.2's from run
-16, whose database the revision starts from.
+run 20 (``make signoff`` at commit 0d3c1d8), beside release 1.2's from run
+16, whose database the revision starts from, and run 18's route of every
+signal net.
 
-=============================== ============== ============== ==============
-Target                          Limit          Release 1.2    Release 1.2.1
-=============================== ============== ============== ==============
-Setup, func, SS                 >= 0           +13.2 ps       +11.2 ps
-Hold, func, FF (worst corner)   >= 0           +8.4 ps        +7.2 ps
-Setup, shift, SS                >= 0           +626 ps        +617 ps
-Insertion at SS (own report)    350 ps         327.0 ps       339.1 ps
-Skew at SS (own report)         80 ps          69.5 ps        71.9 ps
-Clock-pin slew, TT              60 ps          44.7 ps        46.7 ps
-Worst slew, SS                  320 ps         286.5 ps       284.7 ps
-SLVT share                      25%            3.97%          3.97%
-Static IR drop                  3%             1.72%          1.72%
-Power on the workload, TT       60.8 mW        60.31 mW       60.32 mW
-Utilization                     unchanged      58.16%         58.16%
-Slice registers                 1 um           0.000 um       0.000 um
-Scan shift, 16 chains           16 pass        16 pass        16 pass
-Four-state run                  clean          clean          clean
-Bench coverage, lines/branches  90%            99.7%/98.1%    100%/98.8%
-Mutants, all/control            85%/70%        28/30, 18/20   28/30, 18/20
-=============================== ============== ============== ==============
+=============================== ============== ========== ========== ==========
+Target                          Limit          1.2        Run 18     1.2.1
+=============================== ============== ========== ========== ==========
+Setup, func, SS                 >= 0           +13.2 ps   +11.2 ps   +12.6 ps
+Hold, func, FF (worst corner)   >= 0           +8.4 ps    +7.2 ps    +8.4 ps
+Setup, shift, SS                >= 0           +626 ps    +617 ps    +626 ps
+Insertion at SS (own report)    350 ps         327.0 ps   339.1 ps   327.0 ps
+Skew at SS (own report)         80 ps          69.5 ps    71.9 ps    69.4 ps
+Clock-pin slew, TT              60 ps          44.7 ps    46.7 ps    44.7 ps
+Worst slew, SS                  320 ps         286.5 ps   284.7 ps   286.5 ps
+SLVT share                      25%            3.97%      3.97%      3.97%
+Static IR drop                  3%             1.72%      1.72%      1.72%
+Power on the workload, TT       60.8 mW        60.31 mW   60.32 mW   60.31 mW
+Utilization                     unchanged      58.16%     58.16%     58.16%
+Slice registers                 1 um           0.000 um   0.000 um   0.000 um
+Scan shift, 16 chains           16 pass        16 pass    16 pass    16 pass
+Four-state run                  clean          clean      clean      clean
+Bench coverage, lines/branches  90%            99.7/98.1% 100/98.8%  100/98.8%
+Mutants, all/control            85%/70%        28/30,     28/30,     28/30,
+                                               18/20      18/20      18/20
+Nets with new wiring            touched only   n/a        34,374     86 (84
+                                                                     touched,
+                                                                     2 released)
+=============================== ============== ========== ========== ==========
 
 Sign-off's frozen check found 0 changes to the base layers, pins, pin
 order, outline and clock tree, and to M8 and M9, against release 1.2's
 final database. It counts 0 cells added, removed, resized or moved.
+Sign-off's routing check: 0 opens, 0 violations, 0 shorts. The net
+comparison with release 1.2's final DEF (``m1/eco_nets``): 48,275 nets
+against 48,222, 0 removed; wiring changed on the 84 touched nets and the 2
+released ones, on no other net and on no clock net.
 
 Drop-in for release 1.2
 -----------------------
 
 Judged by ``make handoff-check-m1`` against a reference table of release
-1.2's views (run 18):
+1.2's views (run 20):
 
 ============================= ===============================================
 Item                          Result
 ============================= ===============================================
-Die, 193 pins, 15 straps, LEF equal
+Die, 191 pin shapes,          equal
+15 straps, LEF
 Liberty models, plain SDC     0 misses (30 func and 18 shift arcs a corner)
 Port budgets at the models'   0 misses in func and shift at SS, TT and FF;
-pins                          no model more than 1 ps above the block
-Mean ``core_clk`` arrival     **+10.5 ps at SS (limit 10)**, +7.7 at TT,
-                              +6.2 at FF
-Clock-tree arcs               **4 of 48 tables over 10 ps**, largest +11.5 ps
-                              (``core_clk`` at SS); ``ring_clk`` within 0.3
+pins                          largest model-block difference 0.77 ps
+Mean ``core_clk`` arrival     +0.0 ps at SS (276.1 ps), +0.1 at TT, +0.0 at
+                              FF (limit 10); ``ring_clk`` +0.1
+Clock-tree arcs               0 of 48 tables over 10 ps, largest +0.4 ps
+                              (``ring_clk`` at SS)
 Scan chains                   16, lengths and clocks unchanged
+Port-arc tables               58 of 4,488 more than 10 ps apart (run 18:
+                              790), all on the ring ports (listed)
 ============================= ===============================================
 
+``make handoff-check-m1`` ended CHECK PASS.
+
 The change list against release 1.2's models is in the integration notes,
-"Changes from release 1.2". The clock moved because every signal net was
-routed again (see The route); the drop-in is therefore not met, and the
-revision is not released.
+"Changes from release 1.2".
 
 Release 1.2
 ===========

@@ -28,6 +28,8 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 16  release 1.2, clean clone    b5bff90      +13.2   0      +8.4  0        0     6,699      48,719  run16_release12.rst
 17  metal ECO, route attempts   eco patch    n/a     n/a    n/a   0        0-38  6,699      48,719  run17_metal_revision.rst
 18  release 1.2.1, clean clone  eco patch    +11.2   0      +7.2  0        0     6,699      48,719  run18_release121.rst
+19  metal ECO, held route       eco patch    +12.6   0      +8.4  0        0-22  6,699      48,719  run19_held_route.rst
+20  release 1.2.1, clean clone  eco patch    +12.6   0      +8.4  0        0     6,699      48,719  run20_release121.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -58,4 +60,10 @@ with the RTL of b5bff90 patched by eco/rtl.patch. Run 17's DRC column is
 the router's markers left in its attempts (0 in the last, at commit
 f01ae4a, which passed sign-off's slack check and failed its slew limit;
 its slack figures were not kept). Run 18
-is the release run from a clean checkout, with the slew buffers.
+is the release run from a clean checkout, with the slew buffers, which
+routed every signal net again. Runs 19 and 20 route only the touched nets
+with every other wire held. Run 19's figures are sign-off's on its first
+held route, which failed the routing and DRC checks on corner spacing; its
+DRC column is the router's own check after the splice (22 corner markers
+on the first route, 2 after its corner patches). Run 20 is the release run from a clean
+checkout, with corner patches and released nets.

@@ -36,19 +36,23 @@ def write_png(path, image):
 
 
 def wire_segments(path):
-    """Segments between the consecutive points of each path in a wire file."""
-    segments = []
+    """Segments between the consecutive points of each path in a wire file, by net."""
+    nets = {}
+    name = None
     last = None
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
+        if fields[0] == "net":
+            name = fields[1]
+            nets[name] = []
         if fields[0] in ("net", "path", "junction", "short", "end"):
             last = None
         elif fields[0] in ("point", "point_ext"):
             point = (int(fields[2]), int(fields[3]))
             if last is not None and last != point:
-                segments.append((last, point))
+                nets[name].append((last, point))
             last = point
-    return segments
+    return nets
 
 
 def main():
@@ -57,8 +61,10 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--used", help="list of used spares, drawn in red (eco/used_spares.tsv)")
-    parser.add_argument("--wires", help="wiring of the held route's routed nets (6_0_held_wires.txt), "
-                        "drawn in black over the cells, two pixels wide")
+    parser.add_argument("--wires", action="append", default=[],
+                        help="wiring of a held route round's routed nets (6_0_held_wires_N.txt), drawn in "
+                        "black over the cells, two pixels wide; give the rounds in order, since a net of a "
+                        "later round replaces its wiring from an earlier one")
     args = parser.parse_args()
     used = set()
     if args.used:
@@ -93,8 +99,11 @@ def main():
             bottom = max(top + (3 if kind == "spare" else 5 if kind == "used" else 1), height - int((int(y0) - y_min) * scale))
             image[top:bottom, left:right] = colour
 
-    if args.wires:
-        for (ax, ay), (bx, by) in wire_segments(args.wires):
+    nets = {}
+    for path in args.wires:
+        nets.update(wire_segments(path))
+    for segments in nets.values():
+        for (ax, ay), (bx, by) in segments:
             left = int((min(ax, bx) - x_min) * scale)
             right = int((max(ax, bx) - x_min) * scale) + 2
             top = height - int((max(ay, by) - y_min) * scale) - 1

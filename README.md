@@ -10,72 +10,68 @@ when the stream's line markers disagree with the programmed geometry. It is
 hardened as one flat ASAP7 block, `potoroo_dnr`, for 1.0 GHz at SS, 0.63 V,
 100 C.
 
-**Status: release 1.2 signed off; release 1.2.1 (metal revision 1) built
-and signed off in sign-off's normal run, but not released.** Release 1.2.1
-adds a sticky access-error bit to `STATUS` and a metal revision field to
-`ID` (doc/interface.rst), made from release 1.2's spare cells in the metal
-layers alone: 54 spares used, no cell added, moved or resized, and
-sign-off's frozen check finds the base layers, pins, outline, clock tree and
-M8 and M9 unchanged. In its release run from a clean checkout (run 18),
-both sign-off runs of `make signoff` ended SIGNOFF PASS (commit 10bb028;
-runs/signoff.csv recorded from it; one own row failed on a path, fixed in
-e3e505d and passed on the same database), but the revision misses one drop-in bar
-against release 1.2: its mean `core_clk` arrival at SS moved by +10.5 ps
-(limit 10 ps), and four `core_clk` clock-tree arcs by up to +11.5 ps,
-because the metal ECO had to route every signal net again (run 17). That
-miss and the three drop-in faults that wait on it stand in
-signoff/pending, and `signoff run signoff/potoroo_dnr_m1.toml --release`
-ended SIGNOFF FAIL on them alone (30 checks passed, 3 of 6 faults caught,
-the other 3 waiting on the miss). The same run re-signed release 1.2 with
-the release bars from this tree (SIGNOFF PASS, commit f01a0ad). Release
-1.2 stays released as commit f86c20b,
-and still builds from this commit: its RTL, bench, model and flow are
-unchanged, and the revision's changes are patches in eco/ and a flow
-variant (`make final-m1`). Releases 1.0 (commit 81897ba) and 1.1 (commit
-501ded5) can still be rebuilt from their commits.
+**Status: release 1.2.1 (metal revision 1) released as commit 000cd41, and
+release 1.2 still signed off.** Release 1.2.1 adds a sticky access-error
+bit to `STATUS` and a metal revision field to `ID` (doc/interface.rst),
+made from release 1.2's spare cells in the metal layers alone: 54 spares
+used, no cell added, moved or resized, and sign-off's frozen check finds
+the base layers, pins, outline, clock tree and M8 and M9 unchanged. Its
+route holds every wire of release 1.2 but those of the 84 nets whose pins
+changed and of 2 held nets that the route released for corner spacing
+(run 20: 0 other nets and 0 clock nets with new wiring). In its release run
+from a clean checkout (run 20), `SIGNOFF_ARGS=--record make signoff` at
+commit 0d3c1d8 passed all 26 rows in one run (both sign-off runs SIGNOFF
+PASS), `make handoff-check-m1` met the drop-in bar for release 1.2 (mean `core_clk` arrival +0.0 ps at SS, CHECK PASS), and `signoff run --release` ended SIGNOFF PASS on
+both configurations (release 1.2: 30 pass, faults 20 of 20; release 1.2.1: 31 pass, faults 8 of 8; lock and record passed in both). Release 1.2 stays buildable from this
+commit: its RTL, bench, model and flow are unchanged, and the revision's
+changes are patches in eco/ and a flow variant (`make final-m1`). Releases
+1.0 (commit 81897ba), 1.1 (commit 501ded5) and 1.2 (commit f86c20b) can
+still be rebuilt from their commits.
 
-![Routed revision: SRAM macros dark, registers coloured by unit, used spares red, other spare groups black, logic grey](runs/run18_routed.png)
+![Routed revision: SRAM macros dark, registers coloured by unit, used spares red, other spare groups black, the revision's new wiring black lines, logic grey](runs/run20_routed.png)
 
-Routed database of release 1.2.1 (run 18). Registers are coloured by unit:
+Routed database of release 1.2.1 (run 20). Registers are coloured by unit:
 blue the frequency 0 slice, purple the frequency 1 slice, red the phase
 unit, olive the line buffer, yellow the configuration registers. The short
 black bars are the 48 spare groups, with the 54 spares that the revision
-uses in red; grey cells are logic, dark blocks the SRAM macros.
+uses in red; the black lines are the wiring of the 86 nets that the
+revision routed (drawn two pixels wide, all layers), every other wire
+being release 1.2's; grey cells are logic, dark blocks the SRAM macros.
 
 ## Targets and measured results
 
-Figures of release 1.2.1 come from its release run, run 18 (`make signoff`
-at commit 10bb028, from a clean checkout); release 1.2's follow in
+Figures of release 1.2.1 come from its release run, run 20 (`make signoff`
+at commit 0d3c1d8, from a clean checkout); release 1.2's follow in
 brackets where they differ (run 16, whose database the revision starts
 from). TAPS 9 placement figures come from run 02.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup met, worst slack +11.2 ps (func, SS; 1.2: +13.2); shift +617 ps | run 18, signoff slack |
-| Hold | met at every corner | worst +7.2 ps (FF; 1.2: +8.4), TNS 0 everywhere | run 18, signoff slack |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup met, worst slack +12.6 ps (func, SS; 1.2: +13.2); shift +626 ps | run 20, signoff slack |
+| Hold | met at every corner | worst +8.4 ps (FF), TNS 0 everywhere | run 20, signoff slack |
 | Sustained throughput within lines | 1 pixel/cycle | 1.000 | bench, workload run |
 | Latency, interior windows, on the pins | 24 cycles | 24 in every run | bench |
-| Size | about 50,000 cells; TAPS 5 to 9 nearest | 44,299 logic cells at TAPS = 5 (57,409 placed at 9); 48,719 placed in sign-off, of which 576 spares and 48,143 logic | runs 02, 18 |
-| Spare cells | grid within 15 um of every logic cell; 0.5% to 1.5% of the logic area; none SLVT | 48 groups, 576 cells, 67.9 um2 (1.02%); worst distance 11.64 um; 0 SLVT; 54 used by revision 1, 522 free | run 18, spare check |
-| Metal revision | no cell added, removed, moved or resized; base layers, pins, outline, clock tree, M8 and M9 unchanged | 0 cells added, removed, resized or moved; frozen: 0 changes | run 18, signoff frozen |
-| Outline | 3:2, fixed at freeze; 18,923 to 18,924 um2 | 168.48 x 112.32 um, 18,923.7 um2 | run 18, signoff goals |
-| Utilization after the scan swap | 54% (band 52% to 56%) | 54.78% (floorplan, unchanged) | runs 16, 18 |
-| Clock insertion / skew at SS | 350 ps / 80 ps | 339.1 ps / 71.9 ps (make clock_report; 1.2: 327.0 / 69.5); sign-off skew 66.4 ps | run 18 |
-| Clock-pin slew at TT | 60 ps | 46.7 ps (1.2: 44.7) | run 18, signoff clocks |
-| SLVT share | at most 25% | 3.97% of cells | run 18, make slvt-share |
-| Static IR drop | 3% per rail | 1.72% (12.0 mV) worst rail | run 18, signoff ir |
-| Power on the workload | 1.2: at most 60.8 mW | 60.32 mW at TT (1.2: 60.31), macros 33.1 mW (estimate) | run 18, signoff power |
-| Slew, capacitance | Liberty's limits | 0 pins over; worst slew 284.7 ps against 320 | run 18, signoff electrical |
-| Port buffers | every switching port | 0 ports without one | run 18, signoff electrical |
-| Routing layers | signals M1-M7, power M8-M9 | pass | run 18, signoff routing |
-| DRC, LVS, antennas | clean | pass (ASAP7 has no antenna rules) | run 18 |
-| Bench coverage | 90% lines and branches | revision: lines 100%, branches 98.8% (1.2: 99.7%, 98.1%) | run 18, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (both configurations) | run 18, signoff mutants |
-| Scan chains | 16, by clock, longest at most ceil(core_clk flops / 14), ring chains within one | 0-13: 378 or 379 (limit 379), 14 and 15: 336; 16 of 16 shift through the revision | runs 16, 18, make scan-shift |
-| Slice registers | within 1 um of their sites | worst 0.000 um at every stage, and in the revision | run 18, slice_report |
-| Four-state run | no control output unknown after reset | clean, RTL of both revisions | run 18, make fourstate |
-| Drop-in of 1.2 for 1.1 | same die, pins, straps; mean core_clk arrival and clock-tree arcs within 10 ps; every port budget met at the Liberty models' pins, model within 1 ps of the block | met (run 16); repeated in run 18: CHECK PASS | runs 16, 18, make handoff-check |
-| Drop-in of 1.2.1 for 1.2 | the same against release 1.2's views | die, pins, straps, LEF, models, plain SDC and port budgets pass; missed: mean core_clk arrival +10.5 ps at SS (+7.7 TT, +6.2 FF), 4 of 48 clock-tree tables over 10 ps (largest +11.5 ps); 790 port-arc tables moved over 10 ps (listed) | run 18, make handoff-check-m1 |
+| Size | about 50,000 cells; TAPS 5 to 9 nearest | 44,299 logic cells at TAPS = 5 (57,409 placed at 9); 48,719 placed in sign-off, of which 576 spares and 48,143 logic | runs 02, 20 |
+| Spare cells | grid within 15 um of every logic cell; 0.5% to 1.5% of the logic area; none SLVT | 48 groups, 576 cells, 67.9 um2 (1.02%); worst distance 11.64 um; 0 SLVT; 54 used by revision 1, 522 free | run 20, spare check |
+| Metal revision | no cell added, removed, moved or resized; base layers, pins, outline, clock tree, M8 and M9 unchanged; only the changed nets routed | 0 cells added, removed, resized or moved; frozen: 0 changes; new wiring on the 84 touched nets and 2 released, 0 others, 0 clock nets | run 20, signoff frozen, m1/eco_nets |
+| Outline | 3:2, fixed at freeze; 18,923 to 18,924 um2 | 168.48 x 112.32 um, 18,923.7 um2 | run 20, signoff goals |
+| Utilization after the scan swap | 54% (band 52% to 56%) | 54.78% (floorplan, unchanged) | runs 16, 20 |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 327.0 ps / 69.4 ps (make clock_report; 1.2: 327.0 / 69.5); sign-off skew 64.1 ps | run 20 |
+| Clock-pin slew at TT | 60 ps | 44.7 ps | run 20, signoff clocks |
+| SLVT share | at most 25% | 3.97% of cells | run 20, make slvt-share |
+| Static IR drop | 3% per rail | 1.72% (12.0 mV) worst rail | run 20, signoff ir |
+| Power on the workload | 1.2: at most 60.8 mW | 60.31 mW at TT, macros 33.1 mW (estimate) | run 20, signoff power |
+| Slew, capacitance | Liberty's limits | 0 pins over; worst slew 286.5 ps against 320 | run 20, signoff electrical |
+| Port buffers | every switching port | 0 ports without one | run 20, signoff electrical |
+| Routing layers | signals M1-M7, power M8-M9 | pass; 0 opens, 0 violations, 0 shorts | run 20, signoff routing |
+| DRC, LVS, antennas | clean | pass (ASAP7 has no antenna rules) | run 20 |
+| Bench coverage | 90% lines and branches | revision: lines 100%, branches 98.8% (1.2: 99.7%, 98.1%) | run 20, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (both configurations) | run 20, signoff mutants |
+| Scan chains | 16, by clock, longest at most ceil(core_clk flops / 14), ring chains within one | 0-13: 378 or 379 (limit 379), 14 and 15: 336; 16 of 16 shift through the revision | runs 16, 20, make scan-shift |
+| Slice registers | within 1 um of their sites | worst 0.000 um at every stage, and in the revision | run 20, slice_report |
+| Four-state run | no control output unknown after reset | clean, RTL of both revisions | run 20, make fourstate |
+| Drop-in of 1.2 for 1.1 | same die, pins, straps; mean core_clk arrival and clock-tree arcs within 10 ps; every port budget met at the Liberty models' pins, model within 1 ps of the block | met (run 16); repeated in run 20: CHECK PASS | runs 16, 20, make handoff-check |
+| Drop-in of 1.2.1 for 1.2 | the same against release 1.2's views | met: die, pins, straps, LEF, models, plain SDC and port budgets pass (largest model-block difference 0.77 ps); mean core_clk arrival +0.0 ps at SS (+0.1 TT, +0.0 FF); 0 of 48 clock-tree tables over 10 ps (largest +0.4 ps); 58 port-arc tables moved over 10 ps, all on the ring ports (listed; run 18: 790) | run 20, make handoff-check-m1 |
 
 The flat timing of the one level is the level's own: there is no hierarchy.
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
@@ -128,39 +124,40 @@ Closed:
   passed on the placed netlist with the spares before the first route
   (run 14). Run 16, the release run from a clean checkout, ended SIGNOFF
   PASS with the release bars.
-- Release 1.2.1, metal revision 1 (runs 17 and 18): the access-error status
+- Release 1.2.1, metal revision 1 (runs 17 to 20): the access-error status
   and the `ID` revision as patches in eco/ (RTL, bench, model), the patched
   bench with its mirror of the access-error rule and an access test, the
   patch mapped onto the spare masters by Yosys, and a scripted metal-only
-  ECO (`flow/metal_eco.tcl`) that rewires release 1.2's spares, buffers
-  patch nets over the slew limit with spare `BUFx4`, and routes; the spare
-  check holds the used spares to eco/used_spares.tsv; the revision's own
-  sign-off configuration with a [frozen] table; `make signoff` over both
+  ECO (`flow/metal_eco.tcl`) that rewires release 1.2's spares and buffers
+  patch nets over the slew limit with spare `BUFx4`. The held route
+  (`flow/eco_held_route.tcl`, `eco_splice.tcl`, `eco_check.tcl`): the
+  touched nets routed with every other net held as special wires, a pin
+  access screen of the used spares before the route, the wiring spliced
+  into the rewired database, the router's own check with every net
+  regular, corner patches, and rounds that release a held signal net only
+  where a marker is left (clock and supply nets never). The spare check
+  holds the used spares to eco/used_spares.tsv; the revision's own sign-off
+  configuration with a [frozen] table; `make signoff` over both
   configurations; hand-off views judged against a reference table of
-  release 1.2's. Sign-off's equiv, rtl, structure, crossings, frozen and
-  gatesim checks passed on the rewired netlist before its route.
+  release 1.2's; the net comparison with release 1.2's final DEF fails on
+  any other net's new wiring. Sign-off's equiv, rtl, structure, crossings,
+  frozen and gatesim checks passed on the rewired netlist before its route
+  (runs 19 and 20). Run 20, the release run from a clean checkout:
+  `make signoff` 26 of 26 rows in one run, the drop-in for release 1.2
+  met, and `signoff run --release` SIGNOFF PASS on both configurations.
 
 Open:
 
-- Release 1.2.1 is not released. Its mean `core_clk` arrival at SS is
-  286.6 ps against release 1.2's 276.1 ps (+10.5 ps, limit 10; TT +7.7,
-  FF +6.2), so `make handoff-check-m1` misses on the reference part, and
-  the three drop-in faults of the revision's configuration cannot be judged
-  (signoff/pending). Cause: the metal ECO routes every signal net but the
-  clock nets again (34,374 nets came out with other wires, one clock net
-  among them), and the new wires beside the clock wires add extracted
-  capacitance. A route of the touched nets alone, as planned, always
-  stopped on a pin without an access point (DRT-1231) beside a used spare
-  (run 17). A route of the touched nets and of the nets near the used
-  spares was tried once at 1 um and stopped on a pin 1.08 um away; a wider
-  reach is the next step.
-- Nine spares (eco/spares_excluded.tsv) showed an M2 short at their pins
-  in every route of run 17, whatever was routed again; the cause was not
-  found. The flow leaves them out and swaps any other spare under a marker.
-- The revision's `make signoff` summary failed one row, the spare check,
-  on a relative path to release 1.2's spare list; after the fix (commit
-  e3e505d) the same check passed on the same database, but the summary
-  was not run again as a whole.
+- The held route's pin access screen is a necessary check, not a
+  sufficient one: it finds a clear via place on every pin of the nine
+  spares in eco/spares_excluded.tsv, and with them free the held route
+  shorted at two of them (run 19). The nine stay out; the cause of their
+  shorts in run 17 was not found.
+- The router does not judge corner spacing against the held special wires.
+  The flow finds such markers with the router's own check after the splice
+  and patches or reroutes them (run 20: 23 patches, 2 held nets released),
+  but a corner marker that neither a patch nor 8 rounds remove stops the
+  flow.
 - The patch is written by hand at the ring node's register boundary
   (eco/patch.v) from the patched RTL's new terms, not cut from the patched
   RTL's synthesis; sign-off's equiv proves the result against that
@@ -275,7 +272,7 @@ Other targets:
 | `make cell-kinds`, `ir-map` | cells by kind and flavor; drop maps of the last sign-off run |
 | `make eco-sources` | applies the patches in eco/ to copies of rtl/, tb/ and model/ under build/eco/src |
 | `make eco-sim`, `eco-sim-netlist` | the patched bench on the patched RTL at both tap counts; its access test on a netlist (`ECO_NETLIST`) |
-| `make synth-m1`, `rewired-m1`, `final-m1` | the patched RTL's synthesis; the metal revision rewired, and routed to GDS (build/flow/.../m1) |
+| `make synth-m1`, `rewired-m1`, `final-m1` | the patched RTL's synthesis; the metal revision rewired with its spares screened; its held route, splice and check in rounds, to GDS (build/flow/.../m1) |
 | `make -j2 handoff-m1`, `handoff-check-m1` | the metal revision's hand-off views, judged as a drop-in for release 1.2 |
 
 `build/` is a scratch folder. Every result can be rebuilt from the committed
