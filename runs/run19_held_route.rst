@@ -45,7 +45,7 @@ Found on the way:
   first and written after.
 * The scratch session held 48,191 nets, 1,498 of them clock nets, and
   routed the 84 touched nets in about a minute, 0 router markers after six
-  iterations (the whole session about four minutes).
+  iterations (the whole session about three minutes).
 
 Pin access screen
 =================

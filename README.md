@@ -158,6 +158,11 @@ Open:
   and patches or reroutes them (run 20: 23 patches, 2 held nets released),
   but a corner marker that neither a patch nor 8 rounds remove stops the
   flow.
+- The held route's scripts repeat about 30 lines, the reading of the list
+  of nets with new wiring and of the box of the routed wiring, in
+  flow/eco_splice.tcl and flow/eco_check.tcl, and its two fault scripts
+  repeat their walk of a DEF's NETS section (`duplicates`). They are left
+  as they were when release 1.2.1 was made from them.
 - The patch is written by hand at the ring node's register boundary
   (eco/patch.v) from the patched RTL's new terms, not cut from the patched
   RTL's synthesis; sign-off's equiv proves the result against that
