@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/potoroo_dnr.toml
 
-.PHONY: all test ci chain-table-check bench-ci flow-ci early-ci units units-full units-mutants model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report stage-report fourstate scan-shift slvt-share cell-kinds breakdown hold-compare ir-map bench signoff clean
+.PHONY: all test ci chain-table-check bench-ci flow-ci early-ci units units-full units-mutants model-test cases cases-check sim sim-taps5 sim-taps9 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report stage-report fourstate fourstate-t9 netlist-digest netlist-check scan-shift slvt-share cell-kinds breakdown hold-compare ir-map bench signoff clean
 
 all: test
 
@@ -78,6 +78,36 @@ stage-report:
 
 fourstate:
 	bash scripts/fourstate.sh
+
+fourstate-t9:
+	DESIGN_JSON=design_t9.json OBJ=build/fourstate_t9 bash scripts/fourstate.sh
+
+# FIVE-TAP NETLIST GUARD
+# Before an RTL change lands, the five-tap netlist must equal release 1.2's.
+# Attributes carry each checkout's absolute paths and line numbers, so they are
+# removed before the digest, and nothing else in the netlist names a source.
+TAPS5_NETLIST = build/flow/results/asap7/potoroo_dnr/base/1_2_yosys.v
+TAPS5_DIGEST = flow/netlist_taps5.sha256
+NETLIST ?=
+strip_attributes = sed -E '/\(\*/{ s/\(\*([^*]|\*+[^*)])*\*+\)//g; /^[[:space:]]*$$/d; }'
+
+# make netlist-digest NETLIST=path/to/1_2_yosys.v
+netlist-digest:
+	@test -s "$(NETLIST)" || { echo "NETLIST DIGEST FAIL: NETLIST '$(NETLIST)' missing or empty"; exit 1; }
+	@{ echo "# make netlist-digest NETLIST=$(NETLIST), sha256 with every (* ... *) attribute removed"; \
+	  $(strip_attributes) "$(NETLIST)" | sha256sum | cut -d ' ' -f 1; } > $(TAPS5_DIGEST)
+	@cat $(TAPS5_DIGEST)
+
+netlist-check:
+	$(FLOW) FLOW_VARIANT=base yosys
+	@test -s $(TAPS5_NETLIST) || { echo "NETLIST CHECK FAIL: $(TAPS5_NETLIST) missing or empty"; exit 1; }
+	@want=$$(grep -v '^#' $(TAPS5_DIGEST) | grep -E '^[0-9a-f]{64}$$'); \
+	test -n "$$want" || { echo "NETLIST CHECK FAIL: no digest in $(TAPS5_DIGEST)"; exit 1; }; \
+	have=$$($(strip_attributes) $(TAPS5_NETLIST) | sha256sum | cut -d ' ' -f 1); \
+	if [ "$$have" != "$$want" ]; then \
+	  echo "NETLIST CHECK FAIL: five-tap netlist differs from release 1.2 ($$have, want $$want)"; exit 1; \
+	fi; \
+	echo "NETLIST CHECK PASS: five-tap netlist equals release 1.2 ($$have)"
 
 # Own checks on a database; ODB defaults to the final one.
 ODB ?=

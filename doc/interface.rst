@@ -185,7 +185,12 @@ Release            Metal revision TAPS = 5   TAPS = 9
 ================== ============== ========== ==========
 1.0, 1.1 and 1.2   0              0xD505     0xD509
 1.2.1              1              0xD515     0xD519
+1.3                0              none       0xD509
 ================== ============== ========== ==========
+
+Release 1.3 is the nine-tap derivative, built from the revision 0 RTL with
+``TAPS = 9``. It reads 0xD509, the value of release 1.2 at nine taps, and its
+``STATUS`` has no ``access_error`` bit.
 
 ``W - 1`` below 2 is outside the specified range (``W`` is 3 to 512); the
 block then runs without hanging but its results are not specified.

@@ -1,6 +1,6 @@
 // Joint bilateral denoiser for two-frequency iToF phasors.
 module potoroo_dnr #(
-  parameter int TAPS = 5
+  parameter int TAPS = `ifdef DNR_TAPS9 9 `else 5 `endif  // DNR_TAPS9: given only by the nine-tap derivative's design file
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -14,9 +14,19 @@ if [ -n "${DESIGN:-}" ]; then
 else
   mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
     "${DESIGN_JSON:-design.json}")
+
+  # The design file's own defines, not the bench's, pick the variant (DNR_TAPS9).
+  if ! defines=$(python3 -c 'import json, sys
+print(" ".join("-D " + name for name in json.load(open(sys.argv[1])).get("defines") or []))' \
+      "${DESIGN_JSON:-design.json}"); then
+    echo "FOURSTATE FAIL: could not read the defines of ${DESIGN_JSON:-design.json}"
+    exit 1
+  fi
+  [ -z "$defines" ] || echo "fourstate: elaborating with $defines"
+
   rm -f "$out/rtl_elaborated.v"
   if ! yosys -q -l "$out/yosys.log" -p "read_verilog -lib sim/models/*.v; \
-      read_slang --ignore-assertions ${rtl[*]} --top potoroo_dnr; hierarchy -top potoroo_dnr; \
+      read_slang --ignore-assertions $defines ${rtl[*]} --top potoroo_dnr; hierarchy -top potoroo_dnr; \
       proc; opt_clean; write_verilog -noattr $out/rtl_elaborated.v" > /dev/null 2>&1; then
     tail -n 20 "$out/yosys.log"
     echo "FOURSTATE FAIL: Yosys could not elaborate the RTL"

@@ -238,6 +238,14 @@ build = "bash tests/faults/bump_result.sh"
 command = "make cases-check"
 says = "diff -r tests/cases/taps5/reset.vec build/cases/taps5/reset.vec"
 
+[[fault]]
+name = "taps5_netlist_moved"
+patch = "tests/faults/taps5_netlist_moved.patch"
+command = "make netlist-check"
+says = "five-tap netlist differs from release 1.2"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/1_2_yosys.v"]
+release = true
+
 # Hand-off views: both need make handoff first.
 [[fault]]
 name = "handoff_lef_pin_moved"
