@@ -21,7 +21,7 @@ test: ci
 FLOW = $(MAKE) -f flow/flow.mk NUM_CORES=8
 PLACED = build/flow/results/asap7/potoroo_dnr/base/3_place.odb
 
-ci: model-test cases-check chain-table-check units bench-ci eco-bench-ci flow-ci early-ci
+ci: model-test cases-check chain-table-check units bench-ci eco-bench-ci flow-ci early-ci early-ci-t9
 
 # The sign-off configuration's scan port entries against the chain table.
 chain-table-check:
@@ -35,6 +35,13 @@ flow-ci:
 
 early-ci:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED) --out build/signoff_early
+
+# The nine-tap derivative's constraints on its synthesized netlist, which CI
+# does not place.
+T9_SYNTH = build/flow/results/asap7/potoroo_dnr/t9/1_2_yosys.v
+early-ci-t9:
+	$(FLOW) FLOW_VARIANT=t9 synth
+	$(SIGNOFF) run signoff/potoroo_dnr_t9.toml --early $(T9_SYNTH) --out build/signoff_early_t9
 
 # MODEL
 model-test:
@@ -72,6 +79,13 @@ sim-taps9:
 # FLOW
 synth floorplan place cts route eco final checks place_report unit_report clock_report slice_report:
 	$(FLOW) $@
+
+# The nine-tap derivative: make final-t9, clock_report-t9 CLOCK_STAGE=6_final and so on.
+T9_TARGETS = $(addsuffix -t9,synth floorplan place cts route eco final checks place_report cts_report \
+  unit_report clock_report slice_report spare_report)
+.PHONY: early-ci-t9 $(T9_TARGETS)
+$(T9_TARGETS):
+	$(FLOW) FLOW_VARIANT=t9 $(@:-t9=)
 
 stage-report:
 	bash scripts/stage_report.sh
@@ -143,10 +157,11 @@ ir-map:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
-# From a clean checkout to GDS for release 1.2 and its metal revision, then
-# the sign-off command and every own check that it does not make, on both.
+# From a clean checkout to GDS for release 1.2, its metal revision and the
+# nine-tap derivative, then the sign-off command and every own check that it
+# does not make, on all three.
 # A miss does not stop the later checks, and the summary fails unless all pass.
-signoff: final final-m1
+signoff: final final-m1 final-t9
 	SIGNOFF="$(SIGNOFF)" CONFIG=$(CONFIG) MAKE="$(MAKE)" bash scripts/signoff_summary.sh
 
 clean:

@@ -9,7 +9,13 @@ export PLATFORM        = asap7
 
 export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND  = slang
+# The nine-tap derivative (variant t9) is the same RTL with the define of its
+# design file, DNR_TAPS9, which sets the top's default TAPS to 9.
+ifeq ($(FLOW_VARIANT),t9)
+export VERILOG_DEFINES     = -D DNR_TAPS9
+else
 export VERILOG_TOP_PARAMS  = TAPS 5
+endif
 
 # The flow SDC leaves scan_en free. POST_CTS_TCL sources it again once the
 # tree is built, and SDC_FILE is gone by then, so it also travels as FLOW_SDC.
@@ -54,6 +60,12 @@ export TMPDIR                 = /tmp
 # keeps a 2.16 um margin, four rows and forty sites.
 export DIE_AREA           = 0 0 168.48 112.32
 export CORE_AREA          = 2.16 2.16 166.32 110.16
+# The nine-tap derivative's outline, derived once from its netlist in the
+# plan (Nine-tap derivative, Size) and fixed.
+ifeq ($(FLOW_VARIANT),t9)
+export DIE_AREA           = 0 0 181.44 120.96
+export CORE_AREA          = 2.16 2.16 179.28 118.80
+endif
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_prepare.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -76,6 +88,9 @@ export SLICE_TOLERANCE_UM     = 1.0
 # Spare groups on a grid of 8 x 6 cells over the core (plan, Spare cells).
 export SPARE_COLUMNS          = 8
 export SPARE_ROWS             = 6
+ifeq ($(FLOW_VARIANT),t9)
+export SPARE_COLUMNS          = 9
+endif
 
 # Hold margins in ps over the SDC's 10 ps hold uncertainty, derived in the
 # plan (Hold margins). SRAM inputs and the registers behind the data input
@@ -113,6 +128,11 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 32
 export CLOCK_MEAN_TARGET_PS   = 279
 export RING_CLOCK_MEAN_TARGET_PS = 177
 export GATE_BALANCE_PS        = 30
+# The derivative has no earlier release to match, so its trees get no pads.
+ifeq ($(FLOW_VARIANT),t9)
+export CLOCK_MEAN_TARGET_PS   = 0
+export RING_CLOCK_MEAN_TARGET_PS = 0
+endif
 # Margins are in ps, the unit of the kit's Liberty and of the SDC. Power
 # recovery sizes down only cells that keep this much setup slack.
 export HOLD_SLACK_MARGIN      = 11
@@ -133,3 +153,6 @@ export ECO_SLEW_BUFFER       = BUFx8_ASAP7_75t_R
 # bring the mean arrival to the earlier release's at SS, TT and FF (plan,
 # Clock tree sizes). Empty for none.
 export ECO_CLOCK_PAD         = BUFx3_ASAP7_75t_L
+ifeq ($(FLOW_VARIANT),t9)
+export ECO_CLOCK_PAD         =
+endif

@@ -87,8 +87,9 @@ proc nearest_fit { rows taken y x width site } {
 }
 
 # GRID
-# Eight columns and six rows over the core: 20.52 x 18 um cells, so no point
-# of a cell is more than 13.6 um from its centre. A centre that falls on a
+# Eight columns and six rows over the five-tap core: 20.52 x 18 um cells, so
+# no point of a cell is more than 13.6 um from its centre. Nine columns on
+# the nine-tap core give 19.68 x 19.44 um and 13.8 um. A centre that falls on a
 # macro or its halo moves to the nearest free run beside it, which puts the
 # groups of the macro columns into the west strip and the pin channels.
 set columns $::env(SPARE_COLUMNS)

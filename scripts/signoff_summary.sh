@@ -8,7 +8,7 @@ signoff_out=${SIGNOFF_OUT:-build/signoff/potoroo_dnr}
 make="${MAKE:-make} --no-print-directory"
 logs=build/signoff_summary
 rm -rf "$logs"
-mkdir -p "$logs/m1"
+mkdir -p "$logs/m1" "$logs/t9"
 rows=()
 failed=0
 
@@ -44,7 +44,7 @@ local odb=$results/6_final.odb
 local flow="$make -f flow/flow.mk FLOW_VARIANT=$variant"
 local spare_args=()
 local stages=(3_place 4_cts 5_route_routed 5_route 6_final)
-if [ "$variant" != base ]; then
+if [ "$variant" = m1 ]; then
   stages=(6_final)
   spare_args=(SPARE_LIST=build/flow/results/asap7/potoroo_dnr/base/spare_cells.txt SPARE_USED=eco/used_spares.tsv)
 fi
@@ -109,8 +109,8 @@ done
 
 # FLOORPLAN AND SCAN TARGETS
 # The revision keeps release 1.2's floorplan, which [frozen] holds.
-if [ "$variant" = base ]; then
-  run floorplan_3_place $flow check_floorplan CHECK_STAGE=3_place
+if [ "$variant" != m1 ]; then
+  run ${prefix}floorplan_3_place $flow check_floorplan CHECK_STAGE=3_place
   status=$?
   report=$reports/check_floorplan_3_place.rpt
   chained=$(sed -nE 's/^(pass|FAIL) ([0-9]+ of [0-9]+) scan flops on chains$/\2 flops chained/p' "$report" 2> /dev/null)
@@ -118,11 +118,11 @@ if [ "$variant" = base ]; then
   if [ -n "$chained" ]; then
     figure="$(grep -c '^FAIL' "$report") items fail, $chained"
   fi
-  add_row floorplan_3_place $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
+  add_row ${prefix}floorplan_3_place $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 fi
 
 # ACCESS TEST ON THE REVISION'S NETLIST
-if [ "$variant" != base ]; then
+if [ "$variant" = m1 ]; then
   run ${prefix}access-netlist $make eco-sources eco-sim-netlist ECO_NETLIST=$results/6_final.v \
     "ECO_RUNS=+test=access;+test=config +access"
   status=$?
@@ -133,7 +133,7 @@ if [ "$variant" != base ]; then
 fi
 
 # NETS OF THE REVISION
-if [ "$variant" != base ]; then
+if [ "$variant" = m1 ]; then
   report=$reports/6_eco_nets.rpt
   figure=$(sed -nE 's/^nets whose wiring changed ([0-9]+): ([0-9]+) touched, ([0-9]+) released, ([0-9]+) others, ([0-9]+) clock nets$/\1 rerouted: \2 touched, \3 released, \4 others, \5 clock/p' \
     "$report" 2> /dev/null)
@@ -155,11 +155,13 @@ add_row ${prefix}signoff $status "$(cut -d' ' -f1-2 <<< "$last")" "SIGNOFF PASS"
 }
 
 # SIGN-OFF RUNS
-# Both configurations run side by side with the own checks, except when
+# The configurations run side by side with the own checks, except when
 # they record: runs/signoff.csv then takes one configuration at a time.
 declare -A signoff_pids
 config_m1=${CONFIG_M1:-signoff/potoroo_dnr_m1.toml}
 signoff_out_m1=${SIGNOFF_OUT_M1:-build/signoff/potoroo_dnr_m1}
+config_t9=${CONFIG_T9:-signoff/potoroo_dnr_t9.toml}
+signoff_out_t9=${SIGNOFF_OUT_T9:-build/signoff/potoroo_dnr_t9}
 
 signoff_start() {
   local prefix=$1 config=$2 signoff_out=$3 variant=$4
@@ -169,19 +171,33 @@ signoff_start() {
   signoff_pids[$variant]=$!
 }
 
-# RELEASE 1.2 AND ITS METAL REVISION
+# RELEASE 1.2, ITS METAL REVISION AND THE NINE-TAP DERIVATIVE
 if [[ "${SIGNOFF_ARGS:-}" == *--record* ]]; then
   signoff_start "" "$config" "$signoff_out" base
   wait "${signoff_pids[base]}"
   signoff_start m1/ "$config_m1" "$signoff_out_m1" m1
+  wait "${signoff_pids[m1]}"
+  signoff_start t9/ "$config_t9" "$signoff_out_t9" t9
 else
   signoff_start "" "$config" "$signoff_out" base
   signoff_start m1/ "$config_m1" "$signoff_out_m1" m1
+  signoff_start t9/ "$config_t9" "$signoff_out_t9" t9
 fi
 design_json=design.json
 signoff_rows "" "$config" "$signoff_out" base
 design_json=eco/design_m1.json
 signoff_rows m1/ "$config_m1" "$signoff_out_m1" m1
+design_json=design_t9.json
+signoff_rows t9/ "$config_t9" "$signoff_out_t9" t9
+
+# FIVE-TAP NETLIST
+# Release 1.2's netlist, with its attributes removed, against the one that
+# the flow synthesizes now.
+run netlist-check $make netlist-check
+status=$?
+report=$logs/netlist-check.log
+figure=$(grep -o 'five-tap netlist [a-z0-9 .]*' "$report" | tail -n 1)
+add_row netlist-check $status "$(tail -n 1 "$report" | cut -d: -f1)" "NETLIST CHECK PASS" "$figure" "$report"
 
 # BENCH VECTORS
 # diff prints nothing when the trees are equal, so only its per-file lines

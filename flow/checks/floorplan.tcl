@@ -22,12 +22,25 @@ set die [$block getDieArea]
 puts $report "database $db_file"
 
 # DIE AND UTILIZATION
-# The outline fixed at RTL freeze: 168.48 x 112.32 um with a 2.16 um core margin.
+# Each variant's outline, fixed from its own netlist with a 2.16 um core
+# margin: die width and height, then the core, in nm.
+set outlines {
+  base {168480 112320 2160 2160 166320 110160}
+  m1   {168480 112320 2160 2160 166320 110160}
+  t9   {181440 120960 2160 2160 179280 118800}
+}
+set variant [file tail $::env(RESULTS_DIR)]
+if { [dict exists $outlines $variant] } {
+  lassign [dict get $outlines $variant] die_x die_y core_x0 core_y0 core_x1 core_y1
+} else {
+  verdict $report 0 "variant $variant has no outline"
+  lassign {-1 -1 -1 -1 -1 -1} die_x die_y core_x0 core_y0 core_x1 core_y1
+}
 set aspect [expr { double([$die dx]) / [$die dy] }]
-verdict $report [expr { [$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == 168480 && [$die yMax] == 112320 }] \
-  [format "die %.2f x %.2f um (fixed outline 168.48 x 112.32 um)" [um [$die dx]] [um [$die dy]]]
+verdict $report [expr { [$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == $die_x && [$die yMax] == $die_y }] \
+  [format "die %.2f x %.2f um (fixed outline %.2f x %.2f um)" [um [$die dx]] [um [$die dy]] [um $die_x] [um $die_y]]
 verdict $report [expr { abs($aspect - 1.5) < 0.001 }] [format "die aspect %.4f (3:2)" $aspect]
-verdict $report [expr { [$core xMin] == 2160 && [$core yMin] == 2160 && [$core xMax] == 166320 && [$core yMax] == 110160 }] \
+verdict $report [expr { [$core xMin] == $core_x0 && [$core yMin] == $core_y0 && [$core xMax] == $core_x1 && [$core yMax] == $core_y1 }] \
   [format "core %.2f %.2f %.2f %.2f um (2.16 um margin)" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 
 set swap_file $::env(REPORTS_DIR)/2_scan_swap.rpt
