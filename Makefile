@@ -135,6 +135,16 @@ slvt-share:
 cell-kinds:
 	ODB=$(ODB) openroad -no_init -no_splash -threads 1 -exit scripts/cell_kinds.tcl
 
+# The router's own markers by rule and layer; BOX in um, empty for the whole die.
+.PHONY: router-markers
+BOX ?=
+OUT ?= build/router_markers.rpt
+router-markers:
+	mkdir -p $(dir $(OUT))
+	ODB=$(or $(ODB),build/flow/results/asap7/potoroo_dnr/base/6_final.odb) BOX="$(BOX)" OUT=$(OUT) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/router_markers.tcl
+	$(PYTHON) scripts/router_markers.py $(OUT)
+
 # The flow's hold estimate against sign-off's, for the hold margin.
 hold-compare:
 	$(FLOW) hold_compare
@@ -148,10 +158,12 @@ breakdown:
 	  openroad -no_init -no_splash -threads 4 -exit scripts/cell_breakdown.tcl
 
 # Drop maps of the last sign-off run, worst point marked.
+# The nine-tap derivative: IR_DIR=build/signoff/potoroo_dnr_t9/ir IR_DIE="181.44 120.96".
 IR_DIR ?= build/signoff/potoroo_dnr/ir
+IR_DIE ?= 168.48 112.32
 ir-map:
-	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv build/ir_vss.png --supply 0.7 --ground
-	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv build/ir_vdd.png --supply 0.7
+	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv build/ir_vss.png --supply 0.7 --ground --die $(IR_DIE)
+	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv build/ir_vdd.png --supply 0.7 --die $(IR_DIE)
 
 # SIGN-OFF
 bench:
