@@ -10,8 +10,9 @@ second reading of the plan against the requirements, D1 and D2 from a
 reading of the design as first routed, S1 to S5 from the review of the
 release 1.2 plan (balanced chains, spare cells, derated models), E1 to
 E4 from the review of the release 1.2.1 plan (the access-error status and
-metal revision, made as a metal-only ECO), and E5 from the runs of its
-route (runs 17 to 19). Each row gives the
+metal revision, made as a metal-only ECO), E5 from the runs of its
+route (runs 17 to 19), and F1 to F5 from the review of the nine-tap
+derivative plan (release 1.3). Each row gives the
 failing case, the fix now in the specification, and the test or run that
 covers it. "Open" in the last column means that the test or run does not
 exist yet or has not passed.
@@ -288,3 +289,52 @@ Findings
        fault ``held_net_rerouted``; the screen's fault
        ``spare_pin_covered``; sign-off's routing and DRC checks and the
        drop-in check on the revision (run 20).
+   * - F1
+     - Sign-off would judge five-tap RTL in the nine-tap configuration. The
+       top's default is ``TAPS = 5`` and only the flow passes 9, so the
+       ``rtl`` check would compare a nine-tap netlist with five-tap RTL, and
+       the bench, coverage, mutants and four-state run would judge five taps.
+     - high
+     - One define, ``DNR_TAPS9``, sets the top's default ``TAPS`` to 9. Only
+       design_t9.json gives it, and the four-state run reads the defines of
+       its design file.
+     - The bench of ``potoroo_dnr_t9`` reads 0xD509 and runs the ``taps9``
+       vectors in all 12 runs (run 22); ``make fourstate-t9`` elaborates
+       nine taps; ``make netlist-check`` shows the five-tap netlist unchanged.
+   * - F2
+     - A derivative built with the access-error status reads 0xD519, which
+       the locked bench does not accept, and every ``STATUS`` read with bit 5
+       set fails.
+     - medium
+     - Release 1.3 is release 1.2's RTL at nine taps (0xD509, no
+       access-error bit). The ID table has a row for it.
+     - The locked bench on the derivative's RTL and on its synthesized and
+       final netlists (bench and gatesim of ``potoroo_dnr_t9``, run 22).
+   * - F3
+     - The CI floorplan check held the five-tap die and core as constants
+       and would fail every nine-tap placement.
+     - medium
+     - The check takes die and core from a table of the variants' own
+       outlines. The five-tap figures and faults are unchanged.
+     - The check passes on both placements and fails the nine-tap database
+       judged as a five-tap one (run 22); the faults ``turned_sram`` and
+       ``crossed_chains_placed`` on the five-tap placement.
+   * - F4
+     - Wrapping a unit's stages in a ``TAPS`` branch renames release 1.2's
+       registers, which the slice script finds by name, so release 1.2's DEF
+       could no longer be rebuilt.
+     - medium
+     - Before an RTL change lands, the five-tap synthesized netlist must
+       equal release 1.2's (``make netlist-check``, on the netlist without
+       its source attributes). Nine-tap changes keep the existing names.
+     - ``make netlist-check`` and its fault ``taps5_netlist_moved``; both
+       five-tap DEFs rebuilt byte for byte in the release run (open until
+       release 1.3's release run).
+   * - F5
+     - The IR analysis's supply points copied from the five-tap block miss
+       a strap of the wider grid and stop 11.7 um short of the taller one.
+     - low
+     - The points of ``potoroo_dnr_t9`` are read off the derivative's grid:
+       both ends and the middle of each of its 8 VDD and 9 VSS straps.
+     - The derivative's IR run fed 24 VDD points on its 8 VDD straps and
+       27 VSS points on its 9 VSS straps (run 22).

@@ -1236,3 +1236,150 @@ scan swap and the macros 3,511 um2. At 54% utilization the 3:2 outline is a
 die of 168.48 x 112.32 um (18,924 um2) around a core of 164.16 x 108.00 um
 (17,729 um2).
 
+
+Nine-tap derivative
+===================
+
+Release 1.3 is release 1.2's RTL built at ``TAPS = 9``, the full 3x3 window,
+as a second flat block with its own outline. The five-tap block is unchanged
+and stays released as 1.2 and 1.2.1. The derivative is the flow variant
+``t9`` (``make final-t9``), with its own build folder, and is signed off by
+the configuration ``potoroo_dnr_t9``, whose design file gives the define
+``DNR_TAPS9``. That define alone sets the top's default ``TAPS`` to 9, so
+every check of function elaborates nine taps. ``make netlist-check`` holds
+the five-tap netlist, with its source attributes removed, to release 1.2's.
+
+Pins, pin sides and order, the macro rows and their orientation, the supply
+grid's layers and pitches, the chain rule, the spare rules, the clock-tree
+method and the ECO stage are those of release 1.2. Figures that depend on
+the outline come from the variant's own settings in flow/config.mk and from
+its own database.
+
+Size
+----
+
+The outline was derived once, from the nine-tap netlist of commit bbd7d54
+(run 22), and is fixed. It is counted as for release 1.2: standard cells
+after the scan swap with the spare cells, plus macros, over the core.
+
+=========================================== ============
+Item                                        Area (um2)
+=========================================== ============
+Standard cells after the scan swap          7,628.3
+(6,708 flip-flops)
+Spare cells (54 groups of 12)               76.4
+Macros                                      3,511.2
+Total                                       11,215.9
+Core needed at 54%                          20,770.1
+=========================================== ============
+
+With the 2.16 um margin, ``(1.5 h - 4.32)(h - 4.32) = 20,770`` gives
+``h = 121.27`` um. On the 1.08 um grid a 3:2 die steps by 3.24 x 2.16 um:
+
+=============== =================== ============
+Die (um)        Core (um2)          Utilization
+=============== =================== ============
+178.20 x 118.80 19,905.8            56.3%
+181.44 x 120.96 20,659.3            54.3%
+184.68 x 123.12 21,426.8            52.3%
+=============== =================== ============
+
+The die is 181.44 x 120.96 um (21,947.0 um2), around a core from
+(2.16, 2.16) to (179.28, 118.80). The floorplan check reads 53.9% after
+the scan swap (the spare cells come at placement), inside its band of 52%
+to 56%. Run 02 had placed an earlier nine-tap netlist on the same die at
+53.8%, before the spares, the port buffers and the framing-error status.
+
+Floorplan
+---------
+
+The macros keep release 1.2's x positions, flush with the north and south
+core edges, with the 28 um west strip and the 10 um pin-escape channels. The
+8.64 um of extra height goes to the middle band, and the 12.96 um of extra
+width to the logic region east of the macros, where the accumulate array
+holds 36 multipliers instead of 20. The pins keep their sides and order,
+spread over the longer edges by the same fractions.
+
+The slice script places nine taps' registers, 2,314 flip-flops in 46 words
+a frequency, on every other row around the middle of each half of the core.
+
+Spare groups lie on a grid of 9 x 6 over the core (19.68 x 19.44 um cells).
+On the first placement the farthest logic cell is 11.98 um from a spare
+group, and the spares take 0.98% of the logic area.
+
+Scan
+----
+
+The chain table is release 1.2's: chains 0 to 13 on ``core_clk`` and 14 and
+15 on ``ring_clk``. It holds no outline figure. The stitch balances the
+chains of each clock, which gives 431 or 432 flip-flops on each core chain
+(ceil(6,043 / 14) = 432) and 359 and 360 on the ring chains.
+
+Supply grid
+-----------
+
+The grid keeps its offsets and pitches, so the wider core holds eight VDD
+and nine VSS straps on M9, from x = 5.36 um to 179.76 um, each running from
+y = 2.15 to 118.81 um. The IR analysis of ``potoroo_dnr_t9`` places a
+supply point at both ends and in the middle of every strap (y = 3.00, 60.48
+and 117.94 um).
+
+Clock
+-----
+
+``core_clk`` still enters 6 um from the south-east corner. Before the first
+tree we measured the distance from the pin to every ``core_clk`` register
+and SRAM clock pin on both placements (``scripts/clock_distances.tcl``,
+Manhattan distance):
+
+=============================== ================= =================
+Placement                       Release 1.2       Nine-tap
+=============================== ================= =================
+Sinks                           5,309             6,049
+Mean distance                   118.5 um          132.8 um
+99th percentile                 240.0 um          257.0 um
+Farthest sink                   260.5 um          275.9 um
+=============================== ================= =================
+
+The farthest sinks are the west strip's north end in both. They are 15.4 um
+further, from the pin's 12.96 um move east and the taller die, which is a few
+ps more of buffered wire. The trunk is therefore release 1.2's: the
+``BUFx16f`` beside the pin, the builder's tree with ``BUFx6f`` roots and
+``BUFx4`` leaves in clusters of 32 within 50 um, the early-gate buffers, the
+SRAM clock buffers and the trunk rule. The derivative has no earlier
+release to match, so it gets no pads between the ports and the trees
+(``CLOCK_MEAN_TARGET_PS``, ``RING_CLOCK_MEAN_TARGET_PS`` and
+``ECO_CLOCK_PAD`` are off in variant ``t9``), where release 1.2 has a
+``BUFx3`` between the ``core_clk`` port and its tree to keep release 1.1's
+arrival.
+
+======================================= ============ ============ ==========
+Figure at SS (slew at TT), run 22       Tree stage   Final        Release 1.2
+======================================= ============ ============ ==========
+Insertion, late maximum                 335.6 ps     304.8 ps     327.0 ps
+Mean arrival                            292.2 ps     282.3 ps     296.9 ps
+Skew                                    55.1 ps      61.4 ps      69.5 ps
+SRAM pins from the mean                 -26.7 ps     -21.3 ps     -20.5 ps
+Worst clock pin slew at TT              60.9 ps      51.8 ps      44.0 ps
+======================================= ============ ============ ==========
+
+The tree stage's figures use placement parasitics. Its slew estimate read
+60.9 ps at two spare flip-flops, on the ungated tree, and 51.8 ps once
+routed and extracted. The routed figures are from ``make clock_report-t9
+CLOCK_STAGE=6_final``.
+
+Closure
+-------
+
+The first routed database passed sign-off with +0.4 ps of setup on the
+``m_axis_tready`` path into a clock gate and +2.6 ps of hold on scan links
+(run 22). The flow had read that port path 30 ps better than sign-off,
+because the hold classes' own pin uncertainty also removes the clock's setup
+uncertainty at those pins. The ECO stage therefore reads the flow SDC again
+on the extraction and gives the class pins their setup uncertainty back
+(``flow/eco_constraints.tcl``), and the derivative's ECO repairs every
+routed slack below 10 ps for setup and hold (``ECO_SETUP_TARGET_PS`` and
+``ECO_HOLD_TARGET_PS``, 0 ps in variant ``base``). Sign-off then read +11.3
+ps of setup and +10.3 ps of hold. The stages before the ECO are release
+1.2's, so the five-tap databases rebuild unchanged.
+

@@ -12,6 +12,8 @@ set block [ord::get_db_block]
 # estimate from (EST-0005).
 read_spef -corner slow $::env(RESULTS_DIR)/5_eco_find.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_eco_find.spef
+
+source $::env(POTOROO_FLOW_DIR)/eco_constraints.tcl
 set ::eco_repair_timing 0
 set ::eco_buffers 0
 
@@ -69,7 +71,7 @@ source $::env(RESULTS_DIR)/5_eco_find_patch.tcl
 if { $::eco_repair_timing } {
   source $::env(POTOROO_FLOW_DIR)/clock_hold.tcl
   set held [hold_clock_network]
-  repair_timing -setup -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET_PS) -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
   release_clock_network $held
 }

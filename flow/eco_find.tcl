@@ -22,6 +22,8 @@ write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM).spef
 read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_STEM).spef
 read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_STEM).spef
 
+source $::env(POTOROO_FLOW_DIR)/eco_constraints.tcl
+
 # SUMMARY
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -91,11 +93,13 @@ dict for {net pins} $slow_pins {
 puts $patch "set ::eco_buffers $count"
 
 # TIMING
-# Setup and hold misses are left to repair_timing in the ECO session.
-if { $setup < 0 || $hold < 0 } {
+# Slack below the variant's targets (0 ps unless set) is left to
+# repair_timing in the ECO session.
+set repair [expr { $setup < $::env(ECO_SETUP_TARGET_PS) || $hold < $::env(ECO_HOLD_TARGET_PS) }]
+if { $repair } {
   puts $patch "set ::eco_repair_timing 1"
   puts $report "timing: repair_timing in the ECO"
 }
 close $patch
-puts $report "ECO edits: $count slew buffers[expr { $setup < 0 || $hold < 0 ? {, timing repair} : {} }]"
+puts $report "ECO edits: $count slew buffers[expr { $repair ? {, timing repair} : {} }]"
 close $report

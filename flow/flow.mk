@@ -80,7 +80,8 @@ $(STAMPS)/route.hash: FORCE
 	$(call digest,cat $(FLOW_DIR)/layer_rc.tcl; $(call config_section,ROUTING))
 
 $(STAMPS)/eco.hash: FORCE
-	$(call digest,cat $(FLOW_DIR)/eco_find.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_hold.tcl; \
+	$(call digest,cat $(FLOW_DIR)/eco_find.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_constraints.tcl \
+	  $(FLOW_DIR)/clock_hold.tcl $(FLOW_DIR)/hold_margin.tcl $(FLOW_DIR)/clock_domain.tcl; \
 	  $(call config_section,ECO))
 
 # STAGES

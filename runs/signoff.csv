@@ -33,3 +33,20 @@ potoroo_dnr_m1,setup_slack_ns,0.012584
 potoroo_dnr_m1,synth_cells,46153
 potoroo_dnr_m1,timed_endpoints,31490
 potoroo_dnr_m1,wire_length_um,230048
+potoroo_dnr_t9,bench_latency_cycles,24
+potoroo_dnr_t9,bench_line_pixels_per_cycle,1
+potoroo_dnr_t9,bench_stream_from_ns,7654.5
+potoroo_dnr_t9,bench_stream_to_ns,13309.5
+potoroo_dnr_t9,cell_area_um2,8216.22
+potoroo_dnr_t9,core_area_um2,20659.3
+potoroo_dnr_t9,die_area_um2,21947
+potoroo_dnr_t9,excepted_endpoints,1380
+potoroo_dnr_t9,exceptions,15
+potoroo_dnr_t9,hold_slack_ns,0.010251
+potoroo_dnr_t9,max_delays_ns,1
+potoroo_dnr_t9,period_ns,1
+potoroo_dnr_t9,power_mw,66.5009
+potoroo_dnr_t9,setup_slack_ns,0.011276
+potoroo_dnr_t9,synth_cells,57483
+potoroo_dnr_t9,timed_endpoints,35488
+potoroo_dnr_t9,wire_length_um,302135
