@@ -30,6 +30,8 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 18  release 1.2.1, clean clone  eco patch    +11.2   0      +7.2  0        0     6,699      48,719  run18_release121.rst
 19  metal ECO, held route       eco patch    +12.6   0      +8.4  0        0-22  6,699      48,719  run19_held_route.rst
 20  release 1.2.1, clean clone  eco patch    +12.6   0      +8.4  0        0     6,699      48,719  run20_release121.rst
+21  router check, release 1.2  b5bff90      n/a     n/a    n/a   n/a      171   6,699      48,719  run21_router_markers.rst
+22  GDS, whole sign-off, TAPS 9 bbd7d54      +11.3   0      +10.3 0        0     8,216      60,397  run22_nine_tap.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -67,3 +69,8 @@ held route, which failed the routing and DRC checks on corner spacing; its
 DRC column is the router's own check after the splice (22 corner markers
 on the first route, 2 after its corner patches). Run 20 is the release run from a clean
 checkout, with corner patches and released nets.
+Run 21 reads release 1.2's final database only; its DRC column is the
+router's own check over the whole die, whose markers all lie at the check's
+tile edges. Run 22 is the nine-tap derivative (variant ``t9``, RTL of
+bbd7d54 with ``DNR_TAPS9``) in the development tree; its figures are
+sign-off's on the database after the ECO stage with 10 ps targets.

@@ -28,6 +28,17 @@ changes are patches in eco/ and a flow variant (`make final-m1`). Releases
 1.0 (commit 81897ba), 1.1 (commit 501ded5) and 1.2 (commit f86c20b) can
 still be rebuilt from their commits.
 
+**Release 1.3, the nine-tap derivative, is built and signed off in
+development, and not yet released.** It is release 1.2's RTL at `TAPS = 9`
+(the full 3x3 window, `ID` 0xD509), on its own outline of 181.44 x 120.96
+um, as variant `t9` (`make final-t9`) with the sign-off configuration
+`potoroo_dnr_t9`. In run 22 its whole sign-off run ended SIGNOFF PASS (28
+pass), with setup +11.3 ps at SS and hold +10.3 ps at FF, and every own
+check passed; the figures are in the second table below. Its release run
+from a clean checkout, with `make signoff` over all three configurations and
+`signoff run --release` on each, has not been made, so release 1.3 is not
+signed off as a release.
+
 ![Routed revision: SRAM macros dark, registers coloured by unit, used spares red, other spare groups black, the revision's new wiring black lines, logic grey](runs/run20_routed.png)
 
 Routed database of release 1.2.1 (run 20). Registers are coloured by unit:
@@ -72,6 +83,29 @@ from). TAPS 9 placement figures come from run 02.
 | Four-state run | no control output unknown after reset | clean, RTL of both revisions | run 20, make fourstate |
 | Drop-in of 1.2 for 1.1 | same die, pins, straps; mean core_clk arrival and clock-tree arcs within 10 ps; every port budget met at the Liberty models' pins, model within 1 ps of the block | met (run 16); repeated in run 20: CHECK PASS | runs 16, 20, make handoff-check |
 | Drop-in of 1.2.1 for 1.2 | the same against release 1.2's views | met: die, pins, straps, LEF, models, plain SDC and port budgets pass (largest model-block difference 0.77 ps); mean core_clk arrival +0.0 ps at SS (+0.1 TT, +0.0 FF); 0 of 48 clock-tree tables over 10 ps (largest +0.4 ps); 58 port-arc tables moved over 10 ps, all on the ring ports (listed; run 18: 790) | run 20, make handoff-check-m1 |
+
+Release 1.3 candidate, the nine-tap derivative, from run 22 (development
+tree, flow at commit 142acf2 and ECO at 56b4d54; `signoff run
+signoff/potoroo_dnr_t9.toml`, SIGNOFF PASS), beside release 1.2:
+
+| Target | Specification | Measured (release 1.2) | Source |
+|---|---|---|---|
+| Core clock at SS | 1.0 ns | setup +11.3 ps func (+13.2); shift +645 ps | run 22, signoff slack |
+| Hold | met at every corner | +10.3 ps at FF (+8.4) | run 22, signoff slack |
+| Throughput, latency | 1 pixel/cycle, 24 cycles | 1.000, 24 in every run; the bench read `ID` 0xD509 and ran the `taps9` vectors | run 22, signoff bench |
+| Size | ceiling 120,000 cells | 57,483 after synthesis (46,099); 60,397 placed without taps, fill and decap (48,719); run 02 placed 57,409 before spares, port buffers, tree and hold repair | run 22 |
+| Outline | 3:2 at 54%, derived once | 181.44 x 120.96 um (21,947.0 um2); 53.92% after the scan swap, 54.3% with the spares | plan, run 22 |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 304.8 / 61.4 ps (327.0 / 69.5); sign-off skew 57.8 ps | run 22, make clock_report-t9 |
+| Clock-pin slew at TT | 60 ps | 51.8 ps (44.0) | run 22 |
+| SLVT share | at most 25% | 3.60% (3.97%) | run 22, make slvt-share |
+| Static IR drop | 3% per rail | 2.34% (16.4 mV) VDD, 1.53% VSS (1.72%) | run 22, signoff ir |
+| Power on the workload at TT | none beyond the IR drop | 66.50 mW (60.31), of which combinational logic 12.99 (9.69) and the clock network 31.12 (29.35) with the macros' clock pins | run 22, make breakdown |
+| Spare cells | within 15 um, 0.5% to 1.5%, none SLVT | 54 groups, 648 cells, 0.94% to 0.98%; worst distance 12.01 um | run 22, spare check at every stage |
+| Scan chains | 16; core chains at most ceil(core_clk flops / 14) | 14 of 431 or 432 (limit 432), ring chains 359 and 360; 16 of 16 shift | run 22, make scan-shift |
+| Slice registers | within 1 um | 2,314, worst 0.000 um at every stage | run 22 |
+| Routing, DRC, LVS | clean, M1 to M7 | pass, 0 violations | run 22 |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | lines 99.7%, branches 98.1%; 28 of 30, 18 of 20 | run 22 |
+| Four-state run | clean | clean at nine taps (`make fourstate-t9`) | run 22 |
 
 The flat timing of the one level is the level's own: there is no hierarchy.
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
@@ -146,8 +180,41 @@ Closed:
   `make signoff` 26 of 26 rows in one run, the drop-in for release 1.2
   met, and `signoff run --release` SIGNOFF PASS on both configurations.
 
+- Release 1.3, the nine-tap derivative (runs 21 and 22): the configuration
+  `potoroo_dnr_t9` with the locked limits, design_t9.json and the define
+  `DNR_TAPS9`, which alone sets the top's default `TAPS`; `make
+  netlist-check`, which holds the five-tap netlist to release 1.2's and
+  fails on a planted change; the four-state run at nine taps; the flow
+  variant `t9` on an outline derived from its netlist, with the floorplan
+  check, the spare grid and the IR supply points taken from the variant's
+  own figures (review findings F1 to F5); an ECO stage that times port
+  paths as sign-off does and repairs the derivative's routed slack below
+  10 ps; the derivative's whole sign-off run SIGNOFF PASS (run 22). The
+  router's own markers on release 1.2 were classified (run 21): all lie at
+  the check's tile edges and none is a spacing error in the GDS.
+
 Open:
 
+- Release 1.3's release run from a clean checkout: `SIGNOFF_ARGS=--record
+  make signoff` over the three configurations, in which release 1.2's and
+  1.2.1's final DEFs must rebuild byte for byte, then the hand-off checks and
+  `signoff run --release` on each. Until then the derivative is signed off
+  in development only (run 22), and review findings F4 (the DEF rebuilds)
+  is open.
+- The flow's repairs at placement, after the tree and at global route time
+  the port capture registers and SRAM inputs without the 30 ps setup
+  uncertainty, because their own hold uncertainty (the hold classes)
+  replaces the clock's setup one at those pins. Only the ECO stage puts it
+  back (run 22). Release 1.2 and 1.2.1 were made that way and pass sign-off;
+  their stages are left as they are so that they rebuild exactly.
+- The router's own check finds 171 markers on release 1.2's final database
+  and 227 on the derivative's, at the check's tile edges (run 21, run 22);
+  none is a spacing error in the GDS. The deck's `M4.S.5` (parallel run on
+  adjacent M4 tracks), a rule that sign-off lists as broken by stock blocks
+  and does not judge, has 1,086 markers on release 1.2's die, two of them at
+  router corner markers; it was not counted on the derivative.
+- `potoroo_dnr_t9` lists no faults: the own checks that it shares with the
+  five-tap block are seen to fail on faults planted in the five-tap block.
 - The held route's pin access screen is a necessary check, not a
   sufficient one: it finds a clear via place on every pin of the nine
   spares in eco/spares_excluded.tsv, and with them free the held route
@@ -245,8 +312,9 @@ The test command, which CI runs on every change:
 
     make ci
 
-The whole sign-off, from a clean checkout to GDS, the sign-off command and
-every own check, with one summary table at the end (hours):
+The whole sign-off, from a clean checkout to GDS for release 1.2, its metal
+revision and the nine-tap derivative, the sign-off command on each and every
+own check, with one summary table at the end (hours):
 
     make signoff
 
@@ -279,6 +347,11 @@ Other targets:
 | `make eco-sim`, `eco-sim-netlist` | the patched bench on the patched RTL at both tap counts; its access test on a netlist (`ECO_NETLIST`) |
 | `make synth-m1`, `rewired-m1`, `final-m1` | the patched RTL's synthesis; the metal revision rewired with its spares screened; its held route, splice and check in rounds, to GDS (build/flow/.../m1) |
 | `make -j2 handoff-m1`, `handoff-check-m1` | the metal revision's hand-off views, judged as a drop-in for release 1.2 |
+| `make final-t9`, and `synth-t9` ... `eco-t9`, `clock_report-t9`, `slice_report-t9`, `spare_report-t9` | the nine-tap derivative's flow and own checks (build/flow/.../t9) |
+| `make fourstate-t9` | the four-state run at nine taps (design_t9.json) |
+| `make -j2 handoff-t9`, `handoff-check-t9` | the nine-tap derivative's hand-off views and their check, without a drop-in reference |
+| `make netlist-check` | the five-tap synthesized netlist, without source attributes, against release 1.2's digest (flow/netlist_taps5.sha256) |
+| `make router-markers` | the router's own check over a box (`BOX`) or the whole die of a database (`ODB`), classified by rule and layer |
 
 `build/` is a scratch folder. Every result can be rebuilt from the committed
 files with `make`.
