@@ -2,6 +2,57 @@
 potoroo-dnr release notes
 =========================
 
+Release 1.3 (candidate)
+=======================
+
+Release 1.3 of ``potoroo_dnr`` is the nine-tap derivative: release 1.2's
+RTL at ``TAPS = 9``, the full 3x3 window, hardened as a second flat block on
+its own outline of 181.44 x 120.96 um. Its ``ID`` reads 0xD509 and its
+``STATUS`` has no access-error bit, which release 1.2.1 added to the
+five-tap block only. Both blocks are cell ``potoroo_dnr``. Releases 1.2 and
+1.2.1 stay buildable from the same commit.
+
+The derivative is built and signed off in development (run 22), and its
+release run from a clean checkout has not been made yet. Until then these
+notes describe a candidate.
+
+What changed and why
+--------------------
+
+* **Nine taps.** The requirements plan nine taps; the five-tap block was the
+  lowest accepted count, chosen for the cell estimate. The derivative gives
+  a chip the full window. One define, ``DNR_TAPS9``, given only by
+  design_t9.json and by the flow variant ``t9``, sets the top's default
+  ``TAPS``, so every check of function in ``potoroo_dnr_t9`` judges nine
+  taps. No other RTL line changed, and ``make netlist-check`` shows the
+  five-tap netlist equal to release 1.2's.
+* **Outline.** 181.44 x 120.96 um, 3:2, sized for 54% utilization from the
+  nine-tap netlist (the plan, Nine-tap derivative). The macros keep their
+  x positions, flush with the north and south core edges, and the pins keep
+  their sides and order.
+* **Closure.** The ECO stage now times port paths as sign-off does, and the
+  derivative's ECO repairs routed slack below 10 ps (run 22). The five-tap
+  stages before the ECO are unchanged.
+
+Figures (run 22)
+----------------
+
+=============================== ================ ================
+Figure                          Release 1.3      Release 1.2
+=============================== ================ ================
+Setup at SS, func               +11.3 ps         +13.2 ps
+Hold at FF                      +10.3 ps         +8.4 ps
+Clock insertion / skew at SS    304.8 / 61.4 ps  327.0 / 69.5 ps
+Clock-pin slew at TT            51.8 ps          44.0 ps
+Static IR drop, worst rail      2.34%            1.72%
+SLVT share                      3.60%            3.97%
+Power on the workload, TT       66.50 mW         60.31 mW
+Placed cells                    60,397           48,719
+Core scan chains (14)           431 or 432       378 or 379
+Ring scan chains (2)            359 and 360      336
+=============================== ================ ================
+
+
 Release 1.2.1
 =============
 

@@ -30,7 +30,7 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 18  release 1.2.1, clean clone  eco patch    +11.2   0      +7.2  0        0     6,699      48,719  run18_release121.rst
 19  metal ECO, held route       eco patch    +12.6   0      +8.4  0        0-22  6,699      48,719  run19_held_route.rst
 20  release 1.2.1, clean clone  eco patch    +12.6   0      +8.4  0        0     6,699      48,719  run20_release121.rst
-21  router check, release 1.2  b5bff90      n/a     n/a    n/a   n/a      171   6,699      48,719  run21_router_markers.rst
+21  router check, release 1.2   b5bff90      n/a     n/a    n/a   n/a      171   6,699      48,719  run21_router_markers.rst
 22  GDS, whole sign-off, TAPS 9 bbd7d54      +11.3   0      +10.3 0        0     8,216      60,397  run22_nine_tap.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 

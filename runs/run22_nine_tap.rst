@@ -88,8 +88,8 @@ Figure                          First route     Final            Release 1.2
 Setup, func, SS                 +0.36 ps        +11.3 ps         +13.2 ps
 Hold, func, FF                  +2.6 ps         +10.3 ps         +8.4 ps
 Setup, shift, SS                +645 ps         +645 ps          +626 ps
-Insertion, ``make clock_report`` 304.8 ps       304.8 ps         327.0 ps
-Skew, ``make clock_report``     61.3 ps         61.4 ps          69.5 ps
+Insertion (clock report)        304.8 ps        304.8 ps         327.0 ps
+Skew (clock report)             61.3 ps         61.4 ps          69.5 ps
 SRAM clock from the mean        -21.1 ps        -21.3 ps         -20.5 ps
 Clock pin slew at TT            52.0 ps         51.8 ps          44.0 ps
 Static IR drop, worst rail      2.34% (VDD)     2.34% (VDD)      1.72%
