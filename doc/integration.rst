@@ -114,6 +114,49 @@ switching port meets one buffer inside the block.
 
 .. include:: generated/budgets.rst
 
+Nine-tap derivative (release 1.3)
+=================================
+
+Release 1.3 is a second block built from the same RTL at ``TAPS = 9``. It
+is also cell ``potoroo_dnr``, with the same ports, clocks, modes, budgets
+and chain table, so a chip library holds one of the two, and software tells
+them apart by ``ID`` (0xD509 for the derivative, 0xD505 or 0xD515 for the
+five-tap releases). The access-error bit of release 1.2.1 is not in the
+derivative's ``STATUS``. Its views come from ``make handoff-t9`` and are
+judged by ``make handoff-check-t9``, which has no drop-in reference. The
+figures below are from run 22, a development run: release 1.3's release
+run has not been made.
+
+=================== =========================================================
+Item                Value
+=================== =========================================================
+Die                 181.44 x 120.96 um (21,947.0 um2), 3:2
+Core                (2.16, 2.16) to (179.28, 118.80) um
+Pins                the five-tap block's sides and order, spread over the
+                    longer edges by the same fractions (pin map below);
+                    ``core_clk`` at x = 175.44 um on the south edge
+M9 straps           from y = 2.15 to 118.81 um; VSS at 6.16 + 21.6 k um
+                    (k = 0 to 8), VDD at 16.96 + 21.6 k um (k = 0 to 7)
+Supply points       (x, 3.00), (x, 60.48) and (x, 117.94) um on every strap
+Block's drop        VDD 2.34% (16.4 mV), VSS 1.53% (10.7 mV) of 0.7 V
+Power               66.50 mW on the workload at TT (release 1.2: 60.31 mW),
+                    of which 33.09 mW in the macros and their clock pins
+Mean arrival        ``core_clk`` 261.9, 200.0 and 165.8 ps at SS, TT and FF;
+                    ``ring_clk`` 171.6, 126.1 and 101.4 ps
+Scan chains         0 to 13 on ``core_clk``, 431 or 432 flip-flops each;
+                    14 and 15 on ``ring_clk``, 359 and 360
+=================== =========================================================
+
+The derivative's mean ``core_clk`` arrival at SS is 14.2 ps earlier than
+release 1.2's (276.1 ps), because it has no pad between the port and its
+tree. A top level built for one block must balance its ``core_clk`` again
+for the other, and time the port paths with the other's Liberty models.
+
+.. The derivative's pin map is a copy of build/handoff_t9/doc/pin_table.rst
+   from run 22, written by scripts/pin_table.tcl in make handoff-t9.
+
+.. include:: generated/pin_table_t9.rst
+
 Changes from release 1.2 (metal revision 1)
 ===========================================
 
