@@ -15,8 +15,13 @@ failures=0
 # Every part runs unless HANDOFF_CHECK_PARTS names some; a planted fault then
 # runs only the part that should catch it. The report says what was left out.
 all_parts="lef liberty sdc budget reference"
-parts=${HANDOFF_CHECK_PARTS:-$all_parts}
 : > "$report"
+# A variant on an outline of its own has no released views to match.
+if [ "${HANDOFF_REFERENCE:-}" = none ]; then
+  all_parts="lef liberty sdc budget"
+  echo "NO REFERENCE: the variant has no drop-in reference, so the check has no reference part" >> "$report"
+fi
+parts=${HANDOFF_CHECK_PARTS:-$all_parts}
 for part in $parts; do
   case " $all_parts " in
     *" $part "*) ;;
@@ -30,6 +35,10 @@ for part in $all_parts; do
   esac
 done
 part_on() {
+  case " $all_parts " in
+    *" $1 "*) ;;
+    *) return 1 ;;
+  esac
   case " $parts " in
     *" $1 "*) return 0 ;;
   esac
