@@ -159,6 +159,11 @@ floorplan check at placement       CHECK PASS; the nine-tap database judged
                                    as a five-tap one fails die and core
 ``make fourstate-t9``              FOURSTATE PASS
 ``make netlist-check``             the five-tap netlist equals release 1.2's
+``make handoff-check-t9``          CHECK PASS: LEF against the die and 193
+                                   pins, plain SDC in a bare ``sta``
+                                   session, every port budget met at the
+                                   Liberty models' pins at SS, TT and FF
+                                   (largest model minus block +0.3 ps)
 ================================== ==========================================
 
 The locked bench ran in sign-off on the nine-tap RTL and on both netlists.

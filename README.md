@@ -106,6 +106,7 @@ signoff/potoroo_dnr_t9.toml`, SIGNOFF PASS), beside release 1.2:
 | Routing, DRC, LVS | clean, M1 to M7 | pass, 0 violations | run 22 |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | lines 99.7%, branches 98.1%; 28 of 30, 18 of 20 | run 22 |
 | Four-state run | clean | clean at nine taps (`make fourstate-t9`) | run 22 |
+| Hand-off views | LEF, Liberty, plain SDC; every port budget met at the models' pins, model within 1 ps | CHECK PASS, no drop-in reference; worst func budget slack 30.0 ps setup (`m_axis_tready`, SS) and 14.2 ps hold (`scan_out`, FF); largest model minus block +0.3 ps; mean `core_clk` arrival 261.9, 200.0, 165.8 ps at SS, TT, FF | run 22, make handoff-check-t9 |
 
 The flat timing of the one level is the level's own: there is no hierarchy.
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
