@@ -328,8 +328,9 @@ Findings
        equal release 1.2's (``make netlist-check``, on the netlist without
        its source attributes). Nine-tap changes keep the existing names.
      - ``make netlist-check`` and its fault ``taps5_netlist_moved``; both
-       five-tap DEFs rebuilt byte for byte in the release run (open until
-       release 1.3's release run).
+       five-tap DEFs rebuilt byte for byte from the tree of commit 56b4d54
+       (run 22), and again in release 1.3's release run (open until it is
+       made).
    * - F5
      - The IR analysis's supply points copied from the five-tap block miss
        a strap of the wider grid and stop 11.7 um short of the taller one.

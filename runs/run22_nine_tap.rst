@@ -182,6 +182,17 @@ none of them within 100 nm of one of the 215. As on release 1.2 they follow
 the check's tiles. Sign-off's routing item reads 0 violations and its DRC
 item 0 markers outside the rules that it does not judge.
 
+Five-tap rebuild
+================
+
+With the flow of commit 56b4d54 (the define, the variant blocks in
+flow/config.mk and the new ECO constraints), ``make final`` and ``make
+final-m1`` rebuilt release 1.2 and release 1.2.1 in the same tree from
+synthesis on. Both final DEFs equal run 20's byte for byte (``cmp``). The
+five-tap ECO now reads the routed block at setup +13.6 ps and hold +8.4 ps,
+where it read +22.5 ps before, and still edits nothing but its 7 slew
+buffers.
+
 Not done
 ========
 

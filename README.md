@@ -200,8 +200,9 @@ Open:
   make signoff` over the three configurations, in which release 1.2's and
   1.2.1's final DEFs must rebuild byte for byte, then the hand-off checks and
   `signoff run --release` on each. Until then the derivative is signed off
-  in development only (run 22), and review findings F4 (the DEF rebuilds)
-  is open.
+  in development only (run 22). Release 1.2's and 1.2.1's final DEFs were
+  rebuilt byte for byte from this tree's flow in the development build
+  (run 22), and the release run must repeat that.
 - The flow's repairs at placement, after the tree and at global route time
   the port capture registers and SRAM inputs without the 30 ps setup
   uncertainty, because their own hold uncertainty (the hold classes)
