@@ -193,6 +193,19 @@ five-tap ECO now reads the routed block at setup +13.6 ps and hold +8.4 ps,
 where it read +22.5 ps before, and still edits nothing but its 7 slew
 buffers.
 
+Whole summary
+=============
+
+``make signoff`` over the three configurations in the same tree (every
+database up to date, no ``--record``) passed 42 of its 43 rows, among them
+the derivative's sign-off run (SIGNOFF PASS, 29 pass, the record check now
+against its rows in runs/signoff.csv) and ``netlist-check``. The
+revision's sign-off run was killed by the kernel for memory about 200 s in:
+the three sign-off runs had been started side by side, with CI running on
+the same machine. The summary now starts at most two at once.
+Run again alone, ``signoff run signoff/potoroo_dnr_m1.toml`` ended SIGNOFF
+PASS (30 pass).
+
 Not done
 ========
 

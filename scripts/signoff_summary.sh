@@ -155,8 +155,9 @@ add_row ${prefix}signoff $status "$(cut -d' ' -f1-2 <<< "$last")" "SIGNOFF PASS"
 }
 
 # SIGN-OFF RUNS
-# The configurations run side by side with the own checks, except when
-# they record: runs/signoff.csv then takes one configuration at a time.
+# Two configurations run side by side with the own checks, except when they
+# record: runs/signoff.csv then takes one configuration at a time. Three at
+# once, with the own checks, ran out of memory on 48 GB.
 declare -A signoff_pids
 config_m1=${CONFIG_M1:-signoff/potoroo_dnr_m1.toml}
 signoff_out_m1=${SIGNOFF_OUT_M1:-build/signoff/potoroo_dnr_m1}
@@ -181,6 +182,7 @@ if [[ "${SIGNOFF_ARGS:-}" == *--record* ]]; then
 else
   signoff_start "" "$config" "$signoff_out" base
   signoff_start m1/ "$config_m1" "$signoff_out_m1" m1
+  wait "${signoff_pids[base]}"
   signoff_start t9/ "$config_t9" "$signoff_out_t9" t9
 fi
 design_json=design.json

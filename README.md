@@ -34,7 +34,10 @@ development, and not yet released.** It is release 1.2's RTL at `TAPS = 9`
 um, as variant `t9` (`make final-t9`) with the sign-off configuration
 `potoroo_dnr_t9`. In run 22 its whole sign-off run ended SIGNOFF PASS (28
 pass), with setup +11.3 ps at SS and hold +10.3 ps at FF, and every own
-check passed; the figures are in the second table below. Its release run
+check passed; the figures are in the second table below. `make signoff`
+over the three configurations in the development tree passed 42 of 43
+rows; the revision's sign-off run was killed for memory beside CI and passed
+when run again alone. Its release run
 from a clean checkout, with `make signoff` over all three configurations and
 `signoff run --release` on each, has not been made, so release 1.3 is not
 signed off as a release.
