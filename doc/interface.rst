@@ -11,32 +11,32 @@ the registers.
 Ports
 =====
 
-================= === ===== ======= ========== ===============================
-Port              Dir Width Edge    Clock      Meaning
-================= === ===== ======= ========== ===============================
-``core_clk``      in  1     south   \          core clock, 1.0 GHz
-``core_rst_n``    in  1     north   async      core reset, active low
-``s_axis_tvalid`` in  1     west    core_clk   input pixel valid
-``s_axis_tready`` out 1     west    core_clk   input pixel accepted
-``s_axis_tdata``  in  64    west    core_clk   input pixel
-``s_axis_tuser``  in  1     west    core_clk   start of frame (first pixel of
-                                               a stripe)
-``s_axis_tlast``  in  1     west    core_clk   end of line (checked only)
-``m_axis_tvalid`` out 1     east    core_clk   result valid
-``m_axis_tready`` in  1     east    core_clk   result accepted
-``m_axis_tdata``  out 48    east    core_clk   result
-``m_axis_tuser``  out 1     east    core_clk   first result of a stripe
-``m_axis_tlast``  out 1     east    core_clk   last result of a row
-``ring_clk``      in  1     north   \          ring clock, 50 MHz
-``ring_rst_n``    in  1     north   async      ring reset, active low
-``ring_in_valid`` in  1     north   ring_clk   ring flit valid
-``ring_in_data``  in  16    north   ring_clk   ring flit
-``ring_out_valid`` out 1    north   ring_clk   ring flit valid
-``ring_out_data`` out 16    north   ring_clk   ring flit
-``scan_en``       in  1     south   both       scan shift enable
-``scan_in``       in  16    south   both       scan chain inputs
-``scan_out``      out 16    south   both       scan chain outputs
-================= === ===== ======= ========== ===============================
+================== === ===== ======= ========== ===============================
+Port               Dir Width Edge    Clock      Meaning
+================== === ===== ======= ========== ===============================
+``core_clk``       in  1     south   \          core clock, 1.0 GHz
+``core_rst_n``     in  1     north   async      core reset, active low
+``s_axis_tvalid``  in  1     west    core_clk   input pixel valid
+``s_axis_tready``  out 1     west    core_clk   input pixel accepted
+``s_axis_tdata``   in  64    west    core_clk   input pixel
+``s_axis_tuser``   in  1     west    core_clk   start of frame (first pixel of
+                                                a stripe)
+``s_axis_tlast``   in  1     west    core_clk   end of line (checked only)
+``m_axis_tvalid``  out 1     east    core_clk   result valid
+``m_axis_tready``  in  1     east    core_clk   result accepted
+``m_axis_tdata``   out 48    east    core_clk   result
+``m_axis_tuser``   out 1     east    core_clk   first result of a stripe
+``m_axis_tlast``   out 1     east    core_clk   last result of a row
+``ring_clk``       in  1     north   \          ring clock, 50 MHz
+``ring_rst_n``     in  1     north   async      ring reset, active low
+``ring_in_valid``  in  1     north   ring_clk   ring flit valid
+``ring_in_data``   in  16    north   ring_clk   ring flit
+``ring_out_valid`` out 1     north   ring_clk   ring flit valid
+``ring_out_data``  out 16    north   ring_clk   ring flit
+``scan_en``        in  1     south   both       scan shift enable
+``scan_in``        in  16    south   both       scan chain inputs
+``scan_out``       out 16    south   both       scan chain outputs
+================== === ===== ======= ========== ===============================
 
 A transfer takes place on a rising edge of ``core_clk`` where valid and ready
 are both high. ``m_axis_tvalid`` does not fall and ``m_axis_tdata``,
@@ -290,7 +290,7 @@ Start of frame while a commit crosses       The stripe runs wholly with the old
                                             or wholly with the new settings.
                                             Which, within the synchronizers'
                                             two or three cycles, is free.
-Commit synchronized while the block waits  The working registers load from the
+Commit synchronized while the block waits   The working registers load from the
 for a start of frame                        transfer registers in that cycle; a
                                             start of frame accepted in the same
                                             cycle runs with them.
