@@ -317,6 +317,13 @@ The test command, which CI runs on every change:
 
     make ci
 
+It runs the model's tests, the vector check, the chain table check, the unit
+regression, sign-off's bench, coverage and mutants on the five-tap block,
+the revision's patched model, vectors and bench, the five-tap flow to placement with `signoff run --early`
+on the placed database, and the nine-tap derivative's synthesis with
+`signoff run --early` on its synthesized netlist, which CI does not place
+(`make early-ci-t9`, about 33 s after the synthesis).
+
 The whole sign-off, from a clean checkout to GDS for release 1.2, its metal
 revision and the nine-tap derivative, the sign-off command on each and every
 own check, with one summary table at the end (hours):
