@@ -23,8 +23,10 @@ from a clean checkout (run 20), `SIGNOFF_ARGS=--record make signoff` at
 commit 0d3c1d8 passed all 26 rows in one run (both sign-off runs SIGNOFF
 PASS), `make handoff-check-m1` met the drop-in bar for release 1.2 (mean `core_clk` arrival +0.0 ps at SS, CHECK PASS), and `signoff run --release` ended SIGNOFF PASS on
 both configurations (release 1.2: 30 pass, faults 20 of 20; release 1.2.1: 31 pass, faults 8 of 8; lock and record passed in both). Release 1.2 stays buildable from this
-commit: its RTL, bench, model and flow are unchanged, and the revision's
-changes are patches in eco/ and a flow variant (`make final-m1`). Releases
+commit: the derivative's define and variant settings leave its netlist and
+flow as they were, its final DEF and release 1.2.1's rebuild byte for byte
+(run 22), and the revision's changes are patches in eco/ and a flow variant
+(`make final-m1`). Releases
 1.0 (commit 81897ba), 1.1 (commit 501ded5) and 1.2 (commit f86c20b) can
 still be rebuilt from their commits.
 
@@ -41,6 +43,12 @@ when run again alone. Its release run
 from a clean checkout, with `make signoff` over all three configurations and
 `signoff run --release` on each, has not been made, so release 1.3 is not
 signed off as a release.
+
+![Routed nine-tap derivative: SRAM macros dark, registers coloured by unit, spare groups black, logic grey](runs/run22_routed_t9.png)
+
+Routed database of the nine-tap derivative (run 22), drawn as below: the
+six macros keep release 1.2's x positions, the slices hold nine taps'
+registers, and the 54 spare groups lie on a 9 x 6 grid.
 
 ![Routed revision: SRAM macros dark, registers coloured by unit, used spares red, other spare groups black, the revision's new wiring black lines, logic grey](runs/run20_routed.png)
 
