@@ -209,9 +209,13 @@ PASS (30 pass).
 Not done
 ========
 
-* The deck's rules were not run over the whole nine-tap die as they were for
-  release 1.2 in run 21, so the count of ``M4.S.5`` markers, which sign-off
-  does not judge, is not known for it.
+* The deck's M2 to M4 rules (run 21's copy, not in the repository) ran over
+  the whole die of the first routed database only, not the final one. They
+  found 1,686 ``M4.S.5``, 35 ``M4.S.3`` and 21 ``M4.S.4`` markers (release
+  1.2: 1,086, 28 and 10) and none on M2 or M3. On the final database the
+  sign-off windows hold 481, 13 and 7 of them, and its DRC item passes, so
+  all three are among the rules that it lists as broken by stock blocks and
+  does not judge.
 * The first route's sign-off figures come from a run on the database that
   the new ECO replaced; that database is not kept.
 * This is a development run. Release 1.3's release run from a clean

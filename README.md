@@ -225,7 +225,10 @@ Open:
   none is a spacing error in the GDS. The deck's `M4.S.5` (parallel run on
   adjacent M4 tracks), a rule that sign-off lists as broken by stock blocks
   and does not judge, has 1,086 markers on release 1.2's die, two of them at
-  router corner markers; it was not counted on the derivative.
+  router corner markers, with 28 of `M4.S.3` and 10 of `M4.S.4` (tip to
+  tip), which sign-off does not judge either. The derivative's first route
+  had 1,686, 35 and 21 (run 22); its final database was not counted over
+  the whole die.
 - `potoroo_dnr_t9` lists no faults: the own checks that it shares with the
   five-tap block are seen to fail on faults planted in the five-tap block.
 - The held route's pin access screen is a necessary check, not a
