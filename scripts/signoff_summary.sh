@@ -201,6 +201,18 @@ report=$logs/netlist-check.log
 figure=$(grep -o 'five-tap netlist [a-z0-9 .]*' "$report" | tail -n 1)
 add_row netlist-check $status "$(tail -n 1 "$report" | cut -d: -f1)" "NETLIST CHECK PASS" "$figure" "$report"
 
+# RELEASED DATABASES
+# Release 1.2's and 1.2.1's final DEFs, as built above, against their
+# committed digests.
+run def-check $make def-check
+status=$?
+report=$logs/def-check.log
+figure=$(grep -o '[0-9] of 2 release final DEFs equal' "$report" | tail -n 1)
+if [ -z "$figure" ]; then
+  figure=$(grep -o 'release [0-9.]* final DEF differs\|[^ ]* missing or empty\|no [a-z0-9]* digest' "$report" | head -n 1)
+fi
+add_row def-check $status "$(grep '^DEF CHECK' "$report" | tail -n 1 | cut -d: -f1)" "DEF CHECK PASS" "$figure" "$report"
+
 # BENCH VECTORS
 # diff prints nothing when the trees are equal, so only its per-file lines
 # count, and never the echoed recipe line 'diff -r tests/cases build/cases'.

@@ -187,6 +187,14 @@ command = "make eco-sources eco-sim"
 says = "access_error 1 expected"
 release = true
 
+# Release 1.2's final DEF, one coordinate moved, against its committed digest.
+[[fault]]
+name = "release12_def_changed"
+build = "sed -i '0,/^DIEAREA ( 0 0 ) ( 168480 112320 ) ;$/s//DIEAREA ( 0 0 ) ( 168480 112321 ) ;/' build/flow/results/asap7/potoroo_dnr/base/6_final.def"
+command = "make def-check"
+says = "release 1.2 final DEF differs"
+needs = ["build/flow/results/asap7/potoroo_dnr/base/6_final.def", "build/flow/results/asap7/potoroo_dnr/m1/6_final.def"]
+
 # Hand-off views of the revision: all need make handoff-m1 first.
 [[fault]]
 name = "handoff_m1_lef_pin_shifted"

@@ -84,3 +84,11 @@ max = 24
 [[goal]]
 figure = "bench_min_latency_cycles"
 min = 24
+
+# OUTLINE
+# 3:2 outline of the nine-tap derivative, derived once from its netlist for
+# 54% utilization with its spares: 181.44 x 120.96 um
+[[goal]]
+figure = "die_area_um2"
+min = 21946
+max = 21947

@@ -8,12 +8,9 @@ odb = "build/flow/results/asap7/potoroo_dnr/t9/6_final.odb"
 gds = "build/flow/results/asap7/potoroo_dnr/t9/6_final.gds"
 
 # OUTLINE
-# The derivative's outline, derived in the plan (Nine-tap derivative, Size):
-# 181.44 x 120.96 um.
-[[goal]]
-figure = "die_area_um2"
-min = 21946
-max = 21947
+# The outline goal die_area_um2 (21,946 to 21,947 um2) is in the locked
+# limits: the 181.44 x 120.96 um die derived in the plan (Nine-tap
+# derivative, Size).
 
 # MODES
 [[mode]]

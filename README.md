@@ -374,6 +374,7 @@ Other targets:
 | `make fourstate-t9` | the four-state run at nine taps (design_t9.json) |
 | `make -j2 handoff-t9`, `handoff-check-t9` | the nine-tap derivative's hand-off views and their check, without a drop-in reference |
 | `make netlist-check` | the five-tap synthesized netlist, without source attributes, against release 1.2's digest (flow/netlist_taps5.sha256) |
+| `make def-check` | release 1.2's and 1.2.1's final DEFs in build/ against their committed sha256 digests (flow/def_releases.sha256, written by `make def-digest` from run 20's build); a row of `make signoff` |
 | `make router-markers` | the router's own check over a box (`BOX`) or the whole die of a database (`ODB`), classified by rule and layer |
 
 `build/` is a scratch folder. Every result can be rebuilt from the committed
