@@ -329,8 +329,9 @@ Findings
        its source attributes). Nine-tap changes keep the existing names.
      - ``make netlist-check`` and its fault ``taps5_netlist_moved``; both
        five-tap DEFs rebuilt byte for byte from the tree of commit 56b4d54
-       (run 22), and again in release 1.3's release run (open until it is
-       made).
+       (run 22), and again in release 1.3's release run from a clean
+       checkout (run 23), where ``make def-check`` found both equal to
+       their committed digests.
    * - F5
      - The IR analysis's supply points copied from the five-tap block miss
        a strap of the wider grid and stop 11.7 um short of the taller one.

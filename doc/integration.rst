@@ -124,8 +124,8 @@ them apart by ``ID`` (0xD509 for the derivative, 0xD505 or 0xD515 for the
 five-tap releases). The access-error bit of release 1.2.1 is not in the
 derivative's ``STATUS``. Its views come from ``make handoff-t9`` and are
 judged by ``make handoff-check-t9``, which has no drop-in reference. The
-figures below are from run 22, a development run: release 1.3's release
-run has not been made.
+figures below are from run 23, release 1.3's release run (commit e3e1a51),
+whose final database is byte for byte that of run 22.
 
 =================== =========================================================
 Item                Value

@@ -2,8 +2,8 @@
 potoroo-dnr release notes
 =========================
 
-Release 1.3 (candidate)
-=======================
+Release 1.3
+===========
 
 Release 1.3 of ``potoroo_dnr`` is the nine-tap derivative: release 1.2's
 RTL at ``TAPS = 9``, the full 3x3 window, hardened as a second flat block on
@@ -12,9 +12,13 @@ its own outline of 181.44 x 120.96 um. Its ``ID`` reads 0xD509 and its
 five-tap block only. Both blocks are cell ``potoroo_dnr``. Releases 1.2 and
 1.2.1 stay buildable from the same commit.
 
-The derivative is built and signed off in development (run 22), and its
-release run from a clean checkout has not been made yet. Until then these
-notes describe a candidate.
+Release 1.3 is commit e3e1a51. Its release run from a clean checkout (run
+23) passed ``make signoff`` (44 of 44 rows over the three configurations,
+with release 1.2's and 1.2.1's final DEFs equal to their committed
+digests), the three hand-off checks, and ``signoff run --release`` on
+``potoroo_dnr``, ``potoroo_dnr_m1`` and ``potoroo_dnr_t9`` (SIGNOFF PASS on
+each). The derivative's final DEF is byte for byte that of run 22, its
+development run, so the figures below are both runs'.
 
 What changed and why
 --------------------
@@ -33,9 +37,15 @@ What changed and why
 * **Closure.** The ECO stage now times port paths as sign-off does, and the
   derivative's ECO repairs routed slack below 10 ps (run 22). The five-tap
   stages before the ECO are unchanged.
+* **Locked outline.** The derivative's locked limits hold its outline goal
+  (``die_area_um2`` from 21,946 to 21,947 um2); sign-off's goals check reads
+  21,947 um2.
+* **Released databases.** ``make def-check`` holds release 1.2's and
+  1.2.1's final DEFs to committed sha256 digests (flow/def_releases.sha256)
+  and is a row of ``make signoff``.
 
-Figures (run 22)
-----------------
+Figures (runs 22 and 23)
+------------------------
 
 =============================== ================ ================
 Figure                          Release 1.3      Release 1.2
@@ -51,6 +61,21 @@ Placed cells                    60,397           48,719
 Core scan chains (14)           431 or 432       378 or 379
 Ring scan chains (2)            359 and 360      336
 =============================== ================ ================
+
+Known limits
+------------
+
+* ``potoroo_dnr_t9`` lists no faults of its own; the own checks that it
+  shares with the five-tap block are seen to fail on faults planted there.
+* The flow's repairs before the ECO time the port capture registers and
+  SRAM inputs without the clock's 30 ps setup uncertainty; the ECO stage
+  puts it back and repairs the derivative's routed slack below 10 ps.
+* The deck's ``M4.S.5``, ``M4.S.3`` and ``M4.S.4`` rules, which sign-off
+  lists as broken by stock blocks and does not judge, find 1,662, 35 and 23
+  markers over the whole die (run 23; release 1.2: 1,086, 28 and 10). The
+  router's own check finds 227 markers, all at its tile edges (run 22).
+* The SRAM macros have typical-only timing views, so their paths, the power
+  and the block's Liberty models are estimates, as in release 1.2.
 
 
 Release 1.2.1

@@ -32,6 +32,7 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 20  release 1.2.1, clean clone  eco patch    +12.6   0      +8.4  0        0     6,699      48,719  run20_release121.rst
 21  router check, release 1.2   b5bff90      n/a     n/a    n/a   n/a      171   6,699      48,719  run21_router_markers.rst
 22  GDS, whole sign-off, TAPS 9 bbd7d54      +11.3   0      +10.3 0        0     8,216      60,397  run22_nine_tap.rst
+23  release 1.3, clean clone   bbd7d54      +11.3   0      +10.3 0        0     8,216      60,397  run23_release13.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -74,3 +75,7 @@ router's own check over the whole die, whose markers all lie at the check's
 tile edges. Run 22 is the nine-tap derivative (variant ``t9``, RTL of
 bbd7d54 with ``DNR_TAPS9``) in the development tree; its figures are
 sign-off's on the database after the ECO stage with 10 ps targets.
+Run 23 is release 1.3's release run from a clean checkout at commit
+e3e1a51, over all three configurations; its derivative's final DEF is
+byte for byte run 22's, and its five-tap final DEFs equal release 1.2's
+and 1.2.1's digests.

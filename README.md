@@ -10,43 +10,46 @@ when the stream's line markers disagree with the programmed geometry. It is
 hardened as one flat ASAP7 block, `potoroo_dnr`, for 1.0 GHz at SS, 0.63 V,
 100 C.
 
-**Status: release 1.2.1 (metal revision 1) released as commit 000cd41, and
-release 1.2 still signed off.** Release 1.2.1 adds a sticky access-error
-bit to `STATUS` and a metal revision field to `ID` (doc/interface.rst),
-made from release 1.2's spare cells in the metal layers alone: 54 spares
-used, no cell added, moved or resized, and sign-off's frozen check finds
-the base layers, pins, outline, clock tree and M8 and M9 unchanged. Its
-route holds every wire of release 1.2 but those of the 84 nets whose pins
-changed and of 2 held nets that the route released for corner spacing
-(run 20: 0 other nets and 0 clock nets with new wiring). In its release run
-from a clean checkout (run 20), `SIGNOFF_ARGS=--record make signoff` at
-commit 0d3c1d8 passed all 26 rows in one run (both sign-off runs SIGNOFF
-PASS), `make handoff-check-m1` met the drop-in bar for release 1.2 (mean `core_clk` arrival +0.0 ps at SS, CHECK PASS), and `signoff run --release` ended SIGNOFF PASS on
-both configurations (release 1.2: 30 pass, faults 20 of 20; release 1.2.1: 31 pass, faults 8 of 8; lock and record passed in both). Release 1.2 stays buildable from this
-commit: the derivative's define and variant settings leave its netlist and
-flow as they were, its final DEF and release 1.2.1's rebuild byte for byte
-(run 22), and the revision's changes are patches in eco/ and a flow variant
-(`make final-m1`). Releases
-1.0 (commit 81897ba), 1.1 (commit 501ded5) and 1.2 (commit f86c20b) can
-still be rebuilt from their commits.
+**Status: release 1.3, the nine-tap derivative, released as commit
+e3e1a51 (run 23); release 1.2.1 (commit 000cd41) and release 1.2 still
+signed off and buildable from it.**
 
-**Release 1.3, the nine-tap derivative, is built and signed off in
-development, and not yet released.** It is release 1.2's RTL at `TAPS = 9`
-(the full 3x3 window, `ID` 0xD509), on its own outline of 181.44 x 120.96
-um, as variant `t9` (`make final-t9`) with the sign-off configuration
-`potoroo_dnr_t9`. In run 22 its whole sign-off run ended SIGNOFF PASS (28
-pass), with setup +11.3 ps at SS and hold +10.3 ps at FF, and every own
-check passed; the figures are in the second table below. `make signoff`
-over the three configurations in the development tree passed 42 of 43
-rows; the revision's sign-off run was killed for memory beside CI and passed
-when run again alone. Its release run
-from a clean checkout, with `make signoff` over all three configurations and
-`signoff run --release` on each, has not been made, so release 1.3 is not
-signed off as a release.
+Release 1.3 is release 1.2's RTL at `TAPS = 9` (the full 3x3 window, `ID`
+0xD509), hardened as a second block on its own outline of 181.44 x
+120.96 um, as variant `t9` (`make final-t9`) with the sign-off
+configuration `potoroo_dnr_t9`, whose locked limits hold that outline. In
+its release run from a clean checkout (run 23, commit e3e1a51),
+`SIGNOFF_ARGS=--record make signoff` passed all 44 rows over the three
+configurations in one run (SIGNOFF PASS on each: 29, 30 and 28 pass), with
+release 1.2's and 1.2.1's final DEFs equal to their committed digests;
+`make handoff-check`, `handoff-check-m1` and `handoff-check-t9` passed
+(CHECK PASS); and `signoff run --release` ended SIGNOFF PASS on all three
+configurations (release 1.2: 30 pass, faults 21 of 21; release 1.2.1: 31
+pass, faults 9 of 9; release 1.3: 29 pass, with no faults of its own, see Open; lock and
+record passed in each). The derivative's
+final DEF is byte for byte run 22's, so its figures, in the second table
+below, equal run 22's: setup +11.3 ps at SS, hold +10.3 ps at FF.
 
-![Routed nine-tap derivative: SRAM macros dark, registers coloured by unit, spare groups black, logic grey](runs/run22_routed_t9.png)
+Release 1.2.1 adds a sticky access-error bit to `STATUS` and a metal
+revision field to `ID` (doc/interface.rst), made from release 1.2's spare
+cells in the metal layers alone: 54 spares used, no cell added, moved or
+resized, and sign-off's frozen check finds the base layers, pins, outline,
+clock tree and M8 and M9 unchanged. Its route holds every wire of release
+1.2 but those of the 84 nets whose pins changed and of 2 held nets that the
+route released for corner spacing (run 20: 0 other nets and 0 clock nets
+with new wiring). Its own release run (run 20) passed `make signoff` and
+`signoff run --release` on both five-tap configurations, and met the
+drop-in bar for release 1.2 (mean `core_clk` arrival +0.0 ps at SS). Release
+1.2 and 1.2.1 stay buildable from release 1.3's commit: the derivative's
+define and variant settings leave their netlist and flow as they were, and
+`make def-check`, a row of `make signoff`, holds their final DEFs to the
+sha256 digests of run 20's release build (flow/def_releases.sha256); in run
+23 both were equal. Releases 1.0 (commit 81897ba), 1.1 (commit 501ded5)
+and 1.2 (commit f86c20b) can still be rebuilt from their commits.
 
-Routed database of the nine-tap derivative (run 22), drawn as below: the
+![Routed nine-tap derivative: SRAM macros dark, registers coloured by unit, spare groups black, logic grey](runs/run23_routed_t9.png)
+
+Routed database of release 1.3, the nine-tap derivative (run 23), drawn as below: the
 six macros keep release 1.2's x positions, the slices hold nine taps'
 registers, and the 54 spare groups lie on a 9 x 6 grid.
 
@@ -95,29 +98,31 @@ from). TAPS 9 placement figures come from run 02.
 | Drop-in of 1.2 for 1.1 | same die, pins, straps; mean core_clk arrival and clock-tree arcs within 10 ps; every port budget met at the Liberty models' pins, model within 1 ps of the block | met (run 16); repeated in run 20: CHECK PASS | runs 16, 20, make handoff-check |
 | Drop-in of 1.2.1 for 1.2 | the same against release 1.2's views | met: die, pins, straps, LEF, models, plain SDC and port budgets pass (largest model-block difference 0.77 ps); mean core_clk arrival +0.0 ps at SS (+0.1 TT, +0.0 FF); 0 of 48 clock-tree tables over 10 ps (largest +0.4 ps); 58 port-arc tables moved over 10 ps, all on the ring ports (listed; run 18: 790) | run 20, make handoff-check-m1 |
 
-Release 1.3 candidate, the nine-tap derivative, from run 22 (development
-tree, flow at commit 142acf2 and ECO at 56b4d54; `signoff run
-signoff/potoroo_dnr_t9.toml`, SIGNOFF PASS), beside release 1.2:
+Release 1.3, the nine-tap derivative, from its release run, run 23
+(commit e3e1a51, from a clean checkout; `make signoff`, `signoff run
+signoff/potoroo_dnr_t9.toml --release`), beside release 1.2. Its final DEF
+is byte for byte run 22's, the development run, so each figure equals run
+22's; the Source column names the check that gave it in run 23:
 
 | Target | Specification | Measured (release 1.2) | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 ns | setup +11.3 ps func (+13.2); shift +645 ps | run 22, signoff slack |
-| Hold | met at every corner | +10.3 ps at FF (+8.4) | run 22, signoff slack |
-| Throughput, latency | 1 pixel/cycle, 24 cycles | 1.000, 24 in every run; the bench read `ID` 0xD509 and ran the `taps9` vectors | run 22, signoff bench |
-| Size | ceiling 120,000 cells | 57,483 after synthesis (46,099); 60,397 placed without taps, fill and decap (48,719); run 02 placed 57,409 before spares, port buffers, tree and hold repair | run 22 |
-| Outline | 3:2 at 54%, derived once | 181.44 x 120.96 um (21,947.0 um2); 53.92% after the scan swap, 54.3% with the spares | plan, run 22 |
-| Clock insertion / skew at SS | 350 ps / 80 ps | 304.8 / 61.4 ps (327.0 / 69.5); sign-off skew 57.8 ps | run 22, make clock_report-t9 |
-| Clock-pin slew at TT | 60 ps | 51.8 ps (44.0) | run 22 |
-| SLVT share | at most 25% | 3.60% (3.97%) | run 22, make slvt-share |
-| Static IR drop | 3% per rail | 2.34% (16.4 mV) VDD, 1.53% VSS (1.72%) | run 22, signoff ir |
-| Power on the workload at TT | none beyond the IR drop | 66.50 mW (60.31), of which combinational logic 12.99 (9.69) and the clock network 31.12 (29.35) with the macros' clock pins | run 22, make breakdown |
-| Spare cells | within 15 um, 0.5% to 1.5%, none SLVT | 54 groups, 648 cells, 0.94% to 0.98%; worst distance 12.01 um | run 22, spare check at every stage |
-| Scan chains | 16; core chains at most ceil(core_clk flops / 14) | 14 of 431 or 432 (limit 432), ring chains 359 and 360; 16 of 16 shift | run 22, make scan-shift |
-| Slice registers | within 1 um | 2,314, worst 0.000 um at every stage | run 22 |
-| Routing, DRC, LVS | clean, M1 to M7 | pass, 0 violations | run 22 |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | lines 99.7%, branches 98.1%; 28 of 30, 18 of 20 | run 22 |
-| Four-state run | clean | clean at nine taps (`make fourstate-t9`) | run 22 |
-| Hand-off views | LEF, Liberty, plain SDC; every port budget met at the models' pins, model within 1 ps | CHECK PASS, no drop-in reference; worst func budget slack 30.0 ps setup (`m_axis_tready`, SS) and 14.2 ps hold (`scan_out`, FF); largest model minus block +0.3 ps; mean `core_clk` arrival 261.9, 200.0, 165.8 ps at SS, TT, FF | run 22, make handoff-check-t9 |
+| Core clock at SS | 1.0 ns | setup +11.3 ps func (+13.2); shift +645 ps | run 23, signoff slack |
+| Hold | met at every corner | +10.3 ps at FF (+8.4) | run 23, signoff slack |
+| Throughput, latency | 1 pixel/cycle, 24 cycles | 1.000, 24 in every run; the bench read `ID` 0xD509 and ran the `taps9` vectors | run 23, signoff bench |
+| Size | ceiling 120,000 cells | 57,483 after synthesis (46,099); 60,397 placed without taps, fill and decap (48,719); run 02 placed 57,409 before spares, port buffers, tree and hold repair | run 23 |
+| Outline | 3:2 at 54%, derived once | 181.44 x 120.96 um (21,946.98 um2, locked goal 21,946 to 21,947); 53.92% after the scan swap, 54.3% with the spares | plan, run 23, signoff goals |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 304.8 / 61.4 ps (327.0 / 69.5); sign-off skew 57.8 ps | run 23, make clock_report-t9 |
+| Clock-pin slew at TT | 60 ps | 51.8 ps (44.0) by the clock report; sign-off 52.5 ps | run 23, make clock_report-t9, signoff clocks |
+| SLVT share | at most 25% | 3.60% (3.97%) | run 23, make slvt-share |
+| Static IR drop | 3% per rail | 2.34% (16.4 mV) VDD, 1.53% VSS (1.72%) | run 23, signoff ir |
+| Power on the workload at TT | none beyond the IR drop | 66.50 mW (60.31), of which combinational logic 12.99 (9.69) and the clock network 31.12 (29.35) with the macros' clock pins | run 23, make breakdown |
+| Spare cells | within 15 um, 0.5% to 1.5%, none SLVT | 54 groups, 648 cells, 0.94% to 0.98%; worst distance 12.01 um | run 23, spare check at every stage |
+| Scan chains | 16; core chains at most ceil(core_clk flops / 14) | 14 of 431 or 432 (limit 432), ring chains 359 and 360; 16 of 16 shift | run 23, make scan-shift |
+| Slice registers | within 1 um | 2,314, worst 0.000 um at every stage | run 23 |
+| Routing, DRC, LVS | clean, M1 to M7 | pass, 0 violations | run 23 |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | lines 99.7%, branches 98.1%; 28 of 30, 18 of 20 | run 23 |
+| Four-state run | clean | clean at nine taps (`make fourstate-t9`) | run 23 |
+| Hand-off views | LEF, Liberty, plain SDC; every port budget met at the models' pins, model within 1 ps | CHECK PASS, no drop-in reference; worst func budget slack 30.0 ps setup (`m_axis_tready`, SS) and 14.2 ps hold (`scan_out`, FF); largest model minus block +0.3 ps; mean `core_clk` arrival 261.9, 200.0, 165.8 ps at SS, TT, FF | run 23, make handoff-check-t9 |
 
 The flat timing of the one level is the level's own: there is no hierarchy.
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
@@ -192,7 +197,7 @@ Closed:
   `make signoff` 26 of 26 rows in one run, the drop-in for release 1.2
   met, and `signoff run --release` SIGNOFF PASS on both configurations.
 
-- Release 1.3, the nine-tap derivative (runs 21 and 22): the configuration
+- Release 1.3, the nine-tap derivative (runs 21 to 23): the configuration
   `potoroo_dnr_t9` with the locked limits, design_t9.json and the define
   `DNR_TAPS9`, which alone sets the top's default `TAPS`; `make
   netlist-check`, which holds the five-tap netlist to release 1.2's and
@@ -203,34 +208,43 @@ Closed:
   paths as sign-off does and repairs the derivative's routed slack below
   10 ps; the derivative's whole sign-off run SIGNOFF PASS (run 22). The
   router's own markers on release 1.2 were classified (run 21): all lie at
-  the check's tile edges and none is a spacing error in the GDS.
+  the check's tile edges and none is a spacing error in the GDS. The
+  derivative's outline goal is in the locked limits. `make def-check` holds
+  release 1.2's and 1.2.1's final DEFs to committed digests, as a row of
+  `make signoff`, and fails on a planted change (fault
+  `release12_def_changed` in `potoroo_dnr_m1`, run in every sign-off run of
+  the revision). Run 23, the release run from a clean checkout: `make
+  signoff` 44 of 44 rows in one run, the three hand-off checks CHECK PASS,
+  and `signoff run --release` SIGNOFF PASS on all three configurations.
 
 Open:
 
-- Release 1.3's release run from a clean checkout: `SIGNOFF_ARGS=--record
-  make signoff` over the three configurations, in which release 1.2's and
-  1.2.1's final DEFs must rebuild byte for byte, then the hand-off checks and
-  `signoff run --release` on each. Until then the derivative is signed off
-  in development only (run 22). Release 1.2's and 1.2.1's final DEFs were
-  rebuilt byte for byte from this tree's flow in the development build
-  (run 22), and the release run must repeat that.
 - The flow's repairs at placement, after the tree and at global route time
   the port capture registers and SRAM inputs without the 30 ps setup
   uncertainty, because their own hold uncertainty (the hold classes)
   replaces the clock's setup one at those pins. Only the ECO stage puts it
-  back (run 22). Release 1.2 and 1.2.1 were made that way and pass sign-off;
-  their stages are left as they are so that they rebuild exactly.
+  back (run 22). Release 1.2, 1.2.1 and 1.3 were made that way and pass
+  sign-off; the five-tap stages are left as they are so that they rebuild
+  exactly (`make def-check`).
 - The router's own check finds 171 markers on release 1.2's final database
-  and 227 on the derivative's, at the check's tile edges (run 21, run 22);
+  and 227 on the derivative's, at the check's tile edges (run 21, run 22;
+  run 23's final DEF is byte for byte run 22's);
   none is a spacing error in the GDS. The deck's `M4.S.5` (parallel run on
   adjacent M4 tracks), a rule that sign-off lists as broken by stock blocks
   and does not judge, has 1,086 markers on release 1.2's die, two of them at
   router corner markers, with 28 of `M4.S.3` and 10 of `M4.S.4` (tip to
-  tip), which sign-off does not judge either. The derivative's first route
-  had 1,686, 35 and 21 (run 22); its final database was not counted over
-  the whole die.
+  tip), which sign-off does not judge either. Over the whole die of the
+  derivative's final database, release 1.3's, the deck's M2 to M4 rules find
+  1,662 `M4.S.5`, 35 `M4.S.3` and 23 `M4.S.4` markers and none on M2 or M3
+  (run 23; its first route in run 22: 1,686, 35 and 21). The deck's rules
+  ran from a scratch copy outside the repository, so no make target
+  repeats these counts.
 - `potoroo_dnr_t9` lists no faults: the own checks that it shares with the
   five-tap block are seen to fail on faults planted in the five-tap block.
+- The hand-off build does not stop if the final database changes while it
+  runs, and it does not count OpenSTA's STA-1651 warnings (a SPEF net that
+  the netlist does not have) as a failure. In run 23 each view was built
+  after its final database and no STA-1651 warning was written.
 - The held route's pin access screen is a necessary check, not a
   sufficient one: it finds a clear via place on every pin of the nine
   spares in eco/spares_excluded.tsv, and with them free the held route
@@ -294,7 +308,11 @@ Open:
 - Mutants that survive sign-off's draw. Normalizer survivors 7 and 28 give
   the same output as the design on every input they can move
   (`make units-mutants`, 103,640,625 records), so they are equivalent.
-  Control survivors 105 (one stage's clock gate not opened by reset) and
+  The derivative's draw (`potoroo_dnr_t9`, runs 22 and 23) numbers the same
+  two mutations 6 and 25 (bit 4 of row 3's partial product and the sign at
+  bit 13, both in `u_norm_f0`'s Q path); the normalizer has no `TAPS`
+  parameter, and the equivalence run's records cover the nine-tap totals
+  (0 to 2232) too (tests/units/README.md). Control survivors 105 (one stage's clock gate not opened by reset) and
   107 (a line-buffer flag's reset value) left no mark at the pins or at
   the SRAM pins in any reset sequence the bench tried (50 core resets over
   streaming, stalled and draining stripes). By reasoning, not by proof: the
