@@ -81,6 +81,10 @@ EOL_EARLY = 1 << 2
 EOL_MISSING = 1 << 3
 SOF_MID = 1 << 4
 FRAMING_BITS = EOL_EARLY | EOL_MISSING | SOF_MID
+ACCESS_ERROR = 1 << 5
+
+# ID bits 7:4: 1 with access_error, 0 without it (the nine-tap derivative)
+METAL_REVISION = 1
 
 RANGE_RESET = tuple(63 - 4 * i for i in range(16))
 SPATIAL_RESET = {
@@ -177,17 +181,26 @@ def reset_settings(taps=9):
     return Settings(spatial=SPATIAL_RESET[taps])
 
 
+def register_mapped(address, taps):
+    """True for an address in the register map, CONTROL and STATUS included."""
+    return (ID <= address <= STATUS or WIDTH <= address <= SCALE
+            or RANGE_BASE <= address < SPATIAL_BASE + taps
+            or UNWRAP_BASE <= address < UNWRAP_BASE + 32)
+
+
 class RegisterFile:
     """Shadow registers and STATUS on the ring side, and the core's working settings.
 
     The commit handshake is taken at once here, so pending never reads 1 and
-    commit_error is never set by the model.
+    commit_error is never set by the model. read() and write() are ring
+    accesses: an address outside the map, or a write to ID, sets access_error.
     """
 
-    def __init__(self, taps=9):
+    def __init__(self, taps=9, revision=METAL_REVISION):
         if taps not in TAP_OFFSETS:
             raise ValueError(f"TAPS must be 9 or 5, not {taps}")
         self.taps = taps
+        self.revision = revision
         self.fields = shadow_fields(taps)
         self.reset_ring()
         self.reset_core()
@@ -196,12 +209,18 @@ class RegisterFile:
         self.shadow = {address: reset for address, (_, reset) in self.fields.items()}
         self.commit_error = False
         self.framing = 0
+        self.access_error = False
 
     def reset_core(self):
         self.working = reset_settings(self.taps)
 
     def write(self, address, data, events=0):
         data &= 0xFFFF
+        if self.revision >= 1:
+            if address == ID or not register_mapped(address, self.taps):
+                self.access_error = True
+            elif address == STATUS and data & ACCESS_ERROR:
+                self.access_error = False
         if address in self.fields:
             self.shadow[address] = data & self.fields[address][0]
         elif address == CONTROL and data & 1:
@@ -216,10 +235,12 @@ class RegisterFile:
         self.framing |= events & FRAMING_BITS
 
     def read(self, address):
+        if self.revision >= 1 and not register_mapped(address, self.taps):
+            self.access_error = True
         if address == ID:
-            return 0xD500 + self.taps
+            return 0xD500 | self.revision << 4 | self.taps
         if address == STATUS:
-            return int(self.commit_error) << 1 | self.framing
+            return int(self.access_error) << 5 | int(self.commit_error) << 1 | self.framing
         return self.shadow.get(address, 0)
 
     def settings(self):

@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 from dnr_model import (
-    BORDERS, CONTROL, EOL_EARLY, EOL_MISSING, FRAMING_BITS, HEIGHT, SOF_MID, SPATIAL_BASE, STATUS,
+    ACCESS_ERROR, BORDERS, CONTROL, EOL_EARLY, EOL_MISSING, FRAMING_BITS, HEIGHT, SOF_MID, SPATIAL_BASE, STATUS,
     TAP_OFFSETS, UNWRAP_BASE, WIDTH,
     IncompleteStripe, Pixel, RegisterFile, Settings, cordic_phase, distance_scale, filter_stripe,
     framing_status, generated_stripe, pixel_distance, plan_stripes, reset_settings, result_crc,
@@ -21,6 +21,10 @@ from dnr_model import (
 COMMAND = "python3 model/gen_cases.py"
 REPOSITORY = Path(__file__).resolve().parent.parent
 SIZE_LIMIT = 6 * 1000 * 1000
+
+# The vectors carry STATUS bits 4 to 0. The testbench keeps its own mirror of
+# access_error, so the files stay those of release 1.2.
+STATUS_RECORD_MASK = 0xFFFF & ~ACCESS_ERROR
 
 
 # CASE FILE
@@ -88,7 +92,7 @@ class CaseFile:
                 records.append(f"pause {pixels} {left}")
                 point = pixels
             if kind == "read":
-                records.append(f"status {next(reads):04x}")
+                records.append(f"status {next(reads) & STATUS_RECORD_MASK:04x}")
             elif kind == "clear":
                 records.append(f"clear {value:04x}")
             elif kind == "core_reset":
@@ -97,7 +101,7 @@ class CaseFile:
         if self.status_checks and self.registers.framing:
             records.append(f"clear {FRAMING_BITS:04x}")
             self.registers.write(STATUS, FRAMING_BITS)
-            records.append(f"status {self.registers.read(STATUS):04x}")
+            records.append(f"status {self.registers.read(STATUS) & STATUS_RECORD_MASK:04x}")
 
         self.write_block(offered, run.results, records)
         return run.results
@@ -141,7 +145,7 @@ class CaseFile:
             if result.y in sample_rows:
                 self.lines.append(f"sample {ordinal} {result.word():012x} {result.tuser} {result.tlast} {result.index}")
         self.lines.append(f"pause {width * height} {len(results)}")
-        self.lines.append(f"status {self.registers.read(STATUS):04x}")
+        self.lines.append(f"status {self.registers.read(STATUS) & STATUS_RECORD_MASK:04x}")
         self.lines.append("end")
         self.blocks += 1
         self.pixels += width * height

@@ -4,12 +4,12 @@ import zlib
 import pytest
 
 from dnr_model import (
-    BORDERS, COMMIT_ERROR, EOL_EARLY, EOL_MISSING, HEIGHT, ID, RANGE_BASE, SCALE, SOF_MID, SPATIAL_BASE,
+    ACCESS_ERROR, BORDERS, COMMIT_ERROR, CONTROL, EOL_EARLY, EOL_MISSING, HEIGHT, ID, RANGE_BASE, SCALE, SOF_MID, SPATIAL_BASE,
     STATUS, THRESHOLD, UNWRAP_BASE, WIDTH, WRAP,
     IncompleteStripe, Pixel, RegisterFile, Settings, StripePlan, check_coverage, cordic_phase,
     filter_stripe, framing_status, generated_stripe, pack_result, plan_stripes, result_crc, rounded_mean,
-    run_block, run_frame, run_stream, tap_weight, unpack_result, unwrap_distance, unwrap_table,
-    weighted_mean, xorshift,
+    register_mapped, run_block, run_frame, run_stream, tap_weight, unpack_result, unwrap_distance,
+    unwrap_table, weighted_mean, xorshift,
 )
 
 
@@ -502,7 +502,7 @@ def test_taps5_impulse():
 
 def test_taps5_registers():
     registers = RegisterFile(taps=5)
-    assert registers.read(ID) == 0xD505
+    assert registers.read(ID) == 0xD515
     assert [registers.read(SPATIAL_BASE + t) for t in range(5)] == [32, 32, 63, 32, 32]
     registers.write(SPATIAL_BASE + 5, 9)
     assert registers.read(SPATIAL_BASE + 5) == 0
@@ -514,12 +514,14 @@ def test_taps5_registers():
 
 def test_register_reset_values_and_masks():
     registers = RegisterFile()
-    assert registers.read(ID) == 0xD509
+    assert registers.read(ID) == 0xD519
     assert [registers.read(address) for address in (WIDTH, HEIGHT, BORDERS, THRESHOLD, WRAP, SCALE)] == [
         511, 959, 3, 0, 0x11, 0xFFFF]
     assert [registers.read(RANGE_BASE + i) for i in (0, 1, 15)] == [63, 59, 3]
     assert registers.read(UNWRAP_BASE + 31) == 0
+    assert registers.read(STATUS) == 0
     assert registers.read(0x03) == 0
+    registers.write(STATUS, ACCESS_ERROR)
 
     registers.write(WIDTH, 0xFFFF)
     registers.write(HEIGHT, 0xFC02)
@@ -527,8 +529,73 @@ def test_register_reset_values_and_masks():
     registers.write(0x03, 0xFFFF)
     assert registers.read(WIDTH) == 0x1FF
     assert registers.read(HEIGHT) == 0x002
-    assert registers.read(ID) == 0xD509
+    assert registers.read(ID) == 0xD509 | 1 << 4
     assert registers.read(0x03) == 0
+    assert registers.read(STATUS) == ACCESS_ERROR
+
+
+# ACCESS ERROR
+
+OUTSIDE_MAP = {
+    5: [0x03, *range(0x0B, 0x10), *range(0x25, 0x40), *range(0x60, 0x100)],
+    9: [0x03, *range(0x0B, 0x10), *range(0x29, 0x40), *range(0x60, 0x100)],
+}
+
+
+@pytest.mark.parametrize("taps", [5, 9])
+def test_register_map_ranges(taps):
+    assert [a for a in range(256) if not register_mapped(a, taps)] == OUTSIDE_MAP[taps]
+
+
+@pytest.mark.parametrize("taps", [5, 9])
+def test_access_error_by_address(taps):
+    for address in range(256):
+        for write in (False, True):
+            registers = RegisterFile(taps)
+            if write:
+                registers.write(address, 0)
+            else:
+                registers.read(address)
+            expected = address == ID and write or address in OUTSIDE_MAP[taps]
+            assert registers.read(STATUS) == (ACCESS_ERROR if expected else 0), (hex(address), write)
+
+
+def test_access_error_leaves_the_access_alone():
+    registers = RegisterFile(taps=5)
+    assert registers.read(SPATIAL_BASE + 5) == 0
+    registers.write(SPATIAL_BASE + 5, 0x3F)
+    registers.write(0xFF, 0xFFFF)
+    registers.write(ID, 0)
+    assert registers.read(ID) == 0xD515
+    assert registers.shadow == RegisterFile(taps=5).shadow
+
+
+@pytest.mark.parametrize("taps", [5, 9])
+def test_revision_0_has_no_access_error(taps):
+    registers = RegisterFile(taps, revision=0)
+    assert registers.read(ID) == 0xD500 | taps
+    for address in range(256):
+        registers.write(address, 0)
+        registers.read(address)
+    assert registers.read(STATUS) & ACCESS_ERROR == 0
+    assert registers.read(ID) == 0xD500 | taps
+
+
+def test_access_error_clear_and_resets():
+    registers = RegisterFile(taps=5)
+    registers.read(0x60)
+    registers.write(STATUS, 0xFFFF & ~ACCESS_ERROR)
+    registers.write(WIDTH, 0x1FF)
+    registers.write(CONTROL, ACCESS_ERROR)
+    assert registers.read(STATUS) == ACCESS_ERROR
+    registers.raise_events(SOF_MID)
+    registers.write(STATUS, ACCESS_ERROR)
+    assert registers.read(STATUS) == SOF_MID
+
+    registers.write(ID, 0xD515)
+    registers.reset_core()
+    assert registers.read(STATUS) == ACCESS_ERROR | SOF_MID
+    registers.reset_ring()
     assert registers.read(STATUS) == 0
 
 

@@ -1,6 +1,7 @@
 // Configuration registers with the commit handshake from ring_clk to core_clk.
 module dnr_config #(
-  parameter int TAPS = 9
+  parameter int         TAPS     = 9,
+  parameter logic [3:0] REVISION = 4'd1
 ) (
   // RING SIDE
   input  logic                 ring_clk,
@@ -31,7 +32,7 @@ module dnr_config #(
 );
 
   // FIXED AND RESET VALUES
-  localparam logic [15:0]      ID_VALUE        = 16'hD500 | 16'(TAPS);
+  localparam logic [15:0]      ID_VALUE        = 16'hD500 | 16'(REVISION) << 4 | 16'(TAPS);
   localparam logic [8:0]       WIDTH_RESET     = 9'd511;
   localparam logic [9:0]       HEIGHT_RESET    = 10'd959;
   localparam logic [1:0]       BORDERS_RESET   = 2'b11;
@@ -358,9 +359,11 @@ module dnr_config #(
   logic load;
   logic acknowledge_clk;
 
+  // The request synchronizer runs through a core reset. Cleared by it, it would reach 1 only at
+  // the edge that takes the first start pixel, and a pending commit would miss that start of frame.
   dnr_sync u_request_sync (
     .clk      (core_clk),
-    .reset    (core_reset),
+    .reset    (1'b0),
     .async_in (request),
     .sync_out (request_sync)
   );

@@ -1,6 +1,8 @@
 // Configuration ring node with one register stage between ring input and output.
 module dnr_ring_node #(
-  parameter logic [3:0] NODE_ID = 4'hD
+  parameter logic [3:0] NODE_ID  = 4'hD,
+  parameter int         TAPS     = 9,
+  parameter logic [3:0] REVISION = 4'd1
 ) (
   input  logic        ring_clk,
   input  logic        ring_reset,
@@ -44,6 +46,7 @@ module dnr_ring_node #(
 
   // OUTGOING FLIT
   logic [15:0] next_data;
+  logic        access_error;
 
   always_comb begin
     next_data = ring_in_data;
@@ -51,7 +54,8 @@ module dnr_ring_node #(
       next_data[11:10] = OP_RESPONSE;
     end
     if (data_valid && read_packet) begin
-      next_data = reg_read_data;
+      next_data    = reg_read_data;
+      next_data[5] = reg_read_data[5] | (reg_address == 8'h02 && access_error);
     end
   end
 
@@ -86,6 +90,36 @@ module dnr_ring_node #(
       read_packet  <= header_read;
       write_packet <= header_write;
     end
+  end
+
+  // ACCESS ERROR
+  // The terms are taken in the cycle after a data flit, from the node's own registers.
+  if (REVISION >= 4'd1) begin : gen_access_error
+    logic packet_done;
+    logic address_mapped;
+    logic access_set;
+    logic access_clear;
+
+    assign packet_done    = ring_out_valid & ~expect_data;
+    assign address_mapped = reg_address <= 8'h02
+                          || (reg_address >= 8'h04 && reg_address <= 8'h0A)
+                          || (reg_address >= 8'h10 && reg_address < 8'(8'h20 + TAPS))
+                          || (reg_address >= 8'h40 && reg_address <= 8'h5F);
+    assign access_set     = packet_done && (((read_packet || write_packet) && !address_mapped)
+                                            || (write_packet && reg_address == 8'h00));
+    assign access_clear   = packet_done && write_packet && reg_address == 8'h02 && ring_out_data[5];
+
+    always_ff @(posedge ring_clk) begin
+      if (ring_reset) begin
+        access_error <= 1'b0;
+      end else if (access_set) begin
+        access_error <= 1'b1;
+      end else if (access_clear) begin
+        access_error <= 1'b0;
+      end
+    end
+  end else begin : gen_no_access_error
+    assign access_error = 1'b0;
   end
 
 endmodule

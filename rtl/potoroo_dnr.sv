@@ -1,6 +1,7 @@
 // Joint bilateral denoiser for two-frequency iToF phasors.
 module potoroo_dnr #(
-  parameter int TAPS = `ifdef DNR_TAPS9 9 `else 5 `endif  // DNR_TAPS9: given only by the nine-tap derivative's design file
+  parameter int         TAPS     = `ifdef DNR_TAPS9 9 `else 5 `endif,        // DNR_TAPS9: given only by the nine-tap derivative's design file
+  parameter logic [3:0] REVISION = `ifdef DNR_TAPS9 4'd0 `else 4'd1 `endif   // ID 7:4; from 1, STATUS has access_error
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -69,7 +70,10 @@ module potoroo_dnr #(
   logic [TAPS-1:0][5:0] spatial;
   logic [31:0][3:0]     unwrap_table;
 
-  dnr_ring_node u_ring_node (
+  dnr_ring_node #(
+    .TAPS     (TAPS),
+    .REVISION (REVISION)
+  ) u_ring_node (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
     .scan_en        (scan_en),
@@ -84,7 +88,8 @@ module potoroo_dnr #(
   );
 
   dnr_config #(
-    .TAPS (TAPS)
+    .TAPS     (TAPS),
+    .REVISION (REVISION)
   ) u_config (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
