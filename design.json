@@ -67,8 +67,8 @@
       "+test=stalls +seed=2",
       "+test=widths",
       "+test=backtoback",
-      "+test=config",
-      "+test=reset",
+      "+test=config +access",
+      "+test=reset +commit_reset",
       "+test=framing",
       "+test=stalls +seed=3 +vec=workload",
       "+test=stalls +seed=4 +vec=framing",

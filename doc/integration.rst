@@ -268,7 +268,9 @@ Reset           Minimum low time        Order
 =============== ======================= =================================================
 
 After reset the block runs with its reset settings (a 512 x 960 stripe with
-image borders on both sides), without a commit.
+image borders on both sides), without a commit. The first flit after a ring
+reset may be sampled no earlier than the fourth rising ``ring_clk`` edge
+after ``ring_rst_n`` rises.
 
 Configuring the block
 =====================
@@ -316,7 +318,11 @@ Bit             Bit Set when
 ``sof_mid``     4   ``s_axis_tuser`` on any pixel of a stripe but its first
 =============== === =====================================================
 
-A bit reads set at most four ``ring_clk`` cycles after the pixel. Software
+A bit reads set at most four ``ring_clk`` cycles and one ``core_clk`` cycle
+after the pixel. An event that comes within 17 ``ring_clk`` cycles of an
+earlier event of its kind may be held until that handshake is over, and then
+reads set at most 12 ``ring_clk`` and 8 ``core_clk`` cycles after its pixel
+(248 ns at the rated clocks). Software
 that reads a set bit should resend the stripe after a core reset, or after
 sending the rest of a short stripe; the interface document gives the outcome
 of each case.

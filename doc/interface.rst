@@ -85,8 +85,9 @@ What the stream side sees
   side is an overlap column (the idle cycle). Otherwise it stays high.
 * After the last pixel of a stripe, ``s_axis_tready`` is low for the flush
   row and until the pipeline has drained: with ``m_axis_tready`` high, for
-  the flush row's slots (``W``, one more with a right image border, one more
-  for an idle cycle) and 26 more cycles.
+  the last row's replica slot and the flush row's slots (``W``, two more
+  with a right image border, one more for an idle cycle) and 26 more
+  cycles.
 * While waiting for a start of frame, a pixel without ``s_axis_tuser`` is
   accepted and discarded.
 * Each result leaves 24 cycles after the pixel or internal slot that
@@ -94,9 +95,13 @@ What the stream side sees
   latency rule). The results of a stripe are ``(c_last - c_first + 1) x H``
   words in raster order.
 * While ``core_rst_n`` holds the core in reset, ``s_axis_tready`` and
-  ``m_axis_tvalid`` are low. The first pixel offered after reset, if it
-  carries ``s_axis_tuser``, starts a stripe in the first cycle that
-  ``s_axis_tready`` is high.
+  ``m_axis_tvalid`` are low. With the core waiting for a start of frame and
+  ``m_axis_tready`` high, ``s_axis_tready`` is high at the fourth rising
+  ``core_clk`` edge after ``core_rst_n`` rises, or at the fifth when the
+  reset synchronizer takes its third edge. The first pixel offered after
+  reset, if it carries ``s_axis_tuser``, starts a stripe in the first cycle
+  that ``s_axis_tready`` is high, with the settings of a commit that was
+  pending at the reset.
 
 Ring
 ====
@@ -104,7 +109,9 @@ Ring
 The ring carries 16-bit flits at ``ring_clk``. A packet is two flits, a
 header and a data flit, which come on consecutive valid cycles (invalid
 cycles may stand between them). The first valid flit after reset, and the
-first after each complete packet, is a header.
+first after each complete packet, is a header. The first flit after a ring
+reset may be sampled no earlier than the fourth rising ``ring_clk`` edge
+after ``ring_rst_n`` rises.
 
 Header flit:
 
@@ -125,16 +132,18 @@ register stage, one ``ring_clk`` cycle later, including flits of packets
 addressed to this node. Two packets are changed in flight:
 
 * A read request addressed to node 13 leaves as a read response: its header's
-  op becomes 2 and its data flit carries the register's value in the cycle
-  that the data flit passes.
-* A write addressed to node 13 writes the register in the cycle that the data
-  flit passes, and is forwarded unchanged, which serves as its
-  acknowledgement.
+  op becomes 2 and its data flit carries the register's value.
+* A write addressed to node 13 writes the register and is forwarded
+  unchanged, which serves as its acknowledgement.
+
+A write takes effect at the ``ring_clk`` edge that samples its data flit; a
+read returns the register's value from before that edge.
 
 Packets for other nodes, read responses and op 3 are forwarded unchanged. A
 read of an address that is not in the map returns 0, and a write to it, or to
-a read-only field, has no effect. From metal revision 1 such an access is
-also recorded in ``STATUS`` (see Access-error status).
+a read-only field, has no effect. From metal revision 1 an access outside the
+map, or a write to ``ID``, is also recorded in ``STATUS`` (see Access-error
+status).
 
 Registers
 =========
@@ -151,7 +160,7 @@ Address   Name            Access Reset        Fields
 0x00      ``ID``          RO     see below    block code 0xD5 in 15:8, metal
                                               revision in 7:4, ``TAPS`` in 3:0
 0x01      ``CONTROL``     WO     0            bit 0 ``commit``: writing 1
-                                              commits the shadow set
+                                              commits the shadow set; reads 0
 0x02      ``STATUS``      RO/W1C 0            bit 0 ``pending`` (RO), bit 1
                                               ``commit_error``, bit 2
                                               ``eol_early``, bit 3
@@ -186,11 +195,19 @@ Release            Metal revision TAPS = 5   TAPS = 9
 1.0, 1.1 and 1.2   0              0xD505     0xD509
 1.2.1              1              0xD515     0xD519
 1.3                0              none       0xD509
+1.4, five taps     1              0xD515     none
+1.4, nine taps     0              none       0xD509
 ================== ============== ========== ==========
 
-Release 1.3 is the nine-tap derivative, built from the revision 0 RTL with
-``TAPS = 9``. It reads 0xD509, the value of release 1.2 at nine taps, and its
-``STATUS`` has no ``access_error`` bit.
+The RTL's ``REVISION`` parameter sets the field. Release 1.3 and the
+nine-tap block of release 1.4 are built with revision 0 at ``TAPS = 9``, so
+they read 0xD509, the value of release 1.2 at nine taps, and their
+``STATUS`` has no ``access_error`` bit. The five-tap block of release 1.4 is
+a new layout with revision 1's function, and reads 0xD515. ``ID`` does not
+tell release 1.4 from release 1.2.1 or 1.3. On those releases a commit
+pending at a core reset can miss the first start of frame after it, so
+software that must also run on them waits for ``pending`` to clear before it
+sends the first stripe after a core reset.
 
 ``W - 1`` below 2 is outside the specified range (``W`` is 3 to 512); the
 block then runs without hanging but its results are not specified.
@@ -229,8 +246,12 @@ Bit             Bit Set by a pixel taken inside a stripe   Data path
 * The bits live in the ``ring_clk`` domain. Each kind of event crosses from
   ``core_clk`` by a four-phase request and acknowledge handshake through two
   two-stage synchronizers. A bit reads set at most four ``ring_clk`` cycles
-  (80 ns at 50 MHz) after the pixel; events of one kind during a handshake
-  are kept and merged, so none is lost.
+  and one ``core_clk`` cycle after the pixel (81 ns at the rated clocks).
+  Events of one kind during a handshake are kept and merged, so none is
+  lost. An event that comes within 17 ``ring_clk`` cycles of an earlier
+  event of its kind may be held until that handshake is over, and then reads
+  set at most 12 ``ring_clk`` and 8 ``core_clk`` cycles after its pixel
+  (248 ns at the rated clocks).
 * A bit stays set until written with 1 to ``STATUS`` (a 0 leaves it). If an
   event arrives in the cycle of the clearing write, the bit stays set.
 * Ring reset clears the bits. An event that the ring has not yet seen when
@@ -242,7 +263,8 @@ Bit             Bit Set by a pixel taken inside a stripe   Data path
 Access-error status
 ===================
 
-Metal revision 1 (release 1.2.1) adds ``STATUS`` bit 5, ``access_error``.
+Metal revision 1 (release 1.2.1, and the five-tap block of release 1.4)
+adds ``STATUS`` bit 5, ``access_error``.
 Revision 0 reads it as 0 and has no such bit. It is set by a read request or
 a write for node 13 whose address is outside the register map, and by a
 write to ``ID``. The access itself behaves as in revision 0: a read returns
@@ -288,8 +310,11 @@ Read of a shadow register being written     Impossible in one cycle: one packet
                                             at a time passes the node.
 Start of frame while a commit crosses       The stripe runs wholly with the old
                                             or wholly with the new settings.
-                                            Which, within the synchronizers'
-                                            two or three cycles, is free.
+                                            Which is free within the
+                                            synchronizers' two or three
+                                            ``core_clk`` cycles after the edge
+                                            that samples the commit's data
+                                            flit.
 Commit synchronized while the block waits   The working registers load from the
 for a start of frame                        transfer registers in that cycle; a
                                             start of frame accepted in the same

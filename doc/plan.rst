@@ -324,7 +324,9 @@ idle slots touch no macro. Two consecutive memory slots therefore must
 not have the same column parity. When the last slot of a row is at an even
 column and is not a replica (``W`` odd and ``right_border`` clear), one idle
 cycle is inserted before the next row's column 0, and before the flush row.
-This costs at most one cycle a row, between rows.
+This costs at most one cycle a row, between rows. A replica or idle slot
+takes the first cycle that the pipeline advances after the row's last pixel
+is accepted, whether or not the source offers the next pixel.
 
 Latency
 -------
@@ -354,7 +356,10 @@ holds the whole pipeline, and ``s_axis_tready`` is low in a stalled cycle.
 The skid buffer is off the data path while it is empty, so latency is 24 with
 ``m_axis_tready`` high. It absorbs the cycle that the registered ready lags:
 when ``m_axis_tready`` is low for one cycle with the skid buffer empty, the
-pipeline does not stall and ``s_axis_tready`` stays high. SRAM read data is captured in the cycle after the read
+pipeline does not stall and ``s_axis_tready`` stays high. The pipeline
+stalls, and ``s_axis_tready`` is low, only in a cycle after one in which
+``m_axis_tready`` was low while the output register, the skid buffer and the
+result arriving from stage 23 came to three results. SRAM read data is captured in the cycle after the read
 whether the pipeline advances or not, because the macro does not hold its
 output.
 
@@ -365,9 +370,11 @@ After the last pixel of a stripe the block makes its flush row and then
 waits until stages 1 to 24 and the skid buffer hold no slot of that stripe.
 Only then does ``s_axis_tready`` rise again, so that the previous stripe's
 last windows finish with their own settings. With ``m_axis_tready`` high,
-``s_axis_tready`` is low for the flush row's slots (and its idle cycle, if
-any) and 26 more cycles. In the first cycle that the block can accept
-a pixel:
+``s_axis_tready`` is low for the last row's replica slot and the flush row's
+slots (``W``, two more with a right image border, one more for an idle
+cycle) and 26 more cycles. With or without back-pressure,
+``s_axis_tready`` rises three cycles after the ``m_axis`` handshake of the
+stripe's last result. In the first cycle that the block can accept a pixel:
 
 * a pixel with ``s_axis_tuser`` set starts the next stripe, with the working
   settings of the last commit that the core has taken (see
@@ -400,7 +407,10 @@ kind of event crosses into ``ring_clk`` by its own four-phase request and
 acknowledge handshake (``dnr_event_sync``), whose two levels each pass a
 ``dnr_sync``. An event that comes during a handshake is held and starts the
 next one, so none is lost. The ring reads a bit set at most four
-``ring_clk`` cycles after the pixel.
+``ring_clk`` cycles and one ``core_clk`` cycle after the pixel. An event that
+comes within 17 ``ring_clk`` cycles of an earlier event of its kind may be
+held until that handshake is over, and then reads set at most 12
+``ring_clk`` and 8 ``core_clk`` cycles after its pixel.
 
 Output framing
 --------------
@@ -438,7 +448,8 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the
 pins. Each passes a two-stage synchronizer of plain flip-flops in its own
 domain, and every other register is reset synchronously. Both clocks must run
-while either reset is asserted. The internal reset of a domain is asserted
+while either reset is asserted. Either clock may stop while neither reset is
+asserted; a crossing in flight completes when it runs again. The internal reset of a domain is asserted
 from the second or third rising edge of its clock after its pin falls until
 the second or third rising edge after the pin rises. The port handshake
 outputs of the domain come from registers, so they fall one edge later: from
@@ -453,8 +464,7 @@ Reset                 Minimum low time      What it clears
 ===================== ===================== =====================================
 ``core_rst_n``        4 ``core_clk`` cycles stage valid bits, counters, skid
                                             buffer, working registers (to their
-                                            reset values), request synchronizer
-                                            and acknowledge
+                                            reset values) and acknowledge
 ``ring_rst_n``        4 ``ring_clk`` cycles ring node, shadow registers, request,
                                             status bits and acknowledge
                                             synchronizer
@@ -462,9 +472,12 @@ Reset                 Minimum low time      What it clears
 
 The minimum low time covers the synchronizer and one cycle of internal reset.
 Nothing else needs to drain, because every reset register of the domain is
-cleared in one cycle with its clock gate forced on. The transfer registers are
-the one exception: they are not reset, and their clock gates are not opened by
-the ring reset, so that they hold through it.
+cleared in one cycle with its clock gate forced on. There are two exceptions.
+The transfer registers are not reset, and their clock gates are not opened by
+the ring reset, so that they hold through it. The core's request
+synchronizer is not reset either: it follows the ring's request through a
+core reset, so that a pending commit is already seen in the first cycle
+after the reset ends, before the first pixel can be accepted.
 
 A reset of one domain alone:
 

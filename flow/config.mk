@@ -147,16 +147,12 @@ export SKIP_REPORT_METRICS  ?= 0
 
 # ECO
 # Routed slack below a target sends the ECO to repair_timing, setup with the
-# target as its margin and hold with ECO_HOLD_MARGIN_PS. The nine-tap block
-# came out of its first route with 0.4 ps of setup on a port path and 2.6 ps
-# of hold at sign-off (run 22), below the 4 to 6 ps that a flat top level
-# can take from a block's hold, so its targets are raised.
-export ECO_SETUP_TARGET_PS   = 0
-export ECO_HOLD_TARGET_PS    = 0
-ifeq ($(FLOW_VARIANT),t9)
+# target as its margin and hold with ECO_HOLD_MARGIN_PS. Both blocks have
+# come out of their first route below the 4 to 6 ps of hold that a flat top
+# level can take from a block (nine taps 2.6 ps in run 22, five taps 4.4 ps
+# in run 24), so the targets are 10 ps.
 export ECO_SETUP_TARGET_PS   = 10
 export ECO_HOLD_TARGET_PS    = 10
-endif
 export ECO_HOLD_MARGIN_PS    = 10
 export ECO_SLEW_MARGIN_PCT   = 10
 export ECO_SLEW_BUFFER       = BUFx8_ASAP7_75t_R

@@ -74,8 +74,9 @@ dict for {net pins} $slow_pins {
   # With every load of the net named, insert_buffer moved the driver onto
   # the new net and left the buffer's input open. Such a net is buffered
   # whole instead.
+  set net_pattern [string map {[ \\[ ] \\]} $net]
   set net_loads 0
-  foreach iterm [[$block findNet $net] getITerms] {
+  foreach iterm [[sta::sta_to_db_net [get_nets $net_pattern]] getITerms] {
     if { [$iterm isInputSignal] } {
       incr net_loads
     }
@@ -86,7 +87,7 @@ dict for {net pins} $slow_pins {
     set loads " -load_pins \[concat$loads\]"
   }
   puts $patch [format "insert_buffer -buffer_cell %s -net {%s} -location {%.3f %.3f} -buffer_name eco_slew_%d -net_name eco_slew_net_%d%s" \
-    $::env(ECO_SLEW_BUFFER) $net $x $y $count $count $loads]
+    $::env(ECO_SLEW_BUFFER) $net_pattern $x $y $count $count $loads]
   puts $report "slew: $net, [llength $pins] pins behind eco_slew_$count at ($x, $y)"
   incr count
 }

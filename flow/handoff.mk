@@ -4,28 +4,20 @@ HANDOFF_SCRIPTS := $(HANDOFF_PROJECT)/flow/handoff
 FLOW_HOME       ?= /opt/orfs/flow
 
 # VARIANTS
-# base is release 1.2, judged as a drop-in for release 1.1. m1 is metal
-# revision 1 (release 1.2.1), made in the metal layers on release 1.2's
-# routed database and judged as a drop-in for release 1.2. t9 is the nine-tap
-# derivative (release 1.3), with the same ports, clocks and modes on an
-# outline of its own, so no earlier release is a drop-in reference for it.
+# base is the five-tap block (release 1.4), judged as a drop-in for release
+# 1.2, against the table that release 1.2.1 was judged against too. t9 is the
+# nine-tap derivative, with the same ports, clocks and modes on an outline of
+# its own, so no earlier release is a drop-in reference for it.
 HANDOFF_VARIANT ?= base
 ifeq ($(HANDOFF_VARIANT),base)
 HANDOFF_DIR       ?= build/handoff
-HANDOFF_REFERENCE ?= $(HANDOFF_SCRIPTS)/reference_1_1.tsv
-HANDOFF_CHANGES   ?= $(HANDOFF_PROJECT)/doc/generated/changes_1_1.rst
-else ifeq ($(HANDOFF_VARIANT),m1)
-HANDOFF_DIR       ?= build/handoff_m1
 HANDOFF_REFERENCE ?= $(HANDOFF_SCRIPTS)/reference_1_2.tsv
 HANDOFF_CHANGES   ?= $(HANDOFF_PROJECT)/doc/generated/changes_1_2.rst
-# The revision moves no cell, so its slice view is release 1.2's placement.
-HANDOFF_SLICE_SITES  ?= build/flow/results/asap7/potoroo_dnr/base/slice_sites.txt
-HANDOFF_SLICE_REPORT ?= build/flow/reports/asap7/potoroo_dnr/base/3_slice_distance.rpt
 else ifeq ($(HANDOFF_VARIANT),t9)
 HANDOFF_DIR       ?= build/handoff_t9
 HANDOFF_REFERENCE ?= none
 else
-$(error HANDOFF_VARIANT is base, m1 or t9, not '$(HANDOFF_VARIANT)')
+$(error HANDOFF_VARIANT is base or t9, not '$(HANDOFF_VARIANT)')
 endif
 
 HANDOFF_RESULTS ?= build/flow/results/asap7/potoroo_dnr/$(HANDOFF_VARIANT)
@@ -38,8 +30,7 @@ HANDOFF_SLICE_REPORT ?= $(HANDOFF_REPORTS)/3_slice_distance.rpt
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_CORNERS  = ss tt ff
 
-.PHONY: handoff handoff-check handoff-reference handoff-changes handoff-m1 handoff-check-m1 handoff-changes-m1 \
-  handoff-t9 handoff-check-t9
+.PHONY: handoff handoff-check handoff-reference handoff-changes handoff-t9 handoff-check-t9
 
 # PLATFORM FILES
 # Library lists are asked of ORFS with the flow's own configuration, so that
@@ -171,8 +162,8 @@ handoff-check:
 
 # REFERENCE
 # Written once from a release's views, and committed. The variant picks the
-# table, so release 1.2's is written with HANDOFF_VARIANT=m1:
-#   make handoff-reference HANDOFF_VARIANT=m1 HANDOFF_RELEASE_VIEWS=build/handoff HANDOFF_RELEASE="release 1.2, commit f86c20b"
+# table; release 1.2's was written from its views with
+#   make handoff-reference HANDOFF_RELEASE_VIEWS=build/handoff HANDOFF_RELEASE="release 1.2, commit f86c20b"
 ifeq ($(HANDOFF_REFERENCE),none)
 handoff-reference handoff-changes:
 	@echo "variant $(HANDOFF_VARIANT) has no drop-in reference, so no reference table or change list"; exit 1
@@ -190,10 +181,6 @@ handoff-changes: $(HANDOFF_DIR)/lef/potoroo_dnr.lef $(HANDOFF_DIR)/verilog/potor
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/reference.py changes $(HANDOFF_REFERENCE) $(HANDOFF_DIR) \
 	  --out $(HANDOFF_CHANGES)
 endif
-
-# METAL REVISION 1
-handoff-m1 handoff-check-m1 handoff-changes-m1:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(@:-m1=) HANDOFF_VARIANT=m1
 
 # NINE-TAP DERIVATIVE
 # The slice view and the pin map come from the derivative's own results and

@@ -8,7 +8,7 @@ signoff_out=${SIGNOFF_OUT:-build/signoff/potoroo_dnr}
 make="${MAKE:-make} --no-print-directory"
 logs=build/signoff_summary
 rm -rf "$logs"
-mkdir -p "$logs/m1" "$logs/t9"
+mkdir -p "$logs/t9"
 rows=()
 failed=0
 
@@ -42,12 +42,7 @@ local results=build/flow/results/asap7/potoroo_dnr/$variant
 local reports=build/flow/reports/asap7/potoroo_dnr/$variant
 local odb=$results/6_final.odb
 local flow="$make -f flow/flow.mk FLOW_VARIANT=$variant"
-local spare_args=()
 local stages=(3_place 4_cts 5_route_routed 5_route 6_final)
-if [ "$variant" = m1 ]; then
-  stages=(6_final)
-  spare_args=(SPARE_LIST=build/flow/results/asap7/potoroo_dnr/base/spare_cells.txt SPARE_USED=eco/used_spares.tsv)
-fi
 local status last figure report stage
 local tag=${prefix%/}
 # FOUR-STATE RUN
@@ -98,7 +93,7 @@ done
 
 # SPARE CELLS
 for stage in "${stages[@]}"; do
-  run ${prefix}spares_$stage $flow spare_report CHECK_STAGE=$stage "${spare_args[@]}"
+  run ${prefix}spares_$stage $flow spare_report CHECK_STAGE=$stage
   status=$?
   report=$reports/spares_$stage.rpt
   figure=$(awk '/^spare cells / { cells = $3; area = $5; sub(/,$/, "", cells) } /^pass worst distance |^FAIL worst distance / { distance = $4 }
@@ -108,37 +103,15 @@ for stage in "${stages[@]}"; do
 done
 
 # FLOORPLAN AND SCAN TARGETS
-# The revision keeps release 1.2's floorplan, which [frozen] holds.
-if [ "$variant" != m1 ]; then
-  run ${prefix}floorplan_3_place $flow check_floorplan CHECK_STAGE=3_place
-  status=$?
-  report=$reports/check_floorplan_3_place.rpt
-  chained=$(sed -nE 's/^(pass|FAIL) ([0-9]+ of [0-9]+) scan flops on chains$/\2 flops chained/p' "$report" 2> /dev/null)
-  figure=""
-  if [ -n "$chained" ]; then
-    figure="$(grep -c '^FAIL' "$report") items fail, $chained"
-  fi
-  add_row ${prefix}floorplan_3_place $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
+run ${prefix}floorplan_3_place $flow check_floorplan CHECK_STAGE=3_place
+status=$?
+report=$reports/check_floorplan_3_place.rpt
+chained=$(sed -nE 's/^(pass|FAIL) ([0-9]+ of [0-9]+) scan flops on chains$/\2 flops chained/p' "$report" 2> /dev/null)
+figure=""
+if [ -n "$chained" ]; then
+  figure="$(grep -c '^FAIL' "$report") items fail, $chained"
 fi
-
-# ACCESS TEST ON THE REVISION'S NETLIST
-if [ "$variant" = m1 ]; then
-  run ${prefix}access-netlist $make eco-sources eco-sim-netlist ECO_NETLIST=$results/6_final.v \
-    "ECO_RUNS=+test=access;+test=config +access"
-  status=$?
-  report=$logs/${prefix}access-netlist.log
-  passed=$(grep -cE '^test=[a-z,]+ +pass ' "$report")
-  figure="$passed of 2 runs pass at TAPS = 5"
-  add_row ${prefix}access-netlist $status "$passed" 2 "$figure" "$report"
-fi
-
-# NETS OF THE REVISION
-if [ "$variant" = m1 ]; then
-  report=$reports/6_eco_nets.rpt
-  figure=$(sed -nE 's/^nets whose wiring changed ([0-9]+): ([0-9]+) touched, ([0-9]+) released, ([0-9]+) others, ([0-9]+) clock nets$/\1 rerouted: \2 touched, \3 released, \4 others, \5 clock/p' \
-    "$report" 2> /dev/null)
-  add_row ${prefix}eco_nets 0 "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
-fi
+add_row ${prefix}floorplan_3_place $status "$(tail -n 1 "$report" 2> /dev/null)" "CHECK PASS" "$figure" "$report"
 
 # SIGN-OFF COMMAND
 # Started by signoff_start, and judged here once it ends.
@@ -155,12 +128,9 @@ add_row ${prefix}signoff $status "$(cut -d' ' -f1-2 <<< "$last")" "SIGNOFF PASS"
 }
 
 # SIGN-OFF RUNS
-# Two configurations run side by side with the own checks, except when they
-# record: runs/signoff.csv then takes one configuration at a time. Three at
-# once, with the own checks, ran out of memory on 48 GB.
+# The two configurations run side by side with the own checks, except when
+# they record: runs/signoff.csv then takes one configuration at a time.
 declare -A signoff_pids
-config_m1=${CONFIG_M1:-signoff/potoroo_dnr_m1.toml}
-signoff_out_m1=${SIGNOFF_OUT_M1:-build/signoff/potoroo_dnr_m1}
 config_t9=${CONFIG_T9:-signoff/potoroo_dnr_t9.toml}
 signoff_out_t9=${SIGNOFF_OUT_T9:-build/signoff/potoroo_dnr_t9}
 
@@ -172,28 +142,19 @@ signoff_start() {
   signoff_pids[$variant]=$!
 }
 
-# RELEASE 1.2, ITS METAL REVISION AND THE NINE-TAP DERIVATIVE
+# THE FIVE-TAP BLOCK AND THE NINE-TAP DERIVATIVE
+signoff_start "" "$config" "$signoff_out" base
 if [[ "${SIGNOFF_ARGS:-}" == *--record* ]]; then
-  signoff_start "" "$config" "$signoff_out" base
   wait "${signoff_pids[base]}"
-  signoff_start m1/ "$config_m1" "$signoff_out_m1" m1
-  wait "${signoff_pids[m1]}"
-  signoff_start t9/ "$config_t9" "$signoff_out_t9" t9
-else
-  signoff_start "" "$config" "$signoff_out" base
-  signoff_start m1/ "$config_m1" "$signoff_out_m1" m1
-  wait "${signoff_pids[base]}"
-  signoff_start t9/ "$config_t9" "$signoff_out_t9" t9
 fi
+signoff_start t9/ "$config_t9" "$signoff_out_t9" t9
 design_json=design.json
 signoff_rows "" "$config" "$signoff_out" base
-design_json=eco/design_m1.json
-signoff_rows m1/ "$config_m1" "$signoff_out_m1" m1
 design_json=design_t9.json
 signoff_rows t9/ "$config_t9" "$signoff_out_t9" t9
 
 # FIVE-TAP NETLIST
-# Release 1.2's netlist, with its attributes removed, against the one that
+# Release 1.4's netlist, with its attributes removed, against the one that
 # the flow synthesizes now.
 run netlist-check $make netlist-check
 status=$?
@@ -201,17 +162,16 @@ report=$logs/netlist-check.log
 figure=$(grep -o 'five-tap netlist [a-z0-9 .]*' "$report" | tail -n 1)
 add_row netlist-check $status "$(tail -n 1 "$report" | cut -d: -f1)" "NETLIST CHECK PASS" "$figure" "$report"
 
-# RELEASED DATABASES
-# Release 1.2's and 1.2.1's final DEFs, as built above, against their
-# committed digests.
-run def-check $make def-check
+# COMMIT AT A CORE RESET
+# The test passes on the RTL, and fails on the RTL with the request
+# synchronizer cleared by the core reset again.
+run commit-reset-check $make commit-reset-check
 status=$?
-report=$logs/def-check.log
-figure=$(grep -o '[0-9] of 2 release final DEFs equal' "$report" | tail -n 1)
-if [ -z "$figure" ]; then
-  figure=$(grep -o 'release [0-9.]* final DEF differs\|[^ ]* missing or empty\|no [a-z0-9]* digest' "$report" | head -n 1)
-fi
-add_row def-check $status "$(grep '^DEF CHECK' "$report" | tail -n 1 | cut -d: -f1)" "DEF CHECK PASS" "$figure" "$report"
+report=$logs/commit-reset-check.log
+figure=$(grep -cE '^(repaired|delivered) +[a-z0-9_]+ +pass ' "$report")
+figure="$figure of 6 builds as required"
+add_row commit-reset-check $status "$(grep '^COMMIT-RESET CHECK' "$report" | tail -n 1 | cut -d: -f1)" \
+  "COMMIT-RESET CHECK PASS" "$figure" "$report"
 
 # BENCH VECTORS
 # diff prints nothing when the trees are equal, so only its per-file lines

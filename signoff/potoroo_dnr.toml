@@ -242,11 +242,27 @@ says = "diff -r tests/cases/taps5/reset.vec build/cases/taps5/reset.vec"
 name = "taps5_netlist_moved"
 patch = "tests/faults/taps5_netlist_moved.patch"
 command = "make netlist-check"
-says = "five-tap netlist differs from release 1.2"
+says = "five-tap netlist differs from release 1.4"
 needs = ["build/flow/results/asap7/potoroo_dnr/base/1_2_yosys.v"]
 release = true
 
-# Hand-off views: both need make handoff first.
+# The commit at a core reset, with the request synchronizer cleared by the
+# core reset as it was before release 1.4.
+[[fault]]
+name = "commit_reset_request_cleared"
+build = "sed -i '/dnr_sync u_request_sync/,/);/ s/(1.b0),$/(core_reset),/' rtl/dnr_config.sv"
+command = "bash tb/run_taps5.sh -- +test=commit_reset"
+says = "expected 6 x 40 = 240"
+
+# The access-error clear without its data bit.
+[[fault]]
+name = "access_clear_without_data"
+build = "sed -i 's/ \\&\\& ring_out_data\\[5\\];$/;/' rtl/dnr_ring_node.sv"
+command = "bash tb/run_taps5.sh -- +test=access"
+says = "access_error 1 expected"
+release = true
+
+# Hand-off views: all need make handoff first.
 [[fault]]
 name = "handoff_lef_pin_moved"
 build = '''perl -0pi -e 's/(PIN s_axis_tdata\[0\]\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/sprintf("%s%s %.3f %s %.3f", $1, $2, $3 + 1, $4, $5 + 1)/se' build/handoff/lef/potoroo_dnr.lef'''
@@ -301,5 +317,13 @@ name = "handoff_arrival_shifted"
 build = "bash tests/faults/handoff_arrival_shifted.sh"
 command = "make handoff-check HANDOFF_CHECK_PARTS=reference"
 says = "MISS: mean core_clk arrival at SS"
+needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
+release = true
+
+[[fault]]
+name = "handoff_clock_tree_shifted"
+build = "bash tests/faults/handoff_clock_tree_shifted.sh"
+command = "make handoff-check HANDOFF_CHECK_PARTS=reference"
+says = "MISS: clock-tree arc ring_clk"
 needs = ["build/handoff/spef/potoroo_dnr.spef", "build/handoff/verilog/potoroo_dnr.v", "build/flow/results/asap7/potoroo_dnr/base/6_final.odb", "build/flow/results/asap7/potoroo_dnr/base/6_final.def"]
 release = true

@@ -144,3 +144,12 @@ from = ["u_config.gen_transfer[*].bits"]
 to = ["u_config.gen_working[*].bits"]
 reason = "the transfer registers change only on a commit taken while the handshake is idle, and the working registers load only on the synchronized request"
 
+
+# FAULTS
+# The commit at a core reset, with the request synchronizer cleared by the
+# core reset as it was before release 1.4.
+[[fault]]
+name = "commit_reset_request_cleared"
+build = "sed -i '/dnr_sync u_request_sync/,/);/ s/(1.b0),$/(core_reset),/' rtl/dnr_config.sv"
+command = "bash tb/run_bench.sh +define+DNR_TAPS=9 +define+DNR_TAPS9 -- +test=commit_reset"
+says = "expected 6 x 40 = 240"

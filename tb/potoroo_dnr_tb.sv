@@ -39,6 +39,7 @@ module potoroo_dnr_tb;
   localparam logic [7:0] ADDR_STATUS = 8'h02;
   localparam logic [7:0] ADDR_WIDTH = 8'h04;
   localparam logic [15:0] FRAMING_BITS = 16'h001C;  // eol_early, eol_missing, sof_mid
+  localparam logic [15:0] ACCESS_ERROR = 16'h0020;
 
   // DUT
   logic        core_clk = 1'b0;
@@ -104,8 +105,11 @@ module potoroo_dnr_tb;
   real    ring_half_ns = 10.0;
   real    ring_phase_ns = 3.3;
   int     taps = 0;                 // from the ID register, 0 until read
+  int     revision = -1;            // metal revision from the ID register, -1 until read
   bit     stall_mode = 1'b0;
   bit     skid_mode = 1'b0;
+  bit     access_after = 1'b0;
+  bit     commit_reset_after = 1'b0;
   longint watchdog_cycles = 3_000_000;
 
   // ERRORS
@@ -151,6 +155,16 @@ module potoroo_dnr_tb;
     if (addr >= 'h20 && addr < 'h20 + taps) return 16'h003F;
     if (addr >= 'h40 && addr <= 'h5F) return 16'h000F;
     return 16'h0000;
+  endfunction
+
+  function automatic logic [15:0] id_value();
+    return 16'hD500 | 16'(revision) << 4 | 16'(taps);
+  endfunction
+
+  // Addresses that a read request or a write may use without setting access_error (ID: read only)
+  function automatic bit address_mapped(int addr);
+    return addr <= 'h02 || (addr >= 'h04 && addr <= 'h0A) || (addr >= 'h10 && addr < 'h20 + taps) ||
+           (addr >= 'h40 && addr <= 'h5F);
   endfunction
 
   function automatic logic [15:0] reset_value(int addr);
@@ -475,6 +489,7 @@ module potoroo_dnr_tb;
   int     single_lows = 0;
   int     single_low_stalls = 0;
 
+  int     blk_on_time[int];     // results that left exactly LATENCY cycles after their pixel or slot
   realtime blk_start_ns[int];
   realtime blk_end_ns[int];
   int     seam_offset[int];     // image column of a seam stripe's column 0
@@ -709,7 +724,10 @@ module potoroo_dnr_tb;
         return;
       end
       latency = int'(cycle - s_cycle);
-      if (latency == LATENCY) last_on_time = cycle;
+      if (latency == LATENCY) begin
+        last_on_time = cycle;
+        blk_on_time[b]++;
+      end
       if (clean && s_cycle - 2 > last_ready_low) begin
         lat_count++;
         if (latency < lat_min) lat_min = latency;
@@ -725,6 +743,7 @@ module potoroo_dnr_tb;
     end else if (used == r) begin
       border_count++;
       s_cycle = border_slot_cycle(b, i, anchor);
+      if (anchor >= 0 && cycle - s_cycle == LATENCY) blk_on_time[b]++;
       if (anchor >= 0 && clean && anchor - 2 > last_ready_low) begin
         latency = int'(cycle - s_cycle);
         border_timed++;
@@ -1080,7 +1099,13 @@ module potoroo_dnr_tb;
   bit     forward_any = 1'b0;
   logic [7:0] forward_addr = '0;
   int     ring_resp_count = 0;
-  logic [15:0] ring_resp_data = '0;
+  logic [15:0] ring_resp_data = '0;   // STATUS without bit 5, which the monitor has checked
+  logic [15:0] ring_resp_raw = '0;
+  bit     access_mirror = 1'b0;       // access_error by the rule, after the last packet for the node
+  bit     forward_access = 1'b0;
+  longint access_sets = 0;
+  longint access_clears = 0;
+  longint accesses_outside = 0;       // reads and writes outside the map, and writes to ID
   longint ring_flits_sampled = 0;
   event   ring_sampled;
   longint ring_forwarded = 0;
@@ -1088,7 +1113,7 @@ module potoroo_dnr_tb;
   realtime ring_edge_ns = 0;       // last rising edge of ring_clk
 
   function automatic logic [15:0] read_value(logic [7:0] addr);
-    if (addr == ADDR_ID) return 16'hD500 + 16'(taps);
+    if (addr == ADDR_ID) return id_value();
     if (field_mask(addr) != 0) return shadow_mirror[addr];
     return 16'h0000;
   endfunction
@@ -1101,7 +1126,7 @@ module potoroo_dnr_tb;
   // The node ignores flits sampled while the pin is low, and it may ignore those of the first three
   // edges after the pin rises. The fourth edge is the first that surely works.
   always @(posedge ring_clk) begin
-    bit in_reset;
+    bit in_reset, outside;
     ring_edge_ns = $realtime;
     if (!ring_rst_n) begin
       ring_low_edges++;
@@ -1114,6 +1139,7 @@ module potoroo_dnr_tb;
     ring_quiet = (!ring_rst_n && ring_low_edges >= 5) ||
                  (ring_rst_n && ring_last_low >= 4 && ring_high_edges <= 2);
     if (ring_quiet) ring_reset_acted = 1'b1;
+    if (ring_quiet) access_mirror = 1'b0;
     in_reset = !ring_rst_n || (ring_last_low >= 3 && ring_high_edges <= 3);
 
     if (ring_quiet && ring_out_valid) fail("ring_out_valid high while the ring node is in reset");
@@ -1128,9 +1154,12 @@ module potoroo_dnr_tb;
                        forward_response ? $sformatf(" (read response, address %h)", forward_addr) : ""));
       if (forward_valid) ring_forwarded++;
       if (forward_response) begin
-        if (forward_addr == ADDR_STATUS && ring_out_data[15:5] != 0)
-          fail($sformatf("STATUS reads %h, bits above 4 set", ring_out_data));
-        ring_resp_data = ring_out_data;
+        if (forward_addr == ADDR_STATUS && ring_out_data[15:6] != 0)
+          fail($sformatf("STATUS reads %h, bits above 5 set", ring_out_data));
+        if (forward_addr == ADDR_STATUS && ring_out_data[5] !== forward_access)
+          fail($sformatf("STATUS reads %h, access_error should read %0d", ring_out_data, forward_access));
+        ring_resp_raw = ring_out_data;
+        ring_resp_data = (forward_addr == ADDR_STATUS) ? ring_out_data & ~ACCESS_ERROR : ring_out_data;
         ring_resp_count++;
         -> ring_sampled;
       end
@@ -1167,6 +1196,21 @@ module potoroo_dnr_tb;
           if (ring_node == NODE && ring_op == 2'd1 && field_mask(ring_addr) != 0)
             shadow_mirror[ring_addr] = ring_in_data & field_mask(ring_addr);
           if (ring_node == NODE && ring_op == 2'd1 && ring_addr == ADDR_STATUS) status_write_ns = $realtime;
+
+          // access_error is set or cleared one ring cycle after this edge, before any later data flit.
+          // Revision 0 has no such bit, so its mirror stays clear and every STATUS read expects 0.
+          if (ring_node == NODE && ring_op <= 2'd1) begin
+            outside = !address_mapped(ring_addr) || (ring_op == 2'd1 && ring_addr == ADDR_ID);
+            forward_access = access_mirror;
+            if (outside) accesses_outside++;
+            if (outside && revision >= 1) begin
+              access_mirror = 1'b1;
+              access_sets++;
+            end else if (ring_op == 2'd1 && ring_addr == ADDR_STATUS && ring_in_data[5] && access_mirror) begin
+              access_mirror = 1'b0;
+              access_clears++;
+            end
+          end
         end
       end
     end
@@ -1174,7 +1218,7 @@ module potoroo_dnr_tb;
 
   // RING AGENT
   // One process owns ring_in and carries out the accesses one at a time.
-  typedef enum logic [2:0] {RING_PACKET, RING_READ, RING_POLL, RING_COMMIT, RING_CONFIG, RING_SET} ring_kind_t;
+  typedef enum logic [2:0] {RING_PACKET, RING_READ, RING_POLL, RING_COMMIT, RING_CONFIG, RING_SET, RING_RAW} ring_kind_t;
   typedef struct packed {
     ring_kind_t  kind;
     logic [15:0] head;
@@ -1192,15 +1236,26 @@ module potoroo_dnr_tb;
   event          ring_finished;
   logic [15:0]   ring_result = '0;
 
+  // Data driven while ring_in_valid is low, in gap flits and once the queue is empty. IDLE_HOLD keeps
+  // release 1.2's drive, which holds the last flit and sends gap flits as 0000.
+  typedef enum logic [1:0] {IDLE_HOLD, IDLE_ONES, IDLE_RANDOM} idle_fill_t;
+  idle_fill_t  ring_idle = IDLE_HOLD;
+  logic [31:0] idle_state = 32'h2545_F491;   // separate generator, so that rng_state's sequence is unchanged
+
+  function automatic logic [15:0] idle_data();
+    if (ring_idle == IDLE_ONES) return 16'hFFFF;
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 17;
+    idle_state ^= idle_state << 5;
+    return idle_state[23:8];
+  endfunction
+
   always @(negedge ring_clk) begin
     logic [16:0] flit;
-    if (ring_queue.size() > 0) begin
-      flit = ring_queue.pop_front();
-      ring_in_valid <= flit[16];
-      ring_in_data <= flit[15:0];
-    end else begin
-      ring_in_valid <= 1'b0;
-    end
+    flit = (ring_queue.size() > 0) ? ring_queue.pop_front() : {1'b0, ring_in_data};
+    if (!flit[16] && ring_idle != IDLE_HOLD) flit[15:0] = idle_data();
+    ring_in_valid <= flit[16];
+    ring_in_data <= flit[15:0];
   end
 
   function automatic logic [15:0] header(logic [3:0] node, logic [1:0] op, logic [7:0] addr);
@@ -1224,13 +1279,14 @@ module potoroo_dnr_tb;
     longint target;
     if (!ring_clk) @(posedge ring_clk);
     while (ring_queue.size() != 0) @(posedge ring_clk);
-    start = ring_resp_count;
     target = ring_flits_sampled + 2;
     ring_queue.push_back({1'b1, head});
     repeat (gap) ring_queue.push_back({1'b0, 16'h0000});
     ring_queue.push_back({1'b1, data});
     -> ring_pushed;
     while (ring_flits_sampled < target && ring_rst_n) @(ring_sampled or negedge ring_rst_n);
+    // counted from here, since a read request sent without waiting answers while this header passes
+    start = ring_resp_count;
     response = '0;
     if (read) begin
       repeat (4) if (ring_resp_count == start) @(ring_sampled or posedge ring_clk);
@@ -1252,6 +1308,10 @@ module potoroo_dnr_tb;
       case (command.kind)
         RING_PACKET: agent_packet(command.head, command.data, int'(command.gap), 1'b0, unused);
         RING_READ:   agent_packet(command.head, 16'h0000, 0, 1'b1, status);
+        RING_RAW:    begin
+          agent_packet(command.head, 16'h0000, 0, 1'b1, unused);
+          status = ring_resp_raw;
+        end
         RING_CONFIG: begin
           b = int'(command.arg);
           for (int c = 0; c < blk_cfg_count[b]; c++)
@@ -1337,6 +1397,7 @@ module potoroo_dnr_tb;
     logic [15:0] unused;
     ring_call(RING_CONFIG, 16'h0000, 16'h0000, 1, b, "", unused);
     if (blk_commit[b]) ring_call(RING_COMMIT, 16'h0000, 16'h0000, 0, 0, block_name(b), unused);
+    settle_access_error({block_name(b), ", configuration"});
   endtask
 
   // STREAM AGENT
@@ -1345,6 +1406,7 @@ module potoroo_dnr_tb;
   int     stream_cmd_blk[$];
   int     stream_cmd_from[$];
   int     stream_cmd_count[$];
+  realtime stream_cmd_at[$];  // time of the first offer, 0 for the next falling edge
   longint stream_issued = 0;
   longint stream_done = 0;
   event   stream_finished;
@@ -1353,6 +1415,7 @@ module potoroo_dnr_tb;
 
   initial begin : stream_agent
     int b, from, count, p, gap;
+    realtime at;
     @(negedge core_clk);
     forever begin
       if (stream_cmd_blk.size() == 0) begin
@@ -1363,7 +1426,14 @@ module potoroo_dnr_tb;
         b = stream_cmd_blk.pop_front();
         from = stream_cmd_from.pop_front();
         count = stream_cmd_count.pop_front();
+        at = stream_cmd_at.pop_front();
         active_blk = b;
+        // nothing offered until a given start time
+        if (at > $realtime) begin
+          s_axis_tvalid = 1'b0;
+          offer_index = -1;
+          #((at - $realtime) * 1ns);
+        end
         for (int i = from; i < from + count && !stream_abort; i++) begin
           p = blk_pix_first[b] + i;
           gap = 0;
@@ -1392,10 +1462,11 @@ module potoroo_dnr_tb;
     end
   end
 
-  function automatic void queue_pixels(int b, int from, int count);
+  function automatic void queue_pixels(int b, int from, int count, realtime at = 0.0);
     stream_cmd_blk.push_back(b);
     stream_cmd_from.push_back(from);
     stream_cmd_count.push_back(count);
+    stream_cmd_at.push_back(at);
     stream_issued++;
   endfunction
 
@@ -1405,6 +1476,7 @@ module potoroo_dnr_tb;
     stream_cmd_blk.delete();
     stream_cmd_from.delete();
     stream_cmd_count.delete();
+    stream_cmd_at.delete();
     if (stream_done < stream_issued) begin
       stream_abort = 1'b1;
       -> stream_aborted;
@@ -1428,6 +1500,7 @@ module potoroo_dnr_tb;
     if (alt >= 0) blk_alt_of[b] = alt;
     else blk_alt_of.delete(b);
     blk_received[b] = 0;
+    blk_on_time[b] = 0;
     for (int i = 0; i < blk_pix_count[b]; i++) pix_cycle[blk_pix_first[b] + i] = -1;
     if (alt >= 0 && blk_res_count[alt] > count) count = blk_res_count[alt];
     for (int i = 0; i < count; i++) begin
@@ -1629,13 +1702,14 @@ module potoroo_dnr_tb;
     ring_call(RING_PACKET, header(NODE, 2'd3, ADDR_WIDTH), 16'h0077, 2, 0, "", unused);
     expect_register(ADDR_WIDTH, width, "after packets for another node, a response and op 3");
     ring_write(ADDR_ID, 16'h0000);
-    expect_register(ADDR_ID, 16'hD500 + 16'(taps), "after a write to ID");
+    expect_register(ADDR_ID, id_value(), "after a write to ID");
     ring_write(8'h0C, 16'hFFFF, 1);
     foreach (unmapped[i]) expect_register(unmapped[i], 16'h0000, "unmapped or write-only address");
     ring_write(ADDR_WIDTH, 16'hFE00 | width, 2);
     expect_register(ADDR_WIDTH, width, "bits above the field");
     for (int a = 0; a < IMAGE_SIZE; a++)
       if (field_mask(a) != 0) ring_read(8'(a), value);
+    settle_access_error("ring extras");
   endtask
 
   // FRAMING BITS IN CONFIG RUNS
@@ -1710,6 +1784,7 @@ module potoroo_dnr_tb;
     end else begin
       send_pixels(b, 0, blk_pix_count[b]);
     end
+    settle_access_error({block_name(next), ", configuration"});
   endtask
 
   // The commit of block b lands a few cycles before or after its start of frame, so either
@@ -1777,6 +1852,7 @@ module potoroo_dnr_tb;
         check_framing({block_name(b), ", before its configuration"});
         configure_block(b);
         for (int c = 0; c < blk_cfg_count[b]; c++) ring_read(cfg_addr[blk_cfg_first[b] + c], status);
+        settle_access_error({block_name(b), ", read back"});
       end
       expect_block(b, -1);
       send_with_hook(b, next, mode[next]);
@@ -1797,7 +1873,8 @@ module potoroo_dnr_tb;
   task automatic check_reset_map(string why);
     for (int a = 0; a < IMAGE_SIZE; a++)
       if (a <= 'h0A || (a >= 'h10 && a <= 'h28) || (a >= 'h40 && a <= 'h5F))
-        expect_register(8'(a), a == 0 ? 16'hD500 + 16'(taps) : reset_value(a), why);
+        expect_register(8'(a), a == 0 ? id_value() : reset_value(a), why);
+    settle_access_error(why);
   endtask
 
   // A value for each shadow register that differs from its reset value and, where the field is wide
@@ -2134,6 +2211,277 @@ module potoroo_dnr_tb;
     $display("reset: start of frame taken at most %0d cycles after the core reset pin rose", first_sof_max);
   endtask
 
+  // COMMIT AT A CORE RESET
+  // Set B is committed while the core works on stripe A, or while it is held in reset, and the start
+  // pixel of stripe B is offered from inside the reset. The first start of frame after the reset must
+  // run B wholly with set B. STATUS is not polled before B streams.
+  real    commit_reset_phases[5] = '{0.15, 0.35, 0.55, 0.75, 0.95};
+  int     commit_reset_delays[5] = '{0, 3, 6, 9, 12};
+  longint pin_rise_cycle = 0;
+  int     commit_reset_runs = 0;
+  int     commit_reset_sof_min = 1 << 30;
+  int     commit_reset_sof_max = 0;
+  int     acknowledge_margin_min = 1 << 30;   // core cycles from the cleared acknowledge to the next ring edge
+
+  function automatic logic [15:0] set_value(int b, int addr);
+    return (b < 0) ? reset_value(addr) : image_of(b, addr);
+  endfunction
+
+  // Geometry, threshold, borders and some table entry all differ from set other (-1: reset values)
+  function automatic bit set_apart(int b, int other);
+    bit tables = 1'b0;
+    for (int a = 'h10; a < 'h60; a++)
+      if (field_mask(a) != 0 && image_of(b, a) !== set_value(other, a)) tables = 1'b1;
+    return tables && image_of(b, 4) !== set_value(other, 4) && image_of(b, 5) !== set_value(other, 5) &&
+           image_of(b, 6) !== set_value(other, 6) && image_of(b, 7) !== set_value(other, 7);
+  endfunction
+
+  function automatic bit whole_committed(int b);
+    return blk_plain[b] && blk_sof[b] == 0 && blk_commit[b] && !blk_generated[b];
+  endfunction
+
+  // Stripe A lasts long enough for a commit and a STATUS read from its middle.
+  function automatic int commit_reset_a(int b);
+    int pick = -1;
+    for (int a = 0; a < blk_number.size(); a++)
+      if (whole_committed(a) && blk_width[a] >= 64 && blk_height[a] >= 2 && blk_pix_count[a] >= 1024 &&
+          set_apart(a, b) && set_apart(b, a) && (pick < 0 || blk_pix_count[a] < blk_pix_count[pick]))
+        pick = a;
+    return pick;
+  endfunction
+
+  // Stripe B is small, of three rows or more, with a right image border so that each row ends with a
+  // replica slot, and has a stripe A to go with it.
+  function automatic int commit_reset_b();
+    for (int b = 0; b < blk_number.size(); b++)
+      if (whole_committed(b) && blk_right[b] && blk_width[b] <= 16 && blk_height[b] >= 3 && set_apart(b, -1) &&
+          commit_reset_a(b) >= 0)
+        return b;
+    return -1;
+  endfunction
+
+  // Pin low at phase (a fraction of the period) after the rising edge at edge_ns. Stripe B is offered
+  // from just after the fourth rising edge after the fall, from which s_axis_tready is low whatever
+  // the synchronizer did, and stays offered until it is taken after the reset.
+  task automatic commit_reset_fall(int b, realtime edge_ns, real phase);
+    #((edge_ns + phase * period_ns - $realtime) * 1ns);
+    core_rst_n = 1'b0;
+    drop_expected();
+    abort_stream();
+    queue_pixels(b, 0, blk_pix_count[b], edge_ns + 4.05 * period_ns);
+    repeat (4) @(posedge core_clk);
+    expect_block(b, -1);
+  endtask
+
+  // Pin high at phase after the edges-th rising edge from now
+  task automatic commit_reset_rise(int b, int edges, real phase);
+    repeat (edges) @(posedge core_clk);
+    #(phase * period_ns * 1ns);
+    if (!(s_axis_tvalid && s_axis_tuser && offer_index == blk_pix_first[b]))
+      fail($sformatf("%s: its start pixel is not offered when core_rst_n rises", block_name(b)));
+    core_rst_n = 1'b1;
+    pin_rise_cycle = cycle;
+    hold_ready_low = 1'b0;
+  endtask
+
+  // Set A in the working registers, set B in the shadow registers, STATUS clear
+  task automatic commit_reset_sets(int a, int b, string why);
+    logic [15:0] status;
+    apply_image(a, why);
+    write_shadow_set(b, 1'b1);
+    ring_read(ADDR_STATUS, status);
+    if (status !== 16'h0000) fail($sformatf("%s: STATUS %h before the commit of set B", why, status));
+  endtask
+
+  task automatic commit_while_busy(string why);
+    logic [15:0] status;
+    ring_write(ADDR_CONTROL, 16'h0001);
+    ring_read(ADDR_STATUS, status);
+    if (status[1:0] !== 2'b01) fail($sformatf("%s: STATUS %h after the commit, pending alone expected", why, status));
+  endtask
+
+  // Stripe B after the reset: set B's results, all of them on time, and s_axis_tready low for one
+  // cycle between rows exactly where B's geometry has a replica or idle slot.
+  task automatic commit_reset_check(int b, string why);
+    int first = blk_pix_first[b];
+    int w = blk_width[b];
+    int between = (blk_right[b] || w % 2 == 1) ? 1 : 0;
+    int expected = ncols_of(b) * blk_height[b];
+    int sof, low, want;
+    logic [15:0] status;
+    while (stream_done < stream_issued) @(stream_finished);
+    wait_results(why);
+    repeat (40) @(posedge core_clk);
+    if (blk_received[b] != expected || blk_on_time[b] != expected)
+      fail($sformatf("%s: %0d results, %0d of them %0d cycles after their pixel or slot, expected %0d x %0d = %0d",
+                     why, blk_received[b], blk_on_time[b], LATENCY, ncols_of(b), blk_height[b], expected));
+    for (int p = 1; p < blk_pix_count[b]; p++) begin
+      low = int'(pix_cycle[first + p] - pix_cycle[first + p - 1]) - 1;
+      want = (p % w == 0) ? between : 0;
+      if (low != want) begin
+        fail($sformatf("%s: s_axis_tready low for %0d cycles before pixel %0d (x %0d, y %0d), expected %0d",
+                       why, low, p, p % w, p / w, want));
+        break;
+      end
+    end
+    sof = int'(pix_cycle[first] - pin_rise_cycle);
+    if (sof < commit_reset_sof_min) commit_reset_sof_min = sof;
+    if (sof > commit_reset_sof_max) commit_reset_sof_max = sof;
+
+    // the commit completes, with no commit_error and no framing bit
+    wait_not_pending(why, status);
+    if (status !== 16'h0000) begin
+      fail($sformatf("%s: STATUS %h after stripe B, expected 0000", why, status));
+      ring_write(ADDR_STATUS, 16'h001E);
+    end
+    commit_reset_runs++;
+  endtask
+
+  // a. The commit is pending inside stripe A when the core reset comes.
+  task automatic commit_reset_inside(int a, int b, int low_edges, real phase);
+    string why = $sformatf("commit_reset a: pin low %0d cycles, released %0.2f of a period after an edge", low_edges, phase);
+    commit_reset_sets(a, b, why);
+    expect_block(a, -1);
+    fork
+      send_pixels(a, 0, blk_pix_count[a]);
+      begin
+        while (pix_cycle[blk_pix_first[a] + cut_point(a)] < 0) @(posedge core_clk);
+        commit_while_busy(why);
+        hold_ready_low = 1'b1;
+        repeat (2) @(negedge core_clk);
+        @(posedge core_clk);
+        if (pix_cycle[last_pixel(a)] >= 0) fail($sformatf("%s: stripe A ended before the reset", why));
+        commit_reset_fall(b, $realtime, phase);
+        commit_reset_rise(b, low_edges - 4, phase);
+      end
+    join
+    commit_reset_check(b, why);
+  endtask
+
+  // b. The core takes the commit at B's start of frame, directly after A, and the reset comes delay
+  // cycles later. B's start of frame is placed two cycles after a rising edge of ring_clk, and the
+  // acknowledge is cleared by the fourth core edge after the pin falls, so the ring never samples it
+  // and still holds the request.
+  task automatic commit_reset_taken(int a, int b, int delay, int low_edges, real phase);
+    string why = $sformatf("commit_reset b: pin low %0d cycles from %0d cycles after B's start of frame, released %0.2f of a period after an edge",
+                           low_edges, delay, phase);
+    int drain = flush_slots(a) + DRAIN;
+    real ring_period = 2.0 * ring_half_ns;
+    real ahead;
+    realtime sof_ns, cleared_ns, next_ring_ns;
+    commit_reset_sets(a, b, why);
+    expect_block(a, -1);
+    fork
+      send_pixels(a, 0, blk_pix_count[a] - 1);
+      begin
+        while (pix_cycle[blk_pix_first[a] + cut_point(a)] < 0) @(posedge core_clk);
+        commit_while_busy(why);
+      end
+    join
+
+    // queued at a rising edge, A's last pixel is taken at the next one and B's start drain + 1 later
+    forever begin
+      @(posedge core_clk);
+      ahead = $realtime + (drain + 2) * period_ns - ring_edge_ns;
+      ahead -= ring_period * $floor(ahead / ring_period);
+      if (ahead > 1.5 * period_ns && ahead < 2.5 * period_ns) break;
+    end
+    expect_block(b, -1);
+    queue_pixels(a, blk_pix_count[a] - 1, 1);
+    queue_pixels(b, 0, blk_pix_count[b]);
+    while (pix_cycle[blk_pix_first[b]] < 0) @(accepted);
+    sof_ns = last_accept_ns;
+    if (pix_cycle[blk_pix_first[b]] - pix_cycle[last_pixel(a)] - 1 != drain)
+      fail($sformatf("%s: start of frame taken %0d cycles after A's last pixel, expected %0d",
+                     why, pix_cycle[blk_pix_first[b]] - pix_cycle[last_pixel(a)] - 1, drain));
+    if (blk_received[a] != blk_res_count[a])
+      fail($sformatf("%s: %0d results of A before B's start of frame, expected %0d", why, blk_received[a], blk_res_count[a]));
+
+    commit_reset_fall(b, sof_ns + delay * period_ns, phase);
+    cleared_ns = $realtime;
+    next_ring_ns = ring_edge_ns + ring_period;
+    if (ring_edge_ns > sof_ns || next_ring_ns < cleared_ns + 0.5 * period_ns)
+      fail($sformatf("%s: a ring_clk edge at %0.1f ns may have sampled the acknowledge (start of frame %0.1f ns, cleared by %0.1f ns)",
+                     why, ring_edge_ns > sof_ns ? ring_edge_ns : next_ring_ns, sof_ns, cleared_ns));
+    else if (int'((next_ring_ns - cleared_ns) / period_ns) < acknowledge_margin_min)
+      acknowledge_margin_min = int'((next_ring_ns - cleared_ns) / period_ns);
+    commit_reset_rise(b, low_edges - 4, phase);
+    commit_reset_check(b, why);
+  endtask
+
+  // c. The commit is written while the core is held in reset.
+  task automatic commit_reset_held(int a, int b, real phase);
+    string why = $sformatf("commit_reset c: commit inside the reset, released %0.2f of a period after an edge", phase);
+    commit_reset_sets(a, b, why);
+    expect_block(a, -1);
+    fork
+      send_pixels(a, 0, blk_pix_count[a]);
+      begin
+        while (pix_cycle[blk_pix_first[a] + cut_point(a)] < 0) @(posedge core_clk);
+        hold_ready_low = 1'b1;
+        repeat (2) @(negedge core_clk);
+        @(posedge core_clk);
+        commit_reset_fall(b, $realtime, phase);
+        commit_while_busy(why);
+        commit_reset_rise(b, 1, phase);
+      end
+    join
+    commit_reset_check(b, why);
+  endtask
+
+  // A failed case can leave a stripe open or a commit pending, so the core is reset and STATUS cleared.
+  task automatic commit_reset_recover(string why);
+    logic [15:0] status;
+    core_reset_pulse(4, -1, 2, -1, 1'b1);
+    wait_not_pending(why, status);
+    ring_write(ADDR_STATUS, 16'h001E);
+  endtask
+
+  // +part=a, b, c or a combination runs only those cases
+  task automatic run_commit_reset();
+    string parts = "abc";
+    string margin = "";
+    logic [15:0] status;
+    int a, b, errors;
+    void'($value$plusargs("part=%s", parts));
+    if (stall_mode || skid_mode) begin
+      fail("commit_reset: the exact latency and s_axis_tready checks need m_axis_tready high, not a stalls or skid run");
+      return;
+    end
+    b = commit_reset_b();
+    if (b < 0) begin
+      load_cases("widths");
+      b = commit_reset_b();
+    end
+    a = (b < 0) ? -1 : commit_reset_a(b);
+    if (a < 0) begin
+      fail("commit_reset: no stripe pair found, B small with a right border and A of 1024 pixels or more, their settings apart");
+      return;
+    end
+    $display("commit_reset: stripe A %s (W %0d, H %0d, borders %0d), stripe B %s (W %0d, H %0d, borders %0d)",
+             block_name(a), blk_width[a], blk_height[a], {blk_right[a], blk_left[a]},
+             block_name(b), blk_width[b], blk_height[b], {blk_right[b], blk_left[b]});
+    wait_not_pending("commit_reset: start", status);
+    if (status !== 16'h0000) fail($sformatf("commit_reset: STATUS %h at the start", status));
+
+    foreach (parts[n])
+      for (int i = 0; i < (parts[n] == "a" ? 10 : 5); i++) begin
+        errors = error_count + error_queue.size();
+        if (parts[n] == "a") commit_reset_inside(a, b, 4 + i / 5, commit_reset_phases[i % 5]);
+        else if (parts[n] == "b") commit_reset_taken(a, b, commit_reset_delays[i], 4 + i % 2, commit_reset_phases[(2 * i) % 5]);
+        else if (parts[n] == "c") commit_reset_held(a, b, commit_reset_phases[i]);
+        else begin
+          fail($sformatf("commit_reset: unknown part '%s' in +part=%s", parts.substr(n, n), parts));
+          return;
+        end
+        if (error_count + error_queue.size() > errors) commit_reset_recover("commit_reset: after a failed case");
+      end
+    if (acknowledge_margin_min < (1 << 30))
+      margin = $sformatf(", acknowledge cleared at least %0d cycles before a ring_clk edge", acknowledge_margin_min);
+    $display("commit_reset: %0d stripes B after a core reset, start of frame taken %0d to %0d cycles after the pin rose%s",
+             commit_reset_runs, commit_reset_sof_min, commit_reset_sof_max, margin);
+  endtask
+
   // FRAMING EVENTS AGAINST CLEARS AND RING RESETS
   // A whole stripe is sent again with one or two framing errors of one kind, timed against the
   // clearing write of that bit or against the end of a ring reset. An event takes up to about four
@@ -2368,23 +2716,252 @@ module potoroo_dnr_tb;
   endfunction
 
 
-  // TAPS
-  // The first ring access reads ID, whose TAPS picks the vector set. Register checks and the mirror wait for it.
+  // ACCESS ERROR
+  // STATUS read in the next packet, bit 5 compared. Revision 0 has no access_error, so there the
+  // bit must read 0 after every access.
+  task automatic expect_access_error(bit expected, string why);
+    logic [15:0] status;
+    if (revision < 1) expected = 1'b0;
+    ring_call(RING_RAW, header(NODE, 2'd0, ADDR_STATUS), 16'h0000, 0, 0, why, status);
+    if (status[5] !== expected)
+      fail($sformatf("%s: STATUS %h, access_error %0d expected", why, status, expected));
+  endtask
+
+  // The vector sequences read and write outside the map on purpose. Where one leaves the bit set, it
+  // is checked and cleared, so that the vectors' STATUS values hold as in release 1.2.
+  task automatic settle_access_error(string why);
+    if (!access_mirror) return;
+    expect_access_error(1'b1, why);
+    ring_write(ADDR_STATUS, ACCESS_ERROR);
+  endtask
+
+  // A packet that the node takes as a read request or a write, with nothing sent after it
+  task automatic ring_access(bit write, logic [7:0] addr, logic [15:0] data = 16'h0000);
+    logic [15:0] unused;
+    ring_call(RING_PACKET, header(NODE, write ? 2'd1 : 2'd0, addr), data, 0, 0, "", unused);
+  endtask
+
+  function automatic string access_text(bit write, logic [7:0] addr);
+    if (write) return $sformatf("write of %h", addr);
+    return $sformatf("read of %h", addr);
+  endfunction
+
+  // Every range outside the map at both ends, and some addresses between
+  function automatic void outside_addresses(ref logic [7:0] list[$]);
+    logic [7:0] spare = (taps == 5) ? 8'h25 : 8'h29;
+    list = '{8'h03, 8'h0B, 8'h0C, 8'h0D, 8'h0F, spare, spare + 8'd1, 8'h30, 8'h3E, 8'h3F,
+             8'h60, 8'h61, 8'h7F, 8'h80, 8'hA5, 8'hC0, 8'hDF, 8'hFE, 8'hFF};
+    if (taps == 5) list = {list, 8'h27, 8'h28};
+  endfunction
+
+  function automatic bit listed_in_map(int addr);
+    return addr <= 'h02 || (addr >= 'h04 && addr <= 'h0A) || (addr >= 'h10 && addr <= 'h1F) ||
+           (addr >= 'h20 && addr <= (taps == 5 ? 'h24 : 'h28)) || (addr >= 'h40 && addr <= 'h5F);
+  endfunction
+
+  task automatic check_map_values(string why);
+    for (int a = 0; a < 256; a++)
+      if (listed_in_map(a)) expect_register(8'(a), read_value(8'(a)), why);
+  endtask
+
+  // Smallest whole stripe of two rows or more that starts at its start of frame
+  function automatic int access_block();
+    int pick = -1;
+    for (int b = 0; b < blk_number.size(); b++)
+      if (blk_plain[b] && blk_sof[b] == 0 && blk_height[b] >= 2 && blk_width[b] >= 8 &&
+          (pick < 0 || blk_pix_count[b] < blk_pix_count[pick]))
+        pick = b;
+    return pick;
+  endfunction
+
+  // Ring pin low for four ring periods while the stripe streams. A write outside the map and the
+  // header of a read outside the map are sampled inside the reset, so the node's packet registers
+  // hold an unmapped read when the reset ends.
+  task automatic access_ring_reset(string why);
+    while (ring_queue.size() != 0) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #1ns;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(8 * ring_half_ns * 1ns);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge ring_clk);
+        #1ns;
+        ring_queue.push_back({1'b1, header(NODE, 2'd1, 8'hFF)});
+        ring_queue.push_back({1'b1, 16'hFFFF});
+        ring_queue.push_back({1'b1, header(NODE, 2'd0, 8'h60)});
+      end
+    join
+    mirror_reset();
+    repeat (3) @(posedge ring_clk);
+    expect_access_error(1'b0, why);
+  endtask
+
+  task automatic run_access();
+    logic [7:0] outside[$];
+    logic [7:0] stray[4] = '{8'h00, 8'h03, 8'h60, 8'hFF};
+    logic [15:0] value, status;
+    logic [15:0] id_expected = id_value();
+    int b = access_block();
+    int in_map = 0;
+    string why;
+    if (b < 0) begin
+      fail("access: no whole stripe of two rows or more to stream");
+      return;
+    end
+    ring_idle = IDLE_RANDOM;
+    wait_not_pending("access: start", status);
+    if (status !== 16'h0000) fail($sformatf("access: STATUS %h at the start", status));
+    settle_access_error("access: start");
+
+    // ID
+    expect_register(ADDR_ID, id_expected, $sformatf("access: ID, metal revision %0d", revision));
+    expect_access_error(1'b0, "access: after reading ID");
+
+    // every address in the map, the bit left clear
+    for (int a = 0; a < 256; a++) begin
+      if (listed_in_map(a) != address_mapped(a)) fail($sformatf("access: the bench's map disagrees at %h", a));
+      if (!listed_in_map(a)) continue;
+      in_map++;
+      ring_access(1'b0, 8'(a));
+      expect_access_error(1'b0, {"access: ", access_text(1'b0, 8'(a))});
+      if (a == ADDR_ID) continue;
+      // same value, so the write is harmless; CONTROL without commit, STATUS clearing nothing
+      value = (a == ADDR_STATUS) ? 16'h0000 : (a == ADDR_CONTROL) ? 16'hFFFE : shadow_mirror[a] | ~field_mask(a);
+      ring_access(1'b1, 8'(a), value);
+      expect_access_error(1'b0, {"access: ", access_text(1'b1, 8'(a))});
+    end
+
+    // outside the map, by read and by write, each cleared by writing 1
+    outside_addresses(outside);
+    foreach (outside[i])
+      for (int write = 0; write < 2; write++) begin
+        why = {"access: ", access_text(write, outside[i])};
+        ring_access(write, outside[i], 16'hFFFF);
+        expect_access_error(1'b1, why);
+        ring_write(ADDR_STATUS, ACCESS_ERROR);
+        expect_access_error(1'b0, {why, ", then writing 1 to bit 5"});
+      end
+    foreach (outside[i]) expect_register(outside[i], 16'h0000, "access: outside the map after writes");
+    check_map_values("access: register map after writes outside the map");
+    settle_access_error("access: reads outside the map");
+
+    // ID written with 0 and with its own value
+    ring_access(1'b1, ADDR_ID, 16'h0000);
+    expect_access_error(1'b1, "access: write of 0000 to ID");
+    expect_register(ADDR_ID, id_expected, "access: ID after a write");
+    ring_write(ADDR_STATUS, ACCESS_ERROR);
+    ring_access(1'b1, ADDR_ID, id_expected);
+    expect_access_error(1'b1, "access: write of its own value to ID");
+
+    // writes of 0 to bit 5, and other accesses with bit 5 set, leave it
+    ring_write(ADDR_STATUS, 16'hFFDF);
+    expect_access_error(1'b1, "access: STATUS written with FFDF");
+    ring_write(ADDR_STATUS, 16'h0000);
+    expect_access_error(1'b1, "access: STATUS written with 0000");
+    ring_write(ADDR_CONTROL, ACCESS_ERROR);
+    ring_write(ADDR_WIDTH, shadow_mirror[ADDR_WIDTH] | ACCESS_ERROR);
+    ring_write(8'h10, shadow_mirror['h10] | ACCESS_ERROR);
+    ring_write(8'h5F, shadow_mirror['h5F] | ACCESS_ERROR);
+    ring_call(RING_PACKET, header(NODE, 2'd2, ADDR_STATUS), ACCESS_ERROR, 0, 0, "", value);
+    ring_call(RING_PACKET, header(4'hC, 2'd1, ADDR_STATUS), ACCESS_ERROR, 0, 0, "", value);
+    expect_access_error(1'b1, "access: writes with bit 5 set to other registers, a response and another node");
+    check_map_values("access: register map with the bit set");
+    expect_access_error(1'b1, "access: after reading the map");
+    ring_write(ADDR_STATUS, 16'hFFFF);
+    expect_access_error(1'b0, "access: STATUS written with FFFF");
+
+    // bit 5 set in idle and gap flits only
+    // The node keeps its packet registers until the next header and loads ring_out_data from the
+    // flit after the data flit, valid or not. A clear that does not wait for the end of the packet
+    // would take bit 5 from there.
+    ring_idle = IDLE_ONES;
+    ring_access(1'b0, 8'h03);
+    ring_write(ADDR_STATUS, 16'h0002);
+    repeat (4) @(posedge ring_clk);
+    expect_access_error(1'b1, "access: STATUS written with 0002, then idle flits of FFFF");
+    ring_write(ADDR_STATUS, 16'hFFDF, 1);
+    repeat (4) @(posedge ring_clk);
+    expect_access_error(1'b1, "access: STATUS written with FFDF after a gap flit of FFFF");
+    ring_write(ADDR_STATUS, ACCESS_ERROR, 2);
+    expect_access_error(1'b0, "access: STATUS written with 0020 after gap flits of FFFF");
+    ring_idle = IDLE_RANDOM;
+
+    // packets that are not read requests or writes for this node
+    foreach (stray[i]) begin
+      ring_call(RING_PACKET, header(NODE, 2'd2, stray[i]), 16'hFFFF, 0, 0, "", value);
+      ring_call(RING_PACKET, header(NODE, 2'd3, stray[i]), 16'hFFFF, 1, 0, "", value);
+      ring_call(RING_PACKET, header(4'hC, 2'd0, stray[i]), 16'hFFFF, 0, 0, "", value);
+      ring_call(RING_PACKET, header(4'hF, 2'd1, stray[i]), 16'hFFFF, 0, 0, "", value);
+      ring_call(RING_PACKET, header(4'h5, 2'd1, stray[i]), 16'hFFFF, 0, 0, "", value);
+      ring_call(RING_PACKET, header(4'h9, 2'd0, stray[i]), 16'hFFFF, 0, 0, "", value);
+    end
+    expect_access_error(1'b0, "access: responses, op 3 and packets for other nodes");
+
+    // ring reset alone in mid-stripe, with the bit set
+    apply_image(b, "access: ring reset stripe");
+    ring_access(1'b0, 8'hFF);
+    expect_access_error(1'b1, "access: before the ring reset");
+    expect_block(b, -1);
+    fork
+      send_pixels(b, 0, blk_pix_count[b]);
+      begin
+        while (pix_cycle[blk_pix_first[b] + cut_point(b)] < 0) @(posedge core_clk);
+        access_ring_reset("access: ring reset in mid-stripe");
+      end
+    join
+    wait_results("access: ring reset in mid-stripe");
+    expect_access_error(1'b0, "access: after the stripe");
+
+    // core reset alone in mid-stripe, with the bit set
+    apply_image(b, "access: core reset stripe");
+    ring_access(1'b1, 8'h0B, 16'h0001);
+    expect_access_error(1'b1, "access: before the core reset");
+    expect_block(b, -1);
+    fork
+      send_pixels(b, 0, blk_pix_count[b]);
+      begin
+        while (pix_cycle[blk_pix_first[b] + cut_point(b)] < 0) @(posedge core_clk);
+        core_reset_pulse(4, -1, 2, -1, 1'b1);
+      end
+    join
+    repeat (50) @(posedge core_clk);
+    wait_not_pending("access: after the core reset", status);
+    if (status !== 16'h0000) fail($sformatf("access: STATUS %h after the core reset, bits 4 to 0 expected clear", status));
+    expect_access_error(1'b1, "access: after a core reset in mid-stripe");
+    ring_write(ADDR_STATUS, ACCESS_ERROR);
+    expect_access_error(1'b0, "access: cleared after the core reset");
+    run_plain(b, "access: stripe after the resets");
+
+    $display("access: ID %h, %0d addresses in the map read and written, %0d outside by read and by write, %0d accesses outside the map or to ID, bit set %0d times and cleared %0d times",
+             id_expected, in_map, outside.size(), accesses_outside, access_sets, access_clears);
+    ring_idle = IDLE_HOLD;
+  endtask
+
+  // TAPS AND METAL REVISION
+  // The first ring access reads ID, whose TAPS picks the vector set and whose metal revision says
+  // whether STATUS has access_error. Register checks and the mirror wait for it.
   task automatic read_taps();
     logic [15:0] id;
     ring_read(ADDR_ID, id);
-    if (id !== 16'hD505 && id !== 16'hD509) begin
-      $display("BENCH FAIL: ID reads %h, expected D505 or D509, so no vector set can be chosen", id);
+    if (id[15:8] !== 8'hD5 || !(id[7:4] inside {4'd0, 4'd1}) || !(id[3:0] inside {4'd5, 4'd9})) begin
+      $display("BENCH FAIL: ID reads %h, expected D505, D509, D515 or D519, so no vector set can be chosen", id);
       $finish;
       return;
     end
     taps = int'(id[3:0]);
+    revision = int'(id[7:4]);
 `ifdef DNR_TAPS
     if (taps != `DNR_TAPS) fail($sformatf("ID gives TAPS = %0d, but the bench was built for %0d", taps, `DNR_TAPS));
 `endif
     cases_dir = $sformatf("%s/taps%0d", cases_root, taps);
     mirror_reset();
     $display("TAPS = %0d from the ID register, vectors from %s", taps, cases_dir);
+    if (revision == 0) $display("metal revision = 0 from the ID register, STATUS bit 5 must read 0");
+    else $display("metal revision = %0d from the ID register, STATUS bit 5 is access_error", revision);
   endtask
 
   // TESTS
@@ -2432,6 +3009,22 @@ module potoroo_dnr_tb;
     end
   end
 
+  initial begin
+    while (!test_go) @(posedge core_clk);
+    if (test_name == "access") begin
+      run_access();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    while (!test_go) @(posedge core_clk);
+    if (test_name == "commit_reset") begin
+      run_commit_reset();
+      test_finished = 1'b1;
+    end
+  end
+
   // MAIN
   initial begin
     string names[$];
@@ -2439,6 +3032,8 @@ module potoroo_dnr_tb;
     void'($value$plusargs("cases=%s", cases_root));
     void'($value$plusargs("vec=%s", vec_name));
     void'($value$plusargs("seed=%d", seed));
+    access_after = $test$plusargs("access") && test_name != "access";
+    commit_reset_after = $test$plusargs("commit_reset") && test_name != "commit_reset";
     void'($value$plusargs("period_ns=%f", period_ns));
     core_half_ns = period_ns / 2.0;
     rng_state ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
@@ -2472,6 +3067,7 @@ module potoroo_dnr_tb;
       "workload", "widths", "backtoback", "config", "reset", "fullsize": names = '{test_name};
       "stalls", "skid": names = '{"widths"};
       "framing": names = '{"framing", "seams", "status"};
+      "access", "commit_reset": names = '{"widths"};
       default:   fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (vec_name != "") names = '{vec_name};
@@ -2483,11 +3079,15 @@ module potoroo_dnr_tb;
     if (blk_number.size() > 0) begin
       test_go = 1'b1;
       while (!test_finished) @(posedge core_clk);
+      // +access and +commit_reset run those tests after the run's own
+      if (access_after) run_access();
+      if (commit_reset_after) run_commit_reset();
     end
 
     wait_results("end of run");
     repeat (50) @(posedge core_clk);
     if (exp_res.size() != 0) fail("results still expected at the end");
+    settle_access_error("end of run");
     expect_register(ADDR_STATUS, 16'h0000, "STATUS at the end");
 
     $display("%s: %0d stripe blocks, %0d pixels accepted, %0d results checked, %0d ring flits forwarded",
