@@ -157,9 +157,9 @@ export ECO_HOLD_MARGIN_PS    = 10
 export ECO_SLEW_MARGIN_PCT   = 10
 export ECO_SLEW_BUFFER       = BUFx8_ASAP7_75t_R
 # Pad between the core_clk port and the tree, chosen on the routed block to
-# bring the mean arrival to the earlier release's at SS, TT and FF (plan,
-# Clock tree sizes). Empty for none.
-export ECO_CLOCK_PAD         = BUFx3_ASAP7_75t_L
+# bring the mean arrival and the clock-tree arcs to the earlier release's at
+# SS, TT and FF (plan, Clock tree sizes). Empty for none.
+export ECO_CLOCK_PAD         = BUFx2_ASAP7_75t_R
 ifeq ($(FLOW_VARIANT),t9)
 export ECO_CLOCK_PAD         =
 endif
