@@ -3,19 +3,19 @@ potoroo_dnr,bench_latency_cycles,24
 potoroo_dnr,bench_line_pixels_per_cycle,1
 potoroo_dnr,bench_stream_from_ns,7854.5
 potoroo_dnr,bench_stream_to_ns,13509.5
-potoroo_dnr,cell_area_um2,6725.8
+potoroo_dnr,cell_area_um2,6725.78
 potoroo_dnr,core_area_um2,17729.3
 potoroo_dnr,die_area_um2,18923.7
 potoroo_dnr,excepted_endpoints,1284
 potoroo_dnr,exceptions,15
-potoroo_dnr,hold_slack_ns,0.009849
+potoroo_dnr,hold_slack_ns,0.009801
 potoroo_dnr,max_delays_ns,1
 potoroo_dnr,period_ns,1
 potoroo_dnr,power_mw,60.3167
-potoroo_dnr,setup_slack_ns,0.007757
+potoroo_dnr,setup_slack_ns,0.007909
 potoroo_dnr,synth_cells,46409
 potoroo_dnr,timed_endpoints,31493
-potoroo_dnr,wire_length_um,230910
+potoroo_dnr,wire_length_um,230901
 potoroo_dnr_m1,bench_latency_cycles,24
 potoroo_dnr_m1,bench_line_pixels_per_cycle,1
 potoroo_dnr_m1,bench_stream_from_ns,7854.5
