@@ -236,7 +236,8 @@ Findings
        clears bit 5 after checking it where a locked sequence leaves it set.
      - Every existing run passes on the patched RTL (sign-off's bench check
        of ``signoff/potoroo_dnr_m1.toml`` in run 18, and ``make eco-sim`` in
-       CI).
+       CI up to commit 0fdfc0d). From release 1.4 the bench itself carries
+       the mirror, and sign-off's bench of ``potoroo_dnr`` runs it.
    * - E2
      - The spares cannot be rewired as built, and release 1.2's spare check
        fails the revision. The combinational spares, tie cells and tie nets
@@ -257,8 +258,9 @@ Findings
      - low
      - The patched bench runs at 5 on the patched RTL and the netlist, and
        at 9 on the patched RTL only.
-     - ``make eco-sim`` at both tap counts (CI), and the access test on the
-       revision's routed netlist at 5 (``m1/access-netlist`` in run 18).
+     - ``make eco-sim`` at both tap counts (CI up to commit 0fdfc0d), and
+       the access test on the revision's routed netlist at 5
+       (``m1/access-netlist`` in run 18).
    * - E4
      - The revision's configuration has no record rows, so sign-off's
        record check fails it.
@@ -325,8 +327,9 @@ Findings
        could no longer be rebuilt.
      - medium
      - Before an RTL change lands, the five-tap synthesized netlist must
-       equal release 1.2's (``make netlist-check``, on the netlist without
-       its source attributes). Nine-tap changes keep the existing names.
+       equal the last release's (``make netlist-check``, on the netlist
+       without its source attributes; release 1.4's since run 24). Nine-tap
+       changes keep the existing names.
      - ``make netlist-check`` and its fault ``taps5_netlist_moved``; both
        five-tap DEFs rebuilt byte for byte from the tree of commit 56b4d54
        (run 22), and again in release 1.3's release run from a clean

@@ -56,8 +56,8 @@ M9 straps       1.6 um wide, vertical, from y = 2.15 to 110.17 um; one VDD
 VSS strap x     6.16 + 21.6 k um (k = 0 to 7), centres
 VDD strap x     16.96 + 21.6 k um (k = 0 to 6), centres
 Supply points   (x, 3.00), (x, 56.16) and (x, 109.30) um on every strap
-Block's drop    VSS 1.72% (12.0 mV), VDD 1.72% (12.0 mV) of 0.7 V, static,
-                on the workload, from those points (run 16)
+Block's drop    VSS 1.72% (12.0 mV), VDD 1.70% (11.9 mV) of 0.7 V, static,
+                on the workload, from those points (run 24)
 =============== =============================================================
 
 Below M9 the block carries its own mesh (M8 every 10.8 um, M7 every 10.8 um,
@@ -80,11 +80,11 @@ both, shift     10 ns        scan shift, ``scan_en`` high
 
 The mean clock arrival at the block's registers, from the clock port, is
 given for each corner with the port budgets below (``make handoff``
-measures it on the extracted layout with the sign-off SDC): 276 ps for
-``core_clk`` at SS, 211 ps at TT and 175 ps at FF (release 1.1: 273, 212
-and 179 ps). The registers on port paths lie within 30 ps of that mean at
-SS (sign-off allows 50 ps), and the clock-pin slew is at most 45 ps at TT
-(run 16).
+measures it on the extracted layout with the sign-off SDC): 276.8 ps for
+``core_clk`` at SS, 210.0 ps at TT and 173.4 ps at FF (releases 1.2 and
+1.2.1: 276.1, 211.2 and 175.3 ps). The registers on port paths lie within 17 ps
+of that mean at SS (sign-off allows 50 ps), and the clock-pin slew is at
+most 44 ps at TT (run 24).
 
 Port budgets
 ============
@@ -114,18 +114,17 @@ switching port meets one buffer inside the block.
 
 .. include:: generated/budgets.rst
 
-Nine-tap derivative (release 1.3)
-=================================
+Nine-tap derivative
+===================
 
-Release 1.3 is a second block built from the same RTL at ``TAPS = 9``. It
-is also cell ``potoroo_dnr``, with the same ports, clocks, modes, budgets
-and chain table, so a chip library holds one of the two, and software tells
-them apart by ``ID`` (0xD509 for the derivative, 0xD505 or 0xD515 for the
-five-tap releases). The access-error bit of release 1.2.1 is not in the
-derivative's ``STATUS``. Its views come from ``make handoff-t9`` and are
-judged by ``make handoff-check-t9``, which has no drop-in reference. The
-figures below are from run 23, release 1.3's release run (commit e3e1a51),
-whose final database is byte for byte that of run 22.
+The nine-tap derivative (releases 1.3 and 1.4) is a second block built from
+the same RTL at ``TAPS = 9``. It is also cell ``potoroo_dnr``, with the same
+ports, clocks, modes, budgets and chain table, so a chip library holds one
+of the two, and software tells them apart by ``ID`` (0xD509 for the
+derivative, 0xD505 or 0xD515 for the five-tap block). The access-error bit
+is not in the derivative's ``STATUS``. Its views come from ``make
+handoff-t9`` and are judged by ``make handoff-check-t9``, which has no
+drop-in reference. The figures below are release 1.4's, from run 24.
 
 =================== =========================================================
 Item                Value
@@ -138,24 +137,61 @@ Pins                the five-tap block's sides and order, spread over the
 M9 straps           from y = 2.15 to 118.81 um; VSS at 6.16 + 21.6 k um
                     (k = 0 to 8), VDD at 16.96 + 21.6 k um (k = 0 to 7)
 Supply points       (x, 3.00), (x, 60.48) and (x, 117.94) um on every strap
-Block's drop        VDD 2.34% (16.4 mV), VSS 1.53% (10.7 mV) of 0.7 V
-Power               66.50 mW on the workload at TT (release 1.2: 60.31 mW),
-                    of which 33.09 mW in the macros and their clock pins
-Mean arrival        ``core_clk`` 261.9, 200.0 and 165.8 ps at SS, TT and FF;
-                    ``ring_clk`` 171.6, 126.1 and 101.4 ps
+Block's drop        VDD 2.32% (16.3 mV), VSS 1.51% (10.6 mV) of 0.7 V
+Power               66.53 mW on the workload at TT (five taps: 60.32 mW),
+                    of which 33.09 mW in the macros
+Mean arrival        ``core_clk`` 263.5, 201.8 and 167.9 ps at SS, TT and FF;
+                    ``ring_clk`` 165.7, 121.8 and 97.9 ps
 Scan chains         0 to 13 on ``core_clk``, 431 or 432 flip-flops each;
                     14 and 15 on ``ring_clk``, 359 and 360
 =================== =========================================================
 
-The derivative's mean ``core_clk`` arrival at SS is 14.2 ps earlier than
-release 1.2's (276.1 ps), because it has no pad between the port and its
-tree. A top level built for one block must balance its ``core_clk`` again
+The derivative's mean ``core_clk`` arrival at SS is 13.3 ps earlier than
+the five-tap block's (276.8 ps), because it has no pad between the port and
+its tree. A top level built for one block must balance its ``core_clk`` again
 for the other, and time the port paths with the other's Liberty models.
 
 .. The derivative's pin map is a copy of build/handoff_t9/doc/pin_table.rst
-   from run 22, written by scripts/pin_table.tcl in make handoff-t9.
+   from run 24, written by scripts/pin_table.tcl in make handoff-t9.
 
 .. include:: generated/pin_table_t9.rst
+
+Changes in release 1.4
+======================
+
+Release 1.4's five-tap block has release 1.2.1's function and ``ID``
+(0xD515), and applies a commit that is pending at a core reset at the first
+start of frame after the reset (interface document, Requests that meet).
+It is a new layout on release 1.2's floorplan: the die, the pins (name,
+layer, side and position) and the M9 straps are release 1.2's, and the
+hand-off check judges them against release 1.2's views, as it judged
+release 1.2.1. The cells, their places and the clock tree are new, so:
+
+* The mean ``core_clk`` arrival is release 1.2's within 1.9 ps (+0.7,
+  -1.2 and -1.9 ps at SS, TT and FF; the check allows 10 ps), and no
+  clock-tree table moved by more than 8.4 ps (run 24, ``make
+  handoff-check``). The pad between the port and the tree is a
+  ``BUFx2_ASAP7_75t_R`` now (plan, Clock tree sizes). A parent's
+  ``core_clk`` tree balanced to release 1.2 or 1.2.1 needs no change.
+* The port arcs moved: 2,495 of 4,536 tables by more than 10 ps, most of
+  them setup and hold arcs of ``s_axis_tdata`` (up to 61.8 ps),
+  ``scan_in`` (up to 81.5 ps) and ``ring_in_data`` (up to 103.6 ps), and
+  clock to output of ``m_axis_tdata`` up to +56.1 ps. A top level timed
+  with release 1.2's or 1.2.1's models must be timed again with these.
+* Chain 15 has one flip-flop more (337; chain 14 has 336), since the
+  access-error register is now a register of the RTL, not a spare.
+* All 576 spares are free again.
+
+The port budgets hold at the models' pins at every corner, in ``func`` and
+``shift``, and no port reads more than 0.5 ps better through the models
+than in the block (run 24; the tables below are its copies):
+
+.. include:: generated/budget_slack.rst
+
+The change list against release 1.2's models (tables more than 10 ps
+apart) follows.
+
+.. include:: generated/changes_1_2.rst
 
 Changes from release 1.2 (metal revision 1)
 ===========================================
@@ -179,15 +215,13 @@ The revision's route holds every wire of release 1.2 but those of the nets
 whose pins changed and of two held nets released for corner spacing, so
 the clock trees and their neighbours keep release 1.2's wiring. The change
 list against release 1.2's models (tables more than 10 ps apart) follows.
-Of 4,488 port-arc tables, 58 are more than 10 ps apart (run 18's route of
-every signal net moved 790), all on the ring ports, whose registers now
-also drive the patch's nets: ``ring_in_data`` and ``ring_in_valid`` setup
-up to +191.8 ps and ``ring_in_valid`` hold -28.0 ps at SS, and
-``ring_out_data`` and ``ring_out_valid`` clock to output up to +65.8 ps.
-Every one of them is inside its budget of half the 20 ns ``ring_clk``
-period (the check's budget part: 0 misses).
-
-.. include:: generated/changes_1_2.rst
+Of 4,488 port-arc tables, 58 were more than 10 ps apart (run 20; run 18's
+route of every signal net moved 790), all on the ring ports, whose
+registers also drove the patch's nets: ``ring_in_data`` and
+``ring_in_valid`` setup up to +191.8 ps and ``ring_in_valid`` hold
+-28.0 ps at SS, and ``ring_out_data`` and ``ring_out_valid`` clock to
+output up to +65.8 ps. Every one of them was inside its budget of half the
+20 ns ``ring_clk`` period (the check's budget part: 0 misses).
 
 Changes from release 1.1
 ========================
@@ -207,11 +241,9 @@ the top level:
 * The Liberty models' setup and hold arcs carry the block's derate (see
   Hand-off views), so they read a port as the block's own timing does.
 
-The port budgets hold at the models' pins at every corner, in ``func`` and
-``shift``, and no port reads more than 1 ps better through the models than
-in the block (run 16, the release run; the tables below are its copies):
-
-.. include:: generated/budget_slack.rst
+The port budgets held at the models' pins at every corner, in ``func`` and
+``shift``, and no port read more than 1 ps better through the models than
+in the block (run 16, the release run).
 
 A parent timed with release 1.1's models must be timed again with 1.2's.
 The change list gives, by port group and arc, the tables that moved by more

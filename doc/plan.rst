@@ -1169,6 +1169,27 @@ it to release 1.0's figures:
 
   Release 1.2 takes the ``BUFx3`` (LVT), which comes nearest at every corner
   together (3.3 ps at most).
+* Release 1.4's five-tap block is a new layout, judged against release 1.2's
+  views. Its tree spreads less (max minus min clock-tree arc 58 ps at SS,
+  against 76 ps), so with the ``BUFx3`` (LVT) the max arcs read up to
+  19.2 ps earlier than release 1.2's and the min arcs 1.1 to 2.7 ps earlier
+  (run 24). The pad must then move the SS arcs by 8.7 to 11.1 ps for rising
+  and 9.2 to 12.7 ps for falling edges. The swap on the routed block, read
+  as the written models read it (without derates), gave these moves at SS
+  against the ``BUFx3`` (LVT):
+
+  ============== ========== ========== ========== ==========
+  Pad            max rise   min rise   max fall   min fall
+  ============== ========== ========== ========== ==========
+  ``BUFx3`` R    +6.3 ps    +5.8 ps    +7.4 ps    +6.9 ps
+  ``BUFx4`` L    +6.4 ps    +6.9 ps    +9.2 ps    +9.6 ps
+  ``BUFx5`` R    +9.5 ps    +9.7 ps    +13.2 ps   +13.4 ps
+  ``BUFx2`` R    +10.8 ps   +9.6 ps    +11.8 ps   +10.6 ps
+  ============== ========== ========== ========== ==========
+
+  Release 1.4 takes the ``BUFx2`` (RVT), the one candidate tried inside both
+  windows at SS. It moves the arcs by 5.7 to 6.9 ps at TT and 3.6 to 4.3 ps
+  at FF, inside the windows there.
 
 Hold margins
 ------------

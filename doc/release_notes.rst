@@ -2,6 +2,137 @@
 potoroo-dnr release notes
 =========================
 
+Release 1.4
+===========
+
+Release 1.4 repairs the commit at a core reset in both blocks of
+``potoroo_dnr``: the five-tap block, which carries release 1.2.1's function,
+and the nine-tap derivative, which keeps release 1.3's. Both were laid out
+again from the RTL. The five-tap block keeps release 1.2's floorplan, die,
+pins and supply straps and reads ``ID`` 0xD515; the derivative keeps its
+own outline and reads 0xD509.
+
+Release 1.4 is commit 9bbf329. Its release run is run 24 (see Release
+run).
+
+What changed and why
+--------------------
+
+* **Commit at a core reset.** A commit pending at a core reset was skipped
+  by the start of frame that the first ``s_axis_tready`` takes, and applied
+  to the stripe after it. The stripe then ran with the reset settings (or
+  the old ones), and a wrong ``W`` or ``H`` misframed the stream that
+  followed. The core's request synchronizer was cleared by the core reset,
+  so it reached 1 only at the edge that took the start pixel, and the
+  working registers load only while the core waits. It now runs through the
+  core reset, so the commit is seen in the first cycle after the reset and
+  loaded before the first pixel can be accepted. This holds for a commit
+  still pending, for one whose acknowledge the reset cleared, and for one
+  written while the core is held in reset. The edge at which
+  ``s_axis_tready`` first rises after a core reset is unchanged.
+* **The test.** The bench's ``commit_reset`` test streams stripe A,
+  commits set B, resets the core for 4 and 5 cycles with B's start pixel
+  offered from inside the reset, and checks that B runs wholly with set B:
+  its results against the vectors, all of them 24 cycles after their
+  pixel or slot, ``s_axis_tready`` low exactly at B's replica slots, and
+  ``STATUS`` clear afterwards. It covers the three cases above at five pin
+  phases. ``make commit-reset-check``, in CI and in ``make signoff``, runs
+  it at five and nine taps and at revision 0, and requires it to pass on
+  the RTL and to fail on a copy with the synchronizer's reset put back.
+* **The five-tap block as a new layout.** Release 1.2.1's access-error bit
+  and ``ID`` revision were patches in ``eco/`` made in the metal layers of
+  release 1.2. They are now in the RTL behind the top's ``REVISION``
+  parameter (1 at five taps, 0 with ``DNR_TAPS9``), and the bench reads the
+  revision from ``ID``. The access test runs in the sign-off bench
+  (``+test=config +access``).
+* **ECO targets.** Both blocks' ECO stages now repair routed slack below
+  10 ps for setup and hold. The five-tap block's first route read 4.4 ps of
+  hold at sign-off's corners, below what a flat top level can take from a
+  block.
+* **Clock pad.** The five-tap block's new tree spreads less than release
+  1.2's, and with release 1.2's ``core_clk`` pad its max clock-tree arcs
+  read 19.2 ps earlier than release 1.2's at SS, over the drop-in bound of
+  10 ps. The pad is now ``BUFx2_ASAP7_75t_R``, chosen by swapping candidates
+  on the routed block (plan, Clock tree sizes).
+* **Slew buffers on nets with bracketed names.** The ECO stage failed on a
+  slow net whose name holds brackets, which the database lookup did not
+  find. It now finds the net as the timer names it.
+
+Release run
+-----------
+
+Run 24 ran on a new machine in the development tree, with ``build/``
+linked to an empty folder under the cache and flow steps at 8 threads:
+
+#. ``make final`` beside ``make final-t9`` from the RTL of commit 937e9d5.
+   The first ECO stage stopped on a bracketed net name; with that fixed and
+   10 ps ECO targets, both blocks reached GDS.
+#. The first record run passed (35 of 35 rows, commit eec5e39), but the
+   five-tap block's hand-off check failed its drop-in part on 12
+   clock-tree tables. The pad was chosen again, and both ECO stages ran
+   again; the derivative's final DEF came out byte for byte as before.
+#. ``SIGNOFF_ARGS=--record make signoff``: SIGN-OFF SUMMARY PASS, 35 of 35
+   rows, SIGNOFF PASS on both configurations (29 pass each).
+   runs/signoff.csv as it wrote it is commit 9bbf329.
+#. ``make -j2 handoff`` and ``make -j2 handoff-t9`` beside it, then
+   ``make handoff-check`` (CHECK PASS: the five-tap block as a drop-in for
+   release 1.2, mean ``core_clk`` arrival +0.7 ps at SS, no clock-tree
+   table over 8.4 ps) and ``make handoff-check-t9`` (CHECK PASS).
+#. ``signoff run --release`` at commit 9bbf329 from a clone beside the
+   locked limits, with an empty ``HOME``, reading the same build: SIGNOFF
+   PASS on ``potoroo_dnr`` (30 pass, faults 24 of 24, record 19 of 19) and
+   on ``potoroo_dnr_t9`` (30 pass, faults 1 of 1, record 19 of 19).
+
+The stages were built once, on the new machine, so no clean checkout
+rebuilt them a second time; the derivative's ECO did run twice from the
+same routed database and gave the same final DEF.
+
+Figures (run 24)
+----------------
+
+=============================== ================ ================ ================ ================
+Figure                          1.4, five taps   1.2.1            1.4, nine taps   1.3
+=============================== ================ ================ ================ ================
+Setup at SS, func               +7.9 ps          +12.6 ps         +17.8 ps         +11.3 ps
+Hold at FF                      +9.8 ps          +8.4 ps          +9.9 ps          +10.3 ps
+Clock insertion / skew at SS    318.7 / 51.1 ps  327.0 / 69.4 ps  308.6 / 62.7 ps  304.8 / 61.4 ps
+Clock-pin slew at TT            43.5 ps          44.7 ps          50.0 ps          52.5 ps
+Static IR drop, worst rail      1.72%            1.72%            2.32%            2.34%
+SLVT share                      3.85%            3.97%            3.40%            3.60%
+Power on the workload, TT       60.32 mW         60.31 mW         66.53 mW         66.50 mW
+Placed cells                    49,102           48,719           60,093           60,397
+Core scan chains (14)           378 or 379       378 or 379       431 or 432       431 or 432
+Ring scan chains (2)            336 and 337      336              359 and 360      359 and 360
+=============================== ================ ================ ================ ================
+
+Releases 1.2, 1.2.1 and 1.3 build at commit 0fdfc0d (``make final``,
+``make final-m1``, ``make final-t9`` and ``make signoff``), where
+``make def-check`` holds release 1.2's and 1.2.1's final DEFs to their
+digests. The metal revision's patches and scripts stay in the tree
+(eco/, flow/metal_eco.tcl, flow/eco_held_route.tcl, flow/eco_splice.tcl,
+flow/eco_check.tcl, flow/eco_wires.tcl, signoff/potoroo_dnr_m1.toml) but
+are no longer part of the build or of CI; they run at that commit.
+
+Known limits
+------------
+
+* ``ID`` does not tell release 1.4 from release 1.2.1 or 1.3. Software that
+  must also run on those releases waits for ``pending`` to clear before it
+  sends the first stripe after a core reset.
+* RTL simulation has no delays, so the reset synchronizer always takes its
+  second edge there; the case in which it takes its third edge is not
+  simulated.
+* The flow's repairs before the ECO time the port capture registers and
+  SRAM inputs without the clock's 30 ps setup uncertainty; the ECO stage
+  puts it back.
+* Neither block's final database was put through the router's own check
+  or the deck's M2 to M4 rules over the whole die.
+* ``potoroo_dnr_t9`` lists one fault of its own, the commit at a core
+  reset; its other own checks are seen to fail on faults planted in the
+  five-tap block.
+* The SRAM macros have typical-only timing views, so their paths, the power
+  and the block's Liberty models are estimates.
+
 Release 1.3
 ===========
 

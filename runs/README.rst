@@ -33,6 +33,8 @@ Run Stage reached               RTL commit   WNS     TNS    Hold  Overflow DRC  
 21  router check, release 1.2   b5bff90      n/a     n/a    n/a   n/a      171   6,699      48,719  run21_router_markers.rst
 22  GDS, whole sign-off, TAPS 9 bbd7d54      +11.3   0      +10.3 0        0     8,216      60,397  run22_nine_tap.rst
 23  release 1.3, clean clone   bbd7d54      +11.3   0      +10.3 0        0     8,216      60,397  run23_release13.rst
+24  release 1.4, TAPS 5       937e9d5      +7.9    0      +9.8  0        0     6,726      49,102  run24_release14.rst
+24  release 1.4, TAPS 9       937e9d5      +17.8   0      +9.9  0        0     8,191      60,093  run24_release14.rst
 === =========================== ============ ======= ====== ===== ======== ===== ========== ======= ============================
 
 Run 03 differs from run 02 only in the top's ``TAPS`` (set in commit
@@ -79,3 +81,8 @@ Run 23 is release 1.3's release run from a clean checkout at commit
 e3e1a51, over all three configurations; its derivative's final DEF is
 byte for byte run 22's, and its five-tap final DEFs equal release 1.2's
 and 1.2.1's digests.
+Run 24 is release 1.4: both blocks laid out again on a new machine from
+the RTL of 937e9d5 (the commit at a core reset repaired, and release
+1.2.1's function in the RTL at five taps), in the development tree with
+``build/`` linked to an empty folder; its figures are sign-off's on the
+final databases, with the five-tap block's second clock pad.

@@ -16,15 +16,15 @@ extracted layout with the sign-off SDC.
 ========  =====  =====  =====
 clock     SS     TT     FF
 ========  =====  =====  =====
-core_clk  276.1  211.2  175.3
-ring_clk  167.0  124.1  100.3
+core_clk  276.8  210.0  173.4
+ring_clk  169.1  125.5  101.4
 ========  =====  =====  =====
 
 Reference registers (-reference_pin) chosen by at_mean_arrival:
 
-- core_clk, SS: ``u_line_buffer.gen_pixel[5].u_stage.gen_group[0].group_q[2]$_DFF_P_/CLK``
-- core_clk, TT: ``u_line_buffer.gen_pixel[6].u_stage.gen_group[1].group_q[45]$_DFF_P_/CLK``
-- core_clk, FF: ``u_phase.u_cordic_f1.gen_pair[3].u_stage.gen_group[0].group_q[17]$_DFF_P_/CLK``
-- ring_clk, SS: ``u_config.shadow_height[4]$_SDFFE_PP1P_/CLK``
-- ring_clk, TT: ``u_config.shadow_height[5]$_SDFFE_PP1P_/CLK``
-- ring_clk, FF: ``u_config.shadow_scale[6]$_SDFFE_PP1P_/CLK``
+- core_clk, SS: ``u_window_f1.gen_delay[14].u_stage.gen_group[1].group_q[48]$_DFF_P_/CLK``
+- core_clk, TT: ``u_window.u_right.gen_group[0].group_q[1]$_DFF_P_/CLK``
+- core_clk, FF: ``u_slice_f1.u_stage16.gen_group[6].group_q[208]$_DFF_P_/CLK``
+- ring_clk, SS: ``u_ring_node.read_packet$_DFFE_PP_/CLK``
+- ring_clk, TT: ``u_config.gen_spatial[0].entries[20]$_SDFFE_PP0P_/CLK``
+- ring_clk, FF: ``u_config.gen_transfer[3].bits[21]$_DFF_P_/CLK``

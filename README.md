@@ -10,119 +10,113 @@ when the stream's line markers disagree with the programmed geometry. It is
 hardened as one flat ASAP7 block, `potoroo_dnr`, for 1.0 GHz at SS, 0.63 V,
 100 C.
 
-**Status: release 1.3, the nine-tap derivative, released as commit
-e3e1a51 (run 23); release 1.2.1 (commit 000cd41) and release 1.2 still
-signed off and buildable from it.**
+**Status: release 1.4, the five-tap block and the nine-tap derivative with
+the commit at a core reset repaired, released as commit 9bbf329 (run 24).**
 
-Release 1.3 is release 1.2's RTL at `TAPS = 9` (the full 3x3 window, `ID`
-0xD509), hardened as a second block on its own outline of 181.44 x
-120.96 um, as variant `t9` (`make final-t9`) with the sign-off
-configuration `potoroo_dnr_t9`, whose locked limits hold that outline. In
-its release run from a clean checkout (run 23, commit e3e1a51),
-`SIGNOFF_ARGS=--record make signoff` passed all 44 rows over the three
-configurations in one run (SIGNOFF PASS on each: 29, 30 and 28 pass), with
-release 1.2's and 1.2.1's final DEFs equal to their committed digests;
-`make handoff-check`, `handoff-check-m1` and `handoff-check-t9` passed
-(CHECK PASS); and `signoff run --release` ended SIGNOFF PASS on all three
-configurations (release 1.2: 30 pass, faults 21 of 21; release 1.2.1: 31
-pass, faults 9 of 9; release 1.3: 29 pass, with no faults of its own, see Open; lock and
-record passed in each). The derivative's
-final DEF is byte for byte run 22's, so its figures, in the second table
-below, equal run 22's: setup +11.3 ps at SS, hold +10.3 ps at FF.
+In release 1.4 the core's request synchronizer is no longer cleared by the
+core reset, so a commit that is pending at a core reset is applied at the
+first start of frame after it. Before, that start of frame, taken at the
+first `s_axis_tready`, ran with the old settings and the commit went to the
+stripe after it. Both blocks were laid out again from the RTL:
 
-Release 1.2.1 adds a sticky access-error bit to `STATUS` and a metal
-revision field to `ID` (doc/interface.rst), made from release 1.2's spare
-cells in the metal layers alone: 54 spares used, no cell added, moved or
-resized, and sign-off's frozen check finds the base layers, pins, outline,
-clock tree and M8 and M9 unchanged. Its route holds every wire of release
-1.2 but those of the 84 nets whose pins changed and of 2 held nets that the
-route released for corner spacing (run 20: 0 other nets and 0 clock nets
-with new wiring). Its own release run (run 20) passed `make signoff` and
-`signoff run --release` on both five-tap configurations, and met the
-drop-in bar for release 1.2 (mean `core_clk` arrival +0.0 ps at SS). Release
-1.2 and 1.2.1 stay buildable from release 1.3's commit: the derivative's
-define and variant settings leave their netlist and flow as they were, and
-`make def-check`, a row of `make signoff`, holds their final DEFs to the
-sha256 digests of run 20's release build (flow/def_releases.sha256); in run
-23 both were equal. Releases 1.0 (commit 81897ba), 1.1 (commit 501ded5)
-and 1.2 (commit f86c20b) can still be rebuilt from their commits.
+- The five-tap block carries release 1.2.1's function (the access-error bit
+  of `STATUS`, `ID` 0xD515), now in the RTL behind the top's `REVISION`
+  parameter, on release 1.2's floorplan, die, pins and supply straps.
+- The nine-tap derivative keeps release 1.3's function (`ID` 0xD509, no
+  access-error bit) on its own outline of 181.44 x 120.96 um (`make
+  final-t9`, configuration `potoroo_dnr_t9`).
 
-![Routed nine-tap derivative: SRAM macros dark, registers coloured by unit, spare groups black, logic grey](runs/run23_routed_t9.png)
+Run 24 built both from the RTL in the development tree at the build inputs
+of commit 9bbf329. `SIGNOFF_ARGS=--record make signoff` passed all 35 rows
+(SIGNOFF PASS on both configurations, 29 pass each), and
+`make commit-reset-check` showed the new test passing on the RTL and
+failing on it with the old reset, at five and nine taps. `make
+handoff-check` (the five-tap block judged as a drop-in against release
+1.2's views, as release 1.2.1 was) and `make handoff-check-t9` passed
+(CHECK PASS), and `signoff run --release` at commit 9bbf329 ended SIGNOFF
+PASS on both configurations (`potoroo_dnr`: 30 pass, faults 24 of 24;
+`potoroo_dnr_t9`: 30 pass, faults 1 of 1; lock and record passed in each).
 
-Routed database of release 1.3, the nine-tap derivative (run 23), drawn as below: the
-six macros keep release 1.2's x positions, the slices hold nine taps'
-registers, and the 54 spare groups lie on a 9 x 6 grid.
+Releases 1.2 (commit f86c20b), 1.2.1 (commit 000cd41) and 1.3 (commit
+e3e1a51) build at commit 0fdfc0d, where `make def-check` holds release
+1.2's and 1.2.1's final DEFs to their digests; releases 1.0 (81897ba) and
+1.1 (501ded5) build from their commits. Release 1.2.1's metal-revision
+scripts and patches stay in the tree, outside the build and CI, and run at
+commit 0fdfc0d (`make final-m1`): eco/ (the patches, the patch's mapping
+and its spare lists, eco/design_m1.json), flow/metal_eco.tcl,
+flow/eco_held_route.tcl, flow/eco_splice.tcl, flow/eco_check.tcl,
+flow/eco_wires.tcl, signoff/potoroo_dnr_m1.toml and the fault scripts that
+it names.
 
-![Routed revision: SRAM macros dark, registers coloured by unit, used spares red, other spare groups black, the revision's new wiring black lines, logic grey](runs/run20_routed.png)
+![Routed five-tap block: SRAM macros dark, registers coloured by unit, spare groups black, logic grey](runs/run24_routed.png)
 
-Routed database of release 1.2.1 (run 20). Registers are coloured by unit:
-blue the frequency 0 slice, purple the frequency 1 slice, red the phase
-unit, olive the line buffer, yellow the configuration registers. The short
-black bars are the 48 spare groups, with the 54 spares that the revision
-uses in red; the black lines are the wiring of the 86 nets that the
-revision routed (drawn two pixels wide, all layers), every other wire
-being release 1.2's; grey cells are logic, dark blocks the SRAM macros.
+Routed five-tap block of release 1.4 (run 24). Registers are coloured by
+unit: blue the frequency 0 slice, purple the frequency 1 slice, red the
+phase unit, olive the line buffer, yellow the configuration registers and
+the ring node. The short black bars are the 48 spare groups, all free;
+grey cells are logic, dark blocks the SRAM macros.
+
+![Routed nine-tap derivative, drawn the same way](runs/run24_routed_t9.png)
+
+Routed nine-tap derivative of release 1.4 (run 24): the six macros keep the
+five-tap block's x positions, the slices hold nine taps' registers, and the
+54 spare groups lie on a 9 x 6 grid.
 
 ## Targets and measured results
 
-Figures of release 1.2.1 come from its release run, run 20 (`make signoff`
-at commit 0d3c1d8, from a clean checkout); release 1.2's follow in
-brackets where they differ (run 16, whose database the revision starts
-from). TAPS 9 placement figures come from run 02.
+Figures of the five-tap block come from run 24's sign-off run and own
+checks (`make signoff`); release 1.2.1's (run 20) follow in brackets where
+they differ. TAPS 9 placement figures come from run 02.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (release 1.2.1) | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup met, worst slack +12.6 ps (func, SS; 1.2: +13.2); shift +626 ps | run 20, signoff slack |
-| Hold | met at every corner | worst +8.4 ps (FF), TNS 0 everywhere | run 20, signoff slack |
-| Sustained throughput within lines | 1 pixel/cycle | 1.000 | bench, workload run |
-| Latency, interior windows, on the pins | 24 cycles | 24 in every run | bench |
-| Size | about 50,000 cells; TAPS 5 to 9 nearest | 44,299 logic cells at TAPS = 5 (57,409 placed at 9); 48,719 placed in sign-off, of which 576 spares and 48,143 logic | runs 02, 20 |
-| Spare cells | grid within 15 um of every logic cell; 0.5% to 1.5% of the logic area; none SLVT | 48 groups, 576 cells, 67.9 um2 (1.02%); worst distance 11.64 um; 0 SLVT; 54 used by revision 1, 522 free | run 20, spare check |
-| Metal revision | no cell added, removed, moved or resized; base layers, pins, outline, clock tree, M8 and M9 unchanged; only the changed nets routed | 0 cells added, removed, resized or moved; frozen: 0 changes; new wiring on the 84 touched nets and 2 released, 0 others, 0 clock nets | run 20, signoff frozen, m1/eco_nets |
-| Outline | 3:2, fixed at freeze; 18,923 to 18,924 um2 | 168.48 x 112.32 um, 18,923.7 um2 | run 20, signoff goals |
-| Utilization after the scan swap | 54% (band 52% to 56%) | 54.78% (floorplan, unchanged) | runs 16, 20 |
-| Clock insertion / skew at SS | 350 ps / 80 ps | 327.0 ps / 69.4 ps (make clock_report; 1.2: 327.0 / 69.5); sign-off skew 64.1 ps | run 20 |
-| Clock-pin slew at TT | 60 ps | 44.7 ps | run 20, signoff clocks |
-| SLVT share | at most 25% | 3.97% of cells | run 20, make slvt-share |
-| Static IR drop | 3% per rail | 1.72% (12.0 mV) worst rail | run 20, signoff ir |
-| Power on the workload | 1.2: at most 60.8 mW | 60.31 mW at TT, macros 33.1 mW (estimate) | run 20, signoff power |
-| Slew, capacitance | Liberty's limits | 0 pins over; worst slew 286.5 ps against 320 | run 20, signoff electrical |
-| Port buffers | every switching port | 0 ports without one | run 20, signoff electrical |
-| Routing layers | signals M1-M7, power M8-M9 | pass; 0 opens, 0 violations, 0 shorts | run 20, signoff routing |
-| DRC, LVS, antennas | clean | pass (ASAP7 has no antenna rules) | run 20 |
-| Bench coverage | 90% lines and branches | revision: lines 100%, branches 98.8% (1.2: 99.7%, 98.1%) | run 20, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (both configurations) | run 20, signoff mutants |
-| Scan chains | 16, by clock, longest at most ceil(core_clk flops / 14), ring chains within one | 0-13: 378 or 379 (limit 379), 14 and 15: 336; 16 of 16 shift through the revision | runs 16, 20, make scan-shift |
-| Slice registers | within 1 um of their sites | worst 0.000 um at every stage, and in the revision | run 20, slice_report |
-| Four-state run | no control output unknown after reset | clean, RTL of both revisions | run 20, make fourstate |
-| Drop-in of 1.2 for 1.1 | same die, pins, straps; mean core_clk arrival and clock-tree arcs within 10 ps; every port budget met at the Liberty models' pins, model within 1 ps of the block | met (run 16); repeated in run 20: CHECK PASS | runs 16, 20, make handoff-check |
-| Drop-in of 1.2.1 for 1.2 | the same against release 1.2's views | met: die, pins, straps, LEF, models, plain SDC and port budgets pass (largest model-block difference 0.77 ps); mean core_clk arrival +0.0 ps at SS (+0.1 TT, +0.0 FF); 0 of 48 clock-tree tables over 10 ps (largest +0.4 ps); 58 port-arc tables moved over 10 ps, all on the ring ports (listed; run 18: 790) | run 20, make handoff-check-m1 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup met, worst slack +7.9 ps (func, SS; +12.6); shift +638.0 ps (+626) | run 24, signoff slack |
+| Hold | met at every corner | worst +9.8 ps (FF; +8.4), TNS 0 everywhere | run 24, signoff slack |
+| Sustained throughput within lines | 1 pixel/cycle | 1.000 | run 24, bench workload run |
+| Latency, interior windows, on the pins | 24 cycles | 24 in every run | run 24, bench |
+| Commit at a core reset | applied at the first start of frame after the reset | `commit_reset`: 20 stripes B after a core reset, each wholly with set B, its start pixel taken at the fourth edge after the pin rose; fails on the RTL with the old reset (`make commit-reset-check`, 6 of 6 builds as required) | run 24, signoff bench, commit-reset-check |
+| Size | about 50,000 cells; TAPS 5 to 9 nearest | 44,587 logic cells at TAPS = 5 (57,409 placed at 9); 46,409 after synthesis (46,099); 49,102 placed in sign-off (48,719), of which 576 spares | runs 02, 24 |
+| Spare cells | grid within 15 um of every logic cell; 0.5% to 1.5% of the logic area; none SLVT | 48 groups, 576 cells, 67.9 um2 (1.02%); worst distance 11.64 um; 0 SLVT; all free | run 24, spare check |
+| Outline | 3:2, fixed at freeze; 18,923 to 18,924 um2 | 168.48 x 112.32 um, 18,923.7 um2 | run 24, signoff goals |
+| Utilization after the scan swap | 54% (band 52% to 56%) | 54.87% (54.78%) | run 24, floorplan check |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 318.7 ps / 51.1 ps (327.0 / 69.4; make clock_report); sign-off skew 46.6 ps | run 24 |
+| Clock-pin slew at TT | 60 ps | 43.5 ps (44.7) | run 24, signoff clocks |
+| SLVT share | at most 25% | 3.85% of cells (3.97%) | run 24, make slvt-share |
+| Static IR drop | 3% per rail | 1.72% (12.0 mV) VSS, 1.70% VDD | run 24, signoff ir |
+| Power on the workload | 1.2: at most 60.8 mW | 60.32 mW at TT (60.31), macros 33.1 mW (estimate) | run 24, signoff power |
+| Slew, capacitance | Liberty's limits | 0 pins over; worst slew 282.2 ps against 320 | run 24, signoff electrical |
+| Routing layers | signals M1-M7, power M8-M9 | pass; 0 opens, 0 violations, 0 shorts | run 24, signoff routing |
+| DRC, LVS, antennas | clean | pass (ASAP7 has no antenna rules) | run 24 |
+| Bench coverage | 90% lines and branches | lines 100%, branches 98.8% | run 24, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | run 24, signoff mutants |
+| Scan chains | 16, by clock, longest at most ceil(core_clk flops / 14), ring chains within one | 0-13: 378 or 379 (limit 379), 14 and 15: 336 and 337 (336); 16 of 16 shift | run 24, floorplan check, make scan-shift |
+| Slice registers | within 1 um of their sites | 1,776, worst 0.000 um at every stage | run 24, slice_report |
+| Four-state run | no control output unknown after reset | clean | run 24, make fourstate |
+| Drop-in for release 1.2 and 1.2.1 | same die, pins, straps; mean core_clk arrival and clock-tree arcs within 10 ps of release 1.2's views; every port budget met at the Liberty models' pins, model within 1 ps of the block | met, CHECK PASS: die, pins, straps, LEF, models, plain SDC and port budgets pass (worst func budget slack 8.1 ps setup on `s_axis_tvalid` at SS, 16.3 ps hold on `scan_out[1]` at FF; largest model above block +0.5 ps); mean core_clk arrival +0.7 ps at SS (-1.2 TT, -1.9 FF); 0 of 48 clock-tree tables over 10 ps (largest -8.4 ps); 2,495 port-arc tables moved over 10 ps (listed) | run 24, make handoff-check |
 
-Release 1.3, the nine-tap derivative, from its release run, run 23
-(commit e3e1a51, from a clean checkout; `make signoff`, `signoff run
-signoff/potoroo_dnr_t9.toml --release`), beside release 1.2. Its final DEF
-is byte for byte run 22's, the development run, so each figure equals run
-22's; the Source column names the check that gave it in run 23:
+The nine-tap derivative from the same run, with release 1.3's figures (run
+23) in brackets:
 
-| Target | Specification | Measured (release 1.2) | Source |
+| Target | Specification | Measured (release 1.3) | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 ns | setup +11.3 ps func (+13.2); shift +645 ps | run 23, signoff slack |
-| Hold | met at every corner | +10.3 ps at FF (+8.4) | run 23, signoff slack |
-| Throughput, latency | 1 pixel/cycle, 24 cycles | 1.000, 24 in every run; the bench read `ID` 0xD509 and ran the `taps9` vectors | run 23, signoff bench |
-| Size | ceiling 120,000 cells | 57,483 after synthesis (46,099); 60,397 placed without taps, fill and decap (48,719); run 02 placed 57,409 before spares, port buffers, tree and hold repair | run 23 |
-| Outline | 3:2 at 54%, derived once | 181.44 x 120.96 um (21,946.98 um2, locked goal 21,946 to 21,947); 53.92% after the scan swap, 54.3% with the spares | plan, run 23, signoff goals |
-| Clock insertion / skew at SS | 350 ps / 80 ps | 304.8 / 61.4 ps (327.0 / 69.5); sign-off skew 57.8 ps | run 23, make clock_report-t9 |
-| Clock-pin slew at TT | 60 ps | 51.8 ps (44.0) by the clock report; sign-off 52.5 ps | run 23, make clock_report-t9, signoff clocks |
-| SLVT share | at most 25% | 3.60% (3.97%) | run 23, make slvt-share |
-| Static IR drop | 3% per rail | 2.34% (16.4 mV) VDD, 1.53% VSS (1.72%) | run 23, signoff ir |
-| Power on the workload at TT | none beyond the IR drop | 66.50 mW (60.31), of which combinational logic 12.99 (9.69) and the clock network 31.12 (29.35) with the macros' clock pins | run 23, make breakdown |
-| Spare cells | within 15 um, 0.5% to 1.5%, none SLVT | 54 groups, 648 cells, 0.94% to 0.98%; worst distance 12.01 um | run 23, spare check at every stage |
-| Scan chains | 16; core chains at most ceil(core_clk flops / 14) | 14 of 431 or 432 (limit 432), ring chains 359 and 360; 16 of 16 shift | run 23, make scan-shift |
-| Slice registers | within 1 um | 2,314, worst 0.000 um at every stage | run 23 |
-| Routing, DRC, LVS | clean, M1 to M7 | pass, 0 violations | run 23 |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | lines 99.7%, branches 98.1%; 28 of 30, 18 of 20 | run 23 |
-| Four-state run | clean | clean at nine taps (`make fourstate-t9`) | run 23 |
-| Hand-off views | LEF, Liberty, plain SDC; every port budget met at the models' pins, model within 1 ps | CHECK PASS, no drop-in reference; worst func budget slack 30.0 ps setup (`m_axis_tready`, SS) and 14.2 ps hold (`scan_out`, FF); largest model minus block +0.3 ps; mean `core_clk` arrival 261.9, 200.0, 165.8 ps at SS, TT, FF | run 23, make handoff-check-t9 |
+| Core clock at SS | 1.0 ns | setup +17.8 ps func (+11.3); shift +635.5 ps (+645) | run 24, signoff slack |
+| Hold | met at every corner | +9.9 ps at FF (+10.3) | run 24, signoff slack |
+| Throughput, latency | 1 pixel/cycle, 24 cycles | 1.000, 24 in every run; the bench read `ID` 0xD509 and ran the `taps9` vectors | run 24, signoff bench |
+| Commit at a core reset | applied at the first start of frame after the reset | `commit_reset` passes at revision 0, and fails with the old reset | run 24, signoff bench, commit-reset-check |
+| Size | ceiling 120,000 cells | 57,436 after synthesis (57,483); 60,093 placed without taps, fill and decap (60,397) | run 24 |
+| Outline | 3:2 at 54%, derived once | 181.44 x 120.96 um (21,946.98 um2, locked goal 21,946 to 21,947); 53.89% after the scan swap (53.92%) | plan, run 24, signoff goals |
+| Clock insertion / skew at SS | 350 ps / 80 ps | 308.6 / 62.7 ps (304.8 / 61.4); sign-off skew 58.1 ps | run 24, make clock_report-t9 |
+| Clock-pin slew at TT | 60 ps | 49.3 ps (51.8) by the clock report; sign-off 50.0 ps (52.5) | run 24 |
+| SLVT share | at most 25% | 3.40% (3.60%) | run 24, make slvt-share |
+| Static IR drop | 3% per rail | 2.32% (16.3 mV) VDD, 1.51% VSS (2.34%, 1.53%) | run 24, signoff ir |
+| Power on the workload at TT | none beyond the IR drop | 66.53 mW (66.50), macros 33.1 mW | run 24, signoff power |
+| Spare cells | within 15 um, 0.5% to 1.5%, none SLVT | 54 groups, 648 cells, 0.94%; worst distance 12.01 um | run 24, spare check at every stage |
+| Scan chains | 16; core chains at most ceil(core_clk flops / 14) | 14 of 431 or 432 (limit 432), ring chains 359 and 360; 16 of 16 shift | run 24, make scan-shift |
+| Slice registers | within 1 um | 2,314, worst 0.000 um at every stage | run 24 |
+| Routing, DRC, LVS | clean, M1 to M7 | pass, 0 violations | run 24 |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 98.7% (99.7%, 98.1%); 28 of 30, 18 of 20 | run 24 |
+| Four-state run | clean | clean at nine taps (`make fourstate-t9`) | run 24 |
+| Hand-off views | LEF, Liberty, plain SDC; every port budget met at the models' pins, model within 1 ps | CHECK PASS, no drop-in reference; worst func budget slack 24.1 ps setup (`m_axis_tready`, SS) and 18.3 ps hold (`scan_in`, FF); largest model minus block +0.4 ps; mean `core_clk` arrival 263.5, 201.8, 167.9 ps at SS, TT, FF | run 24, make handoff-check-t9 |
 
 The flat timing of the one level is the level's own: there is no hierarchy.
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
@@ -216,6 +210,20 @@ Closed:
   the revision). Run 23, the release run from a clean checkout: `make
   signoff` 44 of 44 rows in one run, the three hand-off checks CHECK PASS,
   and `signoff run --release` SIGNOFF PASS on all three configurations.
+  These release 1.2, 1.2.1 and 1.3 items hold at commit 0fdfc0d.
+
+- Release 1.4 (run 24): the request synchronizer runs through the core
+  reset, in both blocks; release 1.2.1's function in the RTL behind
+  `REVISION`; the bench reads the metal revision from `ID` and runs the
+  access test in sign-off's bench (`+test=config +access`); the
+  `commit_reset` test (three cases, five pin phases, at both tap counts and
+  revisions) and `make commit-reset-check`, in CI and `make signoff`, which
+  fails the test on the RTL with the old reset; faults
+  `commit_reset_request_cleared` in both configurations,
+  `access_clear_without_data` and `handoff_clock_tree_shifted`; ECO targets
+  of 10 ps for both blocks; `make netlist-check` holds the five-tap netlist
+  to release 1.4's. Both blocks laid out again; `make signoff` 35 of 35
+  rows (run 24).
 
 Open:
 
@@ -223,13 +231,20 @@ Open:
   the port capture registers and SRAM inputs without the 30 ps setup
   uncertainty, because their own hold uncertainty (the hold classes)
   replaces the clock's setup one at those pins. Only the ECO stage puts it
-  back (run 22). Release 1.2, 1.2.1 and 1.3 were made that way and pass
-  sign-off; the five-tap stages are left as they are so that they rebuild
-  exactly (`make def-check`).
+  back (run 22). Every release so far, 1.4 included, was made that way and
+  passes sign-off.
+- `ID` does not tell release 1.4 from release 1.2.1 (five taps) or 1.3
+  (nine taps). Software that must also run on those releases waits for
+  `pending` to clear before it sends the first stripe after a core reset.
+- RTL simulation has no delays, so the core reset synchronizer always takes
+  its second edge there, and the `commit_reset` test does not see the case
+  in which it takes its third (the start pixel one edge later). Sign-off's
+  gatesim runs the bench on the netlist without delays too.
 - The router's own check finds 171 markers on release 1.2's final database
-  and 227 on the derivative's, at the check's tile edges (run 21, run 22;
+  and 227 on release 1.3's, at the check's tile edges (run 21, run 22;
   run 23's final DEF is byte for byte run 22's);
-  none is a spacing error in the GDS. The deck's `M4.S.5` (parallel run on
+  none is a spacing error in the GDS. Release 1.4's final databases were
+  not put through the check or the deck's rules below. The deck's `M4.S.5` (parallel run on
   adjacent M4 tracks), a rule that sign-off lists as broken by stock blocks
   and does not judge, has 1,086 markers on release 1.2's die, two of them at
   router corner markers, with 28 of `M4.S.3` and 10 of `M4.S.4` (tip to
@@ -239,12 +254,15 @@ Open:
   (run 23; its first route in run 22: 1,686, 35 and 21). The deck's rules
   ran from a scratch copy outside the repository, so no make target
   repeats these counts.
-- `potoroo_dnr_t9` lists no faults: the own checks that it shares with the
-  five-tap block are seen to fail on faults planted in the five-tap block.
+- `potoroo_dnr_t9` lists one fault of its own (`commit_reset_request_cleared`);
+  the other own checks that it shares with the five-tap block are seen to
+  fail on faults planted in the five-tap block.
 - The hand-off build does not stop if the final database changes while it
   runs, and it does not count OpenSTA's STA-1651 warnings (a SPEF net that
-  the netlist does not have) as a failure. In run 23 each view was built
+  the netlist does not have) as a failure. In run 24 each view was built
   after its final database and no STA-1651 warning was written.
+- Release 1.2.1's metal-revision scripts, which run at commit 0fdfc0d,
+  carry these weaknesses (the next four items).
 - The held route's pin access screen is a necessary check, not a
   sufficient one: it finds a clear via place on every pin of the nine
   spares in eco/spares_excluded.tsv, and with them free the held route
@@ -264,10 +282,15 @@ Open:
   (eco/patch.v) from the patched RTL's new terms, not cut from the patched
   RTL's synthesis; sign-off's equiv proves the result against that
   synthesis.
-- Two mutants of the new logic survive the access test (the clear's
-  ``~expect_data`` term, and set and clear swapped in priority); an
-  induction proof in a scratch session showed both equivalent under the
-  ring protocol, and it is not part of the project.
+- Release 1.4 adds two repeats (`duplicates`):
+  tests/faults/handoff_clock_tree_shifted.sh is a copy of the revision's
+  fault script for the five-tap views, and the bench's two ring-reset tasks
+  (from release 1.2.1's bench) share 12 lines.
+- Two mutants of the access-error logic survive the access test (the
+  clear's ``~expect_data`` term, and set and clear swapped in priority); an
+  induction proof in a scratch session for release 1.2.1 showed both
+  equivalent under the ring protocol, and it is not part of the project.
+  The logic is the same in release 1.4's RTL.
 
 - Release 1.2's Liberty models differ from 1.1's in 1,864 port-arc tables
   by more than 10 ps. Most are setup and hold arcs, which now carry the
@@ -308,7 +331,7 @@ Open:
 - Mutants that survive sign-off's draw. Normalizer survivors 7 and 28 give
   the same output as the design on every input they can move
   (`make units-mutants`, 103,640,625 records), so they are equivalent.
-  The derivative's draw (`potoroo_dnr_t9`, runs 22 and 23) numbers the same
+  The derivative's draw (`potoroo_dnr_t9`, runs 22 to 24) numbers the same
   two mutations 6 and 25 (bit 4 of row 3's partial product and the sign at
   bit 13, both in `u_norm_f0`'s Q path); the normalizer has no `TAPS`
   parameter, and the equivalence run's records cover the nine-tap totals
@@ -348,19 +371,20 @@ The test command, which CI runs on every change:
 
 It runs the model's tests, the vector check, the chain table check, the unit
 regression, sign-off's bench, coverage and mutants on the five-tap block,
-the revision's patched model, vectors and bench, the five-tap flow to placement with `signoff run --early`
-on the placed database, and the nine-tap derivative's synthesis with
-`signoff run --early` on its synthesized netlist, which CI does not place
-(`make early-ci-t9`, about 33 s after the synthesis).
+the commit-at-reset check (`make commit-reset-check`), the five-tap flow to
+placement with `signoff run --early` on the placed database, and the
+nine-tap derivative's synthesis with `signoff run --early` on its
+synthesized netlist, which CI does not place (`make early-ci-t9`).
 
-The whole sign-off, from a clean checkout to GDS for release 1.2, its metal
-revision and the nine-tap derivative, the sign-off command on each and every
-own check, with one summary table at the end (hours):
+The whole sign-off, from a clean checkout to GDS for the five-tap block and
+the nine-tap derivative, the sign-off command on each and every own check,
+with one summary table at the end (hours):
 
     make signoff
 
-The hand-off views for the chip top level, into `build/handoff/`, and the
-check that reads them back (`-j2` halves the views' time):
+The hand-off views for the chip top level, into `build/handoff/` (and
+`build/handoff_t9/`), and the check that reads them back (`-j2` halves the
+views' time):
 
     make -j2 handoff
     make handoff-check
@@ -372,27 +396,22 @@ Other targets:
 | `make model-test` | the reference model's own tests |
 | `make cases-check` | regenerates the bench vectors and compares them with tests/cases |
 | `make sim` | builds the bench in Verilator and runs every run of design.json |
-| `make sim-taps5`, `sim-taps9` | the design at either tap count against its own vectors |
+| `make sim-taps5`, `sim-taps9` | the design at either tap count against its own vectors (metal revision 1 at both) |
+| `make commit-reset-check` | the commit-at-reset test (`+test=commit_reset`) at five and nine taps and at revision 0: it must pass on the RTL and fail on a copy with the request synchronizer cleared by the core reset |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make units`, `units-full` | the datapath unit regression (quick; exhaustive) |
 | `make units-mutants` | the surviving normalizer mutants against the design, over every input they can move |
-| `make synth` ... `route`, `eco`, `final` | the flow, stage by stage, into build/flow |
-| `make fourstate` | four-state Icarus run of the elaborated RTL |
+| `make synth` ... `route`, `eco`, `final` | the five-tap flow, stage by stage, into build/flow |
+| `make final-t9`, and `synth-t9` ... `eco-t9`, `clock_report-t9`, `slice_report-t9`, `spare_report-t9` | the nine-tap derivative's flow and own checks (build/flow/.../t9) |
+| `make fourstate`, `fourstate-t9` | four-state Icarus run of the elaborated RTL (design.json, design_t9.json) |
 | `make stage-report` | worst slack of every pipeline stage after synthesis |
 | `make clock_report`, `scan-shift`, `slvt-share`, `slice_report` | own checks on a database |
 | `make -f flow/flow.mk spare_report CHECK_STAGE=6_final` | the spare check on a stage's database |
 | `make chain-table-check` | the sign-off configuration's scan port entries against the chain table |
 | `make breakdown` | power by group and hold and clock buffers by class, from a sign-off run |
 | `make cell-kinds`, `ir-map` | cells by kind and flavor; drop maps of the last sign-off run |
-| `make eco-sources` | applies the patches in eco/ to copies of rtl/, tb/ and model/ under build/eco/src |
-| `make eco-sim`, `eco-sim-netlist` | the patched bench on the patched RTL at both tap counts; its access test on a netlist (`ECO_NETLIST`) |
-| `make synth-m1`, `rewired-m1`, `final-m1` | the patched RTL's synthesis; the metal revision rewired with its spares screened; its held route, splice and check in rounds, to GDS (build/flow/.../m1) |
-| `make -j2 handoff-m1`, `handoff-check-m1` | the metal revision's hand-off views, judged as a drop-in for release 1.2 |
-| `make final-t9`, and `synth-t9` ... `eco-t9`, `clock_report-t9`, `slice_report-t9`, `spare_report-t9` | the nine-tap derivative's flow and own checks (build/flow/.../t9) |
-| `make fourstate-t9` | the four-state run at nine taps (design_t9.json) |
 | `make -j2 handoff-t9`, `handoff-check-t9` | the nine-tap derivative's hand-off views and their check, without a drop-in reference |
-| `make netlist-check` | the five-tap synthesized netlist, without source attributes, against release 1.2's digest (flow/netlist_taps5.sha256) |
-| `make def-check` | release 1.2's and 1.2.1's final DEFs in build/ against their committed sha256 digests (flow/def_releases.sha256, written by `make def-digest` from run 20's build); a row of `make signoff` |
+| `make netlist-check` | the five-tap synthesized netlist, without source attributes, against release 1.4's digest (flow/netlist_taps5.sha256); a row of `make signoff` |
 | `make router-markers` | the router's own check over a box (`BOX`) or the whole die of a database (`ODB`), classified by rule and layer |
 
 `build/` is a scratch folder. Every result can be rebuilt from the committed
