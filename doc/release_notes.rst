@@ -83,9 +83,10 @@ linked to an empty folder under the cache and flow steps at 8 threads:
    PASS on ``potoroo_dnr`` (30 pass, faults 24 of 24, record 19 of 19) and
    on ``potoroo_dnr_t9`` (30 pass, faults 1 of 1, record 19 of 19).
 
-The stages were built once, on the new machine, so no clean checkout
-rebuilt them a second time; the derivative's ECO did run twice from the
-same routed database and gave the same final DEF.
+A clean clone of commit 9bbf329, with an empty ``HOME`` and ``build/``
+linked to another empty folder, then ran ``make final`` and ``make
+final-t9`` again: both final DEFs equal run 24's byte for byte (sha256
+3045fe63... and 52564136...).
 
 Figures (run 24)
 ----------------

@@ -230,7 +230,22 @@ check could not be judged, because the check failed without them.
 CI
 ==
 
-«CI»
+``.ci/run`` on a clean clone with an empty ``HOME``: passed at eec5e39 in
+1,864 s, beside the hand-off views and the sign-off runs, and at ceb3d40
+in 1,015 s, beside a second build of both blocks at lower priority. Its
+``make commit-reset-check`` printed COMMIT-RESET CHECK PASS both times.
+
+Second build from a clean clone
+===============================
+
+A clean clone of commit 9bbf329, with an empty ``HOME`` and ``build/``
+linked to another empty folder under the cache, ran ``make final`` beside
+``make final-t9`` at lower priority (55 minutes). Both synthesized
+netlists, without their source attributes, and both final DEFs equal this
+run's byte for byte::
+
+    base  6_final.def  3045fe63e333189a0431e058a232ddf74e74e3270c8d6bf7005d02f4cdef10d6
+    t9    6_final.def  5256413650f3fcb6cd16c3ab172997e84a94cf85a89164ccbfa5dcc331c03174
 
 Not checked
 ===========

@@ -36,6 +36,8 @@ handoff-check` (the five-tap block judged as a drop-in against release
 (CHECK PASS), and `signoff run --release` at commit 9bbf329 ended SIGNOFF
 PASS on both configurations (`potoroo_dnr`: 30 pass, faults 24 of 24;
 `potoroo_dnr_t9`: 30 pass, faults 1 of 1; lock and record passed in each).
+A second build from a clean clone of 9bbf329 gave both final DEFs byte for
+byte.
 
 Releases 1.2 (commit f86c20b), 1.2.1 (commit 000cd41) and 1.3 (commit
 e3e1a51) build at commit 0fdfc0d, where `make def-check` holds release
